@@ -1,0 +1,145 @@
+.. ----------------------------------------------------------------------
+.. budgets.rst    Port budgets of the partition
+.. ----------------------------------------------------------------------
+
+==================================
+Pibgorn-LGT Partition Port Budgets
+==================================
+
+1. Basis
+========
+
+The partition ``lgt_part`` is signed off alone, with input and output
+delays on its ports that come from the end-partition path budget of the Bus
+Plan, section 8. All eight instances share one netlist, so every port is
+budgeted for the position at which its path is longest. The functional
+period is 667 ps, with a setup uncertainty of 20 ps and a hold uncertainty
+of 8 ps that the partition's constraints apply themselves. An input delay
+is the arrival at the pin after the reference edge, and an output delay is
+the time required at the pin before the next reference edge. The budgets of
+the tile's own ports are given in the Interface Specification, section 2.
+
+2. Clock latency
+================
+
+The reference edge is the clock at the registers on either side of a path.
+The top balances its registers that exchange data with the partitions
+against the partition registers, that is, against the latency to a
+partition's clock pin plus the partition's own insertion delay, which is
+the same in every instance. The partition's port delays are therefore
+given against a virtual clock of the same period whose latency is the
+partition's own insertion delay. Before the clock tree is built both clocks
+are ideal. The insertion delay is taken from the partition's clock tree run
+and recorded in runs/. Skew left after balancing falls within the 97 ps
+margin of the path budget, and flat timing checks it.
+
+3. Code bus
+===========
+
+The code bus leaves the top at E0 and reaches the end partition after
+three crossings. Own-slot codes are latest at the end partition:
+
+   own-slot input delay = 100 + 3 · 110 = 430 ps
+
+   window to E1 = 667 - 20 - 430 = 217 ps = 120 (capture) + 97 (margin)
+
+Through inputs are latest at position 2, which passes slot 1 to the end
+partition. Through outputs must leave room for the end partition's capture
+and the margin:
+
+   through input delay = 100 + 2 · 110 = 320 ps
+
+   through output delay = 120 + 97 = 217 ps
+
+   through window = 667 - 20 - 320 - 217 = 110 ps
+
+4. Sum bus
+==========
+
+The sum bus is the mirror image of the code bus. The end partition's own
+sum crosses three partitions and the centre wire to the top's E5 register,
+and the margin stays with the partition's own window as on the code bus:
+
+   own-sum output delay = 3 · 110 + 100 = 430 ps
+
+   window from E4 = 667 - 20 - 430 = 217 ps = 120 (launch) + 97 (margin)
+
+Through inputs are latest at position 0, which passes slot 2 from the end
+partition. Through outputs need only the centre wire and the top's capture:
+
+   through input delay = 217 + 2 · 110 = 437 ps
+
+   through output delay = 100 ps
+
+   through window = 667 - 20 - 437 - 100 = 110 ps
+
+5. Registered buses
+===================
+
+The activation and build-control buses run from a register at one
+partition's inner edge to the register at the next partition's inner edge,
+one partition pitch (94 um). The launch needs a clock to output and a
+crossing, about 100 + 110 = 210 ps, and the capture about 120 ps. Of the
+667 - 20 = 647 ps, 317 ps are left, and they are split about evenly:
+
+   input delay = 210 + 157 = 367 ps, leaving 667 - 20 - 367 = 280 ps to the
+   register
+
+   output delay = 120 + 160 = 280 ps, leaving 667 - 20 - 280 = 367 ps from
+   the register
+
+The top's own path to position 0 is shorter than a partition pitch and fits
+the same budget.
+
+6. Functional budgets
+=====================
+
+The port budgets in functional mode are listed below. Every minimum input
+and output delay is 0 ps, and flat timing checks hold with the real
+arrivals. ``scan_en`` is held at 0 by case analysis in this mode, and the
+scan ports carry no data, so they take the budget of a registered bus to
+stay constrained.
+
+==============================  =====  ==========  ===========  ====================
+Port group                      Bits   Input (ps)  Output (ps)  Window inside (ps)
+==============================  =====  ==========  ===========  ====================
+``code_in`` slot 0              58     430                      217 to E1
+``code_in`` slots 1 to 3        174    320                      110 to ``code_out``
+``code_out``                    174                217
+``psum_out`` slot 0             84                 430          217 from E4
+``psum_in``                     252    437                      110 to ``psum_out``
+``psum_out`` slots 1 to 3       252                100
+``act_in``, ``bld_in``          203    367                      280 to the register
+``act_out``, ``bld_out``        202                280          367 from the register
+``scan_en``, ``scan_in``        5      367
+``scan_out``                    4                  280
+==============================  =====  ==========  ===========  ====================
+
+7. Shift-mode budgets
+=====================
+
+In shift mode both clocks run at 200 MHz (5,000 ps) with the same
+uncertainties, and ``scan_en`` is held at 1 by case analysis. The tester
+gives 1,000 ps at the tile's ports, and the top's repeated scan wires to the
+farthest partition, about 360 um along the clock strip, are given 500 ps.
+Every partition input therefore takes an input delay of 1,500 ps and every
+output an output delay of 1,500 ps, with minimum delays of 0 ps. That
+leaves 5,000 - 20 - 1,500 = 3,480 ps between a pin and a register, and
+5,000 - 20 - 3,000 = 1,980 ps for a through path.
+
+==============================  ==========  ===========
+Port group                      Input (ps)  Output (ps)
+==============================  ==========  ===========
+``scan_in``, ``scan_en``        1,500
+``scan_out``                                1,500
+Every other input               1,500
+Every other output                          1,500
+==============================  ==========  ===========
+
+8. Checks
+=========
+
+The partition's sign-off checks these budgets at its ports, at the slow and
+fast corners in both modes. Flat timing across both levels, with extracted
+parasitics, checks the paths that the budgets split. Their results are
+recorded in runs/.

@@ -1,0 +1,223 @@
+.. ----------------------------------------------------------------------
+.. bus_plan.rst    Buses between the centre and the partitions
+.. ----------------------------------------------------------------------
+
+====================
+Pibgorn-LGT Bus Plan
+====================
+
+1. Design
+=========
+
+The eight partitions sit in one row, four on each side of the centre slab,
+and every bus between the centre and a partition feeds through the
+partitions nearer the centre. A side has one code bus outwards, one sum bus
+inwards, one activation bus and one build-control bus outwards, and the
+clock and scan nets in the clock strip. The code and sum buses are
+combinational through a partition and made of buffers only, so the end
+partition is one cycle from the centre. Each partition takes its own slot
+and passes the others on shifted by one slot, so that identical partitions
+need no position input. The activation and build-control buses are
+registered at every partition's inner edge and forwarded from that
+register. The floorplan that these buses cross is described in the Tile
+Specification, section 7.
+
+2. Partition ports
+==================
+
+The ports of ``lgt_part`` are listed below. Bit ranges are given for
+``ENGINES`` = 8.
+
+=============  ===  =====  ===================================================
+Port           Dir  Width  Function
+=============  ===  =====  ===================================================
+``clk``        in   1      core clock
+``scan_en``    in   1      scan shift enable
+``scan_in``    in   4      four scan chains
+``scan_out``   out  4      four scan chains, low until stitched
+``code_in``    in   232    four code slots, slot k at [58k+57:58k], slot 0 own
+``code_out``   out  174    ``code_in[231:58]``, buffers only
+``psum_in``    in   252    three sum slots from the outer neighbour
+``psum_out``   out  336    ``{psum_in, own sum}``, own sum from the E4 register
+``act_in``     in   192    one group of four elements by six tokens
+``act_out``    out  192    the activation register
+``bld_in``     in   11     build control
+``bld_out``    out  10     build control for the outer neighbour
+=============  ===  =====  ===================================================
+
+The fields of the slots and of the build-control bus are given below.
+
+===============  ===================  =========================================
+Field            Bits                 Content
+===============  ===================  =========================================
+Code slot        [7e+6:7e]            code of engine e (0 to 7)
+\                [56]                 row valid
+\                [57]                 read slot
+Sum slot         [14t+13:14t]         sum of token t (0 to 5), signed
+Activation       [32t+8i+7:32t+8i]    element i (0 to 3) of token t
+Build control    [3:0]                beat valid, bit 0 for this partition
+\                [8:4]                beat index
+\                [9]                  write slot
+\                [10]                 partition reset, synchronous, active high
+===============  ===================  =========================================
+
+3. Code and sum slots
+=====================
+
+The top sends the west code bus from its E0 register with code 2·(8p+e) of
+the row as engine e of slot p, and the east bus with code 2·(8p+e)+1. Each
+slot carries its own copy of the row valid and the read slot, so no
+partition pin is both captured and passed on. A partition registers slot 0
+at E1 and drives ``code_in`` slots 1 to 3 out as ``code_out`` slots 0 to 2.
+The top ties slot 3 of ``code_in`` low at positions 1 to 3.
+
+Sums return in the same way. A partition drives its own E4 register as slot
+0 of ``psum_out`` and the three slots of ``psum_in`` as slots 1 to 3, so
+slot p of ``psum_out`` at position 0 is the sum of position p. The top
+registers the four slots of each side at E5. It ties ``psum_in`` of
+position 3 low, and slot 3 of ``psum_out`` at positions 1 to 3 is left
+open, as are the outputs of position 3 that face the end of the row.
+
+The pins of these two buses interleave their slots, so that a through bit
+moves by one pin position only. Bit i of slot k of ``code_in`` and
+``code_out`` sits at pin position 4i + k, counted upwards from the bottom of
+the code band, on both edges. A code bit that is passed on therefore steps
+down one position inside the partition. Bit i of slot k of ``psum_out`` and
+``psum_in`` sits at position 4i + k of the sum band, and a passed sum bit
+steps up one position. Pin positions are two M6 tracks (0.128 um) apart,
+and a facing pair connects straight across the channel.
+
+4. Activation and build-control buses
+=====================================
+
+The top accepts an activation beat into one activation register, together
+with the build-control fields. It sends elements 0 to 3 of each token to
+the west bus and elements 4 to 7 to the east bus:
+
+* west ``act_in[32t+8i+7:32t+8i]`` = ``act_data[64t+8i+7:64t+8i]``
+* east ``act_in[32t+8i+7:32t+8i]`` = ``act_data[64t+8i+39:64t+8i+32]``
+
+For beat b the top sets beat-valid bit b div 8, so that the bit reaches
+bit 0 at position b div 8. A partition registers ``act_in`` and ``bld_in``
+at its inner edge and drives the register on ``act_out`` and ``bld_out``.
+``bld_out`` is ``{bld_q[10:4], bld_q[3:1]}``, so the beat-valid bits shift
+down by one while the beat index, write slot and reset pass unchanged. The
+top connects neighbours with one bit inserted:
+
+   ``bld_in`` (outer) = ``{bld_out[9:3], 1'b0, bld_out[2:0]}`` (inner)
+
+Bit m of ``bld_in`` sits at pin position m on the inner edge. On the outer
+edge bits 3 to 9 of ``bld_out`` sit at positions 4 to 10 and bits 0 to 2 at
+positions 0 to 2, so every connection is straight and position 3 faces the
+tie cell of ``bld_in[3]``. Bit j of ``act_in`` and ``act_out`` sits at the
+same position on both edges. These pins are one M4 pin every second track
+(0.096 um).
+
+5. Buses by instance position
+=============================
+
+The buses of one side are given below by instance position. The other side
+is its mirror image. Distances are measured from the centre of the tile.
+
+==============================  =========  =========  =========  =========
+Item                            p = 0      p = 1      p = 2      p = 3
+==============================  =========  =========  =========  =========
+Inner edge (um)                 32         126        220        314
+Outer edge (um)                 122        216        310        404
+Code stations                   E0, E1     E0, E1     E0, E1     E0, E1
+Sum stations                    E4, E5     E4, E5     E4, E5     E4, E5
+Partitions fed through          none       p0         p0, p1     p0 to p2
+Through repeaters on the path   0          2          4          6
+Activation register edge        A + 1      A + 2      A + 3      A + 4
+Activation hop (um)             32         94         94         94
+Clock pin along the strip (um)  77         171        265        359
+==============================  =========  =========  =========  =========
+
+E0 is the top's code register, E1 the partition's code register, E4 the
+partition's sum register and E5 the top's sum input register. A is the edge
+that accepts the beat into the top's activation register. No other station
+is placed on these paths. A station added under the allowance of the Tile
+Specification, section 4.3, is added to this table.
+
+The routes of the buses are given below.
+
+==================  ==================  ==========================  =======================
+Bus                 Bits at the centre  Route                       Layers
+==================  ==================  ==========================  =======================
+``code``            232                 combinational feedthrough   M6 over SRAMs, M4 off
+                                                                    them, pins on M6
+``psum``            336                 combinational feedthrough   M6 over SRAMs, M4 off
+                                                                    them, pins on M6
+``act``             192                 registered feedthrough      M6 over SRAMs, M4 off
+                                                                    them, pins on M4
+``bld``             11                  registered feedthrough      as ``act``
+``clk``             1                   clock strip                 M6 trunk, M7 drops,
+                                                                    pin on M5
+``scan_en``, scan   1, 4 in, 4 out      clock strip                 M4 and M6, pins on M5
+==================  ==================  ==========================  =======================
+
+6. Repeaters and channels
+=========================
+
+Repeaters are placed at most 60 um apart, with at least one for each
+partition crossing. A partition repeats every through bit of the code, sum,
+activation and build-control buses in its two logic columns, about 22 um
+and 67 um from its inner edge. The repeaters are therefore 45 um apart
+inside a partition and 49 um apart across a channel. In the centre slab the
+E0, E5 and activation registers of each side are placed towards that side's
+edge, so that their wires to position 0 stay below 60 um without a
+repeater.
+
+The channels are 4 um wide and hold only straight connections between
+facing pins on the pins' layers, the tie cells for the inputs named in
+sections 3 and 4, and the top power grid. The tie cells for ``psum_in`` of
+position 3 stand at the ends of the row.
+
+7. Clock and scan
+=================
+
+The ``clk`` pin lies on the north edge of the centre slab. The trunk runs
+west and east along the clock strip on M6, with clock buffers at most 60 um
+apart, and drops on M7 to each partition's clock pin in the middle of its
+north edge. The top balances its registers that exchange data with the
+partitions against the partition registers, as the Partition Port Budgets,
+section 2, assume. ``hclk`` stays in the centre slab.
+
+``scan_en`` runs along the strip as a buffered net to every partition. The
+chains ``scan_in[4p+i]`` and ``scan_out[4p+i]`` of partition instance p run
+along the strip from the slab's north edge to that partition's north-edge
+pins, repeated at most 60 um apart. They are timed in shift mode at
+200 MHz.
+
+8. End-partition path budget
+============================
+
+A path to or from the end partition is budgeted below for the first
+layout. The sum path is the mirror image of the code path.
+
+=============================================  ===============  ===============
+Segment                                        Codes out (ps)   Sums in (ps)
+=============================================  ===============  ===============
+Top launch, clock to output and centre wire    100
+Partition launch, clock to output and wire                      120
+Three partition crossings, 110 each            330              330
+Capture in the partition, pin to register      120
+Centre wire and top capture                                     100
+Setup uncertainty                              20               20
+Margin for derating and residual skew          97               97
+Total                                          667              667
+=============================================  ===============  ===============
+
+A crossing is pin to pin through 90 um of partition and 4 um of channel
+with two repeaters. The registered buses are ordinary register-to-register
+paths of one partition pitch (94 um). The partition's port budgets that
+follow from this table are derived in the Partition Port Budgets.
+
+9. Conformance
+==============
+
+The project's placement check holds the placed design to this plan. It
+checks the pin sides, layers and positions of every bus, the register count
+on every path of section 5, the repeater spacing along every through net,
+and that the channels hold no cells other than the tie cells. Its results
+are recorded in runs/.

@@ -1,0 +1,139 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Review findings, fixes and covering tests
+.. ----------------------------------------------------------------------
+
+=========================
+Pibgorn-LGT Design Review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through
+it. Findings R1 to R7 and M1 to M3 were fixed in the plan before the RTL was
+written. Findings S1 and S2 concern resets and were fixed in the Tile
+Specification and the Interface Specification. Every finding is covered by
+a testbench run, an assertion or a flow run, and the results of these are
+recorded in runs/. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - West beat 9 (group 18) belongs to position 1, lane 1. One beat index
+       passed unchanged through identical partitions, so every partition
+       captured the same beats and beats 8 to 31 were lost.
+     - serious
+     - Four beat-valid bits, one for each position, shift outwards like the
+       code slots, and the beat index selects the lane (Bus Plan,
+       section 4).
+     - workload run with the table-entry assertion on all 64 SRAMs
+   * - R2
+     - From reset with both sources valid, chunk 2 was admitted into slot 0
+       at cycle 64 while chunk 0 was still being written, because a slot
+       could take a chunk while building. Tables were overwritten and no set
+       became ready.
+     - serious
+     - Slot states EMPTY, RECEIVING, WRITING, READY and ACTIVE. Beat 0 waits
+       for an empty slot, and beats 1 to 31 are taken only while receiving
+       (Tile Specification, section 5).
+     - back_to_back run, table-entry and SRAM-ordering assertions
+   * - R3
+     - Chunk 1 arrived 32 cycles after chunk 0. Lane b captured it at b+34
+       while still writing entries 32 to 40 of chunk 0 until b+43, so those
+       entries used chunk 1's activations.
+     - serious
+     - The builder works on one chunk at a time, and beat 0 waits until the
+       previous chunk has left WRITING. With fewer engines a lane has one
+       capture register for each group.
+     - back_to_back and short_sets runs, table-entry assertion
+   * - R4
+     - ``hresetn`` rises after edge H0 and the master starts a write at H1.
+       A two-stage synchronizer kept the slave in reset until H2, so the
+       write was dropped with an OKAY response.
+     - serious
+     - The register file takes ``hresetn`` directly as a synchronous reset,
+       and only its copy into ``clk`` is synchronized. ``hresetn`` has the
+       AHB port budget.
+     - ahb and resets runs, write then read back in the first cycle after
+       ``hresetn``
+   * - R5
+     - A broadcast activation pin fed both a lane register and a through
+       path. At 430 ps arrival the through path had 0 ps. At 320 ps the
+       partition passed, but the end partition failed flat timing.
+     - serious
+     - Activations and build control are registered at each partition's
+       inner edge and forwarded from that register. Row valid and read slot
+       ride in every code slot, so own-slot and through pins are separate.
+     - partition sign-off with the Partition Port Budgets, flat timing
+   * - R6
+     - The outline was sized for 25,000 cells a partition. At 35,000 cells
+       a partition at 63% needs about 93.6 um by 125 um, and eight of them
+       filled the whole 780-um width.
+     - serious
+     - The first outline is sized from 35,000 and 30,000 cells, about
+       810 um by 135 um with partitions of about 90 um by 130 um, and is set
+       again from the first synthesis (Tile Specification, section 7).
+     - utilization script at the first placement, outline fixed at RTL
+       freeze
+   * - R7
+     - The SRAM view charges 1.345 pJ on each clock edge, about 8 mW an SRAM
+       at 1.5 GHz, and the assumed 1.5 mW comes on top. The drop would be
+       judged at about five times the assumed load.
+     - serious
+     - A run-time copy of the view without the clock-pin energy, with
+       1.5 mW added to each instance. Figures that rest on it are marked as
+       estimates.
+     - power and IR runs at both levels, with the SRAM power read back from
+       the report
+   * - M1
+     - A single row. The only valid bit in the partition was at E1, so the
+       gated E3 and E4 registers loaded a cycle early with wrong data.
+     - minor
+     - Each partition keeps its own row-valid pipeline for its read enables
+       and clock gates.
+     - stalls run, single rows between idle cycles
+   * - M2
+     - With two engines a partition takes three more cycles, so five added
+       stations would give 14 cycles.
+     - minor
+     - The station allowance is 5, 4 and 2 cycles for 8, 4 and 2 engines
+       (Tile Specification, section 10).
+     - latency figure of the workload run for the value of ``ENGINES`` in
+       use
+   * - M3
+     - The kit's behavioural SRAM model has single-port pins and ORs each
+       write into the old word.
+     - minor
+     - The project's own model, written from the Liberty pins, with plain
+       overwrite.
+     - table-entry assertion on the second and later rebuilds of each slot
+       in the workload and short_sets runs
+   * - S1
+     - Set 5 is active with 40 rows accepted, chunk 6 is ready and the
+       activation source waits at chunk 7. ``rst_n`` pulses alone. The
+       weight buffer replays set 5 while the activation source sends chunk
+       7, and no port carries a chunk number.
+     - serious
+     - After a core reset both streams restart from the oldest set whose
+       ``ps_last`` was not accepted, with that set's chunk, and the
+       accumulator discards that set's partial rows (Interface
+       Specification, section 8).
+     - resets run with independent source and accumulator models
+   * - S2
+     - The core reset, asserted asynchronously into logic with a synchronous
+       reset, reached the queue's read pointer and its count on different
+       edges and presented an old row.
+     - serious
+     - The synchronizer's output passes through two plain ``clk`` flops
+       before the core uses it, so assertion is synchronous as well. The two
+       edges are included in the minimum reset length (Tile Specification,
+       section 6.3).
+     - resets run, a core reset a fraction of a cycle before an edge with
+       rows queued and ``ps_ready`` high

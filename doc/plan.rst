@@ -1,0 +1,720 @@
+.. ----------------------------------------------------------------------
+.. plan.rst    Tile specification, floorplan and clocking
+.. ----------------------------------------------------------------------
+
+==============================
+Pibgorn-LGT Tile Specification
+==============================
+
+1. Design
+=========
+
+Pibgorn-LGT is the ternary-weight lookup-table GEMM tile of an LLM
+inference accelerator. It is built in ASAP7 and runs at 1.5 GHz at the
+slow corner (SS, 0.63 V, 100 C). Weights are ternary and arrive packed four
+to a 7-bit code. For each 256-element chunk of activations the tile builds
+64 tables, one for each group of four elements, and each table holds the 41
+canonical signed sums of its group for a batch of six tokens. A weight row
+then costs 64 table reads, a negation by each code's sign, and a 64-input
+sum for each token. One row of 256 weights enters each cycle as 64 codes,
+and one row of six saturated 16-bit partial sums leaves each cycle.
+
+The tile sits in a compute column between the weight buffer (south) and the
+accumulator block (north), and the chip holds 64 of them. It has two
+levels. Eight identical hardened partitions (``lgt_part``) are placed in
+one row, four on each side of the top logic (``lgt_tile``) at the centre.
+The ports and registers are specified in the Interface Specification. The
+buses between the centre and the partitions are specified in the Bus Plan,
+and the port budgets of a partition in the Partition Port Budgets.
+
+The main figures of the design are given below. They are design values
+derived in this document. Measured figures are recorded in runs/.
+
+=============================  ==========================  ==================
+Item                           Design value                Target
+=============================  ==========================  ==================
+Core clock ``clk``             1.5 GHz (667 ps)            1.5 GHz
+Fabric clock ``hclk``          1.0 GHz, asynchronous       1.0 GHz
+Row rate                       1 row a cycle               1 row a cycle
+Shortest set at full rate      80 rows                     96 rows
+Latency, codes to sums         8 cycles                    13 cycles
+Rebuild, first beat to ready   79 cycles                   96 cycles
+Output queue                   16 rows
+Outline                        about 810 um by 135 um      aspect 6:1
+Partition                      about 90 um by 130 um       63% utilization
+SRAM macros                    64 (8 a partition)
+Static IR drop                 1% partition, 2% top        3% a rail
+=============================  ==========================  ==================
+
+2. Names and modes
+==================
+
+The names below are used by every document, script and constraint of the
+project.
+
+============================  ==============================================
+Item                          Name
+============================  ==============================================
+Levels                        ``lgt_tile`` (top), ``lgt_part`` (partition)
+Partition instances           ``u_part_w0`` to ``u_part_w3``,
+                              ``u_part_e0`` to ``u_part_e3``
+Instance position ``p``       0 next to the centre, 3 at the end
+Core clock and reset          ``clk``, ``rst_n`` (active low)
+Fabric clock and reset        ``hclk``, ``hresetn`` (active low)
+Synchronized core reset       ``core_reset`` (active high)
+Modes                         ``func``, ``shift`` (200 MHz, ``scan_en`` = 1)
+Sizing parameter              ``ENGINES`` of ``lgt_part`` (8, 4 or 2)
+============================  ==============================================
+
+3. Function and encoding
+========================
+
+3.1 Weight codes
+----------------
+
+A group holds four consecutive elements with weights w0 to w3 in element
+order. Its code is the balanced-ternary value
+u = 27·w0 + 9·w1 + 3·w2 + w3. The index is \|u\| (0 to 40) and the sign bit
+is set when u is negative. Every positive u therefore has +1 as its first
+nonzero weight, and the 41 canonical sums are zero and the 40 sign patterns
+that begin with +1. This mirror symmetry halves each table. Indices 41 to 63
+are illegal. The top replaces such a code by index 0 and sign 0 ahead of the
+E0 register, so the group contributes zero, and counts it. The bit layout of
+codes, activations and sums at the ports is given in the Interface
+Specification, section 3.
+
+3.2 Tables
+----------
+
+Table entry j of a group, for token t, is the sum over the four elements of
+digit i of +j times activation i of token t, where
+j = 27·d0 + 9·d1 + 3·d2 + d3. Entry 0 is zero. A lookup returns the entry,
+negated when the sign bit is set.
+
+The widths of the intermediate values follow from INT8 activations and are
+listed below.
+
+=========================  ======  =======================================
+Value                      Bits    Range
+=========================  ======  =======================================
+Table entry                10      -512 to 511
+Signed lookup value        11      -512 to 512
+Partition sum (8 groups)   14      -4,096 to 4,096
+Tile sum (64 groups)       17      -32,768 to 32,768
+Output                     16      tile sum saturated to -32,768 to 32,767
+=========================  ======  =======================================
+
+An SRAM word holds token t's entry in bits 10t+9 to 10t, and bits 63 to 60
+are written as zero. The word address is the slot bit above the 6-bit index.
+
+4. Hierarchy, units and row pipeline
+====================================
+
+4.1 Units
+---------
+
+The units and the modules that hold them are listed below.
+
+===========================  ==========  =====================================
+Unit                         Level       Modules
+===========================  ==========  =====================================
+Weight-code input            top         ``lgt_code_input``
+Activation input and split   top         ``lgt_act_input``
+Builder lanes                partition   ``lgt_builder_lane``
+Lookup engines               partition   ``lgt_lookup_engine``, ``lgt_table_ram``
+Partition adder tree         partition   ``lgt_part_tree``
+Top reduction                top         ``lgt_reduce``
+Output queue                 top         ``lgt_out_queue``
+Sequencer                    top, clk    ``lgt_sequencer``
+Register file                top, hclk   ``lgt_regfile``, ``lgt_snapshot_cdc``
+Wrappers                     both        ``lgt_clock_gate``, ``lgt_sync``,
+                                         ``lgt_reset_sync``
+===========================  ==========  =====================================
+
+A partition contains eight lookup engines, each with a two-port 128 by 64
+SRAM (``fakeregfile_128x64`` behind ``lgt_table_ram``) that holds two
+64-word table slots, eight builder lanes and the partition adder tree. The
+top contains the input registers, the code and activation distribution, the
+top reduction, the output queue, the sequencer and the AHB-Lite register
+file.
+
+The kit's behavioural model of the SRAM has single-port pins and ORs each
+write into the old word. The project uses its own simulation model, written
+from the Liberty pins, with plain overwrite. A read and a write of the same
+address on one edge return the old word, and the design never relies on it
+(section 5.4). ``wmask_in`` is driven to all ones.
+
+4.2 Group assignment
+--------------------
+
+Side s (west 0, east 1), position p and engine e own group 2·(8p+e)+s.
+The west side therefore takes activation elements 0 to 3 of every beat and
+the even codes, and the east side elements 4 to 7 and the odd codes. Lane e
+of the partition at position p captures beat b = 8p+e of its side. Because
+the partitions are identical, a partition learns which beats are its own
+from a beat-valid bit of the build-control bus, and the low three bits of
+the beat index select the lane. The code bus of a side carries the 32 codes
+of its groups as four slots of eight codes.
+
+4.3 Row pipeline
+----------------
+
+The row pipeline is given below as the edge at which each register loads,
+counted from the edge E0 that accepts the weight-code beat.
+
+====  ==============================================  =====================
+Edge  Register                                        Place
+====  ==============================================  =====================
+E0    weight-code input register, row valid, last,    top, south of centre
+      read slot
+E1    partition code register (58 bits)               partition, inner edge
+E2    SRAM read address sampled, sign delayed         partition, logic column
+E3    signed entry, 6 x 11 bits an engine             partition, logic column
+E4    partition sum, 6 x 14 bits                      partition, inner edge
+E5    partition sum inputs, 8 x 84 bits               top, centre
+E6    tile sum, 6 x 17 bits                           top, centre
+E7    saturated row written to the output queue       top, north of centre
+====  ==============================================  =====================
+
+When the queue is empty the row becomes the head at E7, and ``ps_valid`` is
+high after E7 and sampled at E8. The latency is therefore 8 cycles against
+the limit of 13. The five spare cycles are the allowance for stations that
+timing may need on the long buses. Each station that is added goes into
+this table and into the Bus Plan, and the ordering margin of section 5.4 is
+checked again.
+
+The top keeps a valid and last shift register from E0 to E7 that qualifies
+the returned sums, so the top never stalls the row pipeline. Each partition
+keeps its own row-valid pipeline (v1 for the code register, v2, v3) only for
+its read enables and clock gates. The E2 registers are gated by v1, the E3
+registers by v2 and the E4 registers by v3.
+
+5. Build pipeline, table slots and flow control
+===============================================
+
+5.1 Build pipeline
+------------------
+
+Chunk k is built into slot k mod 2 (SRAM address bit 6), and the rows of set
+k read that slot. Sets and chunks are counted from the end of a core reset.
+An activation beat b is accepted at edge A\ :sub:`b` into the top
+activation register, together with its build-control fields (beat valid,
+beat index, write slot and the partition reset). The build timing of beat b
+at position p is given below.
+
+========================  =====================================================
+Edge                      Event
+========================  =====================================================
+A\ :sub:`b`               beat in the top activation and build registers
+A\ :sub:`b` + p + 1       beat in the activation register of position p
+C = A\ :sub:`b` + p + 2   lane e = b mod 8 of position p captures the group
+C + 1 + j                 entry j (0 to 40) in the lane's write register
+C + 2 + j                 SRAM samples the write of entry j
+========================  =====================================================
+
+A lane therefore writes its last entry 44 + p edges after its beat was
+accepted. Beat 31 is the last beat and belongs to position 3, so the last
+write of a chunk is sampled at A\ :sub:`31` + 47 at the latest, whatever
+gaps the activation source leaves. The sequencer holds the chunk in the
+writing state for 48 edges after beat 31 and then marks the slot ready.
+
+With one beat a cycle, A\ :sub:`31` = A\ :sub:`0` + 31, the last write is
+sampled at A\ :sub:`0` + 78 and the slot is ready at A\ :sub:`0` + 79. The
+rebuild is thus complete 79 cycles after its first beat, against the limit
+of 96, and the first row of the set can be accepted at A\ :sub:`0` + 80.
+
+A station added to the activation and build-control path moves every write
+one edge later, and the writing time grows by one edge with it.
+
+5.2 Slot states
+---------------
+
+A slot is in one of the five states below.
+
+==========  ==================================  ===================================
+State       Entered                             Left
+==========  ==================================  ===================================
+EMPTY       at reset, or when the row with      when beat 0 of its chunk is
+            ``wc_last`` of its set is accepted  accepted
+RECEIVING   with beat 0 of its chunk            when beat 31 is accepted
+WRITING     with beat 31 of its chunk           48 edges later
+READY       48 edges after beat 31              when the first row of its set
+                                                is accepted
+ACTIVE      with the first row of its set       when the row with ``wc_last``
+                                                is accepted
+==========  ==================================  ===================================
+
+5.3 Admission
+-------------
+
+The builder works on one chunk at a time, because each lane has one capture
+register and each SRAM one write port. Beat 0 of a chunk is accepted only
+when its slot is EMPTY, no slot is WRITING and the other slot is not
+RECEIVING. Beats 1 to 31 are accepted while the slot is RECEIVING. A row is
+accepted only when the slot of the current set is READY or ACTIVE and a
+credit is free (section 5.5). Both ready outputs also need ``CTRL.ENABLE``
+as the core sees it and ``core_reset`` low. They are decoded from registered
+state only and never from the valid inputs.
+
+5.4 Ordering of the SRAM ports
+------------------------------
+
+The two ports of an SRAM are ordered by timing, and no arbitration is
+built. A slot becomes EMPTY at the edge X that accepts the row with
+``wc_last`` of its set, and that row reads the slot at X + 2, the last read
+of the set. Beat 0 of the next chunk for the slot is accepted at X + 1 at
+the earliest, and its first write is sampled four edges after that, at
+X + 5. A write therefore never reaches a slot that a row in flight can
+still read, with a margin of three edges. In the other direction the first
+row of a set is accepted one edge after the slot is READY, at least
+A\ :sub:`31` + 49, and reads at A\ :sub:`31` + 51, four edges after the last
+write.
+
+A station added to the code path ahead of E2 uses one edge of the three.
+Stations that would use all three must be matched by stations on the
+activation and build-control path. The testbench asserts at every SRAM that
+no read and write with the same slot bit are sampled on one edge, and that
+no read of a slot is sampled between the first write of a chunk into it and
+the edge at which it becomes READY.
+
+5.5 Credits and output queue
+----------------------------
+
+The top never stalls the row pipeline, so every row in flight must find a
+place in the output queue. A row holds a credit from the edge that accepts
+it until the edge at which its sum is taken at ``ps_valid`` and
+``ps_ready``. A row is accepted only when fewer than 16 rows hold credits,
+and the queue has 16 entries, so it can never overflow.
+
+The depth follows from the credit loop. With ``ps_ready`` high, a row taken
+at E8 frees its credit in the count register, and a new row can use it at
+the next edge. At one row a cycle, the rows accepted in the last L cycles
+hold credits, where L is the latency, so the count must be allowed to reach
+L and the number of credits must be at least L + 1. That is 9 for the
+present 8 cycles and 14 when all five spare cycles are used. A depth of 16
+is the next power of two and covers the limit of 13 cycles with two rows to
+spare. When ``ps_ready`` falls, the rows in flight and the queue together
+hold at most 16 rows, and ``wc_ready`` falls once all credits are taken.
+
+5.6 Sustained rate
+------------------
+
+While set k is active, chunk k+1 is built into the other slot. That slot
+was freed at the edge X that accepted the last row of set k-1, so beat 0 of
+chunk k+1 can be accepted at X + 1 and the slot is ready at X + 80. Set k
+starts at X + 1 and keeps one row a cycle, and its successor can start at
+X + 81 without a gap when set k has at least 80 rows. Sets of 96 rows, the
+size at which the rate is specified, leave 16 cycles for gaps in the
+activation source. Shorter sets stall the rows until the next chunk is
+ready.
+
+5.7 Enable
+----------
+
+``CTRL.ENABLE`` low holds ``wc_ready`` and ``act_ready`` low and lets the
+rows in flight drain, with ``ps_valid`` working as usual. A partly received
+chunk is kept in the RECEIVING state and continues with its next beat once
+the enable returns, and a chunk in WRITING becomes READY as usual.
+
+6. Clocks, resets, crossings and scan
+=====================================
+
+6.1 Clocks
+----------
+
+``clk`` runs the datapath, the sequencer and the partitions. ``hclk`` runs
+the register file and the fabric half of the crossings only. In shift mode
+both clocks run at 200 MHz (5,000 ps). Setup uncertainty is 20 ps and hold
+uncertainty 8 ps in every mode.
+
+6.2 Resets
+----------
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer (``lgt_reset_sync``) whose first two flops clear
+asynchronously. Its output passes through two plain ``clk`` flops before
+the core uses it, so that ``core_reset`` is asserted and released
+synchronously. Without them an assertion a fraction of a cycle before an
+edge could reach the queue's read pointer and its count on different edges
+and present an old row. ``rst_n`` reaches only the clear pins of the two
+synchronizer flops. The synchronizer resolves its release, so the path from
+the port carries a false path. The core logic takes ``core_reset`` as a
+synchronous reset, and datapath registers have no reset. The partitions
+receive ``core_reset`` as the reset bit of the build-control bus,
+registered at every hop.
+
+``hresetn`` is released in step with ``hclk`` by the fabric, as AHB
+requires. The register file takes it directly as a synchronous reset and
+can accept a transfer in the first cycle after it ends. Its copy into
+``clk`` goes through a two-stage synchronizer, and so does the copy of
+``core_reset`` into ``hclk``.
+
+A core reset alone sets both slots EMPTY, clears the pipeline valid bits,
+the queue, the credits and the core counters, and holds ``wc_ready``,
+``act_ready`` and ``ps_valid`` low. The register file keeps its values. A
+fabric reset alone returns the registers to their reset values, so
+``CTRL.ENABLE`` falls and the core drains, and the core counters keep
+counting. Each handshake between the domains is also cleared by the other
+domain's reset, synchronized, so that neither side can be left half way.
+The effect at the ports is specified in the Interface Specification,
+section 8.
+
+6.3 Minimum reset lengths
+-------------------------
+
+A reset must last until every clock, pipeline and handshake that it clears
+has seen it. The edges that each reset needs are counted below from the
+edge at which it is first seen.
+
+=============================================  ==============
+Step of a core reset (``rst_n``)               Edges needed
+=============================================  ==============
+``core_reset`` through the two plain flops     2 clk
+Sequencer, queue, credits, top valid bits      1 clk
+Partition reset bit to position 3              5 clk
+Lanes and row-valid pipeline of position 3     1 clk
+Copy into ``hclk``, one edge of phase          3 hclk
+Fabric half of the snapshot handshake          1 hclk
+=============================================  ==============
+
+The sequencer and the partition reset run in parallel, so the longest
+chain in the core is 2 + 5 + 1 = 8 ``clk`` edges. The fabric side needs
+3 + 1 = 4 ``hclk`` edges after ``core_reset`` rises. ``rst_n`` must be low
+for at least 16 ``clk`` cycles and at least 8 ``hclk`` cycles, twice each
+need.
+
+=============================================  ==============
+Step of a fabric reset (``hresetn``)           Edges needed
+=============================================  ==============
+Register file, synchronous                     1 hclk
+Copy into ``clk``, one edge of phase           3 clk
+Core enable and core half of the handshake     1 clk
+=============================================  ==============
+
+The fabric side needs 1 ``hclk`` edge and the core side 4 ``clk`` edges.
+``hresetn`` must be low for at least 8 ``hclk`` cycles and at least 16
+``clk`` cycles, which leaves at least four times each need. Both figures
+apply to each reset at once, so that the limit also holds when the clocks
+run at other rates, as in shift mode.
+
+6.4 Restart after a core reset
+------------------------------
+
+The tile carries no chunk numbers at its ports. After a core reset both
+upstream streams must restart from the oldest set whose ``ps_last`` was not
+accepted, the weight codes with the first row of that set and the
+activations with beat 0 of that set's chunk. The accumulator discards the
+partial rows of that set. Without this rule a weight buffer that replays
+set 5 could meet an activation source that continues with chunk 7, and the
+tile would pair them without any error.
+
+6.5 Crossings
+-------------
+
+The crossings between the two clocks are listed below. Every one carries a
+maximum delay of one destination period with clock latency ignored, and a
+false path for hold.
+
+==========================  ===============  ==============================
+Signal                      Direction        Structure
+==========================  ===============  ==============================
+``CTRL.ENABLE``             hclk to clk      two-stage synchronizer
+``STATUS.ENABLE_SEEN``      clk to hclk      two-stage synchronizer
+``hresetn`` copy            hclk to clk      two-stage synchronizer
+``core_reset`` copy         clk to hclk      two-stage synchronizer
+``STATUS.IDLE``             clk to hclk      two-stage synchronizer
+Snapshot request            hclk to clk      two-stage synchronizer
+Snapshot acknowledge        clk to hclk      two-stage synchronizer
+Snapshot data, 129 bits     clk to hclk      held registers, copied on
+                                             acknowledge
+==========================  ===============  ==============================
+
+The snapshot handshake is a four-phase level handshake that the fabric side
+runs continuously. The core side captures the counters and the
+illegal-code flag into held registers when it sees the request and then
+raises the acknowledge. The fabric side copies them when it sees the
+acknowledge. The held registers have no reset and change only at a capture,
+so a copy that follows an acknowledge seen late, after a core reset, still
+reads one complete capture.
+
+Each of the four level changes of a round is seen by the other side after
+at most three edges and answered at the next, four edges in all. A round
+therefore takes 8 ``clk`` and 8 ``hclk`` edges, about 14 ``hclk`` cycles at
+the functional rates. A value is copied at most 4 ``hclk`` cycles after its
+capture and replaced one round later, so a read returns data at most about
+19 ``hclk`` cycles old, within the bound of the Interface Specification,
+section 7.
+
+6.6 Scan and clock gating
+-------------------------
+
+Every flop except the synchronizer flops is a scan flop. The 40 chains each
+belong to one clock domain. Chains 4p+i (i = 0 to 3) belong to partition
+instance p, counted in the order ``u_part_w0`` to ``u_part_w3``,
+``u_part_e0`` to ``u_part_e3``. Chains 32 to 38 are the top's ``clk``
+chains and chain 39 the top's ``hclk`` chain. A chain holds at most about
+1,000 flops, which leaves room for about 4,000 flops a partition and 7,000
+in the top's ``clk`` domain. The scan outputs are tied low in the RTL until
+the chains are stitched.
+
+Clock gates are ICG cells (``ICGx2_ASAP7_75t_L`` behind ``lgt_clock_gate``)
+with their test pin on ``scan_en``. They gate the builder lanes, the engine
+and partition tree registers, and the top reduction and queue. The SRAM
+read and write enables are forced low while ``scan_en`` is high.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline follows from the area of a partition at 63% utilization, the
+centre slab, the channels and the clock strip, at an aspect of 6:1. Cell
+area is taken as 0.145 um² a cell on average. In the 0.27-um rows
+of the library that is a cell about 0.54 um wide, between a two-input NAND
+(0.32 um) and a scan flop (1.35 um). The SRAM is 8.36 um by 33.6 um. The
+areas that follow from the planning estimates of 35,000 cells a partition
+and 30,000 at the top are given below.
+
+==================================  ==================  ==================
+Item                                Partition           Centre slab
+==================================  ==================  ==================
+Cells                               35,000              30,000
+Cell area                           5,075 um²           4,350 um²
+SRAM area                           2,247 um² (8)       0
+Core area at 63%                    11,622 um²          6,905 um²
+Size chosen                         90 um by 130 um     56 um by 130 um
+Utilization at that size            62.6%               59.8%
+==================================  ==================  ==================
+
+The width of the outline is made up as below. The height is the partition
+height of 130 um and the clock strip of 5 um, 135 um in all, and
+810 um / 135 um gives the aspect of 6:1.
+
+=====================  =====  ===========
+Item                   Count  Width (um)
+=====================  =====  ===========
+Partitions             8      720
+Centre slab            1      56
+Channels               8      32
+Margins at the ends    2      2
+Total                         810
+=====================  =====  ===========
+
+The far edge of an end partition lies 28 + 4 + 4 · 90 + 3 · 4 = 404 um from
+the centre. The outline is set again from the first synthesis and fixed at
+RTL freeze.
+
+7.2 Arrangement
+---------------
+
+The partitions sit in one row with four on each side of the centre slab,
+which holds the top logic. East instances are mirrored about the vertical
+axis, so every partition has an inner edge towards the centre and an outer
+edge. Channels of 4 um (at most 12 um) separate the partitions and the slab
+and hold only the straight connections between facing pins, the tie cells
+for unused partition inputs and the top power grid. A clock strip of 5 um
+along the north edge belongs to the top and carries the clock trunk,
+``scan_en`` and the scan chains.
+
+In the centre slab the code fan-out takes the south half, and the
+activation split, the reduction tree and the output queue take the north
+half, so that the three do not crowd one region.
+
+In a partition the eight SRAMs form four pairs. The two SRAMs of a pair
+face a shared logic column with their pin edges, the one to the left of the
+column mirrored, and their engines and lanes are placed in that column. Two
+pairs are stacked on each logic column, so a partition has two logic
+columns that run its full height, about 45 um apart. The through buses are
+repeated in these columns.
+
+7.3 Pins
+--------
+
+Weight-code pins lie on the south edge of the centre slab. Activation,
+partial-sum, AHB, clock, reset and scan pins lie on its north edge. The
+slab spans 377 um to 433 um of the 810-um edges, so all of them fall within
+the middle third (270 um to 540 um). Tile pins are on M5 and M7 at every
+second track, which gives about 18 pins a micron.
+
+=================  ======  ===================
+Tile edge          Pins    Length needed (um)
+=================  ======  ===================
+North              656     36
+South              451     25
+=================  ======  ===================
+
+A partition has its code, sum, activation and build-control pins on its
+inner and outer edges, and its clock and scan pins on its north edge. Codes
+lie in the lower half, and activations and sums in the upper half. A
+through bit enters and leaves within one pin position, so that neighbours
+connect straight across a channel. The pin order is given in the Bus Plan,
+sections 3 and 4.
+
+7.4 Layers
+----------
+
+The routing layers are assigned as below. SRAMs block M1 to M4, so the
+through buses cross them on M6.
+
+==============  =================  ================================
+Region          Signal layers      Power
+==============  =================  ================================
+Partition       M1 to M6           M1 and M2 rails, M5 and M6 straps
+Top             M1 to M7           M7 straps, M8 and M9 mesh
+==============  =================  ================================
+
+8. Long buses
+=============
+
+Every bus between the centre and a partition feeds through the partitions
+nearer the centre, because the end partitions sit behind three partitions
+that own M1 to M6. The code and sum buses are combinational through a
+partition and made of buffers only, so the end partition is one cycle from
+the centre in each direction. A partition takes its own slot and passes the
+others on shifted by one slot. The activation and build-control buses are
+registered at every partition's inner edge and forwarded from that
+register, because one pin cannot carry both a capture budget and a through
+budget.
+
+The stations, routes, layers and repeaters of every bus, and the path
+budget of the end partition (667 ps), are given in the Bus Plan. The port
+budgets that follow from it are given in the Partition Port Budgets.
+
+9. Power
+========
+
+Each partition has M1 and M2 rails and M5 and M6 straps, and its M6 straps
+are its power pins. The top drops M7 straps onto them and carries an M8 and
+M9 mesh. The mesh is fed at assumed bump points on M9, and that assumption
+is stated in the Integration Notes. The static drop limit of 3% a rail is
+split into 1% inside a partition and 2% at the top, because the drops of
+the two levels add.
+
+Each SRAM is taken at 1.5 mW, 96 mW for the 64 macros. The kit's Liberty
+view of the SRAM charges 1.345 pJ on every clock edge, about 8 mW an SRAM at
+1.5 GHz, which would judge the drop at about five times the assumed load.
+Power and drop are therefore computed with a run-time copy of the view
+whose clock-pin energy is removed, and 1.5 mW is added to each instance.
+The timing arcs are unchanged. Every power and drop figure that rests on
+this view or on the project's own SRAM model is an estimate. Power figures
+are recorded in runs/.
+
+10. Size
+========
+
+``ENGINES`` is the number of lookup engines and builder lanes in a
+partition. It is 8, and 4 or 2 are accepted once synthesis gives the area.
+With fewer engines each engine and lane serves several SRAMs, and a lane
+holds one capture register for each group that it serves. The figures that
+change with ``ENGINES`` are listed below.
+
+=======  ====================  ============  =========  ================
+ENGINES  SRAMs an engine       Row interval  Latency    Station
+         serves                (cycles)      (cycles)   allowance
+=======  ====================  ============  =========  ================
+8        1                     1             8          5
+4        2                     2             9          4
+2        4                     4             11         2
+=======  ====================  ============  =========  ================
+
+With 4 or 2 engines an engine reads its SRAMs in turn, which costs one or
+three of the spare cycles, and the lanes' writing time grows in proportion.
+The sequencer's writing time (section 5.1) is then set from the lane
+schedule of the value in use, and the ordering margin of section 5.4 is
+checked again. The rate of one row a cycle is met only with 8 engines.
+
+Cells are counted at the first synthesis and the parameter is set to come
+nearest the estimate. No logic is added to reach a size. The counts are
+given below, and the synthesized counts are recorded in runs/.
+
+=========================  =============================  =============================
+Source                     Cells a partition              Cells at the top
+=========================  =============================  =============================
+Planning estimate          35,000                         30,000
+Count by unit              25,000                         15,000
+First synthesis            to be filled from the run      to be filled from the run
+=========================  =============================  =============================
+
+11. Verification and sign-off
+=============================
+
+11.1 Testbench
+--------------
+
+A reference model of the function comes before the RTL. The self-checking
+testbench ``lgt_tile_tb`` runs at the top level, tests every partition
+where it stands, and is written from this specification and the Interface
+Specification. It compares every partial-sum row and its ``ps_last`` with
+the reference model, in order. Its runs are listed below, and they are
+made on the RTL and on the netlists.
+
+=============  ===================================================================
+Run            Stimulus and checks
+=============  ===================================================================
+workload       Sets of 96 rows with both sources always valid and ``ps_ready``
+               high. Prints ``FIGURE rows_per_kcycle`` and
+               ``FIGURE latency_cycles`` and writes the activity for power.
+stalls         Random gaps in both sources, random ``ps_ready`` low periods and
+               single rows between idle cycles. Credits and queue never overflow.
+short_sets     Sets of 1 to 95 rows, many shorter than 41. Rows wait for the next
+               chunk, and every table entry is checked.
+back_to_back   From reset with both sources always valid and chunks back to
+               back. Slot admission and every table entry.
+illegal        Indices 41 to 63 in random places. Zero contribution, the
+               ``ILLEGAL`` counter and the ``ERROR`` flag with write to clear.
+enable         ``CTRL.ENABLE`` cleared and set during sets and chunks. Rows
+               drain and a partly received chunk is kept.
+resets         Each reset alone and both together, in mid-traffic, at the
+               minimum lengths, from random start states and in each cycle of a
+               snapshot round, with an access in the first cycle after each
+               reset. Independent source and accumulator models follow the
+               restart rule of section 6.4. A core reset a fraction of a cycle
+               before an edge with rows queued and ``ps_ready`` high.
+ahb            Every register, reset values, every ``hsize``, unmapped
+               addresses, writes to read-only registers, back-to-back write
+               and read, and a transfer in the first cycle after ``hresetn``.
+=============  ===================================================================
+
+The workload run measures ``rows_per_kcycle`` as the rows accepted times
+1,000 over the cycles from the first to the last accepted row, and
+``latency_cycles`` as the largest number of cycles over all rows from the
+edge that accepts a row's codes to the first edge at which its sum is
+presented. The limits are 1,000 rows a kilocycle and 13 cycles.
+
+Two assertions are active in every run. The table-entry assertion compares every
+SRAM write of all 64 SRAMs with the reference model. The SRAM-ordering
+assertion is the check of section 5.4. The stream handshake rules of the
+Interface Specification, section 4, are also asserted.
+
+11.2 Own checks
+---------------
+
+The project's own scripts cover the targets that the sign-off command does
+not measure. They are listed below.
+
+=====================================  =========================================
+Check                                  Scope
+=====================================  =========================================
+Scan shift simulation                  every chain, both clock domains
+Four-state simulation                  no control output unknown after reset
+Flat timing                            both levels, extracted parasitics
+Floorplan and scan targets             utilization, keep-outs, pin sides,
+                                       macro orientation, chains, layers
+Bus plan conformance                   placed design against the Bus Plan
+Cell mix                               SLVT share at most 32% of cells
+Clock tree                             skew and insertion delay
+Clock-path slew                        every clock-tree pin, each corner and
+                                       mode, where the constraints limit it
+=====================================  =========================================
+
+11.3 Sign-off
+-------------
+
+Each level (``lgt_part`` and ``lgt_tile``) is signed off with the project's
+sign-off command, and only its pass counts. It checks the testbench on RTL
+and netlists, coverage and mutants, equivalence, the crossings, timing in
+both modes at the slow and fast corners, the port budgets, the physical
+checks and the static drop. The design is signed off when every level
+passes and the own checks pass. Until then each miss is listed with its
+figure. Results are recorded in runs/.
