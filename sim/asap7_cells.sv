@@ -1,0 +1,27 @@
+// ----------------------------------------------------------------------
+// asap7_cells.sv    Behavioural models of standard cells used
+// ----------------------------------------------------------------------
+
+// ----------------------------------------------------------------------
+// ICGx2_ASAP7_75t_L
+// ----------------------------------------------------------------------
+
+module ICGx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // transparent while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
