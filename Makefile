@@ -1,0 +1,137 @@
+# ----------------------------------------------------------------------
+# Makefile    Partition and tile build
+# ----------------------------------------------------------------------
+
+THREADS ?= 4
+BUILD   := build
+
+include tools/tools.mk
+
+export FLOW_DIR := $(CURDIR)/flow
+export THREADS
+
+.DEFAULT_GOAL := part-place
+.DELETE_ON_ERROR:
+.PHONY: FORCE part part-synth part-floorplan part-pdn part-scan part-place part-abstract part-picture part-clean
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage's stamp holds a hash of the contents of its inputs and of its
+# settings. The stamp is rewritten only when that hash changes, so a stage
+# is redone when its inputs change in content, whatever their dates.
+# Usage in a recipe: $(call stamp,FILES,WORDS)
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Runs a layout stage and notes its time: $(call layout,STAGE)
+define layout
+	@mkdir -p $(PART_DIR)/$(1)
+	@start=$$(date +%s); \
+	LEVEL_DIR=$(PART_DIR) $(PNR_RUN) $(PART_DIR)/$(1)/$(1).log flow/$(PART)/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -20 $(PART_DIR)/$(1)/$(1).log; exit 1; }; \
+	echo "$(PART) $(1) $$(( $$(date +%s) - start )) s" | tee -a $(PART_DIR)/runtimes.txt
+endef
+
+# ----------------------------------------------------------------------
+# Partition lgt_part
+# ----------------------------------------------------------------------
+
+PART     := lgt_part
+PART_DIR := $(BUILD)/$(PART)
+PART_SDC := constraints/$(PART).sdc
+PART_RTL := rtl/lgt_pkg.sv rtl/lgt_part.sv rtl/lgt_builder_lane.sv \
+            rtl/lgt_lookup_engine.sv rtl/lgt_part_tree.sv rtl/lgt_table_ram.sv \
+            rtl/lgt_clock_gate.sv
+
+PART_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl \
+               flow/$(PART)/settings.tcl
+PART_LAYOUT_WORDS := $(PNR_VERSION) THREADS=$(THREADS)
+
+part: part-abstract
+
+# Synthesis
+part-synth: $(PART_DIR)/synth/$(PART).v
+
+$(PART_DIR)/synth/stamp: FORCE
+	$(call stamp,$(PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl,$(SYNTH_VERSION) THREADS=$(THREADS))
+
+$(PART_DIR)/synth/$(PART).v: $(PART_DIR)/synth/stamp
+	@start=$$(date +%s); \
+	SYNTH_TOP=$(PART) SYNTH_RTL="$(PART_RTL)" SYNTH_SDC=$(PART_SDC) SYNTH_OUT=$(PART_DIR)/synth \
+	  $(SYNTH_RUN) > $(PART_DIR)/synth/synth.log 2>&1 \
+	  || { tail -20 $(PART_DIR)/synth/synth.log; exit 1; }; \
+	echo "$(PART) synth $$(( $$(date +%s) - start )) s" | tee -a $(PART_DIR)/runtimes.txt
+	@cat $(PART_DIR)/synth/results.txt
+
+# Floorplan: outline, memories, pins, taps
+part-floorplan: $(PART_DIR)/floorplan/$(PART).odb
+
+$(PART_DIR)/floorplan/stamp: FORCE | $(PART_DIR)/synth/$(PART).v
+	$(call stamp,$(PART_DIR)/synth/$(PART).v $(PART_DIR)/synth/$(PART).sdc $(PART_COMMON) \
+	  flow/$(PART)/floorplan.tcl flow/$(PART)/pins.tcl,$(PART_LAYOUT_WORDS))
+
+$(PART_DIR)/floorplan/$(PART).odb: $(PART_DIR)/floorplan/stamp
+	$(call layout,floorplan)
+
+# Power grid
+part-pdn: $(PART_DIR)/pdn/$(PART).odb
+
+$(PART_DIR)/pdn/stamp: FORCE | $(PART_DIR)/floorplan/$(PART).odb
+	$(call stamp,$(PART_DIR)/floorplan/$(PART).odb $(PART_COMMON) flow/$(PART)/pdn.tcl,$(PART_LAYOUT_WORDS))
+
+$(PART_DIR)/pdn/$(PART).odb: $(PART_DIR)/pdn/stamp
+	$(call layout,pdn)
+
+# Scan flops in place of the plain ones
+part-scan: $(PART_DIR)/scan/$(PART).odb
+
+$(PART_DIR)/scan/stamp: FORCE | $(PART_DIR)/pdn/$(PART).odb
+	$(call stamp,$(PART_DIR)/pdn/$(PART).odb $(PART_COMMON) flow/$(PART)/scan.tcl,$(PART_LAYOUT_WORDS))
+
+$(PART_DIR)/scan/$(PART).odb: $(PART_DIR)/scan/stamp
+	$(call layout,scan)
+
+# Placement
+part-place: $(PART_DIR)/place/$(PART).odb
+
+$(PART_DIR)/place/stamp: FORCE | $(PART_DIR)/scan/$(PART).odb
+	$(call stamp,$(PART_DIR)/scan/$(PART).odb $(PART_COMMON) flow/$(PART)/place.tcl,$(PART_LAYOUT_WORDS))
+
+$(PART_DIR)/place/$(PART).odb: $(PART_DIR)/place/stamp
+	$(call layout,place)
+
+# Abstract for the top: LEF and one Liberty view a corner
+part-abstract: $(PART_DIR)/abstract/$(PART).lef
+
+$(PART_DIR)/abstract/stamp: FORCE | $(PART_DIR)/place/$(PART).odb
+	$(call stamp,$(PART_DIR)/place/$(PART).odb $(PART_COMMON) flow/$(PART)/abstract.tcl,$(PART_LAYOUT_WORDS))
+
+$(PART_DIR)/abstract/$(PART).lef: $(PART_DIR)/abstract/stamp
+	@start=$$(date +%s); \
+	for corner in slow fast typical; do \
+	  LEVEL_DIR=$(PART_DIR) ABSTRACT_SOURCE=place ABSTRACT_CORNER=$$corner \
+	    $(PNR_RUN) $(PART_DIR)/abstract/abstract_$$corner.log flow/$(PART)/abstract.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(PART_DIR)/abstract/abstract_$$corner.log; exit 1; }; \
+	done; \
+	echo "$(PART) abstract $$(( $$(date +%s) - start )) s" | tee -a $(PART_DIR)/runtimes.txt
+
+# Picture of the placement
+part-picture: $(PART_DIR)/place/$(PART).png
+
+$(PART_DIR)/place/$(PART).png: $(PART_DIR)/place/$(PART).odb flow/common/picture.tcl
+	PICTURE_DEF=$(PART_DIR)/place/$(PART).def PICTURE_PNG=$@ \
+	  $(VIEWER_RUN) flow/common/picture.tcl > $(PART_DIR)/place/picture.log 2>&1
+
+part-clean:
+	rm -rf $(PART_DIR)
+
+# ----------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------
+
+-include flow/tile.mk

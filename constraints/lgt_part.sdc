@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------
+# lgt_part.sdc    Partition constraints, functional mode
+# ----------------------------------------------------------------------
+
+# Times in ps, loads in fF.
+
+source /opt/signoff/sdc.tcl
+
+proc port_bits {name first last} {
+  set bits {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return [get_ports $bits]
+}
+
+# ----------------------------------------------------------------------
+# Clock clk
+# ----------------------------------------------------------------------
+
+create_clock -name clk -period 666.7 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ----------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The table memory has a typical view only, which every corner reuses,
+# so its delays take 10 % either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# Functional mode: scan shift is off. Shift is timed in its own mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# ----------------------------------------------------------------------
+# Codes
+# ----------------------------------------------------------------------
+
+# Own slot, captured by the code register
+set_input_delay  {*}$outside -max 430 [port_bits code_in 0 57]
+set_input_delay  {*}$outside -min 0   [port_bits code_in 0 57]
+
+# Outer slots, passed to the next partition through buffers
+set_input_delay  {*}$outside -max 320 [port_bits code_in 58 231]
+set_input_delay  {*}$outside -min 0   [port_bits code_in 58 231]
+set_output_delay {*}$outside -max 217 [get_ports code_out*]
+set_output_delay {*}$outside -min 0   [get_ports code_out*]
+
+# ----------------------------------------------------------------------
+# Partial sums
+# ----------------------------------------------------------------------
+
+set_input_delay  {*}$outside -max 320 [get_ports psum_in*]
+set_input_delay  {*}$outside -min 0   [get_ports psum_in*]
+
+# Own sum, from the sum register
+set_output_delay {*}$outside -max 527 [port_bits psum_out 0 83]
+set_output_delay {*}$outside -min 0   [port_bits psum_out 0 83]
+
+# Sums of the outer partitions, passed through buffers
+set_output_delay {*}$outside -max 217 [port_bits psum_out 84 335]
+set_output_delay {*}$outside -min 0   [port_bits psum_out 84 335]
+
+# ----------------------------------------------------------------------
+# Activations and build control
+# ----------------------------------------------------------------------
+
+set_input_delay  {*}$outside -max 350 [get_ports {act_in* bld_in*}]
+set_input_delay  {*}$outside -min 0   [get_ports {act_in* bld_in*}]
+set_output_delay {*}$outside -max 350 [get_ports {act_out* bld_out*}]
+set_output_delay {*}$outside -min 0   [get_ports {act_out* bld_out*}]
+
+# ----------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------
+
+# The chain ends are ordinary register paths in this mode, with the
+# budget of the registered buses.
+set_input_delay  {*}$outside -max 350 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
+set_output_delay {*}$outside -max 350 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0   [get_ports scan_out*]

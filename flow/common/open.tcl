@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------
+# open.tcl    Session start: views, design, constraints
+# ----------------------------------------------------------------------
+
+# Taken from the environment (set by make):
+#   FLOW_DIR  LEVEL_DIR  THREADS
+
+source $::env(FLOW_DIR)/common/kit.tcl
+
+set level_dir $::env(LEVEL_DIR)
+
+# Layout may size the LVT scan flops once they are swapped in.
+set layout_dont_use [concat [lsearch -all -inline -not -exact $kit_dont_use SDFH*] \
+  SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL]
+
+# ----------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------
+
+# Slow for setup, fast for hold. A view for one corner alone (abstracts)
+# is read by open_corner.
+proc read_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [kit_libs $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc read_physical {} {
+  read_lef $::kit_tech_lef
+  foreach file [concat $::kit_cell_lefs $::kit_macro_lefs] {
+    read_lef $file
+  }
+}
+
+proc finish_open {sdc} {
+  read_sdc $sdc
+  source $::kit_rc_script
+  set_dont_use $::layout_dont_use
+}
+
+# ----------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------
+
+# From a netlist: the floorplan
+proc open_netlist {netlist top sdc {corners {slow fast}}} {
+  read_corners $corners
+  read_physical
+  read_verilog $netlist
+  link_design $top
+  finish_open $sdc
+}
+
+# From the database of an earlier stage
+proc open_stage {odb sdc {corners {slow fast}}} {
+  read_corners $corners
+  read_db $odb
+  finish_open $sdc
+}
+
+# Stage output: database, and a DEF for tools that can't read it
+proc save_stage {dir name} {
+  file mkdir $dir
+  write_db $dir/$name.odb
+  write_def $dir/$name.def
+}

@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------
+# report.tcl    Stage reports: area, cells, flavours, timing
+# ----------------------------------------------------------------------
+
+proc physical_only {master} {
+  expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL}}
+}
+
+# Counts and areas of the placed design, as a dict
+proc design_figures {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set figures [dict create cells 0 registers 0 ties 0 slvt 0 lvt 0 rvt 0 taps 0 \
+    cell_area 0.0 tap_area 0.0 macro_area 0.0]
+  dict set figures core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  dict set figures width     [expr {double([$core dx]) / $dbu}]
+  dict set figures height    [expr {double([$core dy]) / $dbu}]
+
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      dict set figures macro_area [expr {[dict get $figures macro_area] + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      dict incr figures taps
+      dict set figures tap_area [expr {[dict get $figures tap_area] + $area}]
+    } elseif {![physical_only $master]} {
+      dict incr figures cells
+      dict set figures cell_area [expr {[dict get $figures cell_area] + $area}]
+      if {[string match *_SL $name]} {
+        dict incr figures slvt
+      } elseif {[string match *_L $name]} {
+        dict incr figures lvt
+      } else {
+        dict incr figures rvt
+      }
+      if {[string match {DFF*} $name] || [string match {SDF*} $name]} {
+        dict incr figures registers
+      }
+      if {[$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+        dict incr figures ties
+      }
+    }
+  }
+
+  set used [expr {[dict get $figures cell_area] + [dict get $figures tap_area] + [dict get $figures macro_area]}]
+  dict set figures utilization [expr {100.0 * $used / [dict get $figures core_area]}]
+  dict set figures slvt_share  [expr {100.0 * [dict get $figures slvt] / max(1, [dict get $figures cells])}]
+  return $figures
+}
+
+# Summary, worst paths and limit checks of a stage, into DIR
+proc report_stage {stage dir} {
+  file mkdir $dir
+  set figures [design_figures]
+
+  set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  set hold_wns  [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set hold_tns  [expr {[sta::total_negative_slack_cmd min] * 1e12}]
+
+  set summary [open $dir/summary.txt w]
+  puts $summary [format "%-16s %s" stage $stage]
+  puts $summary [format "%-16s %.3f x %.3f um" outline [dict get $figures width] [dict get $figures height]]
+  puts $summary [format "%-16s %d" cells [dict get $figures cells]]
+  puts $summary [format "%-16s %d" registers [dict get $figures registers]]
+  puts $summary [format "%-16s %d" ties [dict get $figures ties]]
+  puts $summary [format "%-16s %d" taps [dict get $figures taps]]
+  puts $summary [format "%-16s %.1f um2" cell_area [dict get $figures cell_area]]
+  puts $summary [format "%-16s %.1f um2" macro_area [dict get $figures macro_area]]
+  puts $summary [format "%-16s %.1f %%" utilization [dict get $figures utilization]]
+  puts $summary [format "%-16s %.1f %% (%d cells)" slvt_share [dict get $figures slvt_share] [dict get $figures slvt]]
+  puts $summary [format "%-16s %.1f ps" setup_wns $setup_wns]
+  puts $summary [format "%-16s %.1f ps" setup_tns $setup_tns]
+  puts $summary [format "%-16s %.1f ps" hold_wns $hold_wns]
+  puts $summary [format "%-16s %.1f ps" hold_tns $hold_tns]
+  close $summary
+
+  report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $dir/setup_paths.txt
+  report_checks -path_delay max -corner slow -group_path_count 200 -format end -digits 1 > $dir/setup_ends.txt
+  report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded -digits 1 > $dir/hold_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.txt
+
+  set in [open $dir/summary.txt]
+  puts [read $in]
+  close $in
+}

@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------
+# pdn.tcl    Partition power grid, M1 to M6
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/lgt_part/settings.tcl
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+
+open_stage $level_dir/floorplan/$design.odb $level_dir/synth/$design.sdc
+
+# ----------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------
+
+# M1 and M2 rails on the rows, M5 stripes across them, and M6 stripes
+# that are the partition's power pins. The top drops M7 onto the M6
+# stripes.
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 {*}$pdn_m5
+add_pdn_stripe -grid core -layer M6 {*}$pdn_m6
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------
+# Table memories
+# ----------------------------------------------------------------------
+
+# The core M5 stripes run on over the memories and meet their M4 supply
+# pins, which cross the whole macro.
+define_pdn_grid -name memory -macro -cells $sram_master \
+  -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
+add_pdn_connect -grid memory -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage $level_dir/pdn $design
+report_stage pdn $level_dir/pdn/reports

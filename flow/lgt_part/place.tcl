@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------
+# place.tcl    Timing-driven placement and design repair
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/lgt_part/settings.tcl
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+
+open_stage $level_dir/scan/$design.odb $level_dir/synth/$design.sdc
+
+# ----------------------------------------------------------------------
+# Layers and wires
+# ----------------------------------------------------------------------
+
+# The partition routes M1 to M6; M7 and above belong to the top.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# The clock tree will run on M5 and M6, not at the platform's estimate.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------
+
+# One tie cell for each load (scan inputs, write masks, spare data bits),
+# so that none needs a buffer tree.
+repair_tie_fanout [join $kit_tie_low /]
+repair_tie_fanout [join $kit_tie_high /]
+
+# ----------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density \
+  -random_seed $place_seed
+estimate_parasitics -placement
+report_stage global $level_dir/place/reports/global
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# scan_en is held by case analysis in this mode, and its net still needs a
+# buffer tree.
+repair_design -max_wire_length $place_max_wire -case_ports
+
+# ----------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------
+
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------
+
+save_stage $level_dir/place $design
+report_stage place $level_dir/place/reports
