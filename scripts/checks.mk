@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------
+# checks.mk    Floorplan, four-state and scan shift checks
+# ----------------------------------------------------------------------
+
+.PHONY: check-floorplan-part check-floorplan-tile check-floorplan-fault \
+        check-floorplan-part-fault check-floorplan-tile-fault \
+        xcheck xcheck-fault \
+        scan-netlist-part scan-netlist-tile \
+        scan-shift-part scan-shift-tile scan-shift-part-fault scan-shift-tile-fault
+
+CHECKS_DIR    = $(BUILD)/checks
+CHECK_KIT     = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+CHECK_STAGES  = finish route groute cts place
+CHECK_LEFS    = $(addprefix --lef $(CHECK_KIT)/lef/,asap7_tech_1x_201209.lef \
+                  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+CHECK_PART_LEF = $(or $(PART_ABSTRACT),$(BUILD)/lgt_part/abstract)/lgt_part.lef
+
+# Latest placed or routed stage of a level: $(call check_latest,LEVEL,EXTENSION)
+check_latest = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(1)/$(stage)/$(1).$(2))))
+
+# Fails with a message when a file is missing: $(call check_exists,FILE,WHAT)
+check_exists = @test -n "$(1)" -a -f "$(1)" || { echo "$@: no $(2)"; exit 1; }
+
+# ----------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------
+
+check-floorplan-part:
+	$(call check_exists,$(call check_latest,lgt_part,def),placed DEF of lgt_part)
+	$(call check_exists,$(BUILD)/lgt_part/floorplan/lgt_part.def,floorplan DEF of lgt_part)
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_floorplan.py $(call check_latest,lgt_part,def) --settings flow/lgt_part/settings.tcl \
+	  $(CHECK_LEFS) --rtl rtl --floorplan $(BUILD)/lgt_part/floorplan/lgt_part.def \
+	  > $(CHECKS_DIR)/floorplan_part.log; status=$$?; cat $(CHECKS_DIR)/floorplan_part.log; exit $$status
+
+check-floorplan-tile:
+	$(call check_exists,$(call check_latest,lgt_tile,def),placed DEF of lgt_tile)
+	$(call check_exists,$(CHECK_PART_LEF),partition LEF)
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_floorplan.py $(call check_latest,lgt_tile,def) --settings flow/lgt_tile/settings.tcl \
+	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl rtl \
+	  > $(CHECKS_DIR)/floorplan_tile.log; status=$$?; cat $(CHECKS_DIR)/floorplan_tile.log; exit $$status
+
+check-floorplan-fault: check-floorplan-part-fault check-floorplan-tile-fault
+
+# The check must fail on a copy of the DEF with a pin on the wrong edge,
+# a mirrored macro, a chain that skips a flop and a wire above the top
+# layer, and name each of them.
+check-floorplan-part-fault:
+	$(call check_exists,$(call check_latest,lgt_part,def),placed DEF of lgt_part)
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/faults/break_floorplan.py $(call check_latest,lgt_part,def) $(CHECKS_DIR)/fault_part.def \
+	  --expect $(CHECKS_DIR)/fault_part.expect
+	@if python3 scripts/check_floorplan.py $(CHECKS_DIR)/fault_part.def --settings flow/lgt_part/settings.tcl \
+	  $(CHECK_LEFS) --rtl rtl --floorplan $(BUILD)/lgt_part/floorplan/lgt_part.def > $(CHECKS_DIR)/fault_part.log; \
+	  then echo "$@: the check passed a DEF with faults"; exit 1; fi
+	@while read -r line; do \
+	  grep -F -- "$$line" $(CHECKS_DIR)/fault_part.log || { echo "$@: not reported: $$line"; exit 1; }; \
+	done < $(CHECKS_DIR)/fault_part.expect
+	@echo "$@: the check failed as expected"
+
+check-floorplan-tile-fault:
+	$(call check_exists,$(call check_latest,lgt_tile,def),placed DEF of lgt_tile)
+	$(call check_exists,$(CHECK_PART_LEF),partition LEF)
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/faults/break_floorplan.py $(call check_latest,lgt_tile,def) $(CHECKS_DIR)/fault_tile.def \
+	  --expect $(CHECKS_DIR)/fault_tile.expect
+	@if python3 scripts/check_floorplan.py $(CHECKS_DIR)/fault_tile.def --settings flow/lgt_tile/settings.tcl \
+	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl rtl > $(CHECKS_DIR)/fault_tile.log; \
+	  then echo "$@: the check passed a DEF with faults"; exit 1; fi
+	@while read -r line; do \
+	  grep -F -- "$$line" $(CHECKS_DIR)/fault_tile.log || { echo "$@: not reported: $$line"; exit 1; }; \
+	done < $(CHECKS_DIR)/fault_tile.expect
+	@echo "$@: the check failed as expected"
+
+# ----------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------
+
+XCHECK_SEED ?= 1
+XCHECK_RTL   = rtl/lgt_pkg.sv $(filter-out rtl/lgt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+XCHECK_SIM   = sim/fakeregfile_128x64.sv sim/asap7_cells.sv tb/lgt_xcheck_tb.sv
+
+xcheck:
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	@printf '%s\n' $(XCHECK_RTL) $(XCHECK_SIM) > $(CHECKS_DIR)/xcheck/files.f
+	@$(SIM_RUN) -f $(CHECKS_DIR)/xcheck/files.f --top lgt_xcheck_tb --seed $(XCHECK_SEED) \
+	  > $(CHECKS_DIR)/xcheck/sim.log 2>&1; status=$$?; \
+	grep -E 'xcheck|rror' $(CHECKS_DIR)/xcheck/sim.log; \
+	test $$status -eq 0 && grep -q '^xcheck PASS' $(CHECKS_DIR)/xcheck/sim.log
+
+# The register behind ps_last loses its reset in a copy of the RTL, and
+# the testbench must see ps_last unknown.
+xcheck-fault:
+	@rm -rf $(CHECKS_DIR)/xcheck_fault
+	@mkdir -p $(CHECKS_DIR)/xcheck_fault
+	@cp -r rtl $(CHECKS_DIR)/xcheck_fault/
+	@patch -s -p1 -d $(CHECKS_DIR)/xcheck_fault < tests/faults/xcheck_no_reset.patch
+	@printf '%s\n' $(addprefix $(CHECKS_DIR)/xcheck_fault/,$(XCHECK_RTL)) $(XCHECK_SIM) \
+	  > $(CHECKS_DIR)/xcheck_fault/files.f
+	@if $(SIM_RUN) -f $(CHECKS_DIR)/xcheck_fault/files.f --top lgt_xcheck_tb --seed $(XCHECK_SEED) \
+	  > $(CHECKS_DIR)/xcheck_fault/sim.log 2>&1 || grep -q '^xcheck PASS' $(CHECKS_DIR)/xcheck_fault/sim.log; \
+	  then echo "$@: the testbench passed RTL without the ps_last reset"; exit 1; fi
+	@grep -m 3 'ps_last is' $(CHECKS_DIR)/xcheck_fault/sim.log || { echo "$@: no unknown ps_last reported"; exit 1; }
+	@grep 'xcheck FAIL' $(CHECKS_DIR)/xcheck_fault/sim.log
+	@echo "$@: the testbench failed as expected"
+
+# ----------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------
+
+SCAN_SEED   ?= 1
+SCAN_MODELS  = $(CHECK_KIT)/verilog/stdcell
+SCAN_SRAM    = sim/fakeregfile_128x64.sv
+
+# Netlist of the latest placed or routed database: $(call scan_netlist,LEVEL)
+define scan_netlist
+	$(call check_exists,$(call check_latest,$(1),odb),placed database of $(1))
+	@mkdir -p $(CHECKS_DIR)/netlist
+	@NETLIST_ODB=$(call check_latest,$(1),odb) NETLIST_OUT=$(CHECKS_DIR)/netlist/$(1).v \
+	  $(PNR_RUN) $(CHECKS_DIR)/netlist/$(1).log scripts/write_netlist.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/netlist/$(1).log; exit 1; }
+	@echo "$@: $(CHECKS_DIR)/netlist/$(1).v from $(call check_latest,$(1),odb)"
+endef
+
+# Simulation and verdict in folder DIR: $(call scan_sim,DIR), $(call scan_verdict,DIR)
+scan_sim     = $(SIM_RUN) -f $(1)/files.f --top scan_shift_tb --seed $(SCAN_SEED) > $(1)/sim.log 2>&1
+scan_verdict = python3 scripts/scan_shift.py judge --out $(1) $(1)/sim.log > $(1)/verdict.log
+
+define scan_run
+	@$(call scan_sim,$(1)) || { grep -v '^SHIFT' $(1)/sim.log | tail -20; exit 1; }
+	@$(call scan_verdict,$(1)); status=$$?; cat $(1)/verdict.log; exit $$status
+endef
+
+# A fault run must end in a verdict that names a broken chain: $(call scan_fault,DIR)
+define scan_fault
+	@if $(call scan_sim,$(1)) && $(call scan_verdict,$(1)); \
+	  then echo "$@: the simulation passed a broken chain"; exit 1; fi
+	@grep -E 'FAIL|passed' $(1)/verdict.log || { grep -v '^SHIFT' $(1)/sim.log | tail -20; exit 1; }
+	@grep -q 'never repeats scan_in' $(1)/verdict.log || { echo "$@: no broken chain reported"; exit 1; }
+	@echo "$@: the simulation failed as expected"
+endef
+
+scan-netlist-part:
+	$(call scan_netlist,lgt_part)
+
+scan-netlist-tile:
+	$(call scan_netlist,lgt_tile)
+
+scan-shift-part: scan-netlist-part
+	@python3 scripts/scan_shift.py prepare --netlist $(CHECKS_DIR)/netlist/lgt_part.v --top lgt_part \
+	  --kit $(SCAN_MODELS) --sram $(SCAN_SRAM) --seed $(SCAN_SEED) --out $(CHECKS_DIR)/scan_part
+	$(call scan_run,$(CHECKS_DIR)/scan_part)
+
+# The top runs with every partition in place, so that its 40 chains are
+# shifted end to end.
+scan-shift-tile: scan-netlist-part scan-netlist-tile
+	@python3 scripts/scan_shift.py prepare --netlist $(CHECKS_DIR)/netlist/lgt_tile.v --top lgt_tile \
+	  --part-netlist $(CHECKS_DIR)/netlist/lgt_part.v \
+	  --kit $(SCAN_MODELS) --sram $(SCAN_SRAM) --seed $(SCAN_SEED) --out $(CHECKS_DIR)/scan_tile
+	$(call scan_run,$(CHECKS_DIR)/scan_tile)
+
+# One scan input tied low in a copy of the netlist must break its chain
+scan-shift-part-fault: scan-netlist-part
+	@mkdir -p $(CHECKS_DIR)/scan_part_fault
+	@python3 tests/faults/break_chain.py $(CHECKS_DIR)/netlist/lgt_part.v $(CHECKS_DIR)/scan_part_fault/lgt_part.v
+	@python3 scripts/scan_shift.py prepare --netlist $(CHECKS_DIR)/scan_part_fault/lgt_part.v --top lgt_part \
+	  --kit $(SCAN_MODELS) --sram $(SCAN_SRAM) --seed $(SCAN_SEED) --out $(CHECKS_DIR)/scan_part_fault
+	$(call scan_fault,$(CHECKS_DIR)/scan_part_fault)
+
+scan-shift-tile-fault: scan-netlist-part scan-netlist-tile
+	@mkdir -p $(CHECKS_DIR)/scan_tile_fault
+	@python3 tests/faults/break_chain.py $(CHECKS_DIR)/netlist/lgt_tile.v $(CHECKS_DIR)/scan_tile_fault/lgt_tile.v
+	@python3 scripts/scan_shift.py prepare --netlist $(CHECKS_DIR)/scan_tile_fault/lgt_tile.v --top lgt_tile \
+	  --part-netlist $(CHECKS_DIR)/netlist/lgt_part.v \
+	  --kit $(SCAN_MODELS) --sram $(SCAN_SRAM) --seed $(SCAN_SEED) --out $(CHECKS_DIR)/scan_tile_fault
+	$(call scan_fault,$(CHECKS_DIR)/scan_tile_fault)

@@ -1,0 +1,31 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# break_chain.py    Netlist copy with one scan input tied low
+# ----------------------------------------------------------------------
+
+import re
+import sys
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: break_chain.py NETLIST COPY")
+    text = open(sys.argv[1]).read()
+
+    # The scan flop in the middle of the netlist loses its scan input
+    flops = list(re.finditer(r"^\s*SDF\w+\s+(\S+)\s*\((.*?)\);", text, re.S | re.M))
+    if not flops:
+        sys.exit(f"break_chain: no scan flops in {sys.argv[1]}")
+    flop = flops[len(flops) // 2]
+    body = flop.group(2)
+    broken = re.sub(r"\.SI\([^()]*\)", ".SI(1'b0)", body, count=1)
+    if broken == body:
+        sys.exit(f"break_chain: {flop.group(1)} has no SI connection")
+
+    start, end = flop.span(2)
+    open(sys.argv[2], "w").write(text[:start] + broken + text[end:])
+    print(f"fault: SI of {flop.group(1)} tied low")
+
+
+if __name__ == "__main__":
+    main()
