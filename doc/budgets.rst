@@ -19,19 +19,20 @@ is the arrival at the pin after the reference edge, and an output delay is
 the time required at the pin before the next reference edge. The budgets of
 the tile's own ports are given in the Interface Specification, section 2.
 
-2. Clock latency
-================
+2. Clock reference
+==================
 
-The reference edge is the clock at the registers on either side of a path.
-The top balances its registers that exchange data with the partitions
-against the partition registers, that is, against the latency to a
-partition's clock pin plus the partition's own insertion delay, which is
-the same in every instance. The partition's port delays are therefore
-given against a virtual clock of the same period whose latency is the
-partition's own insertion delay. Before the clock tree is built both clocks
-are ideal. The insertion delay is taken from the partition's clock tree run
-and recorded in runs/. Skew left after balancing falls within the 97 ps
-margin of the path budget, and flat timing checks it.
+The reference edge of every port delay is the mean arrival of ``clk`` at
+the partition's registers, which the constraints take from the sign-off
+command's ``at_mean_arrival``. Before the clock tree is built the clock is
+ideal and that arrival is zero. Once the tree is built the reference moves
+with the partition's mean insertion delay, so the budgets need no virtual
+clock and no latency figure. In the tile, the top balances its registers
+that exchange data with the partitions to the mean arrival at the
+partition registers, that is, the latency to a partition's clock pin plus
+its insertion delay, which is the same in every instance. The skew left
+after balancing falls within the 97-ps margin of the path budget, and flat
+timing across both levels checks it.
 
 3. Code bus
 ===========
@@ -78,7 +79,7 @@ partition. Through outputs need only the centre wire and the top's capture:
 
 The activation and build-control buses run from a register at one
 partition's inner edge to the register at the next partition's inner edge,
-one partition pitch (94 um). The launch needs a clock to output and a
+one partition pitch (71.28 um). The launch needs a clock to output and a
 crossing, about 100 + 110 = 210 ps, and the capture about 120 ps. Of the
 667 - 20 = 647 ps, 317 ps are left, and they are split about evenly:
 
@@ -121,7 +122,7 @@ Port group                      Bits   Input (ps)  Output (ps)  Window inside (p
 In shift mode both clocks run at 200 MHz (5,000 ps) with the same
 uncertainties, and ``scan_en`` is held at 1 by case analysis. The tester
 gives 1,000 ps at the tile's ports, and the top's repeated scan wires to the
-farthest partition, about 360 um along the clock strip, are given 500 ps.
+farthest partition, about 260 um along the clock strip, are given 500 ps.
 Every partition input therefore takes an input delay of 1,500 ps and every
 output an output delay of 1,500 ps, with minimum delays of 0 ps. That
 leaves 5,000 - 20 - 1,500 = 3,480 ps between a pin and a register, and

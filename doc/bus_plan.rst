@@ -122,15 +122,15 @@ is its mirror image. Distances are measured from the centre of the tile.
 ==============================  =========  =========  =========  =========
 Item                            p = 0      p = 1      p = 2      p = 3
 ==============================  =========  =========  =========  =========
-Inner edge (um)                 32         126        220        314
-Outer edge (um)                 122        216        310        404
+Inner edge (um)                 26         97         168        240
+Outer edge (um)                 94         165        237        308
 Code stations                   E0, E1     E0, E1     E0, E1     E0, E1
 Sum stations                    E4, E5     E4, E5     E4, E5     E4, E5
 Partitions fed through          none       p0         p0, p1     p0 to p2
 Through repeaters on the path   0          2          4          6
 Activation register edge        A + 1      A + 2      A + 3      A + 4
-Activation hop (um)             32         94         94         94
-Clock pin along the strip (um)  77         171        265        359
+Activation hop (um)             26         71         71         71
+Clock pin along the strip (um)  43         114        185        257
 ==============================  =========  =========  =========  =========
 
 E0 is the top's code register, E1 the partition's code register, E4 the
@@ -161,14 +161,14 @@ Bus                 Bits at the centre  Route                       Layers
 
 Repeaters are placed at most 60 um apart, with at least one for each
 partition crossing. A partition repeats every through bit of the code, sum,
-activation and build-control buses in its two logic columns, about 22 um
-and 67 um from its inner edge. The repeaters are therefore 45 um apart
-inside a partition and 49 um apart across a channel. In the centre slab the
+activation and build-control buses in its two logic columns, about 17 um
+and 51 um from its inner edge. The repeaters are therefore 34 um apart
+inside a partition and 37 um apart across a channel. In the centre slab the
 E0, E5 and activation registers of each side are placed towards that side's
 edge, so that their wires to position 0 stay below 60 um without a
 repeater.
 
-The channels are 4 um wide and hold only straight connections between
+The channels are 3.24 um wide and hold only straight connections between
 facing pins on the pins' layers, the tie cells for the inputs named in
 sections 3 and 4, and the top power grid. The tie cells for ``psum_in`` of
 position 3 stand at the ends of the row.
@@ -178,8 +178,8 @@ position 3 stand at the ends of the row.
 
 The ``clk`` pin lies on the north edge of the centre slab. The trunk runs
 west and east along the clock strip on M6, with clock buffers at most 60 um
-apart, and drops on M7 to each partition's clock pin in the middle of its
-north edge. The top balances its registers that exchange data with the
+apart, and drops on M7 to each partition's clock pin on its north edge,
+over the logic column nearer the inner edge. The top balances its registers that exchange data with the
 partitions against the partition registers, as the Partition Port Budgets,
 section 2, assume. ``hclk`` stays in the centre slab.
 
@@ -208,9 +208,9 @@ Margin for derating and residual skew          97               97
 Total                                          667              667
 =============================================  ===============  ===============
 
-A crossing is pin to pin through 90 um of partition and 4 um of channel
-with two repeaters. The registered buses are ordinary register-to-register
-paths of one partition pitch (94 um). The partition's port budgets that
+A crossing is pin to pin through 68.04 um of partition and 3.24 um of
+channel with two repeaters. The registered buses are ordinary
+register-to-register paths of one partition pitch (71.28 um). The partition's port budgets that
 follow from this table are derived in the Partition Port Budgets.
 
 9. Conformance

@@ -54,7 +54,7 @@ Port              Dir  Width  Clock  Function
 ``hrdata``        out  32     hclk   AHB read data
 ``scan_en``       in   1             scan shift enable
 ``scan_in``       in   40            scan chain inputs
-``scan_out``      out  40            scan chain outputs, low until stitched
+``scan_out``      out  40            scan chain outputs
 ================  ===  =====  =====  =============================================
 
 The port timing at the tile boundary is given below against the period of
@@ -70,6 +70,13 @@ Ports                                   Input (ps)    Output (ps)   Period
 AHB-Lite and ``hresetn``                500           500           1,000
 Every port in shift mode                1,000         1,000         5,000
 ======================================  ============  ============  ========
+
+Scan chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 4p to
+4p+3 are the four chains of partition instance p, counted in the order
+``u_part_w0`` to ``u_part_w3``, ``u_part_e0`` to ``u_part_e3``, and
+``scan_out[4p+i]`` is the output of that partition's chain i. Chains 32 to
+39 are the top's own. The chains are stitched in layout, so every
+``scan_out`` bit of the RTL is tied low.
 
 3. Data formats
 ===============
@@ -125,8 +132,10 @@ are both high. The rules below apply to all three streams.
   unchanged, until the transfer. A core reset is the only exception.
 * The accumulator may hold ``ps_ready`` low for any number of cycles, and
   may derive it from ``ps_valid``.
-* Neither ready output nor ``ps_valid`` is high while the logic behind the
-  port is in reset (section 8).
+* ``wc_ready``, ``act_ready`` and ``ps_valid`` are each a register ANDed
+  with the inverse of ``core_reset``, so none of them is high while the
+  core is in reset. ``ps_ready`` is ignored during the core reset
+  (section 8).
 
 5. Stream ordering and timing
 =============================
@@ -143,17 +152,21 @@ at most, one being used and one being built, and admits them as below.
 =====================================  ======================================
 Transfer                               Accepted at the earliest
 =====================================  ======================================
-Beat 0 of chunk k+1                    49 edges after beat 31 of chunk k
+Beat 0 of chunk 0                      5th edge after ``rst_n`` rises
+                                       (section 8)
+Beat 0 of chunk k+1                    49th edge after beat 31 of chunk k
 Beat 0 of chunk k+2                    1 edge after the last row of set k
 Beats 1 to 31 of a chunk               1 edge after the beat before
-First row of set k                     49 edges after beat 31 of chunk k
+First row of set k                     49th edge after beat 31 of chunk k
 Next row of a set                      1 edge after the row before
 =====================================  ======================================
 
 All the conditions apply together, and ``CTRL.ENABLE`` and the credits of
-section 5.2 also gate them. With one beat a cycle a chunk is ready 79
-cycles after its beat 0, and its first row can be accepted at the 80th
-edge.
+section 5.2 also gate them. The slot of chunk k becomes READY on the 48th
+edge after the edge that accepts its beat 31, and ``wc_ready`` and
+``act_ready`` can rise in the cycle that follows. With one beat a cycle, beat 31 is accepted 31
+edges after beat 0, the slot is READY on the 79th edge after beat 0, and
+the first row of the set can be accepted at the 80th.
 
 The upstream sources must not wait on each other in a way that the rules
 above cannot satisfy. The activation source must be able to send chunk k+1
@@ -164,26 +177,37 @@ all of set k before chunk k+2 is sent.
 --------------------
 
 Every accepted row returns exactly one partial-sum row, in the order in
-which the rows were accepted. With the queue empty, a row accepted at edge
-E0 has ``ps_valid`` high in the cycle after E7 and can be taken at E8. The
-latency is 8 cycles against the limit of 13. Later rows wait behind rows
-that ``ps_ready`` holds back.
+which the rows were accepted. A row accepted at edge E0 with the queue
+empty has ``ps_valid`` high in the cycle after E7, and is taken at E8 when
+``ps_ready`` is high. The latency is 8 cycles against the limit of 13.
+Later rows wait behind rows that ``ps_ready`` holds back.
+
+The row valid bit is carried by a shift register from E0 to E6. E6 holds
+the west and east side sums, 2 x 6 x 16 bits, and the final add and the
+saturation lie in front of the queue write at E7. The queue is a head
+register and 15 stored rows. ``ps_data`` and ``ps_last`` come straight
+from registers, and ``ps_valid`` is a register gated by the core reset
+(section 4). ``ps_last`` resets to 0, and ``ps_data`` has no reset.
 
 A row holds one of 16 credits from the edge that accepts it until the edge
-at which its sum is taken. ``wc_ready`` is low while all 16 credits are
-held. With ``ps_ready`` high, the activation source sending one beat a
-cycle and sets of at least 80 rows, the tile accepts one row every cycle.
+of its ``ps`` transfer. ``wc_ready`` is low while all 16 credits are held,
+and a credit freed at an edge can be used by a row at the next edge. With
+``ps_ready`` high, the activation source sending one beat a cycle and sets
+of at least 80 rows, the tile accepts one row every cycle.
 
 5.3 Enable
 ----------
 
-``CTRL.ENABLE`` is synchronized into ``clk``. After the ``hclk`` edge that
-clears it, ``wc_ready`` and ``act_ready`` fall, and no transfer on either
-input stream is accepted later than the fourth ``clk`` edge after that
-``hclk`` edge. Rows already accepted drain and are returned as usual. A
-partly received chunk is kept and continues with its next beat once the
-enable is set again. ``STATUS.ENABLE_SEEN`` shows the enable as the core
-sees it.
+``CTRL.ENABLE`` is synchronized into ``clk`` by two flops. After the
+``hclk`` edge that clears it, ``wc_ready`` and ``act_ready`` fall, and the
+last transfer on either input stream can come at the third ``clk`` edge
+after that ``hclk`` edge, or at the fourth when the synchronizer resolves
+late. The synchronized copy of ``hresetn`` also drops the enable in the
+core, with the same count from the fall of ``hresetn``, so the enable
+falls even if ``hclk`` stops. Rows already accepted drain and are
+returned as usual. A partly received chunk is kept and continues with its
+next beat once the enable is set again. ``STATUS.ENABLE_SEEN`` shows the
+enable as the core holds it.
 
 6. Register file
 ================
@@ -204,13 +228,18 @@ The slave follows AHB-Lite with the rules below.
   response, ``hresp`` high with ``hreadyout`` low, then ``hresp`` high with
   ``hreadyout`` high. A write to it changes nothing.
 * ``hreadyout`` is high in every cycle except the first cycle of an ERROR
-  response.
-* Every ``hsize`` is taken as a whole-word access, and ``haddr[1:0]`` is
-  ignored. A write of any size writes all 32 bits of ``hwdata``.
+  response. ``hreadyout`` and ``hresp`` come from registers only. After
+  power-up they are unknown until the first ``hclk`` edge that samples
+  ``hresetn`` low, and a testbench judges them only from then on.
+* ``hsize``, ``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:1]`` are
+  ignored. Every access is a whole-word access, and a write uses only bit
+  0 of ``hwdata``, which is the only writable bit of CTRL and ERROR.
 * A write to a read-only register is ignored with an OKAY response.
-* Bits that no field uses read as zero, and writes to them are ignored.
-* ``hrdata`` is defined only in the data phase of a read of a mapped
-  address.
+* Bits that no field uses read as zero.
+* ``hrdata`` shows the register selected by the address of the last
+  transfer taken, so outside the data phase of a read it shows the last
+  addressed register. After an unmapped address it shows the register
+  with the same ``haddr[4:2]``. The address register resets to CTRL.
 * Reset behaviour is given in section 8.
 
 6.2 Register map
@@ -239,36 +268,62 @@ The fields are specified below.
 Field               Behaviour
 ==================  ==================================================================
 ENABLE              Allows both input streams. Reset value 0.
-ENABLE_SEEN         ENABLE as the core sees it, synchronized back into ``hclk``.
+ENABLE_SEEN         ENABLE as the core holds it, synchronized into ``hclk``. Reads
+                    0 while the core is in reset.
 CORE_RESET          1 while ``core_reset`` is asserted, synchronized into ``hclk``.
-IDLE                1 when no row is in flight, the output queue is empty and no
-                    chunk is RECEIVING or WRITING, synchronized into ``hclk``.
+IDLE                1 when no credit is held (no row in flight or queued) and no
+                    slot is RECEIVING or WRITING, synchronized into ``hclk``.
+                    Reads 1 during the core reset.
 SNAPSHOT_VALID      1 once a snapshot has completed since ``hresetn``. Reset value 0.
 ILLEGAL_CODE        Set when a snapshot reports that an illegal code was accepted
                     since the previous snapshot. Writing 1 clears it, writing 0
                     has no effect. A set in the same cycle as the clearing write
                     wins.
-ROWS to ILLEGAL     Values of the latest completed snapshot (section 7). The 32-bit
-                    counters wrap. Reset value 0 until the first snapshot after
-                    ``hresetn``.
+ROWS to ILLEGAL     Values of the latest completed snapshot (section 7). Reset
+                    value 0 until the first snapshot after ``hresetn``.
 ==================  ==================================================================
 
-ENABLE_SEEN, CORE_RESET and IDLE have no reset of their own and show the
-synchronized state of the core two or three ``hclk`` edges after it
-changes. The counters in the core are cleared by a core reset only. An
-illegal code is counted once for each code, so a row with three illegal
-codes adds three.
+ENABLE_SEEN, CORE_RESET and IDLE have no reset of their own. ENABLE_SEEN
+and CORE_RESET follow their core registers by two or three ``hclk`` edges.
+IDLE is registered in the core, so it trails the core state by one
+``clk`` edge plus two or three ``hclk`` edges.
+
+The counters in the core count at the ``clk`` edges below, are cleared by
+a core reset only and wrap at 2\ :sup:`32`.
+
+=======  ===========================================================
+Counter  Counts
+=======  ===========================================================
+ROWS     one edge after the edge that accepts a row
+SETS     one edge after the edge that accepts a row with ``wc_last``
+CHUNKS   one edge after the edge that accepts beat 31
+ILLEGAL  two edges after the edge that accepts a row, by the number
+         of illegal codes in the row (0 to 64)
+=======  ===========================================================
 
 7. Counter snapshots
 ====================
 
 The four counters and the illegal-code flag live in the ``clk`` domain and
 are read through snapshots. The fabric side runs a four-phase request and
-acknowledge handshake continuously. The core side captures all four
-counters and the flag on one ``clk`` edge and acknowledges, and the fabric
-side copies them into its registers on one ``hclk`` edge. The flag is
-cleared in the core at every capture, so each illegal code is reported by
-one snapshot, unless a core reset comes first.
+acknowledge handshake continuously, and each side sees the other's level
+through a two-flop synchronizer.
+
+* The core side captures all four counters and the flag at a ``clk`` edge
+  at which it sees the request high and its own acknowledge is low. No
+  capture is made while either domain's reset is seen by the core. The
+  acknowledge rises at the capturing edge.
+* The flag is cleared in the core at every capture, so each illegal code
+  is reported by one snapshot, unless a core reset comes first. An illegal
+  code counted at the capturing edge goes to the next snapshot, in the
+  flag and in ILLEGAL.
+* The fabric side copies the counters, and sets ERROR.ILLEGAL_CODE when
+  the flag is set and STATUS.SNAPSHOT_VALID, at the ``hclk`` edge at which
+  its request and the synchronized acknowledge are both high. Its request
+  falls at that edge.
+* A core reset clears the core side, and ``hresetn`` clears the fabric
+  side. Each side also drops its half of the handshake when it sees the
+  other domain's reset through its synchronizer.
 
 While both domains run, a read of ROWS, SETS, CHUNKS or ILLEGAL returns a
 value that the core held at most 40 ``hclk`` cycles before the read's data
@@ -303,12 +358,20 @@ Reset          Minimum length               Effect
 The timing of each reset at the ports is as follows.
 
 * ``rst_n`` falls between two ``clk`` edges. Transfers at the next two
-  edges complete normally. After the second of them, ``wc_ready``,
-  ``act_ready`` and ``ps_valid`` are low.
-* After ``rst_n`` rises, they stay low until the fourth ``clk`` edge, or
-  the fifth when the synchronizer resolves late. From the first cycle after
-  that the ready outputs follow their normal rules, and a transfer in that
-  cycle is accepted.
+  ``clk`` edges still complete. From the second ``clk`` edge after the fall,
+  ``wc_ready``, ``act_ready`` and ``ps_valid`` are low. At power-up, with
+  ``rst_n`` low from the start and every flop unknown, they are low from
+  the third ``clk`` edge.
+* After ``rst_n`` rises between two ``clk`` edges, ``core_reset`` falls at
+  the fourth ``clk`` edge, or at the fifth when the synchronizer resolves
+  late. ``act_ready`` can be high in the cycle after that edge if
+  ``CTRL.ENABLE`` is already synchronized, so beat 0 of the first chunk
+  can be accepted at the fifth edge at the earliest. ``wc_ready`` rises
+  only when the slot of chunk 0 is READY (section 5.1).
+* The ready outputs do not wait for the partitions to leave reset. Each
+  beat carries the partition reset bit outwards on the build-control bus,
+  so the reset of each partition ends before the first beat reaches it,
+  and no row can be accepted until a chunk is written.
 * ``hresetn`` is sampled at ``hclk`` edges. From the first edge that samples
   it low, the slave drives ``hreadyout`` high and ``hresp`` low and ignores
   every transfer. A write whose data phase ends at that edge is discarded.
@@ -339,14 +402,14 @@ memory or handshake is given below, or the order is stated to be free.
    * - SRAM read and write of the same slot on one edge
      - Cannot happen. A slot is written only after the last row of the set
        that read it has passed its read, and read only after its chunk is
-       written (Tile Specification, section 5.4). The testbench asserts it
-       at every SRAM.
+       written (Tile Specification, section 5.4). A checker bound to every
+       SRAM in the project's own simulation runs asserts it.
    * - Last row of a set and beat 0 of the chunk for the same slot
      - Beat 0 is accepted one edge after the last row at the earliest,
        because ``act_ready`` is decoded from the slot state.
    * - Chunk becomes ready and the first row of its set
-     - The row is accepted one edge after the slot is ready at the
-       earliest.
+     - The slot becomes READY on the 48th edge after beat 31, and the row
+       is accepted at the 49th edge at the earliest.
    * - Row taken at ``ps`` and row accepted at ``wc`` on one edge
      - Both take effect. The credit count changes by the difference.
    * - AHB write of 1 to ILLEGAL_CODE in the same cycle as a new error
@@ -365,13 +428,15 @@ memory or handshake is given below, or the order is stated to be free.
        complete new value.
    * - ``CTRL.ENABLE`` falls with rows in flight
      - The rows drain and are returned. A partly received chunk is kept.
-       Transfers up to the fourth ``clk`` edge after the write may still be
-       accepted (section 5.3).
+       Transfers up to the third ``clk`` edge after the ``hclk`` edge that
+       clears the bit, or the fourth when the synchronizer resolves late,
+       may still be accepted (section 5.3).
    * - ``rst_n`` against ``wc`` and ``act`` transfers
      - Transfers at the first two ``clk`` edges after ``rst_n`` falls
        complete, and the rows and beats are then discarded. No transfer is
-       accepted while ``core_reset`` is asserted. The first cycle after it
-       ends can carry a transfer.
+       accepted while ``core_reset`` is asserted. Beat 0 of the first chunk
+       can be accepted at the fifth ``clk`` edge after ``rst_n`` rises at
+       the earliest, and no row before chunk 0 is READY.
    * - ``rst_n`` against ``ps`` transfers, and ``ps_ready`` against a reset
      - A row presented before ``core_reset`` rises and taken at that edge
        is delivered. From then on ``ps_valid`` is low, the queue is empty and
@@ -384,25 +449,29 @@ memory or handshake is given below, or the order is stated to be free.
        stopped would pair rows with the wrong chunk without any error.
    * - ``rst_n`` against an AHB transfer
      - No effect on the transfer. Reads return the latest completed
-       snapshot, and STATUS.CORE_RESET reads 1 within three ``hclk`` edges.
+       snapshot, and STATUS.CORE_RESET reads 1 within three ``hclk`` edges
+       after ``core_reset`` rises.
    * - ``rst_n`` against the snapshot handshake
-     - The core side stops capturing and drops its acknowledge. The held
+     - The core side makes no capture and drops its acknowledge. The held
        data does not change, so a copy made on an acknowledge seen late is
-       complete. The fabric side sees CORE_RESET and drops its request. A
-       new round starts after the reset, and its counters start from zero.
+       complete. The fabric side sees the synchronized ``core_reset`` and
+       drops its request. A new round starts after the reset, and its
+       counters start from zero.
    * - ``hresetn`` against ``wc``, ``act`` and ``ps`` transfers
-     - ENABLE falls and the core sees the reset through a synchronizer, so
-       the input streams stop within four ``clk`` edges and the rows drain.
-       The ``ps`` stream is unaffected.
+     - The core sees the reset through a synchronizer and drops its enable,
+       so the last input transfer can come at the third ``clk`` edge after
+       ``hresetn`` falls, or the fourth when the synchronizer resolves late,
+       even if ``hclk`` stops. The rows drain, and the ``ps`` stream is
+       unaffected.
    * - ``hresetn`` against an AHB transfer
      - Transfers are ignored while it is sampled low, and a write whose data
        phase ends at the first such edge is discarded. A transfer in the
        first cycle after it is accepted.
    * - ``hresetn`` against the snapshot handshake
      - The fabric side drops its request and clears its copies and
-       SNAPSHOT_VALID. The core side sees the reset through a synchronizer
-       and drops its acknowledge. A new round starts only after the fabric
-       side sees the acknowledge low.
+       SNAPSHOT_VALID. The core side sees the reset through a synchronizer,
+       makes no capture and drops its acknowledge. A new round starts only
+       after the fabric side sees the acknowledge low.
    * - ``rst_n`` and ``hresetn`` together
      - Each has the effect above. The handshake starts again after the
        later of the two ends.

@@ -40,8 +40,8 @@ Shortest set at full rate      80 rows                     96 rows
 Latency, codes to sums         8 cycles                    13 cycles
 Rebuild, first beat to ready   79 cycles                   96 cycles
 Output queue                   16 rows
-Outline                        about 810 um by 135 um      aspect 6:1
-Partition                      about 90 um by 130 um       63% utilization
+Outline                        615.6 um by 102.6 um        aspect 6:1
+Partition                      68.04 um by 97.2 um         63% utilization
 SRAM macros                    64 (8 a partition)
 Static IR drop                 1% partition, 2% top        3% a rail
 =============================  ==========================  ==================
@@ -63,7 +63,7 @@ Core clock and reset          ``clk``, ``rst_n`` (active low)
 Fabric clock and reset        ``hclk``, ``hresetn`` (active low)
 Synchronized core reset       ``core_reset`` (active high)
 Modes                         ``func``, ``shift`` (200 MHz, ``scan_en`` = 1)
-Sizing parameter              ``ENGINES`` of ``lgt_part`` (8, 4 or 2)
+Sizing parameter              ``ENGINES`` of ``lgt_part`` (8)
 ============================  ==============================================
 
 3. Function and encoding
@@ -100,6 +100,7 @@ Value                      Bits    Range
 Table entry                10      -512 to 511
 Signed lookup value        11      -512 to 512
 Partition sum (8 groups)   14      -4,096 to 4,096
+Side sum (32 groups)       16      -16,384 to 16,384
 Tile sum (64 groups)       17      -32,768 to 32,768
 Output                     16      tile sum saturated to -32,768 to 32,767
 =========================  ======  =======================================
@@ -172,8 +173,9 @@ E2    SRAM read address sampled, sign delayed         partition, logic column
 E3    signed entry, 6 x 11 bits an engine             partition, logic column
 E4    partition sum, 6 x 14 bits                      partition, inner edge
 E5    partition sum inputs, 8 x 84 bits               top, centre
-E6    tile sum, 6 x 17 bits                           top, centre
-E7    saturated row written to the output queue       top, north of centre
+E6    west and east side sums, 2 x 6 x 16 bits        top, centre
+E7    tile sum, saturated, written to the output      top, north of centre
+      queue
 ====  ==============================================  =====================
 
 When the queue is empty the row becomes the head at E7, and ``ps_valid`` is
@@ -183,8 +185,11 @@ timing may need on the long buses. Each station that is added goes into
 this table and into the Bus Plan, and the ordering margin of section 5.4 is
 checked again.
 
-The top keeps a valid and last shift register from E0 to E7 that qualifies
-the returned sums, so the top never stalls the row pipeline. Each partition
+The sum of all eight partition sums with its saturation does not fit one
+cycle, so E6 holds the two side sums, and the final add and the
+saturation lie in front of the queue write at E7. The top keeps a valid and last shift
+register from E0 to E6 that qualifies the returned sums, and the E7 stage
+is the queue write, so the top never stalls the row pipeline. Each partition
 keeps its own row-valid pipeline (v1 for the code register, v2, v3) only for
 its read enables and clock gates. The E2 registers are gated by v1, the E3
 registers by v2 and the E4 registers by v3.
@@ -272,10 +277,10 @@ write.
 
 A station added to the code path ahead of E2 uses one edge of the three.
 Stations that would use all three must be matched by stations on the
-activation and build-control path. The testbench asserts at every SRAM that
-no read and write with the same slot bit are sampled on one edge, and that
-no read of a slot is sampled between the first write of a chunk into it and
-the edge at which it becomes READY.
+activation and build-control path. The table checker of section 11.1
+asserts at every SRAM that no write reaches a slot that a row in flight
+can still read, and that no row reads a slot written after the row was
+accepted.
 
 5.5 Credits and output queue
 ----------------------------
@@ -468,42 +473,56 @@ read and write enables are forced low while ``scan_en`` is high.
 7.1 Outline
 -----------
 
-The outline follows from the area of a partition at 63% utilization, the
-centre slab, the channels and the clock strip, at an aspect of 6:1. Cell
-area is taken as 0.145 um² a cell on average. In the 0.27-um rows
-of the library that is a cell about 0.54 um wide, between a two-input NAND
-(0.32 um) and a scan flop (1.35 um). The SRAM is 8.36 um by 33.6 um. The
-areas that follow from the planning estimates of 35,000 cells a partition
-and 30,000 at the top are given below.
+The outline follows from the first synthesis, recorded in runs/. A
+partition synthesized to 12,900 cells with a standard-cell area of
+1,932 um², and its eight SRAMs of 8.36 um by 33.6 um (280.9 um² each) add
+2,247 um². The top synthesized to 9,323 cells of its own with an area of
+1,581 um². The sizes that follow at 63% utilization are given below.
 
-==================================  ==================  ==================
-Item                                Partition           Centre slab
-==================================  ==================  ==================
-Cells                               35,000              30,000
-Cell area                           5,075 um²           4,350 um²
-SRAM area                           2,247 um² (8)       0
-Core area at 63%                    11,622 um²          6,905 um²
-Size chosen                         90 um by 130 um     56 um by 130 um
-Utilization at that size            62.6%               59.8%
-==================================  ==================  ==================
+==================================  ===================  ===================
+Item                                Partition            Centre slab
+==================================  ===================  ===================
+Cells                               12,900               9,323
+Cell area                           1,932 um²            1,581 um²
+SRAM area                           2,247 um² (8)        0
+Core area at 63%                    6,634 um²            2,510 um²
+Size chosen                         68.04 um by 97.2 um  51.84 um by 97.2 um
+Utilization at that size            63.2%                31.4%
+==================================  ===================  ===================
 
-The width of the outline is made up as below. The height is the partition
-height of 130 um and the clock strip of 5 um, 135 um in all, and
-810 um / 135 um gives the aspect of 6:1.
+The tile is one row of 0.27 um, a partition and the clock strip high, and
+six times as wide, and that width must hold the eight partitions, six
+channels and the slab. With the partition's core area at 63% and a slab
+of about 50 um, the two conditions give a partition height of about
+97 um. The partition is therefore 360 rows of 0.27 um (97.2 um) high and
+1,260 sites of 0.054 um (68.04 um) wide. The slab takes the width that the
+row leaves. It is wider than the top's cells need at synthesis, which
+leaves room for the scan and repair buffers and for the north half of the
+slab, which holds all of the top but the code fan-out (section 7.2).
 
-=====================  =====  ===========
-Item                   Count  Width (um)
-=====================  =====  ===========
-Partitions             8      720
-Centre slab            1      56
-Channels               8      32
-Margins at the ends    2      2
-Total                         810
-=====================  =====  ===========
+The height and width of the outline are made up as below, and
+615.6 um / 102.6 um gives the aspect of 6:1.
 
-The far edge of an end partition lies 28 + 4 + 4 · 90 + 3 · 4 = 404 um from
-the centre. The outline is set again from the first synthesis and fixed at
-RTL freeze.
+=============================  =====  ===========
+Item                           Count  Height (um)
+=============================  =====  ===========
+Row under the partitions       1      0.27
+Partition                      1      97.2
+Clock strip, 19 rows           1      5.13
+Total                                 102.6
+=============================  =====  ===========
+
+=============================  =====  ===========
+Item                           Count  Width (um)
+=============================  =====  ===========
+Partitions                     8      544.32
+Channels                       6      19.44
+Centre slab                    1      51.84
+Total                                 615.6
+=============================  =====  ===========
+
+The far edge of an end partition lies 25.92 + 4 · 68.04 + 3 · 3.24 =
+307.8 um from the centre. The outline is fixed at RTL freeze.
 
 7.2 Arrangement
 ---------------
@@ -511,11 +530,12 @@ RTL freeze.
 The partitions sit in one row with four on each side of the centre slab,
 which holds the top logic. East instances are mirrored about the vertical
 axis, so every partition has an inner edge towards the centre and an outer
-edge. Channels of 4 um (at most 12 um) separate the partitions and the slab
-and hold only the straight connections between facing pins, the tie cells
-for unused partition inputs and the top power grid. A clock strip of 5 um
-along the north edge belongs to the top and carries the clock trunk,
-``scan_en`` and the scan chains.
+edge. Position 0 abuts the slab, and channels of 3.24 um (at most 12 um)
+separate the partitions of a side. The channels hold only the straight
+connections between facing pins, the tie cells for unused partition inputs
+and the top power grid. A clock strip of 5.13 um (19 rows) along the north
+edge belongs to the top and carries the clock trunk, ``scan_en`` and the
+scan chains.
 
 In the centre slab the code fan-out takes the south half, and the
 activation split, the reduction tree and the output queue take the north
@@ -525,31 +545,34 @@ In a partition the eight SRAMs form four pairs. The two SRAMs of a pair
 face a shared logic column with their pin edges, the one to the left of the
 column mirrored, and their engines and lanes are placed in that column. Two
 pairs are stacked on each logic column, so a partition has two logic
-columns that run its full height, about 45 um apart. The through buses are
-repeated in these columns.
+columns of 17.3 um that run its full height, with centres 17.0 um and
+51.0 um from the inner edge. The through buses are repeated in these
+columns.
 
 7.3 Pins
 --------
 
 Weight-code pins lie on the south edge of the centre slab. Activation,
 partial-sum, AHB, clock, reset and scan pins lie on its north edge. The
-slab spans 377 um to 433 um of the 810-um edges, so all of them fall within
-the middle third (270 um to 540 um). Tile pins are on M5 and M7 at every
-second track, which gives about 18 pins a micron.
+slab spans 281.9 um to 333.7 um of the 615.6-um edges, so all of them fall
+within the middle third (205.2 um to 410.4 um). Tile pins are on M5 and M7
+at every second track (0.096 um and 0.128 um), which gives 18.2 pins a
+micron. The lengths that the pins need are given below against the
+51.84 um of each slab edge.
 
-=================  ======  ===================
-Tile edge          Pins    Length needed (um)
-=================  ======  ===================
-North              656     36
-South              451     25
-=================  ======  ===================
+=================  ======  ====================  ====================
+Tile edge          Pins    Every slot (um)       80% of the slots (um)
+=================  ======  ====================  ====================
+North              656     36.0                  45.0
+South              451     24.7                  30.9
+=================  ======  ====================  ====================
 
 A partition has its code, sum, activation and build-control pins on its
-inner and outer edges, and its clock and scan pins on its north edge. Codes
-lie in the lower half, and activations and sums in the upper half. A
-through bit enters and leaves within one pin position, so that neighbours
-connect straight across a channel. The pin order is given in the Bus Plan,
-sections 3 and 4.
+inner and outer edges, and its clock and scan pins on its north edge, over
+the logic column nearer the inner edge. Codes lie in the lower half, and
+activations and sums in the upper half. A through bit enters and leaves
+within one pin position, so that neighbours connect straight across a
+channel. The pin order is given in the Bus Plan, sections 3 and 4.
 
 7.4 Layers
 ----------
@@ -604,10 +627,12 @@ are recorded in runs/.
 ========
 
 ``ENGINES`` is the number of lookup engines and builder lanes in a
-partition. It is 8, and 4 or 2 are accepted once synthesis gives the area.
-With fewer engines each engine and lane serves several SRAMs, and a lane
-holds one capture register for each group that it serves. The figures that
-change with ``ENGINES`` are listed below.
+partition. The accepted values are 8, 4 and 2, and the parameter is set
+from the first synthesis to the value whose cell count comes nearest the
+planning estimate. No logic is added to reach a size. With fewer engines
+each engine reads its SRAMs in turn and each lane holds one capture
+register for each group that it serves. The figures that change with
+``ENGINES`` are listed below.
 
 =======  ====================  ============  =========  ================
 ENGINES  SRAMs an engine       Row interval  Latency    Station
@@ -618,23 +643,26 @@ ENGINES  SRAMs an engine       Row interval  Latency    Station
 2        4                     4             11         2
 =======  ====================  ============  =========  ================
 
-With 4 or 2 engines an engine reads its SRAMs in turn, which costs one or
-three of the spare cycles, and the lanes' writing time grows in proportion.
-The sequencer's writing time (section 5.1) is then set from the lane
-schedule of the value in use, and the ordering margin of section 5.4 is
-checked again. The rate of one row a cycle is met only with 8 engines.
+The cell counts are given below. The synthesized figures come from the
+first synthesis, recorded in runs/.
 
-Cells are counted at the first synthesis and the parameter is set to come
-nearest the estimate. No logic is added to reach a size. The counts are
-given below, and the synthesized counts are recorded in runs/.
+=========================  ==================  ==============================
+Source                     Partition           Top, own cells
+=========================  ==================  ==============================
+Planning estimate          35,000 cells        30,000 cells
+Count by unit              25,000 cells        15,000 cells
+First synthesis, cells     12,900              9,323
+First synthesis, area      1,932 um²           1,581 um²
+First synthesis, flops                         3,678 on ``clk``, 146 on
+                                               ``hclk``
+=========================  ==================  ==============================
 
-=========================  =============================  =============================
-Source                     Cells a partition              Cells at the top
-=========================  =============================  =============================
-Planning estimate          35,000                         30,000
-Count by unit              25,000                         15,000
-First synthesis            to be filled from the run      to be filled from the run
-=========================  =============================  =============================
+With 8 engines a partition synthesizes to 12,900 cells, far below the
+estimate of 35,000. Fewer engines would only move it further away, so
+``ENGINES`` is 8, the largest accepted value, and 4 and 2 are not built.
+The RTL stops at elaboration for any other value. Rows and rebuilds keep
+the full rate of one row a cycle, with the latency of 8 cycles and the
+station allowance of 5.
 
 11. Verification and sign-off
 =============================
@@ -682,10 +710,15 @@ The workload run measures ``rows_per_kcycle`` as the rows accepted times
 edge that accepts a row's codes to the first edge at which its sum is
 presented. The limits are 1,000 rows a kilocycle and 13 cycles.
 
-Two assertions are active in every run. The table-entry assertion compares every
-SRAM write of all 64 SRAMs with the reference model. The SRAM-ordering
-assertion is the check of section 5.4. The stream handshake rules of the
-Interface Specification, section 4, are also asserted.
+The table-entry comparison and the SRAM port-ordering assertion of
+section 5.4 are made by a checker module, ``lgt_table_check``, that the
+project's own simulation runs bind to the SRAM of every ``lgt_table_ram``.
+At the first read of each set it compares every entry of the slot with the
+reference model, and it checks the address and data of every read and the
+mask, data and slot of every write. The sign-off testbench does not reach
+inside the design, so the sign-off command runs it without the checker.
+The stream handshake rules of the Interface Specification, section 4, are
+asserted in every run.
 
 11.2 Own checks
 ---------------

@@ -25,8 +25,9 @@ module lgt_part
   // Engine count
   // ----------------------------------------------------------------------
 
-  // Only eight engines are built. Four and two, with an engine serving
-  // several tables, wait on the trial synthesis.
+  // Only eight engines are built. The first synthesis gave about 12,900
+  // cells a partition at eight, already below the planned size, so the
+  // shared-engine variants of four and two are not needed.
   if (ENGINES != SLOT_CODES) begin : g_engines_unsupported
     $fatal(1, "lgt_part: ENGINES = %0d is not implemented, only 8", ENGINES);
   end
