@@ -10,9 +10,13 @@ include tools/tools.mk
 export FLOW_DIR := $(CURDIR)/flow
 export THREADS
 
+# Python with KLayout's module, for the GDS and the congestion map
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 .DEFAULT_GOAL := part-place
 .DELETE_ON_ERROR:
-.PHONY: FORCE part part-synth part-floorplan part-pdn part-scan part-place part-abstract part-picture part-clean
+.PHONY: FORCE part part-synth part-floorplan part-pdn part-scan part-place part-cts part-groute part-route \
+        part-finish part-abstract part-picture part-congestion part-clean
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -51,6 +55,7 @@ PART_RTL := rtl/lgt_pkg.sv rtl/lgt_part.sv rtl/lgt_builder_lane.sv \
 PART_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl \
                flow/$(PART)/settings.tcl
 PART_LAYOUT_WORDS := $(PNR_VERSION) THREADS=$(THREADS)
+KIT_MACRO_LEF     := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 part: part-abstract
 
@@ -100,32 +105,85 @@ $(PART_DIR)/scan/$(PART).odb: $(PART_DIR)/scan/stamp
 part-place: $(PART_DIR)/place/$(PART).odb
 
 $(PART_DIR)/place/stamp: FORCE | $(PART_DIR)/scan/$(PART).odb
-	$(call stamp,$(PART_DIR)/scan/$(PART).odb $(PART_COMMON) flow/$(PART)/place.tcl,$(PART_LAYOUT_WORDS))
+	$(call stamp,$(PART_DIR)/scan/$(PART).odb $(PART_COMMON) flow/$(PART)/place.tcl \
+	  flow/$(PART)/stitch.tcl,$(PART_LAYOUT_WORDS))
 
 $(PART_DIR)/place/$(PART).odb: $(PART_DIR)/place/stamp
 	$(call layout,place)
 
+# Clock tree and repair
+part-cts: $(PART_DIR)/cts/$(PART).odb
+
+$(PART_DIR)/cts/stamp: FORCE | $(PART_DIR)/place/$(PART).odb
+	$(call stamp,$(PART_DIR)/place/$(PART).odb $(PART_COMMON) flow/$(PART)/cts.tcl,$(PART_LAYOUT_WORDS))
+
+$(PART_DIR)/cts/$(PART).odb: $(PART_DIR)/cts/stamp
+	$(call layout,cts)
+
+# Global route and repair on its wires
+part-groute: $(PART_DIR)/groute/$(PART).odb
+
+$(PART_DIR)/groute/stamp: FORCE | $(PART_DIR)/cts/$(PART).odb
+	$(call stamp,$(PART_DIR)/cts/$(PART).odb $(PART_COMMON) flow/$(PART)/groute.tcl,$(PART_LAYOUT_WORDS))
+
+$(PART_DIR)/groute/$(PART).odb: $(PART_DIR)/groute/stamp
+	$(call layout,groute)
+
+# Detailed route
+part-route: $(PART_DIR)/route/$(PART).odb
+
+$(PART_DIR)/route/stamp: FORCE | $(PART_DIR)/groute/$(PART).odb
+	$(call stamp,$(PART_DIR)/groute/$(PART).odb $(PART_COMMON) flow/$(PART)/route.tcl,$(PART_LAYOUT_WORDS))
+
+$(PART_DIR)/route/$(PART).odb: $(PART_DIR)/route/stamp
+	$(call layout,route)
+
+# Fill, final database and GDS
+part-finish: $(PART_DIR)/finish/$(PART).gds
+
+$(PART_DIR)/finish/stamp: FORCE | $(PART_DIR)/route/$(PART).odb
+	$(call stamp,$(PART_DIR)/route/$(PART).odb $(PART_COMMON) flow/$(PART)/finish.tcl \
+	  flow/common/gds.py,$(PART_LAYOUT_WORDS))
+
+$(PART_DIR)/finish/$(PART).odb: $(PART_DIR)/finish/stamp
+	$(call layout,finish)
+
+$(PART_DIR)/finish/$(PART).gds: $(PART_DIR)/finish/$(PART).odb
+	$(PYTHON) flow/common/gds.py $(PART_DIR)/finish/$(PART).def $@ > $(PART_DIR)/finish/gds.log 2>&1 \
+	  || { tail -20 $(PART_DIR)/finish/gds.log; exit 1; }
+
 # Abstract for the top: LEF and one Liberty view a corner
 part-abstract: $(PART_DIR)/abstract/$(PART).lef
 
-$(PART_DIR)/abstract/stamp: FORCE | $(PART_DIR)/place/$(PART).odb
-	$(call stamp,$(PART_DIR)/place/$(PART).odb $(PART_COMMON) flow/$(PART)/abstract.tcl,$(PART_LAYOUT_WORDS))
+# From the finished layout; PART_ABSTRACT_SOURCE=place gives early views
+PART_ABSTRACT_SOURCE ?= finish
+
+$(PART_DIR)/abstract/stamp: FORCE | $(PART_DIR)/$(PART_ABSTRACT_SOURCE)/$(PART).odb
+	$(call stamp,$(PART_DIR)/$(PART_ABSTRACT_SOURCE)/$(PART).odb $(PART_COMMON) flow/$(PART)/abstract.tcl,$(PART_LAYOUT_WORDS))
 
 $(PART_DIR)/abstract/$(PART).lef: $(PART_DIR)/abstract/stamp
 	@start=$$(date +%s); \
 	for corner in slow fast typical; do \
-	  LEVEL_DIR=$(PART_DIR) ABSTRACT_SOURCE=place ABSTRACT_CORNER=$$corner \
+	  LEVEL_DIR=$(PART_DIR) ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner \
 	    $(PNR_RUN) $(PART_DIR)/abstract/abstract_$$corner.log flow/$(PART)/abstract.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(PART_DIR)/abstract/abstract_$$corner.log; exit 1; }; \
 	done; \
 	echo "$(PART) abstract $$(( $$(date +%s) - start )) s" | tee -a $(PART_DIR)/runtimes.txt
 
-# Picture of the placement
-part-picture: $(PART_DIR)/place/$(PART).png
+# Pictures of a stage: make part-picture STAGE=route
+STAGE ?= place
+part-picture: $(PART_DIR)/$(STAGE)/$(PART).png
 
-$(PART_DIR)/place/$(PART).png: $(PART_DIR)/place/$(PART).odb flow/common/picture.tcl
-	PICTURE_DEF=$(PART_DIR)/place/$(PART).def PICTURE_PNG=$@ \
-	  $(VIEWER_RUN) flow/common/picture.tcl > $(PART_DIR)/place/picture.log 2>&1
+$(PART_DIR)/%/$(PART).png: $(PART_DIR)/%/$(PART).odb flow/common/picture.tcl
+	PICTURE_DEF=$(PART_DIR)/$*/$(PART).def PICTURE_PNG=$@ \
+	  $(VIEWER_RUN) flow/common/picture.tcl > $(PART_DIR)/$*/picture.log 2>&1
+
+# Map of the global-route congestion
+part-congestion: $(PART_DIR)/groute/congestion.png
+
+$(PART_DIR)/groute/congestion.png: $(PART_DIR)/groute/$(PART).odb flow/common/congestion.py
+	$(PYTHON) flow/common/congestion.py $(PART_DIR)/groute/$(PART).def $(KIT_MACRO_LEF) \
+	  $(PART_DIR)/reports/groute_congestion.rpt $@
 
 part-clean:
 	rm -rf $(PART_DIR)
@@ -135,3 +193,17 @@ part-clean:
 # ----------------------------------------------------------------------
 
 -include flow/tile.mk
+include scripts/checks.mk
+
+# ----------------------------------------------------------------------
+# Run-time views
+# ----------------------------------------------------------------------
+
+# SRAM view for power and IR drop, with the placeholder clock energy removed
+SRAM_LIB := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+views: $(BUILD)/views/fakeregfile_128x64.lib
+
+$(BUILD)/views/fakeregfile_128x64.lib: $(SRAM_LIB) scripts/sram_power_view.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_power_view.py $< $@

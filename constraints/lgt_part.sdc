@@ -71,33 +71,32 @@ set_output_delay {*}$outside -min 0   [get_ports code_out*]
 # Partial sums
 # ----------------------------------------------------------------------
 
-set_input_delay  {*}$outside -max 320 [get_ports psum_in*]
+# Sums of the outer partitions, passed to psum_out[335:84] through buffers
+set_input_delay  {*}$outside -max 437 [get_ports psum_in*]
 set_input_delay  {*}$outside -min 0   [get_ports psum_in*]
+set_output_delay {*}$outside -max 100 [port_bits psum_out 84 335]
+set_output_delay {*}$outside -min 0   [port_bits psum_out 84 335]
 
 # Own sum, from the sum register
-set_output_delay {*}$outside -max 527 [port_bits psum_out 0 83]
+set_output_delay {*}$outside -max 430 [port_bits psum_out 0 83]
 set_output_delay {*}$outside -min 0   [port_bits psum_out 0 83]
-
-# Sums of the outer partitions, passed through buffers
-set_output_delay {*}$outside -max 217 [port_bits psum_out 84 335]
-set_output_delay {*}$outside -min 0   [port_bits psum_out 84 335]
 
 # ----------------------------------------------------------------------
 # Activations and build control
 # ----------------------------------------------------------------------
 
-set_input_delay  {*}$outside -max 350 [get_ports {act_in* bld_in*}]
+set_input_delay  {*}$outside -max 367 [get_ports {act_in* bld_in*}]
 set_input_delay  {*}$outside -min 0   [get_ports {act_in* bld_in*}]
-set_output_delay {*}$outside -max 350 [get_ports {act_out* bld_out*}]
+set_output_delay {*}$outside -max 280 [get_ports {act_out* bld_out*}]
 set_output_delay {*}$outside -min 0   [get_ports {act_out* bld_out*}]
 
 # ----------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------
 
-# The chain ends are ordinary register paths in this mode, with the
-# budget of the registered buses.
-set_input_delay  {*}$outside -max 350 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
-set_output_delay {*}$outside -max 350 [get_ports scan_out*]
+# scan_en is held at 0 above and the chains carry no data in this mode.
+# They keep the registered-bus budget so that every port stays constrained.
+set_input_delay  {*}$outside -max 367 [get_ports {scan_in* scan_en}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_in* scan_en}]
+set_output_delay {*}$outside -max 280 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]

@@ -49,9 +49,9 @@ set outside [at_mean_arrival clk]
 # Scan ports
 # ----------------------------------------------------------------------
 
-set_input_delay  {*}$outside -max 1000 [get_ports {scan_in* scan_en}]
+set_input_delay  {*}$outside -max 1500 [get_ports {scan_in* scan_en}]
 set_input_delay  {*}$outside -min 0    [get_ports {scan_in* scan_en}]
-set_output_delay {*}$outside -max 1000 [get_ports scan_out*]
+set_output_delay {*}$outside -max 1500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 
 # ----------------------------------------------------------------------
@@ -62,7 +62,7 @@ set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 # feedthroughs and the registered buses keep their paths.
 set data_inputs  [get_ports {code_in* psum_in* act_in* bld_in*}]
 set data_outputs [get_ports {code_out* psum_out* act_out* bld_out*}]
-set_input_delay  {*}$outside -max 1000 $data_inputs
+set_input_delay  {*}$outside -max 1500 $data_inputs
 set_input_delay  {*}$outside -min 0    $data_inputs
-set_output_delay {*}$outside -max 1000 $data_outputs
+set_output_delay {*}$outside -max 1500 $data_outputs
 set_output_delay {*}$outside -min 0    $data_outputs

@@ -37,8 +37,23 @@ proc read_physical {} {
 
 proc finish_open {sdc} {
   read_sdc $sdc
+  free_ports
   source $::kit_rc_script
   set_dont_use $::layout_dont_use
+}
+
+# Ports that the level's settings name in layout_free_ports are held by
+# case analysis in every sign-off mode. The layout lets them switch, so
+# that repair sees the paths of both values (scan shift and capture), and
+# leaves the ports' own paths untimed, since they never switch in use.
+proc free_ports {} {
+  if {![info exists ::layout_free_ports]} {
+    return
+  }
+  foreach port $::layout_free_ports {
+    unset_case_analysis [get_ports $port]
+    set_false_path -from [get_ports $port]
+  }
 }
 
 # ----------------------------------------------------------------------
@@ -66,4 +81,14 @@ proc save_stage {dir name} {
   file mkdir $dir
   write_db $dir/$name.odb
   write_def $dir/$name.def
+}
+
+# Parasitics of the routed wires, for the timer: one extraction, read for
+# every corner, since the kit has one set of rules. Written to SPEF.
+proc time_routed_wires {spef} {
+  extract_parasitics -ext_model_file $::kit_rc_rules
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
+  }
 }

@@ -51,13 +51,33 @@ proc design_figures {} {
   return $figures
 }
 
-# Summary, worst paths and limit checks of a stage, into DIR
-proc report_stage {stage dir} {
+# Global-route overflow as the count of congested places in the router's
+# report file, which it leaves empty or unwritten when there are none
+proc route_overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set in [open $report]
+  set text [read $in]
+  close $in
+  regexp -all {violation type} $text
+}
+
+# Names of the corners loaded in the session
+proc session_corners {} {
+  lmap scene [sta::scenes] { $scene name }
+}
+
+# Summary, worst paths and limit checks of a stage, into DIR. EXTRA is a
+# dict of further figures of the stage, such as overflow, with units.
+proc report_stage {stage dir {extra {}}} {
   file mkdir $dir
   set figures [design_figures]
+  set corners [session_corners]
+  set setup_corner [expr {"slow" in $corners ? "slow" : [lindex $corners 0]}]
 
-  set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
-  set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  set setup_wns [worst_slack -max -corner $setup_corner]
+  set setup_tns [total_negative_slack -max -corner $setup_corner]
   set hold_wns  [expr {[sta::worst_slack_cmd min] * 1e12}]
   set hold_tns  [expr {[sta::total_negative_slack_cmd min] * 1e12}]
 
@@ -72,19 +92,62 @@ proc report_stage {stage dir} {
   puts $summary [format "%-16s %.1f um2" macro_area [dict get $figures macro_area]]
   puts $summary [format "%-16s %.1f %%" utilization [dict get $figures utilization]]
   puts $summary [format "%-16s %.1f %% (%d cells)" slvt_share [dict get $figures slvt_share] [dict get $figures slvt]]
-  puts $summary [format "%-16s %.1f ps" setup_wns $setup_wns]
-  puts $summary [format "%-16s %.1f ps" setup_tns $setup_tns]
+  puts $summary [format "%-16s %.1f ps (%s)" setup_wns $setup_wns $setup_corner]
+  puts $summary [format "%-16s %.1f ps (%s)" setup_tns $setup_tns $setup_corner]
   puts $summary [format "%-16s %.1f ps" hold_wns $hold_wns]
   puts $summary [format "%-16s %.1f ps" hold_tns $hold_tns]
+  foreach corner $corners {
+    puts $summary [format "%-16s %.1f ps" hold_wns_$corner [worst_slack -min -corner $corner]]
+    puts $summary [format "%-16s %.1f ps" hold_tns_$corner [total_negative_slack -min -corner $corner]]
+  }
+  dict for {name value} $extra {
+    puts $summary [format "%-16s %s" $name $value]
+  }
   close $summary
 
-  report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+  report_checks -path_delay max -corner $setup_corner -group_path_count 10 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $dir/setup_paths.txt
-  report_checks -path_delay max -corner slow -group_path_count 200 -format end -digits 1 > $dir/setup_ends.txt
-  report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded -digits 1 > $dir/hold_paths.txt
+  report_checks -path_delay max -corner $setup_corner -group_path_count 200 -format end -digits 1 > $dir/setup_ends.txt
+  foreach corner $corners {
+    set file [expr {$corner eq "fast" ? "hold_paths.txt" : "hold_paths_$corner.txt"}]
+    report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded \
+      -digits 1 > $dir/$file
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.txt
 
   set in [open $dir/summary.txt]
   puts [read $in]
   close $in
+}
+
+# One table of the summaries under DIR, a column a stage in the order
+# in which they were written
+proc stage_table {dir} {
+  set files [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
+    [glob -nocomplain $dir/*/summary.txt]]
+  set rows {}
+  set columns {}
+  foreach file $files {
+    set in [open $file]
+    set column [dict create]
+    foreach line [split [read $in] \n] {
+      if {[regexp {^(\S+)\s+(.*)$} $line -> key value]} {
+        dict set column $key $value
+        if {$key ni $rows} {
+          lappend rows $key
+        }
+      }
+    }
+    close $in
+    lappend columns $column
+  }
+  set table [open $dir/stages.txt w]
+  foreach key $rows {
+    set line [format "%-16s" $key]
+    foreach column $columns {
+      append line [format " %-22s" [expr {[dict exists $column $key] ? [dict get $column $key] : "-"}]]
+    }
+    puts $table [string trimright $line]
+  }
+  close $table
 }

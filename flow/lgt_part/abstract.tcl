@@ -23,8 +23,17 @@ set sdc [open $dir/$design.model.sdc w]
 puts $sdc [join $lines \n]
 close $sdc
 
+# The views carry the functional mode as it is signed off, so scan_en
+# stays held, and port delays count from the built tree.
+unset -nocomplain layout_free_ports
+set ::clock_tree_built [expr {$source ni {place}}]
 open_stage $level_dir/$source/$design.odb $dir/$design.model.sdc [list $corner]
-estimate_parasitics -placement
+if {$source eq "finish"} {
+  set_propagated_clock [all_clocks]
+  read_spef $level_dir/finish/$design.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -corner $corner -library_name ${design}_$corner $dir/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -52,4 +52,5 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage $level_dir/pdn $design
-report_stage pdn $level_dir/pdn/reports
+report_stage pdn $level_dir/reports/pdn
+stage_table $level_dir/reports

@@ -101,7 +101,8 @@ proc edge_pin {name side layer y} {
 
 # Group i holds code_in[58k+i] on the inner edge at slot k (k = 0 to 3)
 # and code_out[58k+i] on the outer edge at slot k (k = 0 to 2).
-set groups [slot_groups $pin_code_layer $pdn_m6 $pin_code_top -1 58 4 $pin_slot_tracks]
+set edge_middle [expr {$die_height / 2}]
+set groups [slot_groups $pin_code_layer $pdn_m6 [expr {$edge_middle - $pin_middle_gap}] -1 58 4 $pin_slot_tracks]
 for {set i 0} {$i < 58} {incr i} {
   set slots [lindex $groups $i]
   for {set k 0} {$k < 4} {incr k} {
@@ -119,7 +120,7 @@ for {set i 0} {$i < 58} {incr i} {
 
 # Group i holds psum_out[84k+i] on the inner edge at slot k (k = 0 to 3)
 # and psum_in[84k+i] on the outer edge at slot k (k = 0 to 2).
-set groups [slot_groups $pin_sum_layer $pdn_m6 $pin_sum_bottom 1 84 4 $pin_slot_tracks]
+set groups [slot_groups $pin_sum_layer $pdn_m6 [expr {$edge_middle + $pin_middle_gap}] 1 84 4 $pin_slot_tracks]
 for {set i 0} {$i < 84} {incr i} {
   set slots [lindex $groups $i]
   for {set k 0} {$k < 4} {incr k} {
@@ -139,7 +140,12 @@ for {set i 0} {$i < 84} {incr i} {
 # next.bld_in = {prev.bld_out[9:3], 1'b0, prev.bld_out[2:0]}, so bld_out[j]
 # takes the slot of bld_in[j] below bit 3 and of bld_in[j+1] above.
 set slots [lindex [slot_groups $pin_act_layer {-width 0 -spacing 0 -pitch 1000 -offset -1000} \
-  $pin_act_bottom 1 1 203 $pin_slot_tracks] 0]
+  [expr {$edge_middle + $pin_middle_gap}] 1 1 203 $pin_slot_tracks] 0]
+
+# The memories block M4, so the band must end below the northern ones
+if {[lindex $slots end] > [lindex $band_y 1] - $sram_halo_y} {
+  error "pins: $pin_act_layer band reaches [lindex $slots end] um, into the northern memories"
+}
 for {set i 0} {$i < 192} {incr i} {
   edge_pin "act_in\[$i\]"  east $pin_act_layer [lindex $slots $i]
   edge_pin "act_out\[$i\]" west $pin_act_layer [lindex $slots $i]

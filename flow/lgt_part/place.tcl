@@ -13,18 +13,18 @@ open_stage $level_dir/scan/$design.odb $level_dir/synth/$design.sdc
 # ----------------------------------------------------------------------
 
 # The partition routes M1 to M6; M7 and above belong to the top.
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
 
 # The clock tree will run on M5 and M6, not at the platform's estimate.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 
 # ----------------------------------------------------------------------
 # Tie cells
 # ----------------------------------------------------------------------
 
-# One tie cell for each load (scan inputs, write masks, spare data bits),
-# so that none needs a buffer tree.
+# One tie cell for each load (write masks, spare data bits, scan outputs
+# until stitching), so that none needs a buffer tree.
 repair_tie_fanout [join $kit_tie_low /]
 repair_tie_fanout [join $kit_tie_high /]
 
@@ -35,15 +35,20 @@ repair_tie_fanout [join $kit_tie_high /]
 global_placement -timing_driven -routability_driven -density $place_density \
   -random_seed $place_seed
 estimate_parasitics -placement
-report_stage global $level_dir/place/reports/global
+report_stage place_global $level_dir/reports/place_global
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/lgt_part/stitch.tcl
 
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
-# scan_en is held by case analysis in this mode, and its net still needs a
-# buffer tree.
-repair_design -max_wire_length $place_max_wire -case_ports
+estimate_parasitics -placement
+repair_design -max_wire_length $place_max_wire
 
 # ----------------------------------------------------------------------
 # Detailed placement
@@ -59,4 +64,5 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------
 
 save_stage $level_dir/place $design
-report_stage place $level_dir/place/reports
+report_stage place $level_dir/reports/place
+stage_table $level_dir/reports

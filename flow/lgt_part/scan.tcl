@@ -16,13 +16,14 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------
 
 # The twins have two more pins (SE, SI), so each register is made anew
-# under its own name with its old connections. SE goes to scan_en. SI is
-# tied low until the chains are stitched after global placement.
+# under its own name with its old connections. SE goes to scan_en. SI
+# stays open until the chains are stitched by location after global
+# placement, which no tie cell then has to make way for.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set tie_master  [$db findMaster [lindex $kit_tie_low 0]]
-set tie_net     [odb::dbNet_create $block scan_si_tie]
-set tie         [odb::dbInst_create $block $tie_master scan_si_tie]
-[$tie findITerm [lindex $kit_tie_low 1]] connect $tie_net
+set loads [lmap iterm [$scan_enable getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set scan_enable [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+}
 
 set swapped [dict create]
 foreach inst [$block getInsts] {
@@ -47,7 +48,6 @@ foreach inst [$block getInsts] {
     [$twin findITerm $pin] connect $net
   }
   [$twin findITerm SE] connect $scan_enable
-  [$twin findITerm SI] connect $tie_net
   dict incr swapped $name
 }
 
@@ -69,4 +69,5 @@ global_connect
 # ----------------------------------------------------------------------
 
 save_stage $level_dir/scan $design
-report_stage scan $level_dir/scan/reports
+report_stage scan $level_dir/reports/scan
+stage_table $level_dir/reports

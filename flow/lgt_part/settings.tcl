@@ -4,20 +4,18 @@
 
 set design lgt_part
 
+# scan_en switches in layout only, so that the shift paths get hold repair
+set layout_free_ports {scan_en}
+
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Height from the tile's row pitch, width from the first synthesis at the
-# target utilization (cells and SRAMs over the core), rounded up to whole
-# outline steps. A step of 3.456 um holds an even number of sites (64),
-# of M5 tracks (72) and of M7 tracks (54), so that a mirrored instance
-# stays on the top's vertical tracks. A nonzero fixed width overrides the
-# sizing.
-set floorplan_height      129.600
-set floorplan_utilization 0.63
-set floorplan_width_step  3.456
-set floorplan_fixed_width 0
+# Outline in sites and rows, 68.04 um by 97.2 um. The height follows
+# from the tile's aspect of 6:1, and the width holds the first synthesis
+# at 63 % utilization (cells and memories over the core).
+set floorplan_sites 1260
+set floorplan_rows  360
 
 # Table memories: two bands of four, at the south and north edges, each
 # band two pairs whose pin edges face a shared logic column.
@@ -29,22 +27,29 @@ set sram_halo_y    0.540
 # Pins
 # ----------------------------------------------------------------------
 
-# Slots of the edge buses, in tracks of their layer
-set pin_slot_tracks     2
-set pin_depth           0.300
+# Slots of the edge buses, in tracks of their layer. One track a slot,
+# so that a passed bit steps by one track and the sums and activations
+# fit the upper half.
+set pin_slot_tracks       1
+set pin_depth             0.300
 
-# Bands: codes below the middle, sums and activations above it
-set pin_code_layer      M6
-set pin_code_top        63.000
-set pin_sum_layer       M6
-set pin_sum_bottom      66.000
-set pin_act_layer       M4
-set pin_act_bottom      66.000
+# Bands start at the middle of the edge, codes downwards, sums and
+# activations upwards, this far from it
+set pin_code_layer        M6
+set pin_sum_layer         M6
+set pin_act_layer         M4
+set pin_middle_gap        0.200
+
+# Port buffers, in SLVT for the short feedthrough windows, and their
+# depth from the edge in um
+set port_buffer           BUFx8_ASAP7_75t_SL
+set port_buffer_depth_in  0.300
+set port_buffer_depth_out 8.500
 
 # North edge: clock and scan, over the eastern logic column of the
 # northern band
-set pin_north_layer     M5
-set pin_north_tracks    4
+set pin_north_layer       M5
+set pin_north_tracks      4
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -63,9 +68,70 @@ set pdn_m6 {-width 0.288 -spacing 4.032 -pitch 8.640 -offset 2.000}
 set tap_distance 25
 
 # ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+# Stitched by location after global placement, in lanes about this wide
+set scan_chains      4
+set scan_chain_limit 1000
+set scan_lane_width  4.0
+
+# ----------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------
+
+# M1 stays inside the cells, and M7 and above belong to the top
+set route_signal_layers M2-M6
+set route_clock_layers  M4-M6
+set route_adjustment    0.25
+set clock_wire_layer    M5
+
+# ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 
-set place_density        0.62
-set place_max_wire       60
-set place_seed           1
+set place_density  0.62
+set place_max_wire 60
+set place_seed     1
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# SLVT buffers on M5. The 5 % early and late derates on the insertion
+# delay come out of every port window, so the short tree of SLVT buffers
+# (about 150 ps against 180 ps in LVT) pays for their leakage. The skew
+# bound keeps every register within the port skew that sign-off allows
+# (5 % of the period).
+set sram_clock_pins   {rclk wclk}
+set cts_buffers       {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer   BUFx12f_ASAP7_75t_SL
+set cts_memory_buffer BUFx12f_ASAP7_75t_SL
+set cts_max_skew      25
+set cts_ndr           root_only
+
+# Repair after the tree, in ps. Hold is repaired at both corners with a
+# small margin, since flat timing of the tile reads a few ps worse.
+set cts_setup_margin  0
+set cts_hold_margin   5
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+set groute_setup_margin 0
+
+# ----------------------------------------------------------------------
+# Detailed route and finish
+# ----------------------------------------------------------------------
+
+set route_iterations 64
+
+# Fill only, in every flavour, since a gap takes the implant of its
+# neighbours. Decap cells placed after routing can break spacing to the
+# wires already there.
+set finish_fillers {
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------
+# route.tcl    Detailed route
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/lgt_part/settings.tcl
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+
+set ::clock_tree_built 1
+open_stage $level_dir/groute/$design.odb $level_dir/synth/$design.sdc
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
+
+# ----------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------
+
+lassign [split $route_signal_layers -] bottom top
+set violations $level_dir/reports/route_drc.rpt
+detailed_route -output_drc $violations -bottom_routing_layer $bottom -top_routing_layer $top \
+  -droute_end_iter $route_iterations -verbose 1
+set router_drc [detailed_route_num_drvs]
+
+# ----------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------
+
+# The database is written before extraction, which drops the router's
+# patches.
+save_stage $level_dir/route $design
+
+time_routed_wires $level_dir/route/$design.spef
+report_stage route $level_dir/reports/route [list router_drc $router_drc]
+stage_table $level_dir/reports
