@@ -19,7 +19,11 @@ set_thread_count $::env(THREADS)
 # ----------------------------------------------------------------------
 
 read_liberty -dont_use $kit_dont_use {*}[kit_libs slow]
+
+# Views of hardened blocks, for the top level
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} { read_liberty {*}$::env(SYNTH_MACRO_LIBS) }
 read_lef $kit_tech_lef {*}$kit_cell_lefs {*}$kit_macro_lefs
+if {[info exists ::env(SYNTH_MACRO_LEFS)]} { read_lef {*}$::env(SYNTH_MACRO_LEFS) }
 flow_source $kit_rc_script
 
 set_tie_cells -per_port -low $kit_tie_low -high $kit_tie_high
