@@ -75,14 +75,16 @@ proc kit_libs {corner} {
 # Barred from synthesis and repair:
 #   x1p and xp sizes            crowd pins (kit advice)
 #   DFFHQx4                     has no scan twin
-#   negative-edge, set/reset    the design has neither
+#   negative-edge flops         the design has none
+#   set/reset flops, not LVT    only the reset synchronizer has a clear
 #   latches                     none are written
 #   scan flops                  the layout swaps them in
 #   clock gates                 only the instantiated ones are used
 #   RVT and SLVT registers      flops and gates come from LVT
 set kit_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
-  DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+  DFFHQx4_* DFFLQ* DHL* DLL*
+  DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL
   SDFH* SDFL*
   ICG*
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL

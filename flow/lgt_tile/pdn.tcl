@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------
+# pdn.tcl    Top power grid, M1 to M9
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/lgt_tile/settings.tcl
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+
+open_tile $level_dir/floorplan/$design.odb $level_dir/synth/$design.sdc
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
+# ----------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Top grid
+# ----------------------------------------------------------------------
+
+# Rails and the M5 and M6 straps serve the top's own rows in the slab and
+# the clock strip. M7 crosses the partitions, and M8 and M9 form the mesh
+# that the bumps feed.
+define_pdn_grid -name top -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 {*}$pdn_m5
+add_pdn_stripe -grid top -layer M6 {*}$pdn_m6
+add_pdn_stripe -grid top -layer M7 {*}$pdn_m7
+add_pdn_stripe -grid top -layer M8 {*}$pdn_m8
+add_pdn_stripe -grid top -layer M9 {*}$pdn_m9
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $v7_cut_pitch
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
+
+# ----------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------
+
+# A partition's M6 straps are its supply pins. The top's M7 straps pass
+# over every partition and join them there.
+define_pdn_grid -name partitions -macro -cells $part_master -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# ----------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------
+
+# The channels and end margins carry signals only: straight wires on M4
+# and M6 between facing pins, and the tie wires on M5. Obstructions keep
+# the rails and the M5 and M6 straps out of them while the grid is built,
+# and are taken away afterwards.
+set die      [$block getDieArea]
+set centre   [expr {([$die xMin] + [$die xMax]) / 2}]
+set spans    {}
+set part_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $part_master} continue
+  set box [$inst getBBox]
+  lappend spans [list [$box xMin] [$box xMax]]
+  set part_top [expr {max($part_top, [$box yMax])}]
+}
+
+set gaps {}
+set edge [$die xMin]
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span left right
+  if {$left > $edge && !($edge < $centre && $left > $centre)} {
+    lappend gaps [list $edge $left]
+  }
+  set edge $right
+}
+if {[$die xMax] > $edge} {
+  lappend gaps [list $edge [$die xMax]]
+}
+
+set keepouts {}
+foreach gap $gaps {
+  lassign $gap left right
+  foreach layer {M1 M2 M5 M6} {
+    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      $left [$die yMin] $right $part_top]
+  }
+}
+puts "pdn: grid kept out of [llength $gaps] channels and end margins"
+
+pdngen
+
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+
+# ----------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage $level_dir/pdn $design
+report_stage pdn $level_dir/reports/pdn
+stage_table $level_dir/reports

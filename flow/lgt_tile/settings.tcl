@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------
+# settings.tcl    Top-level layout settings by stage
+# ----------------------------------------------------------------------
+
+set design lgt_tile
+
+# scan_en is held by case analysis in every sign-off mode. The layout
+# lets it switch, so that repair sees the paths of shift and capture.
+set layout_free_ports {scan_en}
+
+# ----------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------
+
+set part_master   lgt_part
+set part_abstract $::env(PART_ABSTRACT)
+set part_lef      $part_abstract/$part_master.lef
+set part_libs     [dict create \
+  slow $part_abstract/${part_master}_slow.lib \
+  fast $part_abstract/${part_master}_fast.lib]
+
+# Instance names, west then east, 0 next to the centre
+set west_parts {u_part_w0 u_part_w1 u_part_w2 u_part_w3}
+set east_parts {u_part_e0 u_part_e1 u_part_e2 u_part_e3}
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The outline is one partition high plus the clock strip, at the aspect
+# of the compute column. The slab is sized from the top's cells, which
+# scan flops and repair buffers grow by about 40 % after synthesis.
+set aspect          6.0
+set strip_rows      19
+set channel_width   3.240
+set slab_target     0.63
+set slab_growth     1.4
+
+# The code fan-out takes the south half of the slab, the activation
+# split, reduction and output queue the north half (instance names).
+set south_units {u_code_input}
+set north_units {u_act_input u_reduce u_out_queue}
+
+set tap_distance  25
+
+# Half-track tolerance for the heights of facing pins
+set facing_tolerance 0.024
+
+# Pin layers, the share of their slots that pins may fill, and the margin
+# that the weight code pins keep from the slab's edges
+set pin_layers      {M5 M7}
+set pin_min_tracks  2
+set pin_fill        0.8
+set pin_edge_margin 1.0
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+# Straps come in VDD/VSS pairs: width, spacing inside the pair, pitch and
+# offset of the first pair. M5 at 2.16 um gives every slab row pair its
+# vias, and the M7 pitch lands several pairs on each partition.
+set pdn_m5 {-width 0.120 -spacing 0.072 -pitch 2.160  -offset 0.300}
+set pdn_m6 {-width 0.288 -spacing 0.096 -pitch 5.400  -offset 0.500}
+set pdn_m7 {-width 0.544 -spacing 0.544 -pitch 10.800 -offset 2.000}
+set pdn_m8 {-width 1.600 -spacing 1.600 -pitch 21.600 -offset 4.000}
+set pdn_m9 {-width 1.600 -spacing 1.600 -pitch 43.200 -offset 8.000}
+
+# Vias above M6 need a pitch of their own, or their cuts break spacing
+set v6_cut_pitch {0.080 0.080}
+set v7_cut_pitch {0.080 0.080}
+set v8_cut_pitch {0.114 0.114}
+
+# The platform gives M8 and M9 no resistance; these are the extraction
+# rules' values
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+# Synchronizer flops keep their plain cells and stay out of the chains.
+set scan_exclude     {*_sync.*}
+set core_chains      {32 33 34 35 36 37 38}
+set fabric_chain     39
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density    0.60
+set place_seed       1
+set tie_group        32
+set setup_margin     0.0
+
+# ----------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------
+
+# The kit's views at slow and fast, with the partition's view of each
+# corner, then the netlist or a saved stage.
+proc open_tile {source sdc} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach file [kit_libs $corner] {
+      read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner [dict get $::part_libs $corner]
+  }
+  if {[file extension $source] eq ".odb"} {
+    read_db $source
+  } else {
+    read_physical
+    read_lef $::part_lef
+    read_verilog $source
+    link_design $::design
+  }
+  finish_open $sdc
+}
