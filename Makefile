@@ -207,3 +207,4 @@ views: $(BUILD)/views/fakeregfile_128x64.lib
 $(BUILD)/views/fakeregfile_128x64.lib: $(SRAM_LIB) scripts/sram_power_view.py
 	@mkdir -p $(@D)
 	python3 scripts/sram_power_view.py $< $@
+include scripts/project.mk

@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------
+# project.mk    Model, bench, sign-off and integration targets
+# ----------------------------------------------------------------------
+
+.PHONY: model-test cases-check bench-tables signoff-front-part signoff-front-tile \
+        early-part early-tile ci signoff signoff-part signoff-tile own-checks
+
+SIGNOFF  ?= signoff
+SO_JOBS  ?= 4
+BENCH_TESTS := workload stalls short_sets back_to_back illegal enable resets reset_sweep ahb
+
+# ----------------------------------------------------------------------
+# Model and cases
+# ----------------------------------------------------------------------
+
+model-test:
+	python3 model/test_lgt_model.py
+
+# The committed cases must equal a fresh run of their generator
+cases-check:
+	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 model/gen_cases.py --out $(BUILD)/cases
+	diff -r -x gen_cases.py -x '*.py' tests/cases $(BUILD)/cases
+
+# ----------------------------------------------------------------------
+# Bench with the SRAM table checker
+# ----------------------------------------------------------------------
+
+# The sign-off bench may not reach inside the design, so the checker that
+# compares every table with the model and asserts the ordering of the two
+# SRAM ports runs here, bound to all 64 SRAMs.
+bench-tables:
+	@mkdir -p $(BUILD)/tables
+	@python3 -c "import json; d = json.load(open('designs/lgt_tile.json')); \
+	  b = d['bench']['files']; \
+	  print('\n'.join(d['files'] + ['sim/fakeregfile_128x64.sv', 'sim/asap7_cells.sv'] + b[:1] + ['tb/lgt_table_check.sv'] + b[1:]))" \
+	  > $(BUILD)/tables/files.f
+	@for test in $(BENCH_TESTS); do \
+	  $(SIM_RUN) -f $(BUILD)/tables/files.f --top lgt_tile_tb --seed 1 +test=$$test +table_check \
+	    > $(BUILD)/tables/$$test.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! tail -1 $(BUILD)/tables/$$test.log | grep -qx 'BENCH PASS'; then \
+	    tail -20 $(BUILD)/tables/$$test.log; echo "bench-tables: $$test failed"; exit 1; fi; \
+	  grep -h 'table checks' $(BUILD)/tables/$$test.log | tail -1; \
+	done
+
+# ----------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------
+
+# RTL, bench, coverage and mutants, on the sources alone
+signoff-front-%:
+	$(SIGNOFF) run signoff/lgt_$*.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) \
+	  --out $(BUILD)/signoff/front-$*
+
+# Constraints and taps on the placed layout
+early-part: views
+	$(SIGNOFF) run signoff/lgt_part.toml --early $(BUILD)/lgt_part/place/lgt_part.def -j $(SO_JOBS) \
+	  --out $(BUILD)/signoff/early-part
+
+early-tile: views
+	$(SIGNOFF) run signoff/lgt_tile.toml --early $(BUILD)/lgt_tile/place/lgt_tile.def -j $(SO_JOBS) \
+	  --out $(BUILD)/signoff/early-tile
+
+# Whole runs, one level at a time, partition first
+signoff-part: views
+	$(SIGNOFF) run signoff/lgt_part.toml -j $(SO_JOBS)
+
+signoff-tile: views
+	$(SIGNOFF) run signoff/lgt_tile.toml -j $(SO_JOBS)
+
+own-checks: bench-tables xcheck check-floorplan-part check-floorplan-tile scan-shift-part scan-shift-tile flat-timing
+
+# From a clean checkout: every level to GDS, then the command and the
+# project's own checks. Failures are listed and the run goes on.
+signoff:
+	bash scripts/ci_steps.sh part-finish part-abstract tile-finish signoff-part signoff-tile \
+	  own-checks
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+CI_STEPS := model-test cases-check bench-tables xcheck xcheck-fault \
+            signoff-front-part signoff-front-tile \
+            part-finish check-floorplan-part check-floorplan-part-fault scan-shift-part scan-shift-part-fault \
+            early-part part-abstract \
+            tile-place check-floorplan-tile check-floorplan-tile-fault early-tile
+
+ci:
+	bash scripts/ci_steps.sh $(CI_STEPS)
