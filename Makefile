@@ -16,7 +16,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 .DEFAULT_GOAL := part-place
 .DELETE_ON_ERROR:
 .PHONY: FORCE part part-synth part-floorplan part-pdn part-scan part-place part-cts part-groute part-route \
-        part-finish part-abstract part-picture part-congestion part-clean
+        part-finish part-power part-abstract part-picture part-congestion part-clean
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -152,6 +152,17 @@ $(PART_DIR)/finish/$(PART).gds: $(PART_DIR)/finish/$(PART).odb
 	$(PYTHON) flow/common/gds.py $(PART_DIR)/finish/$(PART).def $@ > $(PART_DIR)/finish/gds.log 2>&1 \
 	  || { tail -20 $(PART_DIR)/finish/gds.log; exit 1; }
 
+# Static IR drop estimate of the finished layout
+part-power: $(PART_DIR)/power/stamp.done
+
+$(PART_DIR)/power/stamp: FORCE | $(PART_DIR)/finish/$(PART).odb
+	$(call stamp,$(PART_DIR)/finish/$(PART).odb $(PART_COMMON) flow/$(PART)/power.tcl,$(PART_LAYOUT_WORDS))
+
+$(PART_DIR)/power/stamp.done: $(PART_DIR)/power/stamp
+	$(call layout,power)
+	@cat $(PART_DIR)/reports/power/summary.txt
+	@touch $@
+
 # Abstract for the top: LEF and one Liberty view a corner
 part-abstract: $(PART_DIR)/abstract/$(PART).lef
 
@@ -208,3 +219,4 @@ $(BUILD)/views/fakeregfile_128x64.lib: $(SRAM_LIB) scripts/sram_power_view.py
 	@mkdir -p $(@D)
 	python3 scripts/sram_power_view.py $< $@
 include scripts/project.mk
+include scripts/gates.mk

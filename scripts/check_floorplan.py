@@ -647,9 +647,13 @@ class Checker:
                 missing = [c.master for c in floorplan.components.values() if c.master not in self.lef.macros]
                 if missing:
                     raise ValueError(f"no LEF view of {missing[0]}")
-                logic = [c for c in floorplan.components.values() if not self.physical_only(c)]
+                # The starting figure is the synthesized netlist's. Port buffers,
+                # which the floorplan adds and fixes beside their pins, count
+                # from placement on, like every other cell that layout adds.
+                logic = [c for c in floorplan.components.values() if not self.physical_only(c)
+                         and (self.is_block(c) or c.status != "FIXED")]
                 start = 100.0 * self.area(logic, core) / core_area
-                summary += f", {start:.1f} % at the floorplan (cells and macros, no taps)"
+                summary += f", {start:.1f} % at the floorplan (synthesized cells and macros)"
                 if abs(start - FLOORPLAN_UTILIZATION) > FLOORPLAN_TOLERANCE:
                     violations.append(f"{start:.1f} % at the floorplan, not {FLOORPLAN_UTILIZATION:.0f} "
                                       f"+/- {FLOORPLAN_TOLERANCE} %")

@@ -48,7 +48,7 @@ bench-tables:
 # ----------------------------------------------------------------------
 
 # RTL, bench, coverage and mutants, on the sources alone
-signoff-front-%:
+signoff-front-%: views
 	$(SIGNOFF) run signoff/lgt_$*.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) \
 	  --out $(BUILD)/signoff/front-$*
 
@@ -82,7 +82,8 @@ signoff:
 
 CI_STEPS := model-test cases-check bench-tables xcheck xcheck-fault \
             signoff-front-part signoff-front-tile \
-            part-finish check-floorplan-part check-floorplan-part-fault scan-shift-part scan-shift-part-fault \
+            part-finish gates-part gates-fault check-floorplan-part check-floorplan-part-fault \
+            scan-shift-part scan-shift-part-fault \
             early-part part-abstract \
             tile-place check-floorplan-tile check-floorplan-tile-fault early-tile
 

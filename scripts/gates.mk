@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------
+# gates.mk    Flow gates on the latest database of each level
+# ----------------------------------------------------------------------
+
+.PHONY: gates gates-part gates-tile gates-fault
+
+GATES_DIR     = $(BUILD)/gates
+GATES_STAGES  = finish route groute cts place
+GATES_PENDING = signoff/pending
+
+# Latest saved stage of a level: $(call gates_stage,LEVEL)
+gates_stage = $(firstword $(foreach stage,$(GATES_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).odb),$(stage))))
+
+# Gates of LEVEL on its latest database, with the session opened by
+# OPEN, into NAME.txt: $(call gates_run,LEVEL,OPEN,NAME,SDC,CHECK_SDC,STAGE_REPORT)
+define gates_run
+	@test -n "$(call gates_stage,$(1))" || { echo "$@: no saved stage of $(1)"; exit 1; }
+	@mkdir -p $(GATES_DIR)
+	@rm -f $(GATES_DIR)/$(3).txt
+	@LEVEL_DIR=$(BUILD)/$(1) PART_ABSTRACT=$(abspath $(or $(PART_ABSTRACT),$(BUILD)/lgt_part/abstract)) \
+	  GATES_LEVEL=$(1) GATES_STAGE=$(call gates_stage,$(1)) GATES_OPEN=$(2) \
+	  GATES_ODB=$(BUILD)/$(1)/$(call gates_stage,$(1))/$(1).odb \
+	  GATES_SDC="$(4)" GATES_CHECK_SDC="$(5)" GATES_STAGES=$(6) \
+	  GATES_PENDING=$(GATES_PENDING) GATES_OUT=$(GATES_DIR)/$(3).txt \
+	  $(PNR_RUN) $(GATES_DIR)/$(3).log scripts/flow_gates.tcl > /dev/null 2>&1; status=$$?; \
+	if [ -f $(GATES_DIR)/$(3).txt ]; then cat $(GATES_DIR)/$(3).txt; else tail -20 $(GATES_DIR)/$(3).log; fi; \
+	exit $$status
+endef
+
+# ----------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------
+
+gates: gates-part gates-tile
+
+gates-part:
+	$(call gates_run,lgt_part,open_stage,part,$(BUILD)/lgt_part/synth/lgt_part.sdc,\
+	  constraints/lgt_part.sdc constraints/lgt_part_shift.sdc,$(BUILD)/lgt_part/reports/stages.txt)
+
+gates-tile:
+	$(call gates_run,lgt_tile,open_tile,tile,$(BUILD)/lgt_tile/synth/lgt_tile.sdc,\
+	  constraints/lgt_tile.sdc constraints/lgt_tile_shift.sdc,$(BUILD)/lgt_tile/reports/stages.txt)
+
+# ----------------------------------------------------------------------
+# Fault
+# ----------------------------------------------------------------------
+
+# A copy of the partition's constraints names a port that does not exist,
+# and a copy of its stage report gives the latest stage three router
+# violations. Both gates must fail and name the fault.
+GATES_FAULT_DIR = $(GATES_DIR)/fault
+
+gates-fault:
+	@test -n "$(call gates_stage,lgt_part)" || { echo "$@: no saved stage of lgt_part"; exit 1; }
+	@mkdir -p $(GATES_FAULT_DIR)
+	@python3 tests/faults/break_gates.py --sdc constraints/lgt_part.sdc \
+	  --stages $(BUILD)/lgt_part/reports/stages.txt --stage $(call gates_stage,lgt_part) \
+	  --out $(GATES_FAULT_DIR) --port no_such_port --violations 3
+	@if $(MAKE) --no-print-directory gates-part-run-fault > $(GATES_FAULT_DIR)/run.txt 2>&1; \
+	  then cat $(GATES_FAULT_DIR)/run.txt; echo "$@: the gates passed a faulty input"; exit 1; fi
+	@cat $(GATES_FAULT_DIR)/run.txt
+	@grep -q "^FAIL  constraints match .*no_such_port" $(GATES_FAULT_DIR)/run.txt \
+	  || { echo "$@: the unmatched port was not reported"; exit 1; }
+	@grep -q "^FAIL  router drc .*3 violations" $(GATES_FAULT_DIR)/run.txt \
+	  || { echo "$@: the router violations were not reported"; exit 1; }
+	@echo "$@: the gates failed as expected"
+
+.PHONY: gates-part-run-fault
+gates-part-run-fault:
+	$(call gates_run,lgt_part,open_stage,fault/part,$(BUILD)/lgt_part/synth/lgt_part.sdc,\
+	  $(GATES_FAULT_DIR)/lgt_part.sdc,$(GATES_FAULT_DIR)/stages.txt)
