@@ -47,8 +47,14 @@ set_case_analysis 0 [get_ports scan_en]
 # Port environment
 # ----------------------------------------------------------------------
 
+# In the tile a data input is driven by the port buffer of the
+# neighbouring partition, the cell that the floorplan puts on this
+# partition's own outputs. Inputs from the top, at the partition next to
+# the centre, are timed flat with the top. The scan ports come from the
+# top's test logic.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_in* scan_en}]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_SL -pin Y [get_ports {code_in* psum_in* act_in* bld_in*}]
 set_load 5 [all_outputs]
 
 set outside [at_mean_arrival clk]

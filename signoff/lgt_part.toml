@@ -67,7 +67,7 @@ name = [
 ]
 modes     = ["func"]
 input_ns  = [0.0, 0.430]
-driver    = "BUFx2_ASAP7_75t_R"
+driver    = "BUFx8_ASAP7_75t_SL"
 
 # Own sum, from the sum register
 [[timing.port]]
@@ -99,7 +99,7 @@ load_ff   = 5
 name      = ["code_in*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.320]
-driver    = "BUFx2_ASAP7_75t_R"
+driver    = "BUFx8_ASAP7_75t_SL"
 
 [[timing.port]]
 name      = ["code_out*"]
@@ -111,7 +111,7 @@ load_ff   = 5
 name      = ["psum_in*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.437]
-driver    = "BUFx2_ASAP7_75t_R"
+driver    = "BUFx8_ASAP7_75t_SL"
 
 [[timing.port]]
 name      = ["psum_out*"]
@@ -119,9 +119,16 @@ modes     = ["func"]
 output_ns = [0.0, 0.100]
 load_ff   = 5
 
-# Registered activation and build-control buses, and the scan ports
+# Registered activation and build-control buses, driven by the
+# neighbour's port buffer, and the scan ports
 [[timing.port]]
-name      = ["act_in*", "bld_in*", "scan_in*", "scan_en"]
+name      = ["act_in*", "bld_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.367]
+driver    = "BUFx8_ASAP7_75t_SL"
+
+[[timing.port]]
+name      = ["scan_in*", "scan_en"]
 modes     = ["func"]
 input_ns  = [0.0, 0.367]
 driver    = "BUFx2_ASAP7_75t_R"

@@ -38,3 +38,12 @@ name = "lgt_part"
 lef  = "build/lgt_part/abstract/lgt_part.lef"
 gds  = "build/lgt_part/finish/lgt_part.gds"
 lib  = { slow = "build/lgt_part/abstract/lgt_part_slow.lib", typical = "build/lgt_part/abstract/lgt_part_typical.lib", fast = "build/lgt_part/abstract/lgt_part_fast.lib" }
+
+# ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "lgt_reduce"
+text   = ["end else if (total[t][TILE_SUM_BITS-1]) begin"]
+reason = "the smallest tile sum is 64 x -512 = -32,768, the 16-bit minimum, so no sum saturates low"

@@ -37,13 +37,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Table memories
 # ----------------------------------------------------------------------
 
-# The core M5 stripes run on over the memories and meet their M4 supply
-# pins, which cross the whole macro.
+# M5 stripes of their own cross each memory, meet its M4 supply pins,
+# which cross the whole macro, and rise to the core M6 stripes.
 define_pdn_grid -name memory -macro -cells $sram_master \
   -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
+add_pdn_stripe -grid memory -layer M5 {*}$pdn_memory_m5
 add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}
 
-pdngen
+# Rows beside a memory end in its halo, up to a stripe pitch past their
+# last stack, and the clock buffers of the memories sit at those ends.
+# The grid builder adds an M5 strap along such row ends.
+pdngen -feed_rail_ends
 
 # ----------------------------------------------------------------------
 # Save

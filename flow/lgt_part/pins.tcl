@@ -25,16 +25,18 @@ proc layer_tracks {layer} {
 
 # A track is closed to pins where the pin would come nearer to a power
 # stripe than the spacing of wide metal (0.072 um on M5 and M6), or within
-# 0.2 um of a corner of the die.
+# 0.2 um of a corner of the die. The grid builder takes a stripe's offset
+# to its centre line, so each pair is centred on the offset and on the
+# offset plus width and spacing.
 proc stripe_blocked {position stripes extent} {
   lassign [lmap key {-width -spacing -pitch -offset} {dict get $stripes $key}] width spacing pitch offset
   set half_pin 0.016
-  set margin [expr {0.080 + $half_pin}]
+  set reach [expr {$width / 2 + 0.080 + $half_pin}]
   set first [expr {int(floor(($position - $offset) / $pitch)) - 1}]
   for {set n $first} {$n <= $first + 2} {incr n} {
     set base [expr {$offset + $n * $pitch}]
-    foreach edge [list $base [expr {$base + $width + $spacing}]] {
-      if {$position > $edge - $margin && $position < $edge + $width + $margin} {
+    foreach centre [list $base [expr {$base + $width + $spacing}]] {
+      if {abs($position - $centre) < $reach} {
         return 1
       }
     }

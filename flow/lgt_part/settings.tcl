@@ -41,7 +41,9 @@ set pin_act_layer         M4
 set pin_middle_gap        0.200
 
 # Port buffers, in SLVT for the short feedthrough windows, and their
-# depth from the edge in um
+# depth from the edge in um. The input buffer of a feedthrough drives a
+# wire of about 50 um across the partition, on which a BUFx4 is some
+# 10 ps slower, more than the 110-ps window has to spare.
 set port_buffer           BUFx8_ASAP7_75t_SL
 set port_buffer_depth_in  0.300
 set port_buffer_depth_out 8.500
@@ -56,10 +58,20 @@ set pin_north_tracks      4
 # ----------------------------------------------------------------------
 
 # Stripes come in VDD/VSS pairs: width, spacing inside the pair, pitch
-# and offset of the first pair from the core origin. VDD and VSS lie half
-# a pitch apart.
-set pdn_m5 {-width 0.120 -spacing 2.472 -pitch 5.184 -offset 0.264}
-set pdn_m6 {-width 0.288 -spacing 4.032 -pitch 8.640 -offset 2.000}
+# and offset of the first pair from the core origin (from a memory's
+# origin over the memories). VDD and VSS lie half a pitch apart. A memory
+# draws about 2.4 mA through the M5 stripes that cross it, so seven of
+# them cross each memory, centred and 0.52 um clear of its edges, which
+# are the partition's own edges for the outer memories. The core keeps
+# its pitch, since each stack from M2 to M5 also takes M3 and M4 tracks.
+set pdn_m5        {-width 0.120 -spacing 2.472 -pitch 5.184 -offset 0.264}
+set pdn_memory_m5 {-width 0.120 -spacing 1.080 -pitch 2.400 -offset 0.580}
+set pdn_m6        {-width 0.288 -spacing 4.032 -pitch 8.640 -offset 2.000}
+
+# Drop estimate at the typical corner. Each memory draws the 1.5 mW that
+# the specification adds to it, with its view's leakage and pin power.
+set power_corner  typical
+set power_sram_mw 1.7
 
 # ----------------------------------------------------------------------
 # Taps
@@ -111,9 +123,10 @@ set cts_max_skew      25
 set cts_ndr           root_only
 
 # Repair after the tree, in ps. Hold is repaired at both corners with a
-# small margin, since flat timing of the tile reads a few ps worse.
+# margin, since sign-off's own extraction reads fast hold 1 to 2 ps under
+# the flow's and flat timing of the tile a few ps worse again.
 set cts_setup_margin  0
-set cts_hold_margin   5
+set cts_hold_margin   12
 
 # ----------------------------------------------------------------------
 # Global route
