@@ -2,7 +2,8 @@
 # tile.mk    Top-level build of lgt_tile
 # ----------------------------------------------------------------------
 
-.PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-clean
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-groute tile-route \
+        tile-finish tile-picture flat-timing tile-clean
 
 TILE           := lgt_tile
 TILE_DIR       := $(BUILD)/$(TILE)
@@ -15,26 +16,31 @@ TILE_RTL       := rtl/lgt_pkg.sv rtl/lgt_tile.sv rtl/lgt_sequencer.sv rtl/lgt_co
 
 # The partitions enter as their abstract, a LEF and one Liberty view a
 # corner, and synthesis keeps each instance as a cell of that Liberty.
-# PART_ABSTRACT may name another folder with the same files.
+# PART_ABSTRACT may name another folder with the same files. Every timed
+# stage hashes the views, so that a new abstract redoes it.
 PART_ABSTRACT   ?= $(PART_DIR)/abstract
 TILE_PART_LEF   := $(PART_ABSTRACT)/$(PART).lef
 TILE_PART_VIEWS := $(TILE_PART_LEF) $(PART_ABSTRACT)/$(PART)_slow.lib $(PART_ABSTRACT)/$(PART)_fast.lib
 
+# The layout reads a copy of the partition's LEF whose obstructions
+# outside the outline are opened in front of the pins.
+TILE_LAYOUT_LEF := $(TILE_DIR)/views/$(PART).lef
+
 TILE_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl \
-               flow/$(TILE)/settings.tcl
+               flow/$(TILE)/settings.tcl flow/$(TILE)/figures.tcl
 TILE_LAYOUT_WORDS := $(PNR_VERSION) THREADS=$(THREADS)
 
 # Runs a layout stage of the top and notes its time: $(call tile_layout,STAGE)
 define tile_layout
 	@mkdir -p $(TILE_DIR)/$(1)
 	@start=$$(date +%s); \
-	LEVEL_DIR=$(TILE_DIR) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) \
+	LEVEL_DIR=$(TILE_DIR) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) PART_LAYOUT_LEF=$(abspath $(TILE_LAYOUT_LEF)) \
 	  $(PNR_RUN) $(TILE_DIR)/$(1)/$(1).log flow/$(TILE)/$(1).tcl > /dev/null 2>&1 \
 	  || { tail -20 $(TILE_DIR)/$(1)/$(1).log; exit 1; }; \
 	echo "$(TILE) $(1) $$(( $$(date +%s) - start )) s" | tee -a $(TILE_DIR)/runtimes.txt
 endef
 
-tile: tile-place
+tile: tile-finish
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -60,9 +66,13 @@ $(TILE_DIR)/synth/$(TILE).v: $(TILE_DIR)/synth/stamp
 
 tile-floorplan: $(TILE_DIR)/floorplan/$(TILE).odb
 
-$(TILE_DIR)/floorplan/stamp: FORCE | $(TILE_DIR)/synth/$(TILE).v
+$(TILE_LAYOUT_LEF): $(TILE_PART_LEF) flow/$(TILE)/part_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/$(TILE)/part_lef.py $< $@
+
+$(TILE_DIR)/floorplan/stamp: FORCE | $(TILE_DIR)/synth/$(TILE).v $(TILE_LAYOUT_LEF)
 	$(call stamp,$(TILE_DIR)/synth/$(TILE).v $(TILE_DIR)/synth/$(TILE).sdc $(TILE_PART_VIEWS) \
-	  $(TILE_COMMON) flow/$(TILE)/floorplan.tcl,$(TILE_LAYOUT_WORDS))
+	  $(TILE_LAYOUT_LEF) $(TILE_COMMON) flow/$(TILE)/floorplan.tcl,$(TILE_LAYOUT_WORDS))
 
 $(TILE_DIR)/floorplan/$(TILE).odb: $(TILE_DIR)/floorplan/stamp
 	$(call tile_layout,floorplan)
@@ -98,10 +108,105 @@ $(TILE_DIR)/scan/$(TILE).odb: $(TILE_DIR)/scan/stamp
 tile-place: $(TILE_DIR)/place/$(TILE).odb
 
 $(TILE_DIR)/place/stamp: FORCE | $(TILE_DIR)/scan/$(TILE).odb
-	$(call stamp,$(TILE_DIR)/scan/$(TILE).odb $(TILE_COMMON) flow/$(TILE)/place.tcl,$(TILE_LAYOUT_WORDS))
+	$(call stamp,$(TILE_DIR)/scan/$(TILE).odb $(TILE_PART_VIEWS) $(TILE_COMMON) flow/$(TILE)/place.tcl,$(TILE_LAYOUT_WORDS))
 
 $(TILE_DIR)/place/$(TILE).odb: $(TILE_DIR)/place/stamp
 	$(call tile_layout,place)
+
+# ----------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------
+
+tile-cts: $(TILE_DIR)/cts/$(TILE).odb
+
+$(TILE_DIR)/cts/stamp: FORCE | $(TILE_DIR)/place/$(TILE).odb
+	$(call stamp,$(TILE_DIR)/place/$(TILE).odb $(TILE_PART_VIEWS) $(TILE_COMMON) flow/$(TILE)/cts.tcl,$(TILE_LAYOUT_WORDS))
+
+$(TILE_DIR)/cts/$(TILE).odb: $(TILE_DIR)/cts/stamp
+	$(call tile_layout,cts)
+
+# ----------------------------------------------------------------------
+# Global route and repair on its wires
+# ----------------------------------------------------------------------
+
+tile-groute: $(TILE_DIR)/groute/$(TILE).odb
+
+$(TILE_DIR)/groute/stamp: FORCE | $(TILE_DIR)/cts/$(TILE).odb
+	$(call stamp,$(TILE_DIR)/cts/$(TILE).odb $(TILE_PART_VIEWS) $(TILE_COMMON) flow/$(TILE)/groute.tcl,$(TILE_LAYOUT_WORDS))
+
+$(TILE_DIR)/groute/$(TILE).odb: $(TILE_DIR)/groute/stamp
+	$(call tile_layout,groute)
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+tile-route: $(TILE_DIR)/route/$(TILE).odb
+
+$(TILE_DIR)/route/stamp: FORCE | $(TILE_DIR)/groute/$(TILE).odb
+	$(call stamp,$(TILE_DIR)/groute/$(TILE).odb $(TILE_PART_VIEWS) $(TILE_COMMON) flow/$(TILE)/route.tcl,$(TILE_LAYOUT_WORDS))
+
+$(TILE_DIR)/route/$(TILE).odb: $(TILE_DIR)/route/stamp
+	$(call tile_layout,route)
+
+# ----------------------------------------------------------------------
+# Fill, final database, netlist, parasitics and GDS
+# ----------------------------------------------------------------------
+
+# The partition's GDS is merged under its instances. PART_FINISH may name
+# another folder with the partition's final files.
+PART_FINISH ?= $(PART_DIR)/finish
+TILE_PART_GDS := $(PART_FINISH)/$(PART).gds
+
+tile-finish: $(TILE_DIR)/finish/$(TILE).gds
+
+$(TILE_DIR)/finish/stamp: FORCE | $(TILE_DIR)/route/$(TILE).odb
+	$(call stamp,$(TILE_DIR)/route/$(TILE).odb $(TILE_PART_VIEWS) $(TILE_COMMON) flow/$(TILE)/finish.tcl,$(TILE_LAYOUT_WORDS))
+
+$(TILE_DIR)/finish/$(TILE).odb: $(TILE_DIR)/finish/stamp
+	$(call tile_layout,finish)
+
+$(TILE_DIR)/finish/$(TILE).gds: $(TILE_DIR)/finish/$(TILE).odb $(TILE_PART_GDS) $(TILE_PART_LEF) \
+                                flow/$(TILE)/gds.py flow/common/gds.py
+	$(PYTHON) flow/$(TILE)/gds.py $(TILE_DIR)/finish/$(TILE).def $@ --lef $(TILE_PART_LEF) --gds $(TILE_PART_GDS) \
+	  > $(TILE_DIR)/finish/gds.log 2>&1 || { tail -20 $(TILE_DIR)/finish/gds.log; exit 1; }
+	@cat $(TILE_DIR)/finish/gds.log
+
+# ----------------------------------------------------------------------
+# Picture of the whole die
+# ----------------------------------------------------------------------
+
+# 0.4 um a pixel gives about 1,540 by 260 pixels
+TILE_PICTURE_RESOLUTION ?= 0.4
+
+tile-picture: $(TILE_DIR)/finish/$(TILE).png
+
+$(TILE_DIR)/finish/$(TILE).png: $(TILE_DIR)/finish/$(TILE).odb $(TILE_PART_LEF) flow/common/picture.tcl
+	PICTURE_DEF=$(TILE_DIR)/finish/$(TILE).def PICTURE_PNG=$@ PICTURE_LEFS=$(TILE_PART_LEF) \
+	PICTURE_RESOLUTION=$(TILE_PICTURE_RESOLUTION) \
+	  $(VIEWER_RUN) flow/common/picture.tcl > $(TILE_DIR)/finish/picture.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/finish/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------
+
+# The top's final netlist and parasitics with the partition's in each of
+# its eight instances, at slow and fast. FLAT_PERIOD overrides the clk
+# period, to see the check fail.
+FLAT_DIR    := $(TILE_DIR)/flat
+FLAT_PERIOD ?=
+
+flat-timing: $(TILE_DIR)/finish/$(TILE).odb
+	@mkdir -p $(FLAT_DIR)
+	@start=$$(date +%s); \
+	LEVEL_DIR=$(TILE_DIR) FLAT_DIR=$(FLAT_DIR) PART_FINISH=$(abspath $(PART_FINISH)) \
+	PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) FLAT_PERIOD=$(FLAT_PERIOD) \
+	  $(PNR_RUN) $(FLAT_DIR)/flat_timing.log scripts/flat_timing.tcl > /dev/null 2>&1; \
+	status=$$?; \
+	echo "$(TILE) flat timing $$(( $$(date +%s) - start )) s" | tee -a $(TILE_DIR)/runtimes.txt; \
+	cat $(FLAT_DIR)/summary.txt 2>/dev/null || tail -20 $(FLAT_DIR)/flat_timing.log; \
+	exit $$status
 
 tile-clean:
 	rm -rf $(TILE_DIR)

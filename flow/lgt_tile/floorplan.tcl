@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/lgt_tile/settings.tcl
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/lgt_tile/figures.tcl
 
 open_tile $level_dir/synth/$design.v $level_dir/synth/$design.sdc
 
@@ -17,27 +18,36 @@ proc snap {value grid} { expr {round(double($value) / $grid) * $grid} }
 # Outline
 # ----------------------------------------------------------------------
 
-# The die is one row, a partition and the clock strip high, at the aspect
-# of the compute column. The partitions stand one row up, so that their
-# edge rails stay inside the die.
+# The die is the row margin, a partition and the clock strip high, at the
+# aspect of the compute column.
 set site_width  $kit_site_step
 set row_height  $kit_row
 set master      [[ord::get_db] findMaster $part_master]
 set part_width  [um [$master getWidth]]
 set part_height [um [$master getHeight]]
 set part_rows   [expr {int(ceil($part_height / $row_height - 1e-6))}]
-set part_bottom $row_height
+if {$part_margin_rows % 2} {
+  error "floorplan: the partitions must stand an even number of rows up, not $part_margin_rows"
+}
+set part_bottom [expr {$part_margin_rows * $row_height}]
 set part_top    [expr {$part_bottom + $part_rows * $row_height}]
 
-set die_height  [expr {(1 + $part_rows + $strip_rows) * $row_height}]
+set die_height  [expr {($part_margin_rows + $part_rows + $strip_rows) * $row_height}]
 set die_width   [snap [expr {$aspect * $die_height}] $site_width]
 
-# The slab is as wide as its largest need: the top's cells at the target
-# utilization once scan and repair have grown them, the code fan-out in
-# the south half, everything else in the north half, and the weight code
-# pins, which can only enter under the slab. The north half is sized for
-# all cells but the code fan-out, because the sequencer, the register
-# file and the port buffers of the north edge gather there as well.
+# The slab takes what the row leaves of the die width, after the
+# partitions, the channels between them and an end margin at each end,
+# which carries the ties of the end partitions' outer pins. It is an even
+# number of sites, so that it stands in the middle.
+set slab_width [expr {$die_width - 8 * $part_width - 6 * $channel_width - 2 * $end_margin}]
+set slab_width [expr {floor($slab_width / (2 * $site_width) + 1e-6) * 2 * $site_width}]
+
+# The slab must hold the top's cells at the target utilization once scan
+# and repair have grown them, and the weight code pins, which can only
+# enter under it. The halves are not fenced, so their expected fill is
+# reported only: the north half holds all cells but the code fan-out,
+# because the sequencer, the register file and the port buffers of the
+# north edge gather there as well.
 proc unit_area {units} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -52,8 +62,9 @@ proc unit_area {units} {
 }
 set slab_height [expr {$part_rows * $row_height}]
 set area_width  [expr {[unit_area all] * $slab_growth / $slab_target / $slab_height}]
-set north_width [expr {([unit_area all] - [unit_area $south_units]) * $slab_growth / $slab_target / ($slab_height / 2)}]
-set south_width [expr {[unit_area $south_units] * $slab_growth / $slab_target / ($slab_height / 2)}]
+set half_area   [expr {$slab_width * $slab_height / 2}]
+set north_fill  [expr {100 * ([unit_area all] - [unit_area $south_units]) * $slab_growth / $half_area}]
+set south_fill  [expr {100 * [unit_area $south_units] * $slab_growth / $half_area}]
 
 set south_pins [llength [get_ports wc_*]]
 set pin_density 0.0
@@ -63,14 +74,13 @@ foreach layer $pin_layers {
 }
 set pin_width [expr {$south_pins / $pin_density / $pin_fill + 2 * $pin_edge_margin}]
 
-set slab_width [expr {max($area_width, $north_width, $south_width, $pin_width)}]
-set slab_width [expr {ceil($slab_width / (2 * $site_width)) * 2 * $site_width}]
-set row_width  [expr {8 * $part_width + 6 * $channel_width + $slab_width}]
-if {$row_width > $die_width} {
-  error "floorplan: the row of partitions and slab needs $row_width um, the die is $die_width um"
+set slab_need [expr {max($area_width, $pin_width)}]
+if {$slab_need > $slab_width} {
+  error [format "floorplan: the slab needs %.3f um, the row leaves %.3f um" $slab_need $slab_width]
 }
-puts [format "floorplan: slab %.3f um wide (cells %.1f, north %.1f, south %.1f, weight code pins %.1f um)" \
-  $slab_width $area_width $north_width $south_width $pin_width]
+puts [format "floorplan: slab %.3f um wide, needs %.1f um (cells %.1f, weight code pins %.1f um)" \
+  $slab_width $slab_need $area_width $pin_width]
+puts [format "floorplan: expected fill of the slab halves %.0f %% north, %.0f %% south" $north_fill $south_fill]
 
 initialize_floorplan -site $kit_site \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -81,21 +91,113 @@ source $kit_tracks_script
 # Partitions
 # ----------------------------------------------------------------------
 
-# The row is centred, and whatever width it leaves lies at the two ends
-# of the die. Position p lies p partitions and channels out from the
-# slab. East copies are mirrored about the vertical axis, so that every
-# inner edge (east in R0) faces the centre and facing pins meet across a
-# channel. A location is the lower left corner of the placed outline.
+# The row is centred, and the end margins take what the even slab and
+# the track alignment below leave over. Position p lies p partitions and channels out from the slab. East
+# copies are mirrored about the vertical axis, so that every inner edge
+# (east in R0) faces the centre and facing pins meet across a channel. A
+# location is the lower left corner of the placed outline.
 set slab_left  [snap [expr {($die_width - $slab_width) / 2}] $site_width]
 set slab_right [expr {$slab_left + $slab_width}]
 
-foreach name $west_parts position {0 1 2 3} {
-  set x [snap [expr {$slab_left - ($position + 1) * $part_width - $position * $channel_width}] $site_width]
-  place_inst -name $name -location [list $x $part_bottom] -orientation R0 -status FIRM
+# Track grids as origin and step in dbu, by layer and axis
+set track_grids [dict create]
+proc track_grid {layer axis} {
+  if {![dict exists $::track_grids $layer $axis]} {
+    set grid  [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    dict set ::track_grids $layer $axis [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+  }
+  dict get $::track_grids $layer $axis
 }
-foreach name $east_parts position {0 1 2 3} {
-  set x [snap [expr {$slab_right + $position * ($part_width + $channel_width)}] $site_width]
-  place_inst -name $name -location [list $x $part_bottom] -orientation MY -status FIRM
+
+# Signal pins of a placed partition as {layer axis centre}: the x of
+# pins on vertical layers, the y of those on horizontal ones
+proc part_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set mpin  [lindex [[$iterm getMTerm] getMPins] 0]
+    set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+    set box   [$iterm getBBox]
+    if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"} {
+      lappend pins [list $layer x [expr {([$box xMin] + [$box xMax]) / 2}]]
+    } else {
+      lappend pins [list $layer y [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $pins
+}
+
+proc off_track {inst axes} {
+  set count 0
+  foreach pin [part_pins $inst] {
+    lassign $pin layer axis centre
+    if {$axis ni $axes} continue
+    lassign [track_grid $layer $axis] origin step
+    if {($centre - $origin) % $step} { incr count }
+  }
+  return $count
+}
+
+# 68.04 um is no whole number of M5 tracks, and a site is no whole
+# number of them either, so a side is moved by the fewest sites that put
+# the north-edge pins of all its partitions on the top's tracks.
+proc place_side {names orient first_x step shifts} {
+  foreach shift $shifts {
+    set off 0
+    foreach name $names position {0 1 2 3} {
+      set x [expr {$first_x + $position * $step + $shift * $::site_width}]
+      place_inst -name $name -location [list $x $::part_bottom] -orientation $orient -status PLACED
+      incr off [off_track [[ord::get_db_block] findInst $name] x]
+    }
+    if {$off == 0} {
+      foreach name $names {
+        [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+      }
+      return $shift
+    }
+  }
+  error "floorplan: no shift of up to [lindex $shifts end] sites puts the $orient partitions' pins on the tracks"
+}
+
+set shifts {0}
+for {set shift 1} {$shift <= 8} {incr shift} {
+  lappend shifts $shift [expr {-$shift}]
+}
+set west_shift [place_side $west_parts R0 [expr {$slab_left - $part_width}] \
+  [expr {-($part_width + $channel_width)}] $shifts]
+set east_shift [place_side $east_parts MY $slab_right [expr {$part_width + $channel_width}] $shifts]
+set slab_left  [um [[[$block findInst [lindex $west_parts 0]] getBBox] xMax]]
+set slab_right [um [[[$block findInst [lindex $east_parts 0]] getBBox] xMin]]
+set slab_width [expr {$slab_right - $slab_left}]
+puts [format "floorplan: west side moved %d sites, east side %d sites, slab %.3f um wide" \
+  $west_shift $east_shift $slab_width]
+
+# The partitions stand above the row margin, so their pins on horizontal
+# layers lie off the kit's tracks. Those layers take tracks in step with
+# the pins.
+set horizontal [dict create]
+foreach pin [part_pins [$block findInst [lindex $west_parts 0]]] {
+  lassign $pin layer axis centre
+  if {$axis eq "y" && ![dict exists $horizontal $layer]} {
+    dict set horizontal $layer $centre
+  }
+}
+dict for {layer centre} $horizontal {
+  lassign [track_grid $layer x] x_origin x_step
+  lassign [track_grid $layer y] y_origin y_step
+  odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  make_tracks $layer -x_offset [um $x_origin] -x_pitch [um $x_step] \
+    -y_offset [um [expr {$centre % $y_step}]] -y_pitch [um $y_step]
+  dict unset track_grids $layer
+  puts [format "floorplan: %s tracks moved to a y offset of %.3f um" $layer [um [expr {$centre % $y_step}]]]
+}
+
+foreach name [concat $west_parts $east_parts] {
+  set off [off_track [$block findInst $name] {x y}]
+  if {$off} {
+    error "floorplan: $off pins of $name lie off the top's tracks"
+  }
 }
 
 foreach inst [$block getInsts] {
@@ -148,8 +250,10 @@ if {[llength $crooked]} { error "[llength $crooked] nets between partitions cros
 
 # Rows stay in the slab and the clock strip. The channels and end
 # margins carry wires only, and the row just above the partitions is cut
-# because its rail would lie on their edge.
-cut_rows -halo_width_x 0 -halo_width_y $row_height
+# because its rail would lie on their edge. The partitions' abstracts
+# block M1 and M2 up to their outline, so the slab's rows and rails end a
+# little short of it.
+cut_rows -halo_width_x $part_halo -halo_width_y $row_height
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= [dbu [expr {$part_top + $row_height}]]} continue
@@ -157,7 +261,7 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
 }
 tapcell -tapcell_master $kit_tap -endcap_master $kit_tap -distance $tap_distance \
-  -halo_width_x 0 -halo_width_y $row_height
+  -halo_width_x $part_halo -halo_width_y $row_height
 
 set taps {}
 foreach inst [$block getInsts] {
@@ -186,9 +290,16 @@ if {$untapped} { error "$untapped rows have no tap" }
 create_blockage -soft -region [list 0 $part_top $slab_left $die_height]
 create_blockage -soft -region [list $slab_right $part_top $die_width $die_height]
 
-set end_margin [um [[[$block findInst [lindex $west_parts end]] getBBox] xMin]]
-puts [format "floorplan: outline %.3f x %.3f um, slab %.3f to %.3f um, end margins %.3f um" \
-  $die_width $die_height $slab_left $slab_right $end_margin]
+# Every bus wire of a side turns into the slab along its edge, where the
+# global route overflowed once cells filled it. Soft blockages keep the
+# placer's logic back from the edges, and leave room to repair.
+create_blockage -soft -region [list $slab_left 0 [expr {$slab_left + $slab_edge_width}] $part_top]
+create_blockage -soft -region [list [expr {$slab_right - $slab_edge_width}] 0 $slab_right $part_top]
+
+set west_margin [um [[[$block findInst [lindex $west_parts end]] getBBox] xMin]]
+set east_margin [expr {$die_width - [um [[[$block findInst [lindex $east_parts end]] getBBox] xMax]]}]
+puts [format "floorplan: outline %.3f x %.3f um, slab %.3f to %.3f um, end margins %.3f and %.3f um" \
+  $die_width $die_height $slab_left $slab_right $west_margin $east_margin]
 
 # ----------------------------------------------------------------------
 # Pins
@@ -278,5 +389,5 @@ puts [format "floorplan: pins from %.1f to %.1f um (south) and %.1f to %.1f um (
 # ----------------------------------------------------------------------
 
 save_stage $level_dir/floorplan $design
-report_stage floorplan $level_dir/reports/floorplan
+report_tile_stage floorplan $level_dir/reports/floorplan
 stage_table $level_dir/reports

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/lgt_tile/settings.tcl
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/lgt_tile/figures.tcl
 
 open_tile $level_dir/floorplan/$design.odb $level_dir/synth/$design.sdc
 
@@ -27,6 +28,23 @@ set_voltage_domain -power VDD -ground VSS
 # Top grid
 # ----------------------------------------------------------------------
 
+# The strip is narrower than the M6 pitch and holds one pair of straps,
+# which is put in its middle. A pair along the partitions' north edge
+# would cover the ways into their north pins.
+set um_per_dbu [expr {1.0 / [$block getDbUnitsPerMicron]}]
+set die_top    [expr {[[$block getDieArea] yMax] * $um_per_dbu}]
+set strip_low  0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $part_master} {
+    set strip_low [expr {max($strip_low, [[$inst getBBox] yMax] * $um_per_dbu)}]
+  }
+}
+set m6_pair   [expr {2 * [dict get $pdn_m6 -width] + [dict get $pdn_m6 -spacing]}]
+set m6_pitch  [dict get $pdn_m6 -pitch]
+set m6_offset [expr {fmod(($strip_low + $die_top - $m6_pair) / 2, $m6_pitch)}]
+set m6_offset [expr {round($m6_offset / 0.004) * 0.004}]
+puts [format "pdn: M6 straps from %.3f um, every %.3f um" $m6_offset $m6_pitch]
+
 # Rails and the M5 and M6 straps serve the top's own rows in the slab and
 # the clock strip. M7 crosses the partitions, and M8 and M9 form the mesh
 # that the bumps feed.
@@ -34,7 +52,7 @@ define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 {*}$pdn_m5
-add_pdn_stripe -grid top -layer M6 {*}$pdn_m6
+add_pdn_stripe -grid top -layer M6 {*}$pdn_m6 -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 {*}$pdn_m7
 add_pdn_stripe -grid top -layer M8 {*}$pdn_m8
 add_pdn_stripe -grid top -layer M9 {*}$pdn_m9
@@ -51,7 +69,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # A partition's M6 straps are its supply pins. The top's M7 straps pass
 # over every partition and join them there.
-define_pdn_grid -name partitions -macro -cells $part_master -halo {0 0 0 0}
+define_pdn_grid -name partitions -macro -cells $part_master -halo [list $part_halo 0 $part_halo 0]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # ----------------------------------------------------------------------
@@ -96,6 +114,42 @@ foreach gap $gaps {
 }
 puts "pdn: grid kept out of [llength $gaps] channels and end margins"
 
+# Top pins on M5 and M7 lie at the die's edge, and the partitions' north
+# pins on M5 are reached from the strip straight above them. Straps there
+# would cover them, so each gets a keep-out on its layer while the grid
+# is built: the pin widened by a track on either side, and above a
+# partition's pin the whole strip.
+proc pin_keepout {layer box top} {
+  set pitch [$layer getPitch]
+  odb::dbObstruction_create [ord::get_db_block] $layer [expr {[$box xMin] - $pitch}] \
+    [expr {[$box yMin] - $pitch}] [expr {[$box xMax] + $pitch}] [expr {max($top, [$box yMax] + $pitch)}]
+}
+
+set pin_keepouts 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] in {M5 M7}} {
+        lappend keepouts [pin_keepout [$box getTechLayer] $box 0]
+        incr pin_keepouts
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $part_master} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set box   [$iterm getBBox]
+    if {[$layer getName] eq "M5" && [$box yMax] == $part_top} {
+      lappend keepouts [pin_keepout $layer $box [$die yMax]]
+      incr pin_keepouts
+    }
+  }
+}
+puts "pdn: straps kept off $pin_keepouts pins"
+
 pdngen
 
 foreach keepout $keepouts {
@@ -109,5 +163,5 @@ foreach keepout $keepouts {
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage $level_dir/pdn $design
-report_stage pdn $level_dir/reports/pdn
+report_tile_stage pdn $level_dir/reports/pdn
 stage_table $level_dir/reports

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/lgt_tile/settings.tcl
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/lgt_tile/figures.tcl
 
 open_tile $level_dir/scan/$design.odb $level_dir/synth/$design.sdc
 
@@ -20,8 +21,8 @@ file mkdir $out
 # ----------------------------------------------------------------------
 
 # The top routes M1 to M7; over the partitions only M7 is free.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_wire_rc -clock -layer M5
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
 
 set part_top 0
 foreach inst [$block getInsts] {
@@ -37,7 +38,7 @@ foreach inst [$block getInsts] {
 global_placement -timing_driven -routability_driven -density $place_density \
   -random_seed $place_seed
 estimate_parasitics -placement
-report_stage place_global $reports/place_global
+report_tile_stage place_global $reports/place_global
 
 # ----------------------------------------------------------------------
 # Partition ties
@@ -48,7 +49,8 @@ report_stage place_global $reports/place_global
 # pins, in the clock strip right above the channel. Their wires run down
 # the channel on M5, as the channels have no rows. Repair would give each
 # pin a tie and a buffer of its own up in the strip, so the ties are held
-# with dont_touch.
+# with dont_touch, and they are fixed, since improving the placement
+# would draw them over the partitions and their wires onto M7.
 proc tie_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] in $::tie_masters} {
@@ -56,6 +58,45 @@ proc tie_driver {net} {
     }
   }
   return ""
+}
+
+# Orientation of the row at a place, which a cell put there by hand takes
+proc row_orient {x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} {
+      return [$row getOrient]
+    }
+  }
+  error "place: no row at [expr {$x / $::dbu}] [expr {$y / $::dbu}] um"
+}
+
+# The nearest place to x in the row at y where a cell of this width
+# overlaps no fixed cell, such as a tap
+proc free_site {x y width} {
+  set taken {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == $y && ![[$inst getMaster] isBlock]} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  for {set step 0} {$step < 100} {incr step} {
+    foreach candidate [list [expr {$x + $step * $::site_step}] [expr {$x - $step * $::site_step}]] {
+      set free 1
+      foreach span $taken {
+        if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return $candidate
+      }
+    }
+  }
+  error "place: no free site near [expr {$x / $::dbu}] um in the row at [expr {$y / $::dbu}] um"
 }
 
 set tie_masters [list [$db findMaster [lindex $kit_tie_low 0]] [$db findMaster [lindex $kit_tie_high 0]]]
@@ -88,6 +129,11 @@ foreach inst [$block getInsts] {
     set edge_x [lindex [lindex $pins 0] 1]
     set x [expr {$side eq "west" ? $edge_x - $channel_mid : $edge_x + $channel_mid}]
     set x [expr {($x / $site_step) * $site_step}]
+
+    # The end margins may be a little narrower than half a channel
+    set die   [$block getDieArea]
+    set width [[$db findMaster $master_name] getWidth]
+    set x [expr {max([$die xMin], min($x, (([$die xMax] - $width) / $site_step) * $site_step))}]
     for {set first 0} {$first < [llength $pins]} {incr first $tie_group} {
       set name "tie_[$inst getName]_${side}_[expr {$first / $tie_group}]"
       set tie  [odb::dbInst_create $block [$db findMaster $master_name] $name]
@@ -97,8 +143,10 @@ foreach inst [$block getInsts] {
         [lindex $pin 2] disconnect
         [lindex $pin 2] connect $net
       }
-      $tie setLocation $x [expr {$strip_row + $slot * round($kit_row * $dbu)}]
-      $tie setPlacementStatus PLACED
+      set y [expr {$strip_row + $slot * round($kit_row * $dbu)}]
+      $tie setOrient [row_orient $x $y]
+      $tie setLocation [free_site $x $y [[$tie getMaster] getWidth]] $y
+      $tie setPlacementStatus FIRM
       set_dont_touch [get_cells $name]
       set_dont_touch [get_nets $name]
       incr slot
@@ -213,7 +261,7 @@ buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement
-report_stage place_repair $reports/place_repair
+report_tile_stage place_repair $reports/place_repair
 
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
@@ -280,7 +328,7 @@ proc half_share {units half wanted} {
   expr {100.0 * $in / max(1, $all)}
 }
 
-report_stage place $reports/place [list \
+report_tile_stage place $reports/place [list \
   overflow         [route_overflow $congestion] \
   slab_utilization [format "%.1f %%" [expr {100 * $slab_used / $slab_area}]] \
   south_units      [format "%.1f %% in the south half" [half_share $units 0 $south_units]] \

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/lgt_tile/settings.tcl
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/lgt_tile/figures.tcl
 
 open_tile $level_dir/pdn/$design.odb $level_dir/synth/$design.sdc
 
@@ -82,5 +83,5 @@ global_connect
 # ----------------------------------------------------------------------
 
 save_stage $level_dir/scan $design
-report_stage scan $level_dir/reports/scan
+report_tile_stage scan $level_dir/reports/scan
 stage_table $level_dir/reports

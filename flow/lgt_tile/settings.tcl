@@ -12,9 +12,15 @@ set layout_free_ports {scan_en}
 # Partition views
 # ----------------------------------------------------------------------
 
+# The abstract's obstructions reach 0.023 um past the outline, over the
+# north-edge pins, as the partition's straps do at some places. The layout
+# reads a copy that is open in front of each pin.
 set part_master   lgt_part
 set part_abstract $::env(PART_ABSTRACT)
 set part_lef      $part_abstract/$part_master.lef
+if {[info exists ::env(PART_LAYOUT_LEF)]} {
+  set part_lef $::env(PART_LAYOUT_LEF)
+}
 set part_libs     [dict create \
   slow $part_abstract/${part_master}_slow.lib \
   fast $part_abstract/${part_master}_fast.lib]
@@ -28,11 +34,25 @@ set east_parts {u_part_e0 u_part_e1 u_part_e2 u_part_e3}
 # ----------------------------------------------------------------------
 
 # The outline is one partition high plus the clock strip, at the aspect
-# of the compute column. The slab is sized from the top's cells, which
-# scan flops and repair buffers grow by about 40 % after synthesis.
+# of the compute column. The slab takes the rest of the row and must hold
+# the top's cells, which scan flops and repair buffers grow by about 40 %
+# after synthesis. The end margins hold the ties of the end partitions'
+# outer pins and their wires, half a channel from the partition even
+# where the partitions are moved onto the tracks.
 set aspect          6.0
 set strip_rows      19
+
+# The partitions stand two rows up. Their rows start at their origin as
+# the top's do, so an even count puts supply rails of the same net where
+# the top's rails meet their edges (one row put VDD against VSS), and the
+# edge rails stay inside the die.
+set part_margin_rows 2
+
+# Gap between the slab's rows and rails and a partition's outline, one
+# site
+set part_halo 0.054
 set channel_width   3.240
+set end_margin      2.160
 set slab_target     0.63
 set slab_growth     1.4
 
@@ -42,6 +62,10 @@ set south_units {u_code_input}
 set north_units {u_act_input u_reduce u_out_queue}
 
 set tap_distance  25
+
+# Width of the strips along the slab's edges where the partitions' buses
+# enter, which the placer keeps clear
+set slab_edge_width 2.700
 
 # Half-track tolerance for the heights of facing pins
 set facing_tolerance 0.024
@@ -59,9 +83,10 @@ set pin_edge_margin 1.0
 
 # Straps come in VDD/VSS pairs: width, spacing inside the pair, pitch and
 # offset of the first pair. M5 at 2.16 um gives every slab row pair its
-# vias, and the M7 pitch lands several pairs on each partition.
+# vias, and the M7 pitch lands several pairs on each partition. The M6
+# offset puts a pair in the middle of the clock strip (pdn.tcl).
 set pdn_m5 {-width 0.120 -spacing 0.072 -pitch 2.160  -offset 0.300}
-set pdn_m6 {-width 0.288 -spacing 0.096 -pitch 5.400  -offset 0.500}
+set pdn_m6 {-width 0.288 -spacing 0.096 -pitch 5.400}
 set pdn_m7 {-width 0.544 -spacing 0.544 -pitch 10.800 -offset 2.000}
 set pdn_m8 {-width 1.600 -spacing 1.600 -pitch 21.600 -offset 4.000}
 set pdn_m9 {-width 1.600 -spacing 1.600 -pitch 43.200 -offset 8.000}
@@ -95,6 +120,65 @@ set tie_group        32
 set setup_margin     0.0
 
 # ----------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------
+
+# Signals and clocks up to M7, over the partitions M7 alone. M8 and M9
+# carry power only.
+set route_signal_layers M2-M7
+set route_clock_layers  M4-M7
+set clock_wire_layer    M5
+
+# Longest wire without a repeater, as on the through buses
+set max_wire_length     60
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The tree builder reads each partition's insertion delay from its
+# Liberty view (clock tree path, about 155 ps at slow) and balances the
+# top's registers against the partitions' own registers behind it. The
+# trunk to the partitions is SLVT, so that it adds little to the top's
+# latency, and the skew bound is that of the registers on port paths.
+set cts_buffers     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_max_skew    30
+set cts_ndr         root_only
+
+# Repair after the tree, in ps. Hold is repaired at both corners with a
+# margin for the few ps that flat timing across the levels reads worse.
+set cts_setup_margin 0
+set cts_hold_margin  10
+
+# Hold buffers may reach this share of the cells: every shift path and
+# every input port needs some, against the 5 % derates on a tree of
+# about 300 ps.
+set hold_buffer_percent 40
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+set route_adjustment    0.25
+set groute_setup_margin 0
+
+# ----------------------------------------------------------------------
+# Detailed route and finish
+# ----------------------------------------------------------------------
+
+set route_iterations 64
+
+# Fill only, in every flavour, since a gap takes the implant of its
+# neighbours. Decap cells placed after routing can break spacing to the
+# wires already there.
+set finish_fillers {
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# ----------------------------------------------------------------------
 # Sessions
 # ----------------------------------------------------------------------
 
@@ -117,4 +201,9 @@ proc open_tile {source sdc} {
     link_design $::design
   }
   finish_open $sdc
+
+  # Repair would buffer some 2,000 nets into or over the partitions for
+  # sharper edges against crosstalk, which no limit asks for, and crowd
+  # the slab's edges.
+  set_signoff_parts -noise_cures 0
 }

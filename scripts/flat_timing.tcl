@@ -1,0 +1,213 @@
+# ----------------------------------------------------------------------
+# flat_timing.tcl    Flat timing of the tile across both levels
+# ----------------------------------------------------------------------
+
+# Taken from the environment (set by make):
+#   FLOW_DIR  LEVEL_DIR  PART_FINISH  FLAT_DIR
+# and if not empty:
+#   FLAT_PERIOD  clk period in ps in place of the constraints' own
+
+source $::env(FLOW_DIR)/common/kit.tcl
+
+set top      lgt_tile
+set part     lgt_part
+set parts    {u_part_w0 u_part_w1 u_part_w2 u_part_w3 u_part_e0 u_part_e1 u_part_e2 u_part_e3}
+set corners  {slow fast}
+set out      $::env(FLAT_DIR)
+set sdc      constraints/$top.sdc
+
+set top_netlist  $::env(LEVEL_DIR)/finish/$top.v
+set top_spef     $::env(LEVEL_DIR)/finish/$top.spef
+set part_netlist $::env(PART_FINISH)/$part.v
+set part_spef    $::env(PART_FINISH)/$part.spef
+foreach file [list $top_netlist $top_spef $part_netlist $part_spef $sdc] {
+  if {![file exists $file]} {
+    error "flat timing: $file is missing"
+  }
+}
+file mkdir $out
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+# Every partition instance is linked to the partition's final netlist, so
+# that no Liberty view of it takes part.
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [kit_libs $corner] {
+    read_liberty -corner $corner $file
+  }
+}
+read_lef $kit_tech_lef
+foreach file [concat $kit_cell_lefs $kit_macro_lefs] {
+  read_lef $file
+}
+read_verilog $part_netlist
+read_verilog $top_netlist
+link_design -hier $top
+
+foreach name $parts {
+  if {[get_cells -quiet $name] eq ""} {
+    error "flat timing: $top has no instance $name"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------
+
+# One extraction serves every corner, as the kit has one set of rules.
+proc read_top_spef {} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::top_spef
+  }
+}
+read_top_spef
+foreach corner $corners {
+  foreach name $parts {
+    read_spef -corner $corner -path $name $part_spef
+  }
+}
+
+# Port delays count from the mean arrival at the registers of both
+# levels, so the constraints are read behind the parasitics. The top's
+# SPEF is read again, since the loads of its ports come later.
+set ::clock_tree_built 1
+read_sdc $sdc
+read_top_spef
+set_propagated_clock [all_clocks]
+
+# The memories have one typical view; the partition's constraints derate
+# them by 10 %, and so does this run.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# A shorter clk period, to see the check fail
+set period [get_property [get_clocks clk] period]
+if {[info exists ::env(FLAT_PERIOD)] && $::env(FLAT_PERIOD) ne ""} {
+  set period $::env(FLAT_PERIOD)
+  create_clock -name clk -period $period [get_ports clk]
+  set_propagated_clock [get_clocks clk]
+}
+
+# ----------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------
+
+# A driver without parasitics counts only where its net has loads;
+# unused memory outputs and carry outputs drive nothing.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+set floating 0
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match {Found *} $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend unannotated "$name (not found)"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr floating
+  } else {
+    lappend unannotated $name
+  }
+}
+
+# ----------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------
+
+proc in_partitions {objects} {
+  lmap object $objects {
+    expr {[string match u_part_* [get_full_name $object]] ? $object : [continue]}
+  }
+}
+proc outside_partitions {objects} {
+  lmap object $objects {
+    expr {[string match u_part_* [get_full_name $object]] ? [continue] : $object}
+  }
+}
+
+set registers      [all_registers -cells]
+set part_registers [in_partitions $registers]
+set top_registers  [outside_partitions $registers]
+set part_inputs    {}
+set part_outputs   {}
+foreach name $parts {
+  lappend part_inputs  {*}[get_pins $name/code_in*] {*}[get_pins $name/psum_in*] \
+    {*}[get_pins $name/act_in*] {*}[get_pins $name/bld_in*]
+  lappend part_outputs {*}[get_pins $name/code_out*] {*}[get_pins $name/psum_out*] \
+    {*}[get_pins $name/act_out*] {*}[get_pins $name/bld_out*]
+}
+set top_starts [concat $top_registers [all_inputs]]
+set top_ends   [concat $top_registers [all_outputs]]
+
+# Name, then the options of report_checks that pick its paths
+set classes [list \
+  all          {} \
+  top_to_part  [list -from $top_starts -through $part_inputs -to $part_registers] \
+  part_to_top  [list -from $part_registers -through $part_outputs -to $top_ends] \
+  part_to_part [list -from $part_registers -through $part_inputs -to $part_registers]]
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+proc worst {check corner options} {
+  set ends [find_timing_paths -path_delay $check -corner $corner -group_path_count 1 {*}$options]
+  set slack ""
+  foreach end $ends {
+    set value [get_property $end slack]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+set failed {}
+set rows {}
+foreach {check delay} {setup max hold min} {
+  foreach corner $corners {
+    set row [list $check $corner]
+    foreach {class options} $classes {
+      set slack [worst $delay $corner $options]
+      lappend row [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
+      if {$class eq "all" && $slack eq ""} {
+        lappend failed "no $check path at $corner"
+      } elseif {$class eq "all" && $slack < 0} {
+        lappend failed [format "%s %.1f ps at %s" $check $slack $corner]
+      }
+      report_checks -path_delay $delay -corner $corner -group_path_count 5 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 {*}$options > $out/${check}_${corner}_$class.txt
+    }
+    lappend rows $row
+  }
+}
+
+set summary [open $out/summary.txt w]
+puts $summary "Flat timing of $top with the final netlist and parasitics of $part in [llength $parts] instances"
+puts $summary [format "clk period %.1f ps, worst slack in ps by path class" $period]
+puts $summary ""
+puts $summary [format "%-6s %-6s %10s %12s %12s %12s" check corner {*}[dict keys $classes]]
+foreach row $rows {
+  puts $summary [format "%-6s %-6s %10s %12s %12s %12s" {*}$row]
+}
+puts $summary ""
+puts $summary "drivers without parasitics: [llength $unannotated] with loads, $floating without"
+foreach name [lrange $unannotated 0 9] {
+  puts $summary "  $name"
+}
+if {[llength $unannotated]} {
+  lappend failed "[llength $unannotated] loaded drivers without parasitics"
+}
+puts $summary ""
+puts $summary [expr {[llength $failed] ? "FAIL: [join $failed {, }]" : "PASS"}]
+close $summary
+
+if {[llength $failed]} {
+  error "flat timing: [join $failed {, }]"
+}
