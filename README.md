@@ -41,8 +41,8 @@ Closed and open:
 | RTL, model, testbench (ten runs) | all runs pass on the RTL and on both netlists of the partition |
 | Partition: function, logic, timing, layout and deck checks | all pass except IR drop |
 | Partition IR drop | open, listed in `signoff/pending` |
-| Top level | placed; clock tree, routing and sign-off open; flow gates find 40 unconstrained scan-in ends in func and 56 unconnected tie-cell supply pins |
-| Flat timing across both levels | open |
+| Top level | routed to GDS (setup +24.6 ps, hold +9.2 ps, DRC 0 in the flow); sign-off not run; the partition LEF obstruction reaches past its outline at the north pins; flow gates find 77 unconstrained ends |
+| Flat timing | own script: setup +8.8 ps, hold +9.2 ps across both levels |
 
 ## Building
 
