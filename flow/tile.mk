@@ -22,9 +22,9 @@ PART_ABSTRACT   ?= $(PART_DIR)/abstract
 TILE_PART_LEF   := $(PART_ABSTRACT)/$(PART).lef
 TILE_PART_VIEWS := $(TILE_PART_LEF) $(PART_ABSTRACT)/$(PART)_slow.lib $(PART_ABSTRACT)/$(PART)_fast.lib
 
-# The layout reads a copy of the partition's LEF whose obstructions
-# outside the outline are opened in front of the pins.
-TILE_LAYOUT_LEF := $(TILE_DIR)/views/$(PART).lef
+# The layout reads the partition's own LEF, whose shapes all lie inside
+# its outline.
+TILE_LAYOUT_LEF := $(TILE_PART_LEF)
 
 TILE_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl \
                flow/$(TILE)/settings.tcl flow/$(TILE)/figures.tcl
@@ -34,7 +34,7 @@ TILE_LAYOUT_WORDS := $(PNR_VERSION) THREADS=$(THREADS)
 define tile_layout
 	@mkdir -p $(TILE_DIR)/$(1)
 	@start=$$(date +%s); \
-	LEVEL_DIR=$(TILE_DIR) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) PART_LAYOUT_LEF=$(abspath $(TILE_LAYOUT_LEF)) \
+	LEVEL_DIR=$(TILE_DIR) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) \
 	  $(PNR_RUN) $(TILE_DIR)/$(1)/$(1).log flow/$(TILE)/$(1).tcl > /dev/null 2>&1 \
 	  || { tail -20 $(TILE_DIR)/$(1)/$(1).log; exit 1; }; \
 	echo "$(TILE) $(1) $$(( $$(date +%s) - start )) s" | tee -a $(TILE_DIR)/runtimes.txt
@@ -65,10 +65,6 @@ $(TILE_DIR)/synth/$(TILE).v: $(TILE_DIR)/synth/stamp
 # ----------------------------------------------------------------------
 
 tile-floorplan: $(TILE_DIR)/floorplan/$(TILE).odb
-
-$(TILE_LAYOUT_LEF): $(TILE_PART_LEF) flow/$(TILE)/part_lef.py
-	@mkdir -p $(@D)
-	$(PYTHON) flow/$(TILE)/part_lef.py $< $@
 
 $(TILE_DIR)/floorplan/stamp: FORCE | $(TILE_DIR)/synth/$(TILE).v $(TILE_LAYOUT_LEF)
 	$(call stamp,$(TILE_DIR)/synth/$(TILE).v $(TILE_DIR)/synth/$(TILE).sdc $(TILE_PART_VIEWS) \

@@ -14,8 +14,9 @@ proc design_figures {} {
   set figures [dict create cells 0 registers 0 ties 0 slvt 0 lvt 0 rvt 0 taps 0 \
     cell_area 0.0 tap_area 0.0 macro_area 0.0]
   dict set figures core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  dict set figures width     [expr {double([$core dx]) / $dbu}]
-  dict set figures height    [expr {double([$core dy]) / $dbu}]
+  set die [$block getDieArea]
+  dict set figures width     [expr {double([$die dx]) / $dbu}]
+  dict set figures height    [expr {double([$die dy]) / $dbu}]
 
   foreach inst [$block getInsts] {
     set master [$inst getMaster]

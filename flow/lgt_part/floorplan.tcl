@@ -34,7 +34,9 @@ set height [expr {$floorplan_rows * $kit_row}]
 puts [format "floorplan: outline %.3f x %.3f um, %.1f um2 of cells and memories, %.1f %% utilization" \
   $width $height $cell_area [expr {100.0 * $cell_area / ($width * $height)}]]
 
-initialize_floorplan -site $kit_site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+set inset [expr {$core_inset_rows * $kit_row}]
+initialize_floorplan -site $kit_site -die_area [list 0 0 $width $height] \
+  -core_area [list 0 $inset $width [expr {$height - $inset}]]
 source $kit_tracks_script
 
 # ----------------------------------------------------------------------
@@ -61,8 +63,10 @@ set band_y [list 0.0 [expr {$height - $sram_height}]]
 foreach inst $srams index {0 1 2 3 4 5 6 7} {
   set x [lindex $sram_x [expr {$index % 4}]]
   set y [lindex $band_y [expr {$index / 4}]]
-  place_macro -macro_name [$inst getName] -location [list $x $y] \
-    -orientation [lindex $sram_orient [expr {$index % 4}]] -exact
+  # Set in the database, since the bands reach into the free rows at
+  # the north and south edges, outside the rows that the placer accepts
+  $inst setOrient [lindex $sram_orient [expr {$index % 4}]]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
 }
 

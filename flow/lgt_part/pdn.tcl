@@ -23,12 +23,14 @@ set_voltage_domain -power VDD -ground VSS
 
 # M1 and M2 rails on the rows, M5 stripes across them, and M6 stripes
 # that are the partition's power pins. The top drops M7 onto the M6
-# stripes.
+# stripes. The grid builder counts offsets from the rows' origin, the
+# settings from the outline's.
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 {*}$pdn_m5
-add_pdn_stripe -grid core -layer M6 {*}$pdn_m6
+add_pdn_stripe -grid core -layer M6 {*}[dict replace $pdn_m6 -offset \
+  [expr {[dict get $pdn_m6 -offset] - $core_inset_rows * $kit_row}]]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

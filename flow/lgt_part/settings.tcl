@@ -17,6 +17,12 @@ set layout_free_ports {scan_en}
 set floorplan_sites 1260
 set floorplan_rows  360
 
+# The rows leave the first and last row height of the outline free, so
+# that the rails on the outer row edges, and the stacks that join them to
+# the stripes, stay inside the outline: a rail on the outline itself
+# reaches 9 nm past it, and a stack's M5 cover 23 nm.
+set core_inset_rows 1
+
 # Table memories: two bands of four, at the south and north edges, each
 # band two pairs whose pin edges face a shared logic column.
 set sram_master    fakeregfile_128x64
@@ -58,15 +64,16 @@ set pin_north_tracks      4
 # ----------------------------------------------------------------------
 
 # Stripes come in VDD/VSS pairs: width, spacing inside the pair, pitch
-# and offset of the first pair from the core origin (from a memory's
-# origin over the memories). VDD and VSS lie half a pitch apart. A memory
+# and offset of the first pair from the outline's origin (from a memory's
+# origin over the memories). The M6 pairs are set so that the last VDD
+# stripe still lies inside the rows, below the free row at the north edge. VDD and VSS lie half a pitch apart. A memory
 # draws about 2.4 mA through the M5 stripes that cross it, so seven of
 # them cross each memory, centred and 0.52 um clear of its edges, which
 # are the partition's own edges for the outer memories. The core keeps
 # its pitch, since each stack from M2 to M5 also takes M3 and M4 tracks.
 set pdn_m5        {-width 0.120 -spacing 2.472 -pitch 5.184 -offset 0.264}
 set pdn_memory_m5 {-width 0.120 -spacing 1.080 -pitch 2.400 -offset 0.580}
-set pdn_m6        {-width 0.288 -spacing 4.032 -pitch 8.640 -offset 2.000}
+set pdn_m6        {-width 0.288 -spacing 4.032 -pitch 8.640 -offset 1.736}
 
 # Drop estimate at the typical corner. Each memory draws the 1.5 mW that
 # the specification adds to it, with its view's leakage and pin power.

@@ -84,7 +84,8 @@ puts [format "floorplan: expected fill of the slab halves %.0f %% north, %.0f %%
 
 initialize_floorplan -site $kit_site \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 [expr {$core_inset_rows * $row_height}] \
+                $die_width [expr {$die_height - $core_inset_rows * $row_height}]]
 source $kit_tracks_script
 
 # ----------------------------------------------------------------------

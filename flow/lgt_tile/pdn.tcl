@@ -43,6 +43,11 @@ set m6_pair   [expr {2 * [dict get $pdn_m6 -width] + [dict get $pdn_m6 -spacing]
 set m6_pitch  [dict get $pdn_m6 -pitch]
 set m6_offset [expr {fmod(($strip_low + $die_top - $m6_pair) / 2, $m6_pitch)}]
 set m6_offset [expr {round($m6_offset / 0.004) * 0.004}]
+# The grid builder counts the offset from the rows' origin
+set m6_offset [expr {$m6_offset - $core_inset_rows * $kit_row}]
+if {$m6_offset < 0} {
+  set m6_offset [expr {$m6_offset + $m6_pitch}]
+}
 puts [format "pdn: M6 straps from %.3f um, every %.3f um" $m6_offset $m6_pitch]
 
 # Rails and the M5 and M6 straps serve the top's own rows in the slab and

@@ -12,15 +12,11 @@ set layout_free_ports {scan_en}
 # Partition views
 # ----------------------------------------------------------------------
 
-# The abstract's obstructions reach 0.023 um past the outline, over the
-# north-edge pins, as the partition's straps do at some places. The layout
-# reads a copy that is open in front of each pin.
+# The partition enters as its abstract: a LEF, whose shapes all lie
+# inside the outline, and one Liberty view a corner
 set part_master   lgt_part
 set part_abstract $::env(PART_ABSTRACT)
 set part_lef      $part_abstract/$part_master.lef
-if {[info exists ::env(PART_LAYOUT_LEF)]} {
-  set part_lef $::env(PART_LAYOUT_LEF)
-}
 set part_libs     [dict create \
   slow $part_abstract/${part_master}_slow.lib \
   fast $part_abstract/${part_master}_fast.lib]
@@ -42,10 +38,15 @@ set east_parts {u_part_e0 u_part_e1 u_part_e2 u_part_e3}
 set aspect          6.0
 set strip_rows      19
 
-# The partitions stand two rows up. Their rows start at their origin as
-# the top's do, so an even count puts supply rails of the same net where
-# the top's rails meet their edges (one row put VDD against VSS), and the
-# edge rails stay inside the die.
+# The top's rows leave the first and last row height of the die free, as
+# the partitions' rows do theirs, so that every rail and every stack on
+# an outer rail stays inside the die.
+set core_inset_rows 1
+
+# The partitions stand two rows up. Their rows start one row above their
+# origin as the top's do above the die's, so an even count puts supply
+# rails of the same net where the top's rails meet their edges (one row
+# put VDD against VSS).
 set part_margin_rows 2
 
 # Gap between the slab's rows and rails and a partition's outline, one
