@@ -46,8 +46,9 @@ gates-tile:
 # ----------------------------------------------------------------------
 
 # A copy of the partition's constraints names a port that does not exist,
-# and a copy of its stage report gives the latest stage three router
-# violations. Both gates must fail and name the fault.
+# the session's constraints lose the scan outputs' delays, and a copy of
+# its stage report gives the latest stage three router violations. Each
+# gate must fail and name the fault.
 GATES_FAULT_DIR = $(GATES_DIR)/fault
 
 gates-fault:
@@ -55,17 +56,20 @@ gates-fault:
 	@mkdir -p $(GATES_FAULT_DIR)
 	@python3 tests/faults/break_gates.py --sdc constraints/lgt_part.sdc \
 	  --stages $(BUILD)/lgt_part/reports/stages.txt --stage $(call gates_stage,lgt_part) \
-	  --out $(GATES_FAULT_DIR) --port no_such_port --violations 3
+	  --out $(GATES_FAULT_DIR) --port no_such_port --violations 3 \
+	  --session-sdc $(BUILD)/lgt_part/synth/lgt_part.sdc --drop scan_out
 	@if $(MAKE) --no-print-directory gates-part-run-fault > $(GATES_FAULT_DIR)/run.txt 2>&1; \
 	  then cat $(GATES_FAULT_DIR)/run.txt; echo "$@: the gates passed a faulty input"; exit 1; fi
 	@cat $(GATES_FAULT_DIR)/run.txt
 	@grep -q "^FAIL  constraints match .*no_such_port" $(GATES_FAULT_DIR)/run.txt \
 	  || { echo "$@: the unmatched port was not reported"; exit 1; }
+	@grep -q "^FAIL  unconstrained ends .*scan_out" $(GATES_FAULT_DIR)/run.txt \
+	  || { echo "$@: the unconstrained scan outputs were not reported"; exit 1; }
 	@grep -q "^FAIL  router drc .*3 violations" $(GATES_FAULT_DIR)/run.txt \
 	  || { echo "$@: the router violations were not reported"; exit 1; }
 	@echo "$@: the gates failed as expected"
 
 .PHONY: gates-part-run-fault
 gates-part-run-fault:
-	$(call gates_run,lgt_part,open_stage,fault/part,$(BUILD)/lgt_part/synth/lgt_part.sdc,\
+	$(call gates_run,lgt_part,open_stage,fault/part,$(GATES_FAULT_DIR)/session.sdc,\
 	  $(GATES_FAULT_DIR)/lgt_part.sdc,$(GATES_FAULT_DIR)/stages.txt)

@@ -48,9 +48,14 @@ bench-tables:
 # ----------------------------------------------------------------------
 
 # RTL, bench, coverage and mutants, on the sources alone
-signoff-front-%: views
-	$(SIGNOFF) run signoff/lgt_$*.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) \
-	  --out $(BUILD)/signoff/front-$*
+# (Explicit rules: make searches no pattern rule for a phony target.)
+signoff-front-part: views
+	$(SIGNOFF) run signoff/lgt_part.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) \
+	  --out $(BUILD)/signoff/front-part
+
+signoff-front-tile: views
+	$(SIGNOFF) run signoff/lgt_tile.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) \
+	  --out $(BUILD)/signoff/front-tile
 
 # Constraints and taps on the placed layout
 early-part: views

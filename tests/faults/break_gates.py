@@ -3,8 +3,9 @@
 # break_gates.py    Faulty constraints and stage report for the gates
 # ----------------------------------------------------------------------
 """Write a copy of an SDC with one more constraint, on a port that does not
-exist, and a copy of a stage report whose router_drc row gives the named
-stage a count of violations."""
+exist, a copy of the session's SDC without the lines that name a port
+(whose ends are then unconstrained), and a copy of a stage report whose
+router_drc row gives the named stage a count of violations."""
 
 import argparse
 import os
@@ -20,6 +21,16 @@ def break_sdc(source, out, port):
     lines += f"\nset_input_delay -clock clk -max 100 [get_ports {port}]\n"
     with open(out, "w") as copy:
         copy.write(lines)
+
+
+def drop_port(source, out, port):
+    with open(source) as text:
+        lines = text.read().split("\n")
+    kept = [line for line in lines if port not in line]
+    if len(kept) == len(lines):
+        sys.exit(f"break_gates: no line of {source} names {port}")
+    with open(out, "w") as copy:
+        copy.write("\n".join(kept))
 
 
 def break_stages(source, out, stage, violations):
@@ -56,11 +67,15 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--port", required=True)
     parser.add_argument("--violations", type=int, required=True)
+    parser.add_argument("--session-sdc", required=True)
+    parser.add_argument("--drop", required=True)
     args = parser.parse_args()
 
     break_sdc(args.sdc, os.path.join(args.out, os.path.basename(args.sdc)), args.port)
+    drop_port(args.session_sdc, os.path.join(args.out, "session.sdc"), args.drop)
     break_stages(args.stages, os.path.join(args.out, "stages.txt"), args.stage, args.violations)
-    print(f"break_gates: port {args.port} in the constraints, {args.violations} router violations at {args.stage}")
+    print(f"break_gates: port {args.port} in the constraints, {args.drop} unconstrained, "
+          f"{args.violations} router violations at {args.stage}")
 
 
 if __name__ == "__main__":
