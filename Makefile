@@ -220,3 +220,4 @@ $(BUILD)/views/fakeregfile_128x64.lib: $(SRAM_LIB) scripts/sram_power_view.py
 	python3 scripts/sram_power_view.py $< $@
 include scripts/project.mk
 include scripts/gates.mk
+include tools/equiv.mk

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 .PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-groute tile-route \
-        tile-finish tile-picture flat-timing tile-clean
+        tile-finish tile-picture flat-timing flat-timing-fault tile-clean
 
 TILE           := lgt_tile
 TILE_DIR       := $(BUILD)/$(TILE)
@@ -188,21 +188,35 @@ $(TILE_DIR)/finish/$(TILE).png: $(TILE_DIR)/finish/$(TILE).odb $(TILE_PART_LEF) 
 # ----------------------------------------------------------------------
 
 # The top's final netlist and parasitics with the partition's in each of
-# its eight instances, at slow and fast. FLAT_PERIOD overrides the clk
-# period, to see the check fail.
+# its eight instances, at slow and fast, in each mode. FLAT_PERIOD
+# overrides the clk period, to see the check fail.
 FLAT_DIR    := $(TILE_DIR)/flat
 FLAT_PERIOD ?=
+FLAT_MODES  ?= func shift
 
 flat-timing: $(TILE_DIR)/finish/$(TILE).odb
 	@mkdir -p $(FLAT_DIR)
-	@start=$$(date +%s); \
-	LEVEL_DIR=$(TILE_DIR) FLAT_DIR=$(FLAT_DIR) PART_FINISH=$(abspath $(PART_FINISH)) \
-	PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) FLAT_PERIOD=$(FLAT_PERIOD) \
-	  $(PNR_RUN) $(FLAT_DIR)/flat_timing.log scripts/flat_timing.tcl > /dev/null 2>&1; \
-	status=$$?; \
-	echo "$(TILE) flat timing $$(( $$(date +%s) - start )) s" | tee -a $(TILE_DIR)/runtimes.txt; \
-	cat $(FLAT_DIR)/summary.txt 2>/dev/null || tail -20 $(FLAT_DIR)/flat_timing.log; \
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  rm -rf $(FLAT_DIR)/$$mode; mkdir -p $(FLAT_DIR)/$$mode; \
+	  start=$$(date +%s); \
+	  LEVEL_DIR=$(TILE_DIR) FLAT_DIR=$(FLAT_DIR) FLAT_MODE=$$mode PART_FINISH=$(abspath $(PART_FINISH)) \
+	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) FLAT_PERIOD=$(FLAT_PERIOD) \
+	    $(PNR_RUN) $(FLAT_DIR)/$$mode/flat_timing.log scripts/flat_timing.tcl > /dev/null 2>&1 || status=1; \
+	  echo "$(TILE) flat timing $$mode $$(( $$(date +%s) - start )) s" | tee -a $(TILE_DIR)/runtimes.txt; \
+	  cat $(FLAT_DIR)/$$mode/summary.txt 2>/dev/null || tail -20 $(FLAT_DIR)/$$mode/flat_timing.log; \
+	done; \
 	exit $$status
+
+# At a clk period of 500 ps the functional mode must fail
+flat-timing-fault: $(TILE_DIR)/finish/$(TILE).odb
+	@if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_PERIOD=500 FLAT_DIR=$(FLAT_DIR)/fault \
+	    > $(TILE_DIR)/flat-fault.txt 2>&1; then \
+	  cat $(TILE_DIR)/flat-fault.txt; echo "$@: flat timing passed at 500 ps"; exit 1; fi
+	@grep -q "^FAIL.*setup -" $(TILE_DIR)/flat-fault.txt \
+	  || { cat $(TILE_DIR)/flat-fault.txt; echo "$@: no setup miss reported"; exit 1; }
+	@grep "^FAIL" $(TILE_DIR)/flat-fault.txt
+	@echo "$@: flat timing failed as expected"
 
 tile-clean:
 	rm -rf $(TILE_DIR)

@@ -133,12 +133,15 @@ define scan_run
 	@$(call scan_verdict,$(1)); status=$$?; cat $(1)/verdict.log; exit $$status
 endef
 
-# A fault run must end in a verdict that names a broken chain: $(call scan_fault,DIR)
+# A fault run must end in a verdict that names a broken chain, and, where
+# the copy holds a memory, its enable: $(call scan_fault,DIR,MEMORY)
 define scan_fault
 	@if $(call scan_sim,$(1)) && $(call scan_verdict,$(1)); \
 	  then echo "$@: the simulation passed a broken chain"; exit 1; fi
 	@grep -E 'FAIL|passed' $(1)/verdict.log || { grep -v '^SHIFT' $(1)/sim.log | tail -20; exit 1; }
 	@grep -q 'never repeats scan_in' $(1)/verdict.log || { echo "$@: no broken chain reported"; exit 1; }
+	@test -z "$(2)" || grep -q 'an enable is not low in shift' $(1)/verdict.log \
+	  || { echo "$@: no memory enable reported"; exit 1; }
 	@echo "$@: the simulation failed as expected"
 endef
 
@@ -161,13 +164,14 @@ scan-shift-tile: scan-netlist-part scan-netlist-tile
 	  --kit $(SCAN_MODELS) --sram $(SCAN_SRAM) --seed $(SCAN_SEED) --out $(CHECKS_DIR)/scan_tile
 	$(call scan_run,$(CHECKS_DIR)/scan_tile)
 
-# One scan input tied low in a copy of the netlist must break its chain
+# One scan input tied low in a copy of the netlist must break its chain,
+# and a memory's read enable tied high must show in the partition
 scan-shift-part-fault: scan-netlist-part
 	@mkdir -p $(CHECKS_DIR)/scan_part_fault
 	@python3 tests/faults/break_chain.py $(CHECKS_DIR)/netlist/lgt_part.v $(CHECKS_DIR)/scan_part_fault/lgt_part.v
 	@python3 scripts/scan_shift.py prepare --netlist $(CHECKS_DIR)/scan_part_fault/lgt_part.v --top lgt_part \
 	  --kit $(SCAN_MODELS) --sram $(SCAN_SRAM) --seed $(SCAN_SEED) --out $(CHECKS_DIR)/scan_part_fault
-	$(call scan_fault,$(CHECKS_DIR)/scan_part_fault)
+	$(call scan_fault,$(CHECKS_DIR)/scan_part_fault,memory)
 
 scan-shift-tile-fault: scan-netlist-part scan-netlist-tile
 	@mkdir -p $(CHECKS_DIR)/scan_tile_fault

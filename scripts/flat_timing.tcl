@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 # Taken from the environment (set by make):
-#   FLOW_DIR  LEVEL_DIR  PART_FINISH  FLAT_DIR
+#   FLOW_DIR  LEVEL_DIR  PART_FINISH  FLAT_DIR  FLAT_MODE (func or shift)
 # and if not empty:
 #   FLAT_PERIOD  clk period in ps in place of the constraints' own
 
@@ -13,8 +13,9 @@ set top      lgt_tile
 set part     lgt_part
 set parts    {u_part_w0 u_part_w1 u_part_w2 u_part_w3 u_part_e0 u_part_e1 u_part_e2 u_part_e3}
 set corners  {slow fast}
-set out      $::env(FLAT_DIR)
-set sdc      constraints/$top.sdc
+set mode     $::env(FLAT_MODE)
+set out      $::env(FLAT_DIR)/$mode
+set sdc      [dict get {func constraints/lgt_tile.sdc shift constraints/lgt_tile_shift.sdc} $mode]
 
 set top_netlist  $::env(LEVEL_DIR)/finish/$top.v
 set top_spef     $::env(LEVEL_DIR)/finish/$top.spef
@@ -138,19 +139,22 @@ set part_inputs    {}
 set part_outputs   {}
 foreach name $parts {
   lappend part_inputs  {*}[get_pins $name/code_in*] {*}[get_pins $name/psum_in*] \
-    {*}[get_pins $name/act_in*] {*}[get_pins $name/bld_in*]
+    {*}[get_pins $name/act_in*] {*}[get_pins $name/bld_in*] {*}[get_pins $name/scan_in*]
   lappend part_outputs {*}[get_pins $name/code_out*] {*}[get_pins $name/psum_out*] \
-    {*}[get_pins $name/act_out*] {*}[get_pins $name/bld_out*]
+    {*}[get_pins $name/act_out*] {*}[get_pins $name/bld_out*] {*}[get_pins $name/scan_out*]
 }
-set top_starts [concat $top_registers [all_inputs]]
-set top_ends   [concat $top_registers [all_outputs]]
-
-# Name, then the options of report_checks that pick its paths
+# Name, then the options of report_checks that pick its paths. The check
+# judges paths between registers. Paths from and to the top's ports are
+# shown only: their budgets count from the mean clock arrival, which here
+# takes in the partitions' registers and so lies later than in the top's
+# own timing, where the partitions are timing views.
 set classes [list \
-  all          {} \
-  top_to_part  [list -from $top_starts -through $part_inputs -to $part_registers] \
-  part_to_top  [list -from $part_registers -through $part_outputs -to $top_ends] \
-  part_to_part [list -from $part_registers -through $part_inputs -to $part_registers]]
+  registers    [list -from $registers -to $registers] \
+  top_to_part  [list -from $top_registers -through $part_inputs -to $part_registers] \
+  part_to_top  [list -from $part_registers -through $part_outputs -to $top_registers] \
+  part_to_part [list -from $part_registers -through $part_inputs -to $part_registers] \
+  from_ports   [list -from [all_inputs]] \
+  to_ports     [list -to [all_outputs]]]
 
 # ----------------------------------------------------------------------
 # Reports
@@ -176,9 +180,9 @@ foreach {check delay} {setup max hold min} {
     foreach {class options} $classes {
       set slack [worst $delay $corner $options]
       lappend row [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
-      if {$class eq "all" && $slack eq ""} {
+      if {$class eq "registers" && $slack eq ""} {
         lappend failed "no $check path at $corner"
-      } elseif {$class eq "all" && $slack < 0} {
+      } elseif {$class eq "registers" && $slack < 0} {
         lappend failed [format "%s %.1f ps at %s" $check $slack $corner]
       }
       report_checks -path_delay $delay -corner $corner -group_path_count 5 -format full_clock_expanded \
@@ -189,13 +193,18 @@ foreach {check delay} {setup max hold min} {
 }
 
 set summary [open $out/summary.txt w]
-puts $summary "Flat timing of $top with the final netlist and parasitics of $part in [llength $parts] instances"
+puts $summary "Flat timing of $top, $mode mode, with the final netlist and parasitics of $part in [llength $parts] instances"
 puts $summary [format "clk period %.1f ps, worst slack in ps by path class" $period]
 puts $summary ""
-puts $summary [format "%-6s %-6s %10s %12s %12s %12s" check corner {*}[dict keys $classes]]
+set columns "%-6s %-6s %10s %12s %12s %12s %11s %9s"
+puts $summary [format $columns check corner {*}[dict keys $classes]]
 foreach row $rows {
-  puts $summary [format "%-6s %-6s %10s %12s %12s %12s" {*}$row]
+  puts $summary [format $columns {*}$row]
 }
+puts $summary ""
+puts $summary "Judged: paths between registers. Port paths are shown only, since their"
+puts $summary "budgets count from a mean clock arrival that differs from the top's own."
+
 puts $summary ""
 puts $summary "drivers without parasitics: [llength $unannotated] with loads, $floating without"
 foreach name [lrange $unannotated 0 9] {

@@ -88,9 +88,11 @@ signoff:
 CI_STEPS := model-test cases-check bench-tables xcheck xcheck-fault \
             signoff-front-part signoff-front-tile \
             part-finish gates-part gates-fault check-floorplan-part check-floorplan-part-fault \
-            scan-shift-part scan-shift-part-fault \
+            scan-shift-part scan-shift-part-fault equiv-part equiv-fault \
             early-part part-abstract \
-            tile-place check-floorplan-tile check-floorplan-tile-fault early-tile
+            tile-place check-floorplan-tile check-floorplan-tile-fault early-tile \
+            tile-finish gates-tile scan-shift-tile scan-shift-tile-fault equiv-tile \
+            flat-timing flat-timing-fault
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)

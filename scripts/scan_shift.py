@@ -19,6 +19,7 @@ KIT_MODELS    = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20
                  "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
                  "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v")
 CLOCKS        = ("clk", "hclk")
+MEMORY        = "fakeregfile_128x64"
 
 
 # ----------------------------------------------------------------------
@@ -77,6 +78,10 @@ def scan_flops(body):
     return len(re.findall(r"^\s*SDF\w+\s", body, re.M))
 
 
+def memories(body):
+    return len(re.findall(rf"^\s*{MEMORY}\s", body, re.M))
+
+
 # ----------------------------------------------------------------------
 # Testbench
 # ----------------------------------------------------------------------
@@ -117,6 +122,28 @@ module scan_shift_tb;
 endmodule
 """
 
+# Each table memory reports itself once and every edge at which either
+# enable is not low, since the memories must not read or write while
+# the chains shift random data through their address and data registers.
+MEMORY_WATCH = """\
+
+module scan_memory_watch (
+  input logic rclk,
+  input logic ren_in,
+  input logic wen_in
+);
+
+  initial #0.5 $display("MEMORY %m");
+
+  always @(posedge rclk)
+    if (ren_in !== 1'b0 || wen_in !== 1'b0)
+      $display("MEMORY ENABLE %m ren %b wen %b", ren_in, wen_in);
+
+endmodule
+
+bind {memory} scan_memory_watch u_scan_watch (.rclk(rclk), .ren_in(ren_in), .wen_in(wen_in));
+"""
+
 
 def prepare(args):
     out = Path(args.out)
@@ -124,11 +151,13 @@ def prepare(args):
 
     top_ports, top_body = ports(args.netlist, args.top)
     flops = scan_flops(top_body)
+    srams = memories(top_body)
     blocks = 0
     if args.part_netlist:
         _, part_body = ports(args.part_netlist, "lgt_part")
         blocks = len(re.findall(r"^\s*lgt_part\s", top_body, re.M))
         flops += blocks * scan_flops(part_body)
+        srams += blocks * memories(part_body)
 
     widths = {name: width for _, width, name in top_ports}
     if "scan_in" not in widths or "scan_en" not in widths:
@@ -157,6 +186,8 @@ def prepare(args):
                             declarations="\n".join(declarations), connections=",\n".join(connections),
                             clocks_low=" ".join(f"{clock} = 1'b0;" for clock in clocks),
                             clocks_high=" ".join(f"{clock} = 1'b1;" for clock in clocks))
+    if srams:
+        text += MEMORY_WATCH.format(memory=MEMORY)
     (out / "scan_shift_tb.sv").write_text(text)
 
     # Views and file list
@@ -167,9 +198,10 @@ def prepare(args):
     files += [str(Path(args.netlist).resolve()), str((out / "scan_shift_tb.sv").resolve())]
     (out / "files.f").write_text("\n".join(files) + "\n")
 
-    expect = {"top": args.top, "chains": chains, "cycles": cycles, "flops": flops, "blocks": blocks}
+    expect = {"top": args.top, "chains": chains, "cycles": cycles, "flops": flops, "blocks": blocks,
+              "memories": srams}
     (out / "expect.json").write_text(json.dumps(expect, indent=2) + "\n")
-    print(f"scan_shift: {args.top}, {chains} chains, {flops} scan flops"
+    print(f"scan_shift: {args.top}, {chains} chains, {flops} scan flops, {srams} memories"
           f"{f' ({blocks} partitions)' if blocks else ''}, {cycles} shift cycles, {count} cell models")
 
 
@@ -200,12 +232,18 @@ def judge(args):
 
     samples = {}
     ended = False
+    watched = set()
+    enabled = []
     for line in Path(args.log).read_text().splitlines():
         match = re.match(r"SHIFT (\d+) ([01xXzZ]+)$", line.strip())
         if match:
             samples[int(match.group(1))] = match.group(2).lower()
         elif line.strip() == "SHIFT END":
             ended = True
+        elif line.startswith("MEMORY ENABLE "):
+            enabled.append(line[len("MEMORY ENABLE "):].strip())
+        elif line.startswith("MEMORY "):
+            watched.add(line[len("MEMORY "):].strip())
 
     passed = 0
     failed = 0
@@ -236,6 +274,17 @@ def judge(args):
         else:
             print(f"pass  chain {chain}: {length} flops, scan_out {inverts}")
             passed += 1
+
+    if len(watched) != expect["memories"]:
+        print(f"FAIL  memories: {len(watched)} of {expect['memories']} table memories watched")
+        failed += 1
+    elif enabled:
+        print(f"FAIL  memories: an enable is not low in shift at {len(enabled)} edges, "
+              f"first {enabled[0]}")
+        failed += 1
+    else:
+        print(f"pass  memories: the enables of all {len(watched)} table memories stay low in shift")
+        passed += 1
 
     if total == expect["flops"]:
         print(f"pass  flops: the chains hold {total} flops, every scan flop of the netlist")

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# break_chain.py    Netlist copy with one scan input tied low
+# break_chain.py    Netlist copy with a broken chain and memory
 # ----------------------------------------------------------------------
 
 import re
@@ -23,8 +23,21 @@ def main():
         sys.exit(f"break_chain: {flop.group(1)} has no SI connection")
 
     start, end = flop.span(2)
-    open(sys.argv[2], "w").write(text[:start] + broken + text[end:])
+    text = text[:start] + broken + text[end:]
     print(f"fault: SI of {flop.group(1)} tied low")
+
+    # The first table memory, where the netlist has one, reads in shift
+    memory = re.search(r"^\s*fakeregfile_128x64\s+(\S+)\s*\((.*?)\);", text, re.S | re.M)
+    if memory:
+        body = memory.group(2)
+        broken = re.sub(r"\.ren_in\([^()]*\)", ".ren_in(1'b1)", body, count=1)
+        if broken == body:
+            sys.exit(f"break_chain: {memory.group(1)} has no ren_in connection")
+        start, end = memory.span(2)
+        text = text[:start] + broken + text[end:]
+        print(f"fault: ren_in of {memory.group(1)} tied high")
+
+    open(sys.argv[2], "w").write(text)
 
 
 if __name__ == "__main__":
