@@ -11,6 +11,9 @@ EQUIV := eqcheck
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 
+# Layout steps in the router's own commands, which the stage scripts call
+export PNR_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl
+
 # The router runs one stage script a session: PNR_RUN LOG SCRIPT
 PNR_RUN       = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log
 

@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------
+# pnr_hooks.tcl    Layout steps that use the router's own commands
+# ----------------------------------------------------------------------
+
+# Sourced by flow/common/open.tcl in every layout session. The layout
+# scripts call these procedures by name, so that they keep to OpenROAD's
+# commands.
+
+# Top level, once the design is open. Repair would buffer some 2,000
+# nets into or over the partitions for sharper edges against crosstalk,
+# which no limit asks for, and crowd the slab's edges.
+proc after_open_tile {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# Trial global route of a copy of the placed design, written to REPORT;
+# the design is left as it was
+proc trial_route {report} {
+  check_routability -report_file $report
+}
