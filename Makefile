@@ -53,7 +53,7 @@ PART_RTL := rtl/lgt_pkg.sv rtl/lgt_part.sv rtl/lgt_builder_lane.sv \
             rtl/lgt_clock_gate.sv
 
 PART_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl \
-               flow/$(PART)/settings.tcl
+               flow/$(PART)/settings.tcl $(PNR_HOOKS)
 PART_LAYOUT_WORDS := $(PNR_VERSION) THREADS=$(THREADS)
 KIT_MACRO_LEF     := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef/fakeregfile_128x64.lef
 

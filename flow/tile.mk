@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 .PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-groute tile-route \
-        tile-finish tile-picture flat-timing flat-timing-fault tile-clean
+        tile-finish tile-picture tile-abstract handoff flat-timing flat-timing-fault tile-clean
 
 TILE           := lgt_tile
 TILE_DIR       := $(BUILD)/$(TILE)
@@ -27,7 +27,7 @@ TILE_PART_VIEWS := $(TILE_PART_LEF) $(PART_ABSTRACT)/$(PART)_slow.lib $(PART_ABS
 TILE_LAYOUT_LEF := $(TILE_PART_LEF)
 
 TILE_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl \
-               flow/$(TILE)/settings.tcl flow/$(TILE)/figures.tcl
+               flow/$(TILE)/settings.tcl flow/$(TILE)/figures.tcl $(PNR_HOOKS)
 TILE_LAYOUT_WORDS := $(PNR_VERSION) THREADS=$(THREADS)
 
 # Runs a layout stage of the top and notes its time: $(call tile_layout,STAGE)
@@ -207,6 +207,41 @@ flat-timing: $(TILE_DIR)/finish/$(TILE).odb
 	  cat $(FLAT_DIR)/$$mode/summary.txt 2>/dev/null || tail -20 $(FLAT_DIR)/$$mode/flat_timing.log; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Views for chip integration
+# ----------------------------------------------------------------------
+
+tile-abstract: $(TILE_DIR)/abstract/$(TILE).lef
+
+$(TILE_DIR)/abstract/stamp: FORCE | $(TILE_DIR)/finish/$(TILE).odb
+	$(call stamp,$(TILE_DIR)/finish/$(TILE).odb $(TILE_DIR)/finish/$(TILE).spef $(TILE_PART_VIEWS) \
+	  $(PART_ABSTRACT)/$(PART)_typical.lib $(TILE_COMMON) flow/$(TILE)/abstract.tcl,$(TILE_LAYOUT_WORDS))
+
+$(TILE_DIR)/abstract/$(TILE).lef: $(TILE_DIR)/abstract/stamp
+	@start=$$(date +%s); \
+	for corner in slow fast typical; do \
+	  LEVEL_DIR=$(TILE_DIR) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) ABSTRACT_CORNER=$$corner \
+	    $(PNR_RUN) $(TILE_DIR)/abstract/abstract_$$corner.log flow/$(TILE)/abstract.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(TILE_DIR)/abstract/abstract_$$corner.log; exit 1; }; \
+	done; \
+	echo "$(TILE) abstract $$(( $$(date +%s) - start )) s" | tee -a $(TILE_DIR)/runtimes.txt
+
+# Hand-off views of both levels in one folder: GDS, LEF, Liberty at each
+# corner, final netlist, parasitics and the sign-off constraints
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: part-abstract tile-abstract
+	@rm -rf $(HANDOFF_DIR)
+	@for level in $(PART) $(TILE); do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp $(BUILD)/$$level/finish/$$level.gds $(BUILD)/$$level/finish/$$level.v \
+	     $(BUILD)/$$level/finish/$$level.spef $(BUILD)/$$level/finish/$$level.def \
+	     $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib \
+	     constraints/$$level.sdc constraints/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+	done
+	@cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $(HANDOFF_DIR)"; cat $(HANDOFF_DIR)/SHA256SUMS | awk '{print "  " $$2}'
 
 # At a clk period of 500 ps the functional mode must fail
 flat-timing-fault: $(TILE_DIR)/finish/$(TILE).odb

@@ -7,6 +7,10 @@
 
 source $::env(FLOW_DIR)/common/kit.tcl
 
+# Steps that need the router's own commands (after_open_tile,
+# trial_route), from the file that make names
+source $::env(PNR_HOOKS)
+
 set level_dir $::env(LEVEL_DIR)
 
 # Layout may size the LVT scan flops once they are swapped in.

@@ -283,7 +283,7 @@ save_stage $out $design
 # the channels can carry their wires. It changes nothing.
 set congestion $reports/place/congestion.rpt
 file delete $congestion
-check_routability -report_file $congestion
+trial_route $congestion
 
 # ----------------------------------------------------------------------
 # Tile figures

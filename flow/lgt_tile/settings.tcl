@@ -202,9 +202,5 @@ proc open_tile {source sdc} {
     link_design $::design
   }
   finish_open $sdc
-
-  # Repair would buffer some 2,000 nets into or over the partitions for
-  # sharper edges against crosstalk, which no limit asks for, and crowd
-  # the slab's edges.
-  set_signoff_parts -noise_cures 0
+  after_open_tile
 }
