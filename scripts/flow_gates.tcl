@@ -225,6 +225,39 @@ gate "supply pins" {
 }
 
 # ----------------------------------------------------------------------
+# Cell mix
+# ----------------------------------------------------------------------
+
+# SLVT cells among the logic cells, that is every cell but fill, decap,
+# taps and macros
+gate "slvt share" {
+  set limit $::env(GATES_SLVT_LIMIT)
+  set logic 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}
+        || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+      continue
+    }
+    incr logic
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+  }
+  set share [expr {$logic ? 100.0 * $slvt / $logic : 0.0}]
+  set text [format "%.1f %% (%d of %d cells), limit %s %%" $share $slvt $logic $limit]
+  if {$logic == 0} {
+    record fail "slvt share" "no logic cells"
+  } elseif {$share <= $limit} {
+    record pass "slvt share" $text
+  } else {
+    record fail "slvt share" $text
+  }
+}
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 

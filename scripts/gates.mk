@@ -8,6 +8,9 @@ GATES_DIR     = $(BUILD)/gates
 GATES_STAGES  = finish route groute cts place
 GATES_PENDING = signoff/pending
 
+# SLVT cells at most this share of the logic cells, in %
+GATES_SLVT_LIMIT ?= 32
+
 # Latest saved stage of a level: $(call gates_stage,LEVEL)
 gates_stage = $(firstword $(foreach stage,$(GATES_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).odb),$(stage))))
 
@@ -21,7 +24,7 @@ define gates_run
 	  GATES_LEVEL=$(1) GATES_STAGE=$(call gates_stage,$(1)) GATES_OPEN=$(2) \
 	  GATES_ODB=$(BUILD)/$(1)/$(call gates_stage,$(1))/$(1).odb \
 	  GATES_SDC="$(4)" GATES_CHECK_SDC="$(5)" GATES_STAGES=$(6) \
-	  GATES_PENDING=$(GATES_PENDING) GATES_OUT=$(GATES_DIR)/$(3).txt \
+	  GATES_PENDING=$(GATES_PENDING) GATES_SLVT_LIMIT=$(GATES_SLVT_LIMIT) GATES_OUT=$(GATES_DIR)/$(3).txt \
 	  $(PNR_RUN) $(GATES_DIR)/$(3).log scripts/flow_gates.tcl > /dev/null 2>&1; status=$$?; \
 	if [ -f $(GATES_DIR)/$(3).txt ]; then cat $(GATES_DIR)/$(3).txt; else tail -20 $(GATES_DIR)/$(3).log; fi; \
 	exit $$status
@@ -46,9 +49,9 @@ gates-tile:
 # ----------------------------------------------------------------------
 
 # A copy of the partition's constraints names a port that does not exist,
-# the session's constraints lose the scan outputs' delays, and a copy of
-# its stage report gives the latest stage three router violations. Each
-# gate must fail and name the fault.
+# the session's constraints lose the scan outputs' delays, the SLVT limit
+# drops to 5 %, and a copy of its stage report gives the latest stage
+# three router violations. Each gate must fail and name the fault.
 GATES_FAULT_DIR = $(GATES_DIR)/fault
 
 gates-fault:
@@ -58,13 +61,15 @@ gates-fault:
 	  --stages $(BUILD)/lgt_part/reports/stages.txt --stage $(call gates_stage,lgt_part) \
 	  --out $(GATES_FAULT_DIR) --port no_such_port --violations 3 \
 	  --session-sdc $(BUILD)/lgt_part/synth/lgt_part.sdc --drop scan_out
-	@if $(MAKE) --no-print-directory gates-part-run-fault > $(GATES_FAULT_DIR)/run.txt 2>&1; \
+	@if $(MAKE) --no-print-directory gates-part-run-fault GATES_SLVT_LIMIT=5 > $(GATES_FAULT_DIR)/run.txt 2>&1; \
 	  then cat $(GATES_FAULT_DIR)/run.txt; echo "$@: the gates passed a faulty input"; exit 1; fi
 	@cat $(GATES_FAULT_DIR)/run.txt
 	@grep -q "^FAIL  constraints match .*no_such_port" $(GATES_FAULT_DIR)/run.txt \
 	  || { echo "$@: the unmatched port was not reported"; exit 1; }
 	@grep -q "^FAIL  unconstrained ends .*scan_out" $(GATES_FAULT_DIR)/run.txt \
 	  || { echo "$@: the unconstrained scan outputs were not reported"; exit 1; }
+	@grep -q "^FAIL  slvt share .*limit 5 %" $(GATES_FAULT_DIR)/run.txt \
+	  || { echo "$@: the SLVT share over 5 % was not reported"; exit 1; }
 	@grep -q "^FAIL  router drc .*3 violations" $(GATES_FAULT_DIR)/run.txt \
 	  || { echo "$@: the router violations were not reported"; exit 1; }
 	@echo "$@: the gates failed as expected"
