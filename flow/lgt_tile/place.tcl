@@ -135,9 +135,11 @@ foreach inst [$block getInsts] {
     set width [[$db findMaster $master_name] getWidth]
     set x [expr {max([$die xMin], min($x, (([$die xMax] - $width) / $site_step) * $site_step))}]
     for {set first 0} {$first < [llength $pins]} {incr first $tie_group} {
+      # The net takes a name of its own: a netlist may not give a cell and
+      # a wire the same name
       set name "tie_[$inst getName]_${side}_[expr {$first / $tie_group}]"
       set tie  [odb::dbInst_create $block [$db findMaster $master_name] $name]
-      set net  [odb::dbNet_create $block $name]
+      set net  [odb::dbNet_create $block ${name}_out]
       [$tie findITerm [$mterm getName]] connect $net
       foreach pin [lrange $pins $first [expr {$first + $tie_group - 1}]] {
         [lindex $pin 2] disconnect
@@ -148,7 +150,7 @@ foreach inst [$block getInsts] {
       $tie setLocation [free_site $x $y [[$tie getMaster] getWidth]] $y
       $tie setPlacementStatus FIRM
       set_dont_touch [get_cells $name]
-      set_dont_touch [get_nets $name]
+      set_dont_touch [get_nets ${name}_out]
       incr slot
       incr new_ties
     }
