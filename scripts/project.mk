@@ -73,12 +73,13 @@ signoff-part: views
 signoff-tile: views
 	$(SIGNOFF) run signoff/lgt_tile.toml -j $(SO_JOBS)
 
-own-checks: bench-tables xcheck check-floorplan-part check-floorplan-tile scan-shift-part scan-shift-tile flat-timing
+own-checks: bench-tables xcheck gates-part gates-tile check-floorplan-part check-floorplan-tile \
+            scan-shift-part scan-shift-tile equiv-part equiv-tile flat-timing
 
 # From a clean checkout: every level to GDS, then the command and the
 # project's own checks. Failures are listed and the run goes on.
 signoff:
-	bash scripts/ci_steps.sh part-finish part-abstract tile-finish signoff-part signoff-tile \
+	bash scripts/ci_steps.sh part-finish part-abstract tile-finish handoff signoff-part signoff-tile \
 	  own-checks
 
 # ----------------------------------------------------------------------
@@ -92,7 +93,7 @@ CI_STEPS := model-test cases-check bench-tables xcheck xcheck-fault \
             early-part part-abstract \
             tile-place check-floorplan-tile check-floorplan-tile-fault early-tile \
             tile-finish gates-tile scan-shift-tile scan-shift-tile-fault equiv-tile \
-            flat-timing flat-timing-fault
+            flat-timing flat-timing-fault handoff
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
