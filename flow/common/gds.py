@@ -62,7 +62,9 @@ def main():
     if missing:
         sys.exit(f"gds: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
 
+    # No time stamps, so that the same layout gives the same file
     save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(gds_path, save)
     print(f"gds: {gds_path}, top cell {top.name}, {len(list(top.called_cells()))} cells below it, "

@@ -85,7 +85,9 @@ def main():
         sys.exit(f"gds: {args.gds} gives {part_top.name} no shapes")
     instances = sum(1 for _ in top.each_inst() if _.cell.name == part_top.name)
 
+    # No time stamps, so that the same layout gives the same file
     save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.gds_path, save)
     print(f"gds: {args.gds_path}, top cell {top.name}, {len(list(top.called_cells()))} cells below it, "
