@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 .PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-groute tile-route \
-        tile-finish tile-picture tile-abstract handoff flat-timing flat-timing-fault tile-clean
+        tile-finish tile-power tile-picture tile-abstract handoff flat-timing flat-timing-fault tile-clean
 
 TILE           := lgt_tile
 TILE_DIR       := $(BUILD)/$(TILE)
@@ -207,6 +207,18 @@ flat-timing: $(TILE_DIR)/finish/$(TILE).odb
 	  cat $(FLAT_DIR)/$$mode/summary.txt 2>/dev/null || tail -20 $(FLAT_DIR)/$$mode/flat_timing.log; \
 	done; \
 	exit $$status
+
+# Static drop estimate of the finished tile at the assumed bumps
+tile-power: $(TILE_DIR)/power/stamp.done
+
+$(TILE_DIR)/power/stamp: FORCE | $(TILE_DIR)/finish/$(TILE).odb
+	$(call stamp,$(TILE_DIR)/finish/$(TILE).odb $(TILE_DIR)/finish/$(TILE).spef $(TILE_PART_VIEWS) \
+	  $(PART_ABSTRACT)/$(PART)_typical.lib $(TILE_COMMON) flow/$(TILE)/power.tcl scripts/bump_points.py,$(TILE_LAYOUT_WORDS))
+
+$(TILE_DIR)/power/stamp.done: $(TILE_DIR)/power/stamp
+	$(call tile_layout,power)
+	@cat $(TILE_DIR)/reports/power/summary.txt
+	@touch $@
 
 # ----------------------------------------------------------------------
 # Views for chip integration

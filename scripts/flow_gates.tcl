@@ -46,7 +46,7 @@ proc first_lines {items {count 5}} {
 
 # The gates judge the constraints as sign-off reads them, so no port is
 # freed here, and port windows count from the built tree where one is.
-unset -nocomplain layout_free_ports
+unset -nocomplain layout_free_ports layout_hold_ports
 set ::clock_tree_built [expr {$stage in {cts groute route finish}}]
 set routed [expr {$stage in {route finish}}]
 

@@ -42,6 +42,7 @@ proc read_physical {} {
 proc finish_open {sdc} {
   read_sdc $sdc
   free_ports
+  hold_ports
   source $::kit_rc_script
   set_dont_use $::layout_dont_use
 }
@@ -65,6 +66,21 @@ proc free_ports {} {
 # ----------------------------------------------------------------------
 
 # From a netlist: the floorplan
+# Ports in layout_hold_ports (a dict of clock and port names) are static
+# in the functional mode, which sets no hold on them, but another mode
+# times their hold from the clock's mean arrival. The layout adds that
+# requirement, so that hold repair pads their paths.
+proc hold_ports {} {
+  if {![info exists ::layout_hold_ports]} {
+    return
+  }
+  dict for {clock names} $::layout_hold_ports {
+    set ports [get_ports $names]
+    unset_path_exceptions -hold -from $ports
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 $ports
+  }
+}
+
 proc open_netlist {netlist top sdc {corners {slow fast}}} {
   read_corners $corners
   read_physical

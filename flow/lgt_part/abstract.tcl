@@ -25,7 +25,7 @@ close $sdc
 
 # The views carry the functional mode as it is signed off, so scan_en
 # stays held, and port delays count from the built tree.
-unset -nocomplain layout_free_ports
+unset -nocomplain layout_free_ports layout_hold_ports
 set ::clock_tree_built [expr {$source ni {place}}]
 open_stage $level_dir/$source/$design.odb $dir/$design.model.sdc [list $corner]
 if {$source eq "finish"} {

@@ -23,7 +23,7 @@ puts $sdc [join $lines \n]
 close $sdc
 
 # The functional mode as it is signed off, from the built tree
-unset -nocomplain layout_free_ports
+unset -nocomplain layout_free_ports layout_hold_ports
 set ::clock_tree_built 1
 read_corners [list $corner]
 read_liberty -corner $corner $part_abstract/${part_master}_$corner.lib

@@ -27,6 +27,42 @@ detailed_route -output_drc $violations -bottom_routing_layer $bottom -top_routin
 set router_drc [detailed_route_num_drvs]
 
 # ----------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------
+
+# A few violations can stay where many pins crowd the slab's edges. The
+# wires of the nets in them are torn up, their guides redone and the
+# router run again, a few rounds at most.
+proc violation_nets {report} {
+  set nets {}
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni $nets} { lappend nets $name }
+    }
+  }
+  close $in
+  return $nets
+}
+
+set block [ord::get_db_block]
+for {set round 1} {$router_drc > 0 && $round <= $reroute_rounds} {incr round} {
+  set nets [violation_nets $violations]
+  puts "reroute $round: $router_drc violations on [llength $nets] nets: [lrange $nets 0 9]"
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $violations -bottom_routing_layer $bottom -top_routing_layer $top \
+    -droute_end_iter $route_iterations -verbose 1
+  set router_drc [detailed_route_num_drvs]
+}
+
+# ----------------------------------------------------------------------
 # Save
 # ----------------------------------------------------------------------
 

@@ -12,6 +12,13 @@ set layout_free_ports {scan_en}
 # Partition views
 # ----------------------------------------------------------------------
 
+# The scan inputs are static in the functional mode, but shift times
+# their hold from the mean arrival of their chain's clock
+set layout_hold_ports [dict create clk {} hclk {scan_in[39]}]
+for {set chain 0} {$chain < 39} {incr chain} {
+  dict lappend layout_hold_ports clk "scan_in\[$chain\]"
+}
+
 # The partition enters as its abstract: a LEF, whose shapes all lie
 # inside the outline, and one Liberty view a corner
 set part_master   lgt_part
@@ -89,8 +96,24 @@ set pin_edge_margin 1.0
 set pdn_m5 {-width 0.120 -spacing 0.072 -pitch 2.160  -offset 0.300}
 set pdn_m6 {-width 0.288 -spacing 0.096 -pitch 5.400}
 set pdn_m7 {-width 0.544 -spacing 0.544 -pitch 10.800 -offset 2.000}
-set pdn_m8 {-width 1.600 -spacing 1.600 -pitch 21.600 -offset 4.000}
-set pdn_m9 {-width 1.600 -spacing 1.600 -pitch 43.200 -offset 8.000}
+set pdn_m8 {-width 2.000 -spacing 2.000 -pitch 10.800 -offset 4.000}
+set pdn_m9 {-width 2.000 -spacing 2.000 -pitch 10.800 -offset 8.000}
+
+# Drop estimate at the typical corner, each partition at its sign-off
+# power (run part-05)
+set power_corner  typical
+set power_part_mw 26.1
+
+# Assumed bumps (Integration Notes, section 5): columns every 21.6 um,
+# placed about the die's centre, VDD and VSS in turn with VDD at both
+# ends, and two rows, in um from the south edge. Each bump sits on the
+# nearest M9 strap of its supply and is modelled as feed points this far
+# along the strap from its centre. The die width bounds the straps.
+set bump_die_width    {617.22}
+set bump_columns      {29}
+set bump_column_pitch {21.6}
+set bump_rows         {25.7 77.2}
+set bump_pad_points {-6.0 0.0 6.0}
 
 # Vias above M6 need a pitch of their own, or their cuts break spacing
 set v6_cut_pitch {0.080 0.080}
@@ -169,6 +192,9 @@ set groute_setup_margin 0
 # ----------------------------------------------------------------------
 
 set route_iterations 64
+
+# Rounds of tearing up and rerouting the nets of leftover violations
+set reroute_rounds 3
 
 # Fill only, in every flavour, since a gap takes the implant of its
 # neighbours. Decap cells placed after routing can break spacing to the
