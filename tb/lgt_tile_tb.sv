@@ -255,6 +255,12 @@ module lgt_tile_tb;
   // --------------------------------------------------------------------
 
   bit sink_was_reset = 1'b1;
+  bit powered_up = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b1)
+      powered_up <= 1'b1;
+
   int unsigned head_seen = 0;
   bit head_timed = 1'b0;
   int latency_max = 0;
@@ -298,7 +304,11 @@ module lgt_tile_tb;
     ps_held <= ps_valid === 1'b1 && ps_ready !== 1'b1;
     ps_held_word <= {ps_last, ps_data};
 
-    if (ps_valid === 1'b1 && ps_ready === 1'b1) begin
+    // At power-up every flop starts unknown, and the outputs are defined
+    // only from the third edge of the first core reset (Interface
+    // Specification, section 8), which the port monitor checks. Until
+    // rst_n first rises the sink takes nothing.
+    if (ps_valid === 1'b1 && ps_ready === 1'b1 && powered_up) begin
       if (done == accepted)
         fail($sformatf("row presented with no row outstanding: %h last %b", ps_data, ps_last));
       else if (step >= steps_total)
