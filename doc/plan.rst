@@ -40,7 +40,7 @@ Shortest set at full rate      80 rows                     96 rows
 Latency, codes to sums         8 cycles                    13 cycles
 Rebuild, first beat to ready   79 cycles                   96 cycles
 Output queue                   16 rows
-Outline                        615.6 um by 102.6 um        aspect 6:1
+Outline                        617.22 um by 102.87 um      aspect 6:1
 Partition                      68.04 um by 97.2 um         63% utilization
 SRAM macros                    64 (8 a partition)
 Static IR drop                 1% partition, 2% top        3% a rail
@@ -486,30 +486,36 @@ Cells                               12,900               9,323
 Cell area                           1,932 um²            1,581 um²
 SRAM area                           2,247 um² (8)        0
 Core area at 63%                    6,634 um²            2,510 um²
-Size chosen                         68.04 um by 97.2 um  51.84 um by 97.2 um
-Utilization at that size            63.2%                31.4%
+Size chosen                         68.04 um by 97.2 um  49.03 um by 97.2 um
+Utilization at that size            63.2%                33.2%
 ==================================  ===================  ===================
 
-The tile is one row of 0.27 um, a partition and the clock strip high, and
-six times as wide, and that width must hold the eight partitions, six
-channels and the slab. With the partition's core area at 63% and a slab
-of about 50 um, the two conditions give a partition height of about
-97 um. The partition is therefore 360 rows of 0.27 um (97.2 um) high and
-1,260 sites of 0.054 um (68.04 um) wide. The slab takes the width that the
-row leaves. It is wider than the top's cells need at synthesis, which
-leaves room for the scan and repair buffers and for the north half of the
-slab, which holds all of the top but the code fan-out (section 7.2).
+The tile is two rows of 0.27 um, a partition and the clock strip high,
+and six times as wide, and that width must hold the eight partitions, six
+channels, two end margins and the slab. With the partition's core area at
+63% and a slab of about 50 um, the two conditions give a partition height
+of about 97 um. The partition is therefore 360 rows of 0.27 um (97.2 um)
+high and 1,260 sites of 0.054 um (68.04 um) wide. The slab takes the
+width that the row leaves. It is wider than the top's cells need at
+synthesis, which leaves room for the scan and repair buffers and for the
+north half of the slab, which holds all of the top but the code fan-out
+(section 7.2).
+
+At both levels the outer row height of the outline at the north and south
+edges holds no standard-cell row, so that the rails on the outer row
+edges and the vias on them stay inside the outline. The partition's
+memory bands reach into these free rows.
 
 The height and width of the outline are made up as below, and
-615.6 um / 102.6 um gives the aspect of 6:1.
+617.22 um / 102.87 um gives the aspect of 6:1.
 
 =============================  =====  ===========
 Item                           Count  Height (um)
 =============================  =====  ===========
-Row under the partitions       1      0.27
+Rows under the partitions      2      0.54
 Partition                      1      97.2
 Clock strip, 19 rows           1      5.13
-Total                                 102.6
+Total                                 102.87
 =============================  =====  ===========
 
 =============================  =====  ===========
@@ -517,12 +523,16 @@ Item                           Count  Width (um)
 =============================  =====  ===========
 Partitions                     8      544.32
 Channels                       6      19.44
-Centre slab                    1      51.84
-Total                                 615.6
+End margins                    2      4.43
+Centre slab                    1      49.03
+Total                                 617.22
 =============================  =====  ===========
 
-The far edge of an end partition lies 25.92 + 4 · 68.04 + 3 · 3.24 =
-307.8 um from the centre. The outline is fixed at RTL freeze.
+The partitions of each side are moved by whole sites onto the top's M5
+tracks, so the slab (284.04 um to 333.07 um) and the end margins (2.16 um
+and 2.27 um) take what is left. The far edge of an end partition lies
+about 307 um from the centre. The outline is fixed at RTL freeze
+(section 12).
 
 7.2 Arrangement
 ---------------
@@ -554,11 +564,11 @@ columns.
 
 Weight-code pins lie on the south edge of the centre slab. Activation,
 partial-sum, AHB, clock, reset and scan pins lie on its north edge. The
-slab spans 281.9 um to 333.7 um of the 615.6-um edges, so all of them fall
-within the middle third (205.2 um to 410.4 um). Tile pins are on M5 and M7
+slab spans 284.0 um to 333.1 um of the 617.22-um edges, so all of them
+fall within the middle third (205.7 um to 411.5 um). Tile pins are on M5 and M7
 at every second track (0.096 um and 0.128 um), which gives 18.2 pins a
 micron. The lengths that the pins need are given below against the
-51.84 um of each slab edge.
+49.03 um of each slab edge.
 
 =================  ======  ====================  ====================
 Tile edge          Pins    Every slot (um)       80% of the slots (um)
@@ -724,22 +734,36 @@ asserted in every run.
 ---------------
 
 The project's own scripts cover the targets that the sign-off command does
-not measure. They are listed below.
+not measure. Each is run in CI and has a fault run that must see it fail
+on a broken input. They are listed below with their make targets.
 
 =====================================  =========================================
-Check                                  Scope
+Check (target)                         Scope
 =====================================  =========================================
-Scan shift simulation                  every chain, both clock domains
-Four-state simulation                  no control output unknown after reset
-Flat timing                            both levels, extracted parasitics
-Floorplan and scan targets             utilization, keep-outs, pin sides,
-                                       macro orientation, chains, layers
-Bus plan conformance                   placed design against the Bus Plan
-Cell mix                               SLVT share at most 32% of cells
-Clock tree                             skew and insertion delay
-Clock-path slew                        every clock-tree pin, each corner and
-                                       mode, where the constraints limit it
+Table checker (``bench-tables``)       every SRAM entry against the model,
+                                       SRAM port ordering
+Four-state simulation (``xcheck``)     no control output unknown after reset
+Scan shift (``scan-shift-part``,       a pattern through every chain of both
+``scan-shift-tile``)                   levels, chain lengths, SRAM enables
+                                       low throughout shift
+Flat timing (``flat-timing``)          both levels with extracted parasitics,
+                                       slow and fast, both modes
+Equivalence (``equiv-part``,           final netlists against the RTL, with
+``equiv-tile``)                        ``scan_en`` low
+Floorplan and scan targets             utilization, keep-outs, pin sides and
+(``check-floorplan-part``,             layers, macro orientation, scan flops,
+``check-floorplan-tile``)              chains and their clocks, routing layers
+Flow gates (``gates-part``,            unconstrained ends, unmatched
+``gates-tile``)                        constraints, legal placement, macros,
+                                       supplies, SLVT share of at most 32%,
+                                       routed nets, slack, router violations
 =====================================  =========================================
+
+The Bus Plan's stations and repeater spacing, and the clock-tree slew at
+every tree pin, are not checked by a script of their own. The constraints
+set no clock slew limit, and the flow reports the insertion delay and the
+offset between the partitions' registers and the top's for each corner
+(the Integration Notes, section 4, give the figures).
 
 11.3 Sign-off
 -------------
