@@ -18,3 +18,9 @@ proc after_open_tile {} {
 proc trial_route {report} {
   check_routability -report_file $report
 }
+
+# Static drop of a block's NET at CORNER, fed at each of its ports as the
+# parent's grid feeds them, with the pins' voltages written to FILE
+proc drop_fed_at_ports {net corner file} {
+  analyze_power_grid -net $net -corner $corner -fed_at_ports -voltage_file $file
+}
