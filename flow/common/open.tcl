@@ -8,7 +8,7 @@
 source $::env(FLOW_DIR)/common/kit.tcl
 
 # Steps that need the router's own commands (after_open_tile,
-# trial_route), from the file that make names
+# trial_route, drop_fed_at_ports), from the file that make names
 source $::env(PNR_HOOKS)
 
 set level_dir $::env(LEVEL_DIR)

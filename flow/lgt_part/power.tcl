@@ -43,7 +43,7 @@ set supply [dict get $kit_corner_supply $power_corner]
 set figures [dict create power_mw [format "%.1f mW" $power_mw]]
 foreach net {VDD VSS} {
   set file $dir/$net.voltage.csv
-  analyze_power_grid -net $net -corner $power_corner -fed_at_ports -voltage_file $file
+  drop_fed_at_ports $net $power_corner $file
 
   set in [open $file]
   gets $in
