@@ -775,3 +775,30 @@ both modes at the slow and fast corners, the port budgets, the physical
 checks and the static drop. The design is signed off when every level
 passes and the own checks pass. Until then each miss is listed with its
 figure. Results are recorded in runs/.
+
+12. RTL freeze
+==============
+
+The RTL is frozen at commit ``6ff7b5c``, the last change to ``rtl/``. The
+full pass through scan, clock trees, routing, GDS and sign-off at both
+levels called for no RTL change: every miss it found was mended in the
+constraints, the layout or the testbench. A later RTL change must name the
+report, review finding or failing test that needs it.
+
+The outline that the freeze fixes is derived from the measured areas at
+63% utilization, as section 7.1 gives. The figures below compare the
+derivation with the routed layouts of the frozen RTL.
+
+==============================  ==========================  ==========================
+Item                            Partition                   Centre slab
+==============================  ==========================  ==========================
+Cells and SRAMs at synthesis    4,179 um²                   1,581 um²
+Area at 63%                     6,634 um²                   2,510 um²
+Area of the outline             6,613 um² (63.2%)           4,766 um² (33.2%)
+Cells at the routed layout      2,658 um² (run part-05)     2,384 um² (run tile-03)
+==============================  ==========================  ==========================
+
+Scan, the clock tree, port and hold buffers and repair grew the
+partition's cells by 38% over synthesis, and the routed partition is 74.8%
+full with taps and SRAMs. The slab's cells grew from 1,581 um² to
+2,384 um², half of the slab's area.

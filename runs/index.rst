@@ -12,16 +12,19 @@ derates and the clock uncertainty of the limits. Flow figures come from
 the flow's own reports; sign-off figures from the sign-off command's
 extraction. Area is the standard-cell area without fill.
 
-===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =====================
+===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 Run          Level       Stage       WNS (ps)  TNS (ps)  Hold(ps)  Overflow  DRC  Area (um2)  Record
-===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =====================
+===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 part-01      lgt_part    place       +15.1     0         -16.3     -         -    2,524       part-01-first-placement
 part-02      lgt_part    finish      -0.7      -1.8      +6.8      176 (1)   0    2,817       part-02-outline
 part-03      lgt_part    sign-off    +6.6      0         +5.5      -         0    2,817       part-03-signoff
 tile-01      lgt_tile    place       +32.5     0         +12.1     0         -    2,042       tile-01-first-placement
 part-04      lgt_part    finish      +5.0      0         +7.9      332 (1)   0    2,658       part-04-grid-and-outline-rows
 part-05      lgt_part    sign-off    +10.5     0         +7.5      -         0    2,658       part-05-signoff
-===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =====================
+tile-02      lgt_tile    sign-off    +52.9     0         -35.4     0         0    2,440       tile-02-first-signoff
+part-06      lgt_part    sign-off    +10.5     0         +7.5      -         0    2,658       part-06-signoff-again
+tile-03      lgt_tile    sign-off    +17.1     0         +8.8      0         0    2,384       tile-03-signoff
+===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 
 (1) Gcell edges over the capacity after the 25% layer adjustment, none over
 its real capacity.

@@ -2,7 +2,7 @@
 
 Pibgorn-LGT is the ternary-weight lookup-table GEMM tile of an LLM
 inference accelerator, in ASAP7 at 1.5 GHz (SS, 0.63 V, 100 C). Weights
-are ternary and packed four to a 7-bit code; for every group of four INT8
+are ternary and packed four to a 7-bit code. For every group of four INT8
 activations the tile builds a 41-entry table of signed sums for six tokens,
 and 64 lookup engines read their tables by code, negate by the sign and
 reduce a 256-element row to six saturated 16-bit partial sums, one row a
@@ -12,50 +12,73 @@ top level (`lgt_tile`) that holds the weight-code distribution, the
 activation split, the top reduction, the output queue, the sequencer and
 an AHB-Lite register file on its own clock.
 
-![Partition layout](doc/images/layout.png)
+![Routed tile, 617.22 x 102.87 um](doc/images/layout.png)
 
-The specification is in [doc/](doc): the plan with floorplan and clocking
-(`doc/plan.rst`), the ports and registers (`doc/interface.rst`), the bus
-plan, the partition port budgets and the review table.
+The routed tile (`make tile-picture`, commit `edac014`): eight partitions
+under the M8 and M9 supply mesh, and the centre slab between them.
+
+The documents are in [doc/](doc): the specification with floorplan,
+clocking and RTL freeze (`plan.rst`), the ports and registers
+(`interface.rst`), the bus plan, the partition port budgets, the review
+table, the verification report and the integration notes for the chip
+(`integration.rst`). Runs that decided something are recorded in
+[runs/](runs/index.rst).
 
 ## Status
 
-Not signed off. Figures are from commit `bafc46a`, runs named in
-[runs/index.rst](runs/index.rst).
+Both levels are signed off: the `signoff` command gives SIGNOFF PASS for
+`lgt_part` and for `lgt_tile` on the layouts that commit `edac014`
+builds, and `signoff/pending` is empty. The RTL is frozen at `6ff7b5c`
+(Tile Specification, section 12). The figures below come from those
+sign-off runs (part-06, tile-03) unless the run column names another;
+runs are described in [runs/](runs/index.rst), and short excerpts of the
+sign-off reports are in [runs/signoff/](runs/signoff).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.5 GHz (666.7 ps) | partition: setup +6.6 ps, hold +5.5 ps at sign-off | part-03 |
-| Rows per 1,000 cycles, sets of 96 | at least 1000 | 1000 (RTL bench) | part-03 |
-| Weight-code beat to partial-sum beat | at most 13 cycles | 8 (RTL bench) | part-03 |
-| Rebuild after its first activation beat | at most 96 cycles | 79 (by design, see the plan, section 5) | - |
-| SLVT share of cells | at most 32% | partition 16.0% | part-02 |
-| Static IR drop, partition | at most 1% | 1.08% VDD, 1.20% VSS (estimate) | part-03 |
-| Partition utilization at the start | 63% | 63.2% | part-02 |
-| Outline aspect | 6:1 | partition 68.04 x 97.2 um | part-02 |
+| Core clock | 1.5 GHz (666.7 ps) | setup +17.1 ps tile, +10.5 ps partition; hold +8.8 ps tile, +7.5 ps partition | tile-03, part-06 |
+| Flat timing across both levels (own script) | no negative slack | setup +5.3 ps, hold +7.9 ps between registers, both modes | tile-03 |
+| Rows per 1,000 cycles, sets of 96 | at least 1000 | 1000 | tile-03 |
+| Weight-code beat to partial-sum beat | at most 13 cycles | 8 | tile-03 |
+| Rebuild after its first activation beat | at most 96 cycles | 79 (by design, Tile Specification, section 5) | - |
+| Static IR drop, partition | at most 1% | 0.94% VDD, 0.80% VSS | part-06 |
+| Static IR drop, top at the assumed bumps | at most 2% | 1.61% VDD, 1.91% VSS | tile-03 |
+| Power, workload at the typical corner | - | 220.4 mW (26.1 mW a partition, SRAMs at 1.5 mW each) | tile-03 |
+| SLVT share of cells | at most 32% | 16.9% partition, 4.8% top | part-04, tile-03 (flow gates) |
+| Utilization at the start | 63% | partition 63.2%; routed 74.8% | part-02, part-04 |
+| Outline and aspect | 6:1 | 617.22 x 102.87 um; partition 68.04 x 97.2 um | tile-03 |
+| Line and branch coverage | at least 90% | 100% and 100% | tile-03 |
+| Mutants caught, all and control | at least 85% and 70% | 96.7% and 85.0% at each level | tile-03, part-06 |
 
 Closed and open:
 
 | Item | State |
 |---|---|
-| RTL, model, testbench (ten runs) | all runs pass on the RTL and on both netlists of the partition |
-| Partition: function, logic, timing, layout and deck checks | all pass except IR drop |
-| Partition IR drop | open, listed in `signoff/pending` |
-| Top level | routed to GDS (setup +24.6 ps, hold +9.2 ps, DRC 0 in the flow); sign-off not run; the partition LEF obstruction reaches past its outline at the north pins; flow gates find 77 unconstrained ends |
-| Flat timing | own script: setup +8.8 ps, hold +9.2 ps across both levels |
+| RTL, model, testbench (ten runs) | closed; all runs pass on the RTL and on the synthesized and final netlists of both levels; RTL frozen |
+| Partition to GDS and sign-off | closed (SIGNOFF PASS) |
+| Top to GDS and sign-off | closed (SIGNOFF PASS) |
+| Equivalence of final netlists with the RTL (own proof) | closed at both levels, with `scan_en` held low; scan paths and the clock-domain crossings are outside the proof |
+| Scan | 40 chains flushed end to end at gate level; all 64 SRAMs' enables stay low in shift |
+| Surviving mutants | open: ten survivors (four a level plus two set aside) cannot be told apart at the ports; each is listed with the test that would catch it in the Verification Report, section 5 |
+| Supply drop at the chip's bumps | open for the chip: judged only at the assumed bump plan of the Integration Notes, section 5 |
+| Bus plan conformance | partly checked: pin sides and layers by the floorplan check; stations and repeater spacing are not checked by a script |
+| DRC | the sign-off deck ran on sampled windows and does not judge the rules that stock blocks also break |
+| Flat timing of port paths | shown but not judged by the own script, since its port reference differs from the top's; the top's sign-off judges them |
 
 ## Building
 
-The flow needs the machine's tools: synthesis, the router and the
-simulator named in [tools/README.rst](tools/README.rst), the `signoff`
-command (the project's sign-off), Python 3 with KLayout's module, GNU make
-and the ASAP7 kit under `/opt/orfs/flow/platforms/asap7`.
+The flow needs the machine's tools: synthesis, the router, the simulator
+and the equivalence checker named in [tools/README.rst](tools/README.rst),
+the `signoff` command (the project's sign-off; only its SIGNOFF PASS
+counts), OpenROAD for the layout pictures, Python 3 with KLayout's module,
+GNU make, tclsh and the ASAP7 kit under `/opt/orfs/flow/platforms/asap7`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, benches, the sign-off RTL checks of both levels, the flow at full size and the project's own checks |
-| `make part-finish part-abstract` | the partition to GDS and its abstract |
-| `make tile-place` | the top level through placement |
-| `make signoff` | every level from a clean build to GDS, then the sign-off command and the own checks |
+| `make ci` | the test command: model tests, benches, the sign-off command's RTL, bench, coverage and mutant checks at both levels, both levels to GDS, flow gates, floorplan, scan shift, equivalence and flat-timing checks with their fault runs, and the hand-off views |
+| `make part-finish part-abstract` | the partition to GDS and its views |
+| `make tile-finish tile-power` | the top to GDS and its drop estimate |
+| `make handoff` | GDS, LEF, Liberty, netlist, DEF, SPEF and constraints of both levels in `build/handoff` |
+| `make signoff` | every level from a clean build to GDS, then the sign-off command at both levels and the own checks |
 
 `build/` holds every generated file and is never committed.
