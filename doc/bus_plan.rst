@@ -84,8 +84,9 @@ moves by one pin position only. Bit i of slot k of ``code_in`` and
 the code band, on both edges. A code bit that is passed on therefore steps
 down one position inside the partition. Bit i of slot k of ``psum_out`` and
 ``psum_in`` sits at position 4i + k of the sum band, and a passed sum bit
-steps up one position. Pin positions are two M6 tracks (0.128 um) apart,
-and a facing pair connects straight across the channel.
+steps up one position. Pin positions are one M6 track (0.064 um) apart, M6
+straps are skipped, and a facing pair connects straight across the
+channel.
 
 4. Activation and build-control buses
 =====================================
@@ -110,8 +111,7 @@ Bit m of ``bld_in`` sits at pin position m on the inner edge. On the outer
 edge bits 3 to 9 of ``bld_out`` sit at positions 4 to 10 and bits 0 to 2 at
 positions 0 to 2, so every connection is straight and position 3 faces the
 tie cell of ``bld_in[3]``. Bit j of ``act_in`` and ``act_out`` sits at the
-same position on both edges. These pins are one M4 pin every second track
-(0.096 um).
+same position on both edges. These pins are one M4 pin every track (0.048 um).
 
 5. Buses by instance position
 =============================
@@ -160,10 +160,12 @@ Bus                 Bits at the centre  Route                       Layers
 =========================
 
 Repeaters are placed at most 60 um apart, with at least one for each
-partition crossing. A partition repeats every through bit of the code, sum,
-activation and build-control buses in its two logic columns, about 17 um
-and 51 um from its inner edge. The repeaters are therefore 34 um apart
-inside a partition and 37 um apart across a channel. In the centre slab the
+partition crossing. The repeaters of a through bit of the code and sum
+buses are the partition's port buffers (BUFx8): the input pin's buffer
+stands about 0.3 um inside its edge and the output pin's about 8.5 um
+inside the other edge, so the two are about 59 um apart inside a
+partition and about 12 um apart across a channel. The activation and
+build-control buses are registered at every inner edge. In the centre slab the
 E0, E5 and activation registers of each side are placed towards that side's
 edge, so that their wires to position 0 stay below 60 um without a
 repeater.
@@ -216,8 +218,10 @@ follow from this table are derived in the Partition Port Budgets.
 9. Conformance
 ==============
 
-The project's placement check holds the placed design to this plan. It
-checks the pin sides, layers and positions of every bus, the register count
-on every path of section 5, the repeater spacing along every through net,
-and that the channels hold no cells other than the tie cells. Its results
-are recorded in runs/.
+The project's floorplan check (``make check-floorplan-part`` and
+``make check-floorplan-tile``) holds the placed design to the pin sides and
+layers of this plan, and the top's floorplan stage fails if a net between
+two partitions crosses its channel at a slant. The register count on
+every path of section 5, the repeater spacing along every through net and
+the contents of the channels are not checked by a script; the timing of
+these paths is checked by flat timing of both levels.
