@@ -90,8 +90,9 @@ recorded in runs/. The findings are listed below.
      - A run-time copy of the view without the clock-pin energy, with
        1.5 mW added to each instance. Figures that rest on it are marked as
        estimates.
-     - power and IR runs at both levels, with the SRAM power read back from
-       the report
+     - sign-off power and drop at both levels (runs part-06 and tile-03),
+       with the SRAM power read back from the report: 0.176 mW an SRAM
+       from the view and 1.5 mW added (run part-06)
    * - M1
      - A single row. The only valid bit in the partition was at E1, so the
        gated E3 and E4 registers loaded a cycle early with wrong data.
