@@ -79,11 +79,13 @@ position 3 low, and slot 3 of ``psum_out`` at positions 1 to 3 is left
 open, as are the outputs of position 3 that face the end of the row.
 
 The pins of these two buses interleave their slots, so that a through bit
-moves by one pin position only. Bit i of slot k of ``code_in`` and
-``code_out`` sits at pin position 4i + k, counted upwards from the bottom of
-the code band, on both edges. A code bit that is passed on therefore steps
-down one position inside the partition. Bit i of slot k of ``psum_out`` and
-``psum_in`` sits at position 4i + k of the sum band, and a passed sum bit
+moves by one pin position only. Positions are counted upwards from the
+bottom of each band, and bit 0 of both buses lies nearest the middle of the
+edge. Bit i of slot k of ``code_in`` and ``code_out`` sits at pin position
+4(57 − i) + k of the code band, which lies below the middle, on both edges.
+A code bit that is passed on therefore steps down one position inside the
+partition. Bit i of slot k of ``psum_out`` and ``psum_in`` sits at position
+4i + k of the sum band, which lies above the middle, and a passed sum bit
 steps up one position. Pin positions are one M6 track (0.064 um) apart, M6
 straps are skipped, and a facing pair connects straight across the
 channel.
@@ -219,9 +221,32 @@ follow from this table are derived in the Partition Port Budgets.
 ==============
 
 The project's floorplan check (``make check-floorplan-part`` and
-``make check-floorplan-tile``) holds the placed design to the pin sides and
-layers of this plan, and the top's floorplan stage fails if a net between
-two partitions crosses its channel at a slant. The register count on
-every path of section 5, the repeater spacing along every through net and
-the contents of the channels are not checked by a script; the timing of
-these paths is checked by flat timing of both levels.
+``make check-floorplan-tile``) holds the routed layout of both levels to
+this plan, and the top's floorplan stage fails if a net between two
+partitions crosses its channel at a slant. The items of the check are
+listed below.
+
+======================  ====================================================
+Item                    Checked on the routed DEFs
+======================  ====================================================
+Bus pins                width, edge and layer of every bus of section 2
+Slots                   pin positions of sections 3 and 4, outer pins
+                        level with inner ones, a through bit one position
+                        down (codes) or up (sums)
+Through repeaters       each through bit passes exactly two BUFx8 repeaters
+                        and no other load, every hop at most 60 um
+Top connections         facing pairs, the inserted bit of ``bld_in``, tied
+                        inputs and open outputs of section 3
+Hops in the top         slab registers to position 0 and pin to pin across
+                        each channel, at most 60 um
+Stations                registers on every path of section 5, followed
+                        through the partition's DEF
+Channels                no cell but a tie cell between facing partitions
+======================  ====================================================
+
+A hop is the Manhattan distance between the centres of a driver's output
+pin and a load's input pin, so a detour of the wire is not counted. The
+check treats a tie cell in the clock strip above a channel as outside the
+channel. The routes of the wires inside the channels, the clock strip
+(section 7) and the path budget of section 8 are not checked by a script.
+The timing of these paths is checked by flat timing of both levels.

@@ -752,18 +752,26 @@ Equivalence (``equiv-part``,           final netlists against the RTL, with
 ``equiv-tile``)                        ``scan_en`` low
 Floorplan and scan targets             utilization, keep-outs, pin sides and
 (``check-floorplan-part``,             layers, macro orientation, scan flops,
-``check-floorplan-tile``)              chains and their clocks, routing layers
+``check-floorplan-tile``)              chains and their clocks, routing layers,
+                                       and the Bus Plan: edge bus pin slots
+                                       and facing pairs, 60 um repeater hops
+                                       on the through nets, from the slab to
+                                       position 0 and across the channels,
+                                       register stations on every bus path,
+                                       and cells in the channels (channel
+                                       wire routes and clock and scan nets
+                                       not checked)
 Flow gates (``gates-part``,            unconstrained ends, unmatched
 ``gates-tile``)                        constraints, legal placement, macros,
                                        supplies, SLVT share of at most 32%,
                                        routed nets, slack, router violations
 =====================================  =========================================
 
-The Bus Plan's stations and repeater spacing, and the clock-tree slew at
-every tree pin, are not checked by a script of their own. The constraints
-set no clock slew limit, and the flow reports the insertion delay and the
-offset between the partitions' registers and the top's for each corner
-(the Integration Notes, section 4, give the figures).
+The clock-tree slew at every tree pin is not checked by a script of its
+own. The constraints set no clock slew limit, the sign-off command's
+clocks check holds it at 60 ps, and the flow reports the insertion delay
+and the offset between the partitions' registers and the top's for each
+corner (the Integration Notes, section 4, give the figures).
 
 11.3 Sign-off
 -------------

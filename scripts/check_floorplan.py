@@ -20,6 +20,24 @@ CHANNEL_LIMIT         = 12.0
 CHAIN_LIMIT           = 1000
 TOP_SIGNAL_LAYER      = {"lgt_part": "M6", "lgt_tile": "M7"}
 SYNCHRONIZERS         = ("lgt_sync", "lgt_reset_sync")
+BUS_HOP_LIMIT         = 60.0
+
+# Bus plan: width, edge of the partition (the inner edge faces the
+# centre) and pin layer of each edge bus
+BUS_PINS = {
+    "code_in":  (232, "inner", "M6"),
+    "code_out": (174, "outer", "M6"),
+    "psum_out": (336, "inner", "M6"),
+    "psum_in":  (252, "outer", "M6"),
+    "act_in":   (192, "inner", "M4"),
+    "act_out":  (192, "outer", "M4"),
+    "bld_in":   (11,  "inner", "M4"),
+    "bld_out":  (10,  "outer", "M4"),
+}
+CODE_SLOT_BITS = 58
+SUM_SLOT_BITS  = 84
+BUS_SLOTS      = 4
+BEAT_VALID_BITS = 4
 
 # DEF orientations by their usual names
 ORIENT_NAME = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
@@ -608,6 +626,11 @@ class Checker:
         self.scan_flops()
         self.scan_chains()
         self.routing_layers()
+        plan = BusPlan(self)
+        if self.level == "lgt_part":
+            plan.run_part()
+        else:
+            plan.run_tile()
         print(f"{self.report.passed} passed, {self.report.failed} failed")
         return 1 if self.report.failed else 0
 
@@ -1215,6 +1238,682 @@ class Checker:
 
 
 # ----------------------------------------------------------------------
+# Bus plan
+# ----------------------------------------------------------------------
+
+def capped(lines, limit=6):
+    if len(lines) <= limit:
+        return lines
+    return lines[:limit] + [f"... and {len(lines) - limit} more"]
+
+
+class Netlist:
+    """Drivers, loads and pin locations of one DEF."""
+
+    def __init__(self, layout, lef):
+        self.layout = layout
+        self.lef = lef
+        self.term_net = {}
+        for net, terms in layout.net_terms.items():
+            for owner, pin in terms:
+                if owner != "PIN":
+                    self.term_net[(owner, pin)] = net
+        self.port_net = dict(layout.pin_net)
+        for pin in layout.pins.values():
+            if pin.name not in self.port_net and pin.net in layout.net_terms:
+                self.port_net[pin.name] = pin.net
+
+    def net_of(self, owner, pin):
+        return self.port_net.get(pin) if owner == "PIN" else self.term_net.get((owner, pin))
+
+    def macro(self, owner):
+        component = self.layout.components.get(owner)
+        return self.lef.macros.get(component.master) if component else None
+
+    def master(self, owner):
+        component = self.layout.components.get(owner)
+        return component.master if component else ""
+
+    def direction(self, owner, pin):
+        if owner == "PIN":
+            port = self.layout.pins.get(pin)
+            return "OUTPUT" if port is not None and port.direction == "INPUT" else "INPUT"
+        macro = self.macro(owner)
+        return macro.pins.get(pin, "UNKNOWN") if macro else "UNKNOWN"
+
+    def driver(self, net):
+        drivers = [t for t in self.layout.net_terms.get(net, []) if self.direction(*t) == "OUTPUT"]
+        return drivers[0] if len(drivers) == 1 else None
+
+    def loads(self, net):
+        return [t for t in self.layout.net_terms.get(net, []) if self.direction(*t) == "INPUT"]
+
+    def is_register(self, owner):
+        return re.match(r"(DFF|SDF|DHL|DLL|ICG)", self.master(owner)) is not None
+
+    def is_block(self, owner):
+        macro = self.macro(owner)
+        return macro is not None and macro.kind.startswith("BLOCK")
+
+    def pins_of(self, owner, direction):
+        macro = self.macro(owner)
+        return [p for p, d in macro.pins.items() if d == direction] if macro else []
+
+    def pin_layer(self, owner, pin):
+        if owner == "PIN":
+            return self.layout.pins[pin].layer
+        shapes = self.macro(owner).shapes.get(pin)
+        return shapes[0][0] if shapes else None
+
+    def location(self, owner, pin):
+        """Centre of a port or of a placed cell's pin shapes, in DEF units."""
+        if owner == "PIN":
+            rect = self.layout.pins[pin].rect
+            if rect is None:
+                raise ValueError(f"port {pin} is not placed")
+            return ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+        component = self.layout.components[owner]
+        macro = self.macro(owner)
+        shapes = macro.shapes.get(pin)
+        if not shapes or component.status == "UNPLACED":
+            raise ValueError(f"{owner} pin {pin} has no LEF shape or is not placed")
+        box = tuple(round(value * 1000) for value in (min(s[1] for s in shapes), min(s[2] for s in shapes),
+                                                      max(s[3] for s in shapes), max(s[4] for s in shapes)))
+        placed = transform(box, component.x, component.y, component.orient,
+                           round(macro.width * 1000), round(macro.height * 1000))
+        return ((placed[0] + placed[2]) / 2, (placed[1] + placed[3]) / 2)
+
+    def hop(self, source, target):
+        a = self.location(*source)
+        b = self.location(*target)
+        return (abs(a[0] - b[0]) + abs(a[1] - b[1])) / 1000
+
+    def cone(self, owner, pin, forward):
+        """Registers, ports, blocks and tie cells that a pin reaches
+        through combinational cells, with every hop on the way."""
+        found = {"registers": set(), "ports": set(), "blocks": set(), "ties": set(), "open": set()}
+        hops = []
+        start = self.net_of(owner, pin)
+        if start is None:
+            found["open"].add(f"{owner} {pin}")
+            return found, hops
+        queue = [(start, (owner, pin))]
+        seen = set()
+        while queue:
+            net, came_from = queue.pop()
+            if (net, came_from) in seen:
+                continue
+            seen.add((net, came_from))
+            if len(seen) > 20000:
+                raise ValueError(f"the cone of {owner} {pin} passes 20000 nets")
+            driver = self.driver(net)
+            if driver is None:
+                found["open"].add(net)
+                continue
+            if forward:
+                ends = [t for t in self.loads(net) if t != (owner, pin)]
+            else:
+                hops.append((self.hop(driver, came_from), net))
+                ends = [driver]
+            for end_owner, end_pin in ends:
+                if forward:
+                    hops.append((self.hop(driver, (end_owner, end_pin)), net))
+                if end_owner == "PIN":
+                    found["ports"].add(end_pin)
+                elif self.is_register(end_owner):
+                    found["registers"].add(end_owner)
+                elif self.is_block(end_owner):
+                    found["blocks"].add((end_owner, end_pin))
+                elif not forward and self.master(end_owner).startswith(("TIEHI", "TIELO")):
+                    found["ties"].add(end_owner)
+                else:
+                    for following in self.pins_of(end_owner, "OUTPUT" if forward else "INPUT"):
+                        next_net = self.term_net.get((end_owner, following))
+                        if next_net:
+                            queue.append((next_net, (end_owner, following)))
+        return found, hops
+
+    def through(self, port):
+        """Follows a port through single-load repeaters to the next port.
+        Returns the port, the repeaters, the hops and an error, if any."""
+        net = self.port_net.get(port)
+        repeaters = []
+        hops = []
+        inverted = False
+        source = ("PIN", port)
+        for _ in range(64):
+            if net is None:
+                return None, repeaters, hops, f"{source[0]} {source[1]} is open"
+            loads = self.loads(net)
+            if len(loads) != 1:
+                return None, repeaters, hops, f"net {net} has {len(loads)} loads"
+            owner, pin = loads[0]
+            hops.append((self.hop(source, (owner, pin)), net, source[0], owner))
+            if owner == "PIN":
+                if inverted:
+                    return pin, repeaters, hops, f"inverts on the way to {pin}"
+                return pin, repeaters, hops, None
+            master = self.master(owner)
+            if master.startswith(("BUF", "HB")) and pin == "A":
+                pass
+            elif master.startswith("INV") and pin == "A":
+                inverted = not inverted
+            else:
+                return None, repeaters, hops, f"net {net} reaches {owner} ({master}) pin {pin}, not a repeater"
+            repeaters.append(master)
+            outputs = self.pins_of(owner, "OUTPUT")
+            source = (owner, outputs[0])
+            net = self.term_net.get(source)
+        return None, repeaters, hops, "passes 64 repeaters"
+
+
+def bus_pins(bus):
+    return [f"{bus}[{bit}]" for bit in range(BUS_PINS[bus][0])]
+
+
+def partition_paths(netlist):
+    """Through ports, and the registers behind every other bus port."""
+    through = {}
+    through_errors = []
+    captured = {}
+    launched = {}
+    cone_errors = []
+    for bus in ("code_in", "psum_in"):
+        for port in bus_pins(bus):
+            if bus == "code_in" and int(port[8:-1]) < CODE_SLOT_BITS:
+                continue
+            end, repeaters, hops, error = netlist.through(port)
+            through[port] = (end, repeaters, hops)
+            if error:
+                through_errors.append(f"{port}: {error}")
+    inputs = bus_pins("act_in") + bus_pins("bld_in") + bus_pins("code_in")[:CODE_SLOT_BITS]
+    outputs = bus_pins("act_out") + bus_pins("bld_out") + bus_pins("psum_out")[:SUM_SLOT_BITS]
+    for ports, forward, table in ((inputs, True, captured), (outputs, False, launched)):
+        for port in ports:
+            found, _ = netlist.cone("PIN", port, forward)
+            table[port] = frozenset(found["registers"])
+            others = sorted(found["ports"]) + [f"{b[0]} {b[1]}" for b in found["blocks"]] + \
+                sorted(found["ties"]) + sorted(found["open"])
+            if others or not found["registers"]:
+                what = ", ".join(others[:3]) if others else "no register"
+                cone_errors.append(f"{port} reaches {what} {'after' if forward else 'before'} the first register")
+    return through, through_errors, captured, launched, cone_errors
+
+
+class BusPlan:
+    def __init__(self, checker):
+        self.checker = checker
+        self.report = checker.report
+        self.layout = checker.layout
+        self.netlist = Netlist(checker.layout, checker.lef)
+
+    # ------------------------------------------------------------------
+    # Partition
+    # ------------------------------------------------------------------
+
+    def run_part(self):
+        heights = self.part_pins()
+        self.slots("code slots", heights, "code_in", "code_out", CODE_SLOT_BITS, -1, downwards=True)
+        self.slots("sum slots", heights, "psum_out", "psum_in", SUM_SLOT_BITS, 1, downwards=False)
+        self.registered_slots(heights)
+        paths = partition_paths(self.netlist)
+        self.through_repeaters(*paths[:2])
+        self.part_stations(*paths[2:])
+
+    def part_pins(self):
+        die = self.layout.die
+        edges = {"inner": "east", "outer": "west"}
+        violations = []
+        heights = {}
+        total = 0
+        for bus, (width, side, layer) in BUS_PINS.items():
+            count = sum(1 for name in self.layout.pins if bus_name(name) == bus)
+            total += count
+            if count != width:
+                violations.append(f"{bus} has {count} pins, not {width}")
+            for name in bus_pins(bus):
+                pin = self.layout.pins.get(name)
+                if pin is None or pin.rect is None:
+                    violations.append(f"{name} is missing or not placed")
+                    continue
+                edge = pin_edge(pin.rect, die)
+                if edge != edges[side]:
+                    violations.append(f"{name} on the {edge} edge, not the {side} ({edges[side]}) edge")
+                if pin.layer != layer:
+                    violations.append(f"{name} on {pin.layer}, not {layer}")
+                heights[name] = pin.rect[1] + pin.rect[3]
+        self.report.result("bus pins", capped(violations),
+                           f"{total} bus pins, inputs on the inner (east) edge, codes and sums on M6, "
+                           "activations and build control on M4")
+        return heights
+
+    def slots(self, name, heights, inner, outer, slot_bits, step, downwards):
+        """Bit i of slot k on the inner edge at position 4i + k from the
+        bottom of the band above the middle (sums), or 4(bits-1-i) + k in
+        the band below it (codes), so that bit 0 lies next to the middle.
+        The outer pins lie at the same heights, and every through bit
+        steps by one position."""
+        names = bus_pins(inner)
+        violations = []
+        missing = [n for n in names + bus_pins(outer) if n not in heights]
+        if missing:
+            self.report.result(name, [f"cannot run: {len(missing)} pins missing, {missing[0]} first"], "not checked")
+            return
+        order = sorted(names, key=heights.get)
+        position = {heights[n]: index for index, n in enumerate(order)}
+        if len(position) != len(names):
+            violations.append(f"{len(names) - len(position)} {inner} pins share a height with another")
+
+        placed = 0
+        wrong = []
+        for bit, pin in enumerate(names):
+            slot, index = divmod(bit, slot_bits)
+            found = position[heights[pin]]
+            expected = BUS_SLOTS * ((slot_bits - 1 - index) if downwards else index) + slot
+            if found == expected:
+                placed += 1
+            else:
+                wrong.append(f"{pin} (bit {index} of slot {slot}) at position {found} from the "
+                             f"bottom, not {expected}")
+        violations.extend(capped(wrong))
+
+        for bit, pin in enumerate(bus_pins(outer)):
+            partner = f"{inner}[{bit}]"
+            if heights[pin] != heights[partner]:
+                violations.append(f"{pin} at y = {heights[pin] / 2000:.3f} um, not at the height of "
+                                  f"{partner} ({heights[partner] / 2000:.3f} um)")
+
+        pairs = []
+        for bit in range(slot_bits * (BUS_SLOTS - 1)):
+            if step < 0:
+                pairs.append((f"{inner}[{bit + slot_bits}]", f"{outer}[{bit}]"))
+            else:
+                pairs.append((f"{outer}[{bit}]", f"{inner}[{bit + slot_bits}]"))
+        steps = []
+        for entry, leave in pairs:
+            moved = position.get(heights[leave], -999) - position.get(heights[entry], 999)
+            distance = abs(heights[leave] - heights[entry]) / 2000
+            steps.append((distance, entry, leave))
+            if moved != step:
+                violations.append(f"{entry} enters at y = {heights[entry] / 2000:.3f} um and leaves as {leave} "
+                                  f"{moved:+d} positions away, not {step:+d}")
+        worst = max(steps)
+        self.report.result(name, capped(violations, 8),
+                           f"{placed} of {len(names)} {inner} bits at position "
+                           f"{f'4({slot_bits - 1}-i)+k' if downwards else '4i+k'} from the bottom; {outer} level with "
+                           f"{inner}; {len(pairs)} through bits step {'down' if step < 0 else 'up'} one position, "
+                           f"at most {worst[0]:.3f} um ({worst[1]} to {worst[2]})")
+
+    def registered_slots(self, heights):
+        violations = []
+        names = bus_pins("act_in") + bus_pins("act_out") + bus_pins("bld_in") + bus_pins("bld_out")
+        missing = [n for n in names if n not in heights]
+        if missing:
+            self.report.result("act and bld slots", [f"cannot run: {len(missing)} pins missing"], "not checked")
+            return
+        for bit in range(BUS_PINS["act_in"][0]):
+            if heights[f"act_in[{bit}]"] != heights[f"act_out[{bit}]"]:
+                violations.append(f"act_out[{bit}] is not level with act_in[{bit}]")
+        order = sorted(bus_pins("bld_in"), key=heights.get)
+        for position, pin in enumerate(order):
+            if pin != f"bld_in[{position}]":
+                violations.append(f"{pin} at position {position} of the build-control pins")
+        for bit in range(BUS_PINS["bld_out"][0]):
+            partner = f"bld_in[{bit if bit < 3 else bit + 1}]"
+            if heights[f"bld_out[{bit}]"] != heights[partner]:
+                violations.append(f"bld_out[{bit}] is not level with {partner}")
+        self.report.result("act and bld slots", capped(violations),
+                           "act_out[j] level with act_in[j], bld_in[m] at position m, "
+                           "bld_out[0:2] at 0 to 2 and bld_out[3:9] at 4 to 10")
+
+    def through_repeaters(self, through, errors):
+        violations = list(errors)
+        counts = defaultdict(int)
+        masters = defaultdict(int)
+        worst = (0.0, "", "", "")
+        for port, (end, repeaters, hops) in sorted(through.items()):
+            bus = bus_name(port)
+            bit = int(port.split("[")[1][:-1])
+            expected = f"code_out[{bit - CODE_SLOT_BITS}]" if bus == "code_in" else f"psum_out[{bit + SUM_SLOT_BITS}]"
+            if end is not None and end != expected:
+                violations.append(f"{port} leaves as {end}, not {expected}")
+            counts[len(repeaters)] += 1
+            for master in repeaters:
+                masters[master] += 1
+            if end is not None and (len(repeaters) != 2 or not all(m.startswith("BUFx8") for m in repeaters)):
+                violations.append(f"{port} passes {len(repeaters)} repeaters ({', '.join(repeaters)}), "
+                                  "not two BUFx8 port buffers")
+            for hop in hops:
+                worst = max(worst, hop)
+                if hop[0] > BUS_HOP_LIMIT:
+                    violations.append(f"net {hop[1]}: {hop[0]:.1f} um from {hop[2]} to {hop[3]}, "
+                                      f"above {BUS_HOP_LIMIT:.0f} um")
+        count_text = ", ".join(f"{n} with {k}" for k, n in sorted(counts.items()))
+        master_text = ", ".join(f"{n} {m}" for m, n in sorted(masters.items()))
+        self.report.result("through repeaters", capped(violations, 8),
+                           f"{len(through)} through nets ({count_text} repeaters; {master_text}); worst hop "
+                           f"{worst[0]:.1f} um on net {worst[1]} ({worst[2]} to {worst[3]}), Manhattan between "
+                           f"pin centres; limit {BUS_HOP_LIMIT:.0f} um")
+
+    def part_stations(self, captured, launched, errors):
+        violations = list(errors)
+        code = set()
+        for port in bus_pins("code_in")[:CODE_SLOT_BITS]:
+            code |= captured[port]
+        sums = set()
+        for port in bus_pins("psum_out")[:SUM_SLOT_BITS]:
+            sums |= launched[port]
+        for bus, outer, shift in (("act_in", "act_out", 0), ("bld_in", "bld_out", 1)):
+            for bit in range(BUS_PINS[outer][0]):
+                source = captured[f"{bus}[{bit + shift}]"]
+                if len(source) != 1:
+                    violations.append(f"{bus}[{bit + shift}] reaches {len(source)} registers first, not one")
+                elif launched[f"{outer}[{bit}]"] != source:
+                    names = ", ".join(sorted(launched[f"{outer}[{bit}]"]))
+                    violations.append(f"{outer}[{bit}] comes from {names or 'no register'}, "
+                                      f"not from the register of {bus}[{bit + shift}]")
+        self.report.result("stations", capped(violations, 8),
+                           f"code slot 0 captured by one register stage ({len(code)} registers, E1), slots 1 to 3 "
+                           f"by none; sum slot 0 from one stage ({len(sums)} registers, E4); act_out[j] and "
+                           "bld_out[j] from the registers of act_in[j] and bld_in[j+1]")
+
+    # ------------------------------------------------------------------
+    # Top
+    # ------------------------------------------------------------------
+
+    def run_tile(self):
+        settings = self.checker.settings
+        self.sides = {"west": list(settings.get("west_parts", [])), "east": list(settings.get("east_parts", []))}
+        self.tolerance = round(float(settings.get("facing_tolerance", 0)) * 1000)
+        self.links, self.ties, self.opens = self.tile_links()
+        self.tile_connections()
+        self.facing_pins()
+        self.tile_hops()
+        self.tile_stations()
+        self.channels()
+
+    def tile_links(self):
+        """Facing connections of the plan, tied inputs and open outputs,
+        as (instance, pin) terms."""
+        links = []
+        ties = []
+        opens = []
+        for side, parts in self.sides.items():
+            for inner, outer in zip(parts, parts[1:]):
+                for bit in range(BUS_PINS["code_out"][0]):
+                    links.append(((inner, f"code_out[{bit}]"), (outer, f"code_in[{bit}]")))
+                for bit in range(BUS_PINS["psum_in"][0]):
+                    links.append(((outer, f"psum_out[{bit}]"), (inner, f"psum_in[{bit}]")))
+                for bit in range(BUS_PINS["act_out"][0]):
+                    links.append(((inner, f"act_out[{bit}]"), (outer, f"act_in[{bit}]")))
+                for bit in range(BUS_PINS["bld_out"][0]):
+                    links.append(((inner, f"bld_out[{bit}]"), (outer, f"bld_in[{bit if bit < 3 else bit + 1}]")))
+                ties += [(outer, p) for p in bus_pins("code_in")[BUS_PINS["code_out"][0]:]] + [(outer, "bld_in[3]")]
+                opens += [(outer, p) for p in bus_pins("psum_out")[BUS_PINS["psum_in"][0]:]]
+            if parts:
+                end = parts[-1]
+                ties += [(end, p) for p in bus_pins("psum_in")]
+                opens += [(end, p) for p in bus_pins("code_out") + bus_pins("act_out") + bus_pins("bld_out")]
+        return links, ties, opens
+
+    def tile_connections(self):
+        netlist = self.netlist
+        violations = []
+        if any(len(parts) != BUS_SLOTS for parts in self.sides.values()):
+            violations.append("cannot run: the settings name no four partitions a side")
+        for driver, load in self.links:
+            net = netlist.term_net.get(driver)
+            terms = set(netlist.layout.net_terms.get(net, []))
+            if terms != {driver, load}:
+                others = ", ".join(f"{o} {p}" for o, p in sorted(terms - {driver, load})[:3]) or "nothing"
+                violations.append(f"{driver[0]} {driver[1]} does not connect {load[0]} {load[1]} alone "
+                                  f"(net {net} also holds {others})")
+        for owner, pin in self.ties:
+            driver = netlist.driver(netlist.term_net.get((owner, pin)))
+            if driver is None or not netlist.master(driver[0]).startswith("TIELO"):
+                violations.append(f"{owner} {pin} is not tied low")
+        for owner, pin in self.opens:
+            net = netlist.term_net.get((owner, pin))
+            if net is not None and len(netlist.layout.net_terms.get(net, [])) > 1:
+                violations.append(f"{owner} {pin} drives net {net}, which the plan leaves open")
+        self.report.result("bus connections", capped(violations, 8),
+                           f"{len(self.links)} facing connections in {len(self.sides['west']) + len(self.sides['east']) - 2} "
+                           f"channels, {len(self.ties)} inputs tied low, {len(self.opens)} outputs open")
+
+    def facing_pins(self):
+        netlist = self.netlist
+        violations = []
+        checked = 0
+        for side, parts in self.sides.items():
+            for name in parts:
+                component = self.layout.components.get(name)
+                if component is None:
+                    violations.append(f"cannot run: no instance {name}")
+                    continue
+                box = cell_box(component, netlist.macro(name))
+                inner_edge = "east" if side == "west" else "west"
+                for bus, (width, where, layer) in BUS_PINS.items():
+                    for pin in bus_pins(bus):
+                        x, _ = netlist.location(name, pin)
+                        edge = "east" if box[2] - x < x - box[0] else "west"
+                        wanted = inner_edge if where == "inner" else ("west" if inner_edge == "east" else "east")
+                        found = netlist.pin_layer(name, pin)
+                        checked += 1
+                        if edge != wanted:
+                            violations.append(f"{name} {pin} on its {edge} edge, not the {where} ({wanted}) edge")
+                        if found != layer:
+                            violations.append(f"{name} {pin} on {found}, not {layer}")
+        worst = (0, "")
+        for driver, load in self.links:
+            a = netlist.location(*driver)
+            b = netlist.location(*load)
+            offset = abs(a[1] - b[1])
+            worst = max(worst, (offset, f"{driver[0]} {driver[1]}"))
+            if offset > self.tolerance:
+                violations.append(f"{driver[0]} {driver[1]} and {load[0]} {load[1]} are {offset / 1000:.3f} um "
+                                  "apart in height")
+        self.report.result("facing pins", capped(violations, 8),
+                           f"{checked} bus pins of the partitions on their plan edges and layers; facing pairs "
+                           f"at most {worst[0] / 1000:.3f} um apart in height ({worst[1]}), "
+                           f"tolerance {self.tolerance / 1000:.3f} um")
+
+    def position_zero(self):
+        """Bus ports of the two position-0 partitions, with the direction
+        of their cone in the top."""
+        ports = []
+        for parts in self.sides.values():
+            if parts:
+                for bus in ("code_in", "act_in", "bld_in"):
+                    ports += [(parts[0], p, False) for p in bus_pins(bus)]
+                ports += [(parts[0], p, True) for p in bus_pins("psum_out")]
+        return ports
+
+    def tile_hops(self):
+        netlist = self.netlist
+        violations = []
+        slab = []
+        for owner, pin, forward in self.position_zero():
+            _, hops = netlist.cone(owner, pin, forward)
+            slab += hops
+            if not hops:
+                violations.append(f"{owner} {pin} has no wire to the slab")
+        channel = [(netlist.hop(driver, load), netlist.term_net.get(driver)) for driver, load in self.links]
+        for hop, net in slab + channel:
+            if hop > BUS_HOP_LIMIT:
+                violations.append(f"net {net}: {hop:.1f} um from driver to load, above {BUS_HOP_LIMIT:.0f} um")
+        if not slab or not channel:
+            violations.append("cannot run: no hops found")
+            self.report.result("bus hops", violations, "not checked")
+            return
+        slab_worst = max(slab)
+        channel_worst = max(channel)
+        self.report.result("bus hops", capped(violations, 8),
+                           f"slab to position 0: {len(slab)} hops, worst {slab_worst[0]:.1f} um on net "
+                           f"{slab_worst[1]}; across channels: {len(channel)} pin to pin, worst "
+                           f"{channel_worst[0]:.1f} um on net {channel_worst[1]}; Manhattan between pin centres, "
+                           f"limit {BUS_HOP_LIMIT:.0f} um")
+
+    def tile_stations(self):
+        if not self.checker.args.part_def:
+            self.report.result("stations", ["cannot run: no partition DEF given (--part-def)"],
+                               "register counts along whole bus paths not checked")
+            return
+        part = Netlist(Def(self.checker.args.part_def), self.checker.lef)
+        if part.layout.design != self.checker.setting("part_master"):
+            raise ValueError(f"{self.checker.args.part_def} holds {part.layout.design}, not the partition")
+        through, through_errors, captured, launched, cone_errors = partition_paths(part)
+        netlist = self.netlist
+        violations = [f"partition: {line}" for line in through_errors + cone_errors]
+        ends = {bus: defaultdict(int) for bus in ("code", "sum", "act", "bld")}
+
+        def top_registers(owner, pin, forward):
+            found, _ = netlist.cone(owner, pin, forward)
+            others = sorted(found["ports"]) + sorted(found["ties"]) + sorted(found["open"]) + \
+                [f"{b[0]} {b[1]}" for b in found["blocks"]]
+            if others or not found["registers"]:
+                violations.append(f"{owner} {pin} reaches {', '.join(others[:3]) or 'no register'} in the top")
+                return False
+            return True
+
+        def across(owner, pin):
+            net = netlist.term_net.get((owner, pin))
+            loads = [t for t in netlist.loads(net) if t != (owner, pin)] if net else []
+            if len(loads) != 1 or loads[0][0] == "PIN" or not netlist.is_block(loads[0][0]):
+                return None
+            return loads[0]
+
+        for side, parts in self.sides.items():
+            index = {name: position for position, name in enumerate(parts)}
+
+            # Codes, E0 in the top to E1 of the slot's position
+            for bit, pin in enumerate(bus_pins("code_in")):
+                if not top_registers(parts[0], pin, False):
+                    continue
+                owner, port = parts[0], pin
+                while port in through:
+                    out = through[port][0]
+                    step = across(owner, out) if out else None
+                    if step is None:
+                        violations.append(f"{side} code bit {bit} ends at {owner} {out}")
+                        break
+                    owner, port = step
+                else:
+                    slot = bit // CODE_SLOT_BITS
+                    if not captured.get(port):
+                        violations.append(f"{side} code bit {bit} reaches no register in {owner} {port}")
+                    elif index[owner] != slot:
+                        violations.append(f"{side} code bit {bit} of slot {slot} is captured at position "
+                                          f"{index[owner]}")
+                    else:
+                        ends["code"][(index[owner], 2)] += 1
+
+            # Sums, E4 of each position to E5 in the top
+            for position, name in enumerate(parts):
+                for pin in bus_pins("psum_out")[:SUM_SLOT_BITS]:
+                    owner, port = name, pin
+                    while index[owner] > 0:
+                        step = across(owner, port)
+                        if step is None or step[1] not in through or through[step[1]][0] is None:
+                            violations.append(f"{side} sum {name} {pin} breaks at {owner} {port}")
+                            break
+                        owner, port = step[0], through[step[1]][0]
+                    else:
+                        expected = f"psum_out[{position * SUM_SLOT_BITS + int(pin[9:-1])}]"
+                        if port != expected:
+                            violations.append(f"{side} sum {name} {pin} leaves position 0 as {port}, "
+                                              f"not {expected}")
+                        elif top_registers(owner, port, True):
+                            ends["sum"][(position, 2)] += 1
+
+            # Activations and build control, one register a partition
+            for bus, outer in (("act", "act_out"), ("bld", "bld_out")):
+                for pin in bus_pins(f"{bus}_in"):
+                    if not top_registers(parts[0], pin, False):
+                        continue
+                    queue = [(parts[0], pin, 1, int(pin.split("[")[1][:-1]))]
+                    while queue:
+                        owner, port, edges, source = queue.pop()
+                        registers = captured.get(port, frozenset())
+                        if len(registers) != 1:
+                            violations.append(f"{side} {owner} {port} is captured by {len(registers)} registers")
+                            continue
+                        ends[bus][(index[owner], edges)] += 1
+                        if bus == "bld" and port == "bld_in[0]" and source != index[owner]:
+                            violations.append(f"{side} beat-valid bit {source} of the top reaches bit 0 at "
+                                              f"position {index[owner]}")
+                        for out, sources in launched.items():
+                            if sources == registers and out.startswith(outer):
+                                step = across(owner, out)
+                                if step is not None:
+                                    queue.append((step[0], step[1], edges + 1, source))
+                                elif index[owner] < len(parts) - 1:
+                                    violations.append(f"{side} {owner} {out} reaches no partition")
+
+        expected = {
+            "code": (CODE_SLOT_BITS, lambda p: 2),
+            "sum":  (SUM_SLOT_BITS, lambda p: 2),
+            "act":  (BUS_PINS["act_in"][0], lambda p: p + 1),
+            "bld":  (None, lambda p: p + 1),
+        }
+        texts = []
+        for bus, (bits, count) in expected.items():
+            found = ends[bus]
+            for position in range(BUS_SLOTS):
+                reached = sum(n for (p, _), n in found.items() if p == position)
+                # A beat-valid bit leaves the bus at its own position
+                if bus == "bld":
+                    wanted = (BUS_PINS["bld_in"][0] - position) * len(self.sides)
+                else:
+                    wanted = bits * len(self.sides)
+                if reached != wanted:
+                    violations.append(f"{bus}: {reached} paths reach position {position}, not {wanted}")
+                wrong = [(p, e) for (p, e) in found if p == position and e != count(position)]
+                for p, e in wrong:
+                    violations.append(f"{bus}: {found[(p, e)]} paths to position {p} hold {e} registers, "
+                                      f"not {count(position)}")
+            figures = sorted({e for (_, e) in found})
+            texts.append(f"{bus} {sum(found.values())} paths, " +
+                         ("registers " if bus in ("code", "sum") else "edges A+") +
+                         "/".join(str(e) for e in figures))
+        self.report.result("stations", capped(violations, 8),
+                           "; ".join(texts) + " (code E0 to E1 and sum E4 to E5 at every position, "
+                           "act and bld A+1 to A+4 at p = 0 to 3)")
+
+    def channels(self):
+        netlist = self.netlist
+        violations = []
+        cells = defaultdict(int)
+        widths = []
+        regions = []
+        for parts in self.sides.values():
+            for inner, outer in zip(parts, parts[1:]):
+                if inner not in self.layout.components or outer not in self.layout.components:
+                    violations.append(f"cannot run: no instance {inner} or {outer}")
+                    continue
+                a = cell_box(self.layout.components[inner], netlist.macro(inner))
+                b = cell_box(self.layout.components[outer], netlist.macro(outer))
+                left, right = sorted((a, b))
+                regions.append(((left[2], self.layout.die[1], right[0], max(left[3], right[3])), inner, outer))
+                widths.append((right[0] - left[2]) / 1000)
+        for component in self.layout.components.values():
+            if component.status == "UNPLACED" or netlist.is_block(component.name):
+                continue
+            box = cell_box(component, netlist.macro(component.name))
+            for region, inner, outer in regions:
+                if overlap(box, region):
+                    cells[component.master] += 1
+                    if not component.master.startswith(("TIEHI", "TIELO")):
+                        violations.append(f"{component.name} ({component.master}) stands in the channel "
+                                          f"between {inner} and {outer}")
+        if not regions:
+            violations.append("cannot run: no channels")
+        listing = ", ".join(f"{n} {m}" for m, n in sorted(cells.items())) or "no cells"
+        self.report.result("channels", capped(violations, 8),
+                           f"{len(regions)} channels ({', '.join(f'{w:.3f}' for w in widths)} um wide, "
+                           f"partition height) hold {listing}; tie cells allowed")
+
+
+# ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
@@ -1225,6 +1924,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--rtl", required=True, help="RTL folder, for the synchronizer instances")
     parser.add_argument("--floorplan", help="the partition's floorplan DEF, for its starting utilization")
+    parser.add_argument("--part-def", help="the partition's placed or routed DEF, for whole bus paths at the top")
     args = parser.parse_args()
     try:
         checker = Checker(args)

@@ -15,6 +15,7 @@ CHECK_LEFS    = $(addprefix --lef $(CHECK_KIT)/lef/,asap7_tech_1x_201209.lef \
                   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
                   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 CHECK_PART_LEF = $(or $(PART_ABSTRACT),$(BUILD)/lgt_part/abstract)/lgt_part.lef
+CHECK_PART_DEF = $(call check_latest,lgt_part,def)
 
 # Latest placed or routed stage of a level: $(call check_latest,LEVEL,EXTENSION)
 check_latest = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(1)/$(stage)/$(1).$(2))))
@@ -37,16 +38,17 @@ check-floorplan-part:
 check-floorplan-tile:
 	$(call check_exists,$(call check_latest,lgt_tile,def),placed DEF of lgt_tile)
 	$(call check_exists,$(CHECK_PART_LEF),partition LEF)
+	$(call check_exists,$(CHECK_PART_DEF),placed DEF of lgt_part)
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/check_floorplan.py $(call check_latest,lgt_tile,def) --settings flow/lgt_tile/settings.tcl \
-	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl rtl \
+	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl rtl --part-def $(CHECK_PART_DEF) \
 	  > $(CHECKS_DIR)/floorplan_tile.log; status=$$?; cat $(CHECKS_DIR)/floorplan_tile.log; exit $$status
 
 check-floorplan-fault: check-floorplan-part-fault check-floorplan-tile-fault
 
 # The check must fail on a copy of the DEF with a pin on the wrong edge,
-# a mirrored macro, a chain that skips a flop and a wire above the top
-# layer, and name each of them.
+# a mirrored macro, a chain that skips a flop, a wire above the top layer
+# and a broken bus plan, and name each of them.
 check-floorplan-part-fault:
 	$(call check_exists,$(call check_latest,lgt_part,def),placed DEF of lgt_part)
 	@mkdir -p $(CHECKS_DIR)
@@ -63,11 +65,12 @@ check-floorplan-part-fault:
 check-floorplan-tile-fault:
 	$(call check_exists,$(call check_latest,lgt_tile,def),placed DEF of lgt_tile)
 	$(call check_exists,$(CHECK_PART_LEF),partition LEF)
+	$(call check_exists,$(CHECK_PART_DEF),placed DEF of lgt_part)
 	@mkdir -p $(CHECKS_DIR)
 	@python3 tests/faults/break_floorplan.py $(call check_latest,lgt_tile,def) $(CHECKS_DIR)/fault_tile.def \
 	  --expect $(CHECKS_DIR)/fault_tile.expect
 	@if python3 scripts/check_floorplan.py $(CHECKS_DIR)/fault_tile.def --settings flow/lgt_tile/settings.tcl \
-	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl rtl > $(CHECKS_DIR)/fault_tile.log; \
+	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl rtl --part-def $(CHECK_PART_DEF) > $(CHECKS_DIR)/fault_tile.log; \
 	  then echo "$@: the check passed a DEF with faults"; exit 1; fi
 	@while read -r line; do \
 	  grep -F -- "$$line" $(CHECKS_DIR)/fault_tile.log || { echo "$@: not reported: $$line"; exit 1; }; \

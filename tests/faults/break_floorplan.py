@@ -8,13 +8,18 @@ import re
 import sys
 
 # The faults, by level: a pin on the wrong edge, a mirrored macro, a
-# chain that skips one flop, and a signal wire above the top layer.
+# chain that skips one flop, a signal wire above the top layer, and the
+# bus plan broken by a repeater moved 70 um away from its wire, a through
+# pin three tracks off its slot (partition) and a filler in a channel (top).
 FAULTS = {
     "lgt_part": {"pin": "code_in[0]", "macro_orient": ("N", "FN"), "macro": "fakeregfile_128x64",
-                 "layer": "M7"},
+                 "layer": "M7", "repeater": ("PIN", "code_out[0]", "through repeaters"),
+                 "slot_pin": ("psum_in[0]", 3 * 64, "sum slots")},
     "lgt_tile": {"pin": "wc_data[0]", "macro_orient": ("FN", "N"), "macro": "lgt_part",
-                 "layer": "M8"},
+                 "layer": "M8", "repeater": ("u_part_w0", "code_in[0]", "bus hops"),
+                 "channel": "channels"},
 }
+PLACEMENT = r"\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)"
 
 
 def statements(lines, start, end):
@@ -56,7 +61,7 @@ def main():
         if lines[first].split()[1] != fault["pin"]:
             continue
         for index in range(first, last + 1):
-            match = re.search(r"\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", lines[index])
+            match = re.search(PLACEMENT, lines[index])
             if match:
                 y = die[3] - 16
                 lines[index] = lines[index].replace(match.group(0),
@@ -123,6 +128,85 @@ def main():
     lines[last] = lines[last].rstrip().rstrip(";").rstrip() + \
         f" + ROUTED {fault['layer']} ( 1000 1000 ) ( 2000 * ) ;\n"
     expect.append(f"routing layers: net {net_name} is routed on {fault['layer']}")
+
+    # Bus plan: the cell that drives a bus pin moves 70 um, inside the die
+    # and away from the far end of the net's wire (the pin, whose shape a
+    # macro pin has only in its LEF)
+    owner, pin, check = fault["repeater"]
+    term = f"( {owner} {pin} )"
+    first, last = next(((f, l) for f, l in nets if term in text[f]), (None, None))
+    if first is None:
+        sys.exit(f"break_floorplan: no net on {owner} {pin}")
+    net_name = lines[first].split()[1]
+    drivers = [o for o, _ in re.findall(r"\( (\S+) (\S+) \)", text[first]) if o not in ("PIN", owner)]
+    if not drivers:
+        sys.exit(f"break_floorplan: net {net_name} has no cell on it")
+    start, end = section(lines, "COMPONENTS")
+    for index in range(start + 1, end):
+        words = lines[index].split()
+        if len(words) > 1 and words[0] == "-" and words[1] == drivers[0]:
+            match = re.search(PLACEMENT, lines[index])
+            if not match:
+                sys.exit(f"break_floorplan: {drivers[0]} is not placed")
+            x, y = int(match.group(2)), int(match.group(3))
+            points = []
+            wire = re.sub(r"RECT \([^)]*\)", "", text[first])
+            for px, py in re.findall(r"\( (-?\d+|\*) (-?\d+|\*) \)", wire):
+                last_x, last_y = points[-1] if points else (x, y)
+                points.append((last_x if px == "*" else int(px), last_y if py == "*" else int(py)))
+            far = max(points or [(x, y)], key=lambda p: abs(p[0] - x) + abs(p[1] - y))
+            steps = [(dx, sy * (70000 - abs(dx))) for dx in (-70000, -45000, -25000, 0, 25000, 45000, 70000)
+                     for sy in (-1, 1)]
+            moves = [(x + dx, y + dy) for dx, dy in steps
+                     if die[0] + 2000 < x + dx < die[2] - 2000 and die[1] + 2000 < y + dy < die[3] - 2000]
+            if not moves:
+                sys.exit(f"break_floorplan: no room to move {drivers[0]}")
+            x, y = max(moves, key=lambda p: abs(p[0] - far[0]) + abs(p[1] - far[1]))
+            lines[index] = lines[index].replace(match.group(0),
+                                                f"+ {match.group(1)} ( {x} {y} ) {match.group(4)}")
+            break
+    else:
+        sys.exit(f"break_floorplan: no component {drivers[0]}")
+    expect.append(f"{check}: net {net_name}: ")
+
+    # Through pin moved up by some tracks
+    if "slot_pin" in fault:
+        name, shift, check = fault["slot_pin"]
+        start, end = section(lines, "PINS")
+        for first, last in statements(lines, start, end):
+            if lines[first].split()[1] != name:
+                continue
+            for index in range(first, last + 1):
+                match = re.search(PLACEMENT, lines[index])
+                if match:
+                    y = int(match.group(3)) + shift
+                    lines[index] = lines[index].replace(
+                        match.group(0), f"+ {match.group(1)} ( {match.group(2)} {y} ) {match.group(4)}")
+                    break
+            break
+        else:
+            sys.exit(f"break_floorplan: no pin {name}")
+        expect.append(f"{check}: {name} at y = ")
+
+    # Filler in a channel, below the tie cell that stands over it
+    if "channel" in fault:
+        start, end = section(lines, "COMPONENTS")
+        components = [(i, lines[i].split()) for i in range(start + 1, end) if lines[i].lstrip().startswith("- ")]
+        def origin_x(index):
+            match = re.search(PLACEMENT, lines[index])
+            return int(match.group(2)) if match else None
+
+        parts = [origin_x(i) for i, w in components if w[2] == fault["macro"]]
+        ties = [origin_x(i) for i, w in components if w[2].startswith("TIELO")]
+        tie_x = next((x for x in ties if x is not None and min(parts) < x < max(parts)), None)
+        filler = next(((i, w) for i, w in components if w[2].startswith("FILLER_")), None)
+        if tie_x is None or filler is None:
+            sys.exit("break_floorplan: no tie cell over a channel, or no filler")
+        index, words = filler
+        match = re.search(PLACEMENT, lines[index])
+        lines[index] = lines[index].replace(match.group(0),
+                                            f"+ {match.group(1)} ( {tie_x} {(die[1] + die[3]) // 2} ) N")
+        expect.append(f"{fault['channel']}: {words[1]} ({words[2]}) stands in the channel")
 
     with open(args.target, "w") as stream:
         stream.writelines(lines)

@@ -64,7 +64,7 @@ Closed and open:
 | Scan | 40 chains flushed end to end at gate level; all 64 SRAMs' enables stay low in shift |
 | Surviving mutants | open: ten survivors (four a level plus two set aside) cannot be told apart at the ports; each is listed with the test that would catch it in the Verification Report, section 5 |
 | Supply drop at the chip's bumps | open for the chip: judged only at the assumed bump plan of the Integration Notes, section 5 |
-| Bus plan conformance | partly checked: pin sides and layers by the floorplan check; stations and repeater spacing are not checked by a script |
+| Bus plan conformance | closed by the floorplan check at both levels: pin slots, facing pairs, two repeaters a through bit with hops of at most 60 um (worst 59.2 um), stations on every bus path, empty channels; the channel wire routes and the clock strip are not checked by a script |
 | DRC | the sign-off deck ran on sampled windows and does not judge the rules that stock blocks also break |
 | Flat timing of port paths | shown but not judged by the own script, since its port reference differs from the top's; the top's sign-off judges them |
 
