@@ -10,7 +10,8 @@ import sys
 # The faults, by level: a pin on the wrong edge, a mirrored macro, a
 # chain that skips one flop, a signal wire above the top layer, and the
 # bus plan broken by a repeater moved 70 um away from its wire, a through
-# pin three tracks off its slot (partition) and a filler in a channel (top).
+# pin three tracks off its slot (partition) and a filler or tap cell in a
+# channel (top).
 FAULTS = {
     "lgt_part": {"pin": "code_in[0]", "macro_orient": ("N", "FN"), "macro": "fakeregfile_128x64",
                  "layer": "M7", "repeater": ("PIN", "code_out[0]", "through repeaters"),
@@ -199,9 +200,12 @@ def main():
         parts = [origin_x(i) for i, w in components if w[2] == fault["macro"]]
         ties = [origin_x(i) for i, w in components if w[2].startswith("TIELO")]
         tie_x = next((x for x in ties if x is not None and min(parts) < x < max(parts)), None)
+        # A filler of a finished layout, or a tap cell of a placed one
         filler = next(((i, w) for i, w in components if w[2].startswith("FILLER_")), None)
+        if filler is None:
+            filler = next(((i, w) for i, w in components if w[2].startswith("TAPCELL_")), None)
         if tie_x is None or filler is None:
-            sys.exit("break_floorplan: no tie cell over a channel, or no filler")
+            sys.exit("break_floorplan: no tie cell over a channel, or no filler or tap cell")
         index, words = filler
         match = re.search(PLACEMENT, lines[index])
         lines[index] = lines[index].replace(match.group(0),
