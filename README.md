@@ -33,8 +33,8 @@ builds, and `signoff/pending` is empty. The RTL is frozen at `6ff7b5c`
 sign-off runs (part-06, tile-03) unless the run column names another;
 runs are described in [runs/](runs/index.rst), and short excerpts of the
 sign-off reports are in [runs/signoff/](runs/signoff). A clean clone of
-commit `27d27ad` rebuilt both levels' DEF and GDS byte for byte equal to
-the signed-off ones, and its `make ci` passed all 30 steps in 15 minutes
+commit `a8a8ee5` rebuilt both levels' DEF and GDS byte for byte equal to
+the signed-off ones, and its `make ci` passed all 30 steps in 16 minutes
 on 15 cores.
 
 | Target | Limit | Measured | Run |
