@@ -31,3 +31,11 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze (68.04 x 97.2 um, 63% utilization at the start)
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 6614

@@ -106,3 +106,11 @@ min    = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 13
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze (617.22 x 102.87 um, 63% utilization at the start)
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 63494
