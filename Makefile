@@ -219,5 +219,6 @@ $(BUILD)/views/fakeregfile_128x64.lib: $(SRAM_LIB) scripts/sram_power_view.py
 	@mkdir -p $(@D)
 	python3 scripts/sram_power_view.py $< $@
 include scripts/project.mk
+include scripts/handoff.mk
 include scripts/gates.mk
 include tools/equiv.mk

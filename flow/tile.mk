@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 .PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-groute tile-route \
-        tile-finish tile-power tile-picture tile-abstract handoff flat-timing flat-timing-fault tile-clean
+        tile-finish tile-power tile-picture tile-abstract flat-timing flat-timing-fault tile-clean
 
 TILE           := lgt_tile
 TILE_DIR       := $(BUILD)/$(TILE)
@@ -188,23 +188,30 @@ $(TILE_DIR)/finish/$(TILE).png: $(TILE_DIR)/finish/$(TILE).odb $(TILE_PART_LEF) 
 # ----------------------------------------------------------------------
 
 # The top's final netlist and parasitics with the partition's in each of
-# its eight instances, at slow and fast, in each mode. FLAT_PERIOD
-# overrides the clk period, to see the check fail.
-FLAT_DIR    := $(TILE_DIR)/flat
-FLAT_PERIOD ?=
-FLAT_MODES  ?= func shift
+# its eight instances, one session a mode and corner, with the top's
+# constraints of that corner (port references as numbers, the same as
+# the hand-off set's). FLAT_PERIOD overrides the clk period and FLAT_SDC_DIR
+# the constraints, to see the check fail.
+FLAT_DIR     := $(TILE_DIR)/flat
+FLAT_PERIOD  ?=
+FLAT_MODES   ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_SDC_DIR ?= $(BUILD)/handoff-sdc
 
-flat-timing: $(TILE_DIR)/finish/$(TILE).odb
+flat-timing: $(TILE_DIR)/finish/$(TILE).odb handoff-sdc
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	  rm -rf $(FLAT_DIR)/$$mode; mkdir -p $(FLAT_DIR)/$$mode; \
-	  start=$$(date +%s); \
-	  LEVEL_DIR=$(TILE_DIR) FLAT_DIR=$(FLAT_DIR) FLAT_MODE=$$mode PART_FINISH=$(abspath $(PART_FINISH)) \
-	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) FLAT_PERIOD=$(FLAT_PERIOD) \
-	    $(PNR_RUN) $(FLAT_DIR)/$$mode/flat_timing.log scripts/flat_timing.tcl > /dev/null 2>&1 || status=1; \
-	  echo "$(TILE) flat timing $$mode $$(( $$(date +%s) - start )) s" | tee -a $(TILE_DIR)/runtimes.txt; \
-	  cat $(FLAT_DIR)/$$mode/summary.txt 2>/dev/null || tail -20 $(FLAT_DIR)/$$mode/flat_timing.log; \
+	  for corner in $(FLAT_CORNERS); do \
+	    start=$$(date +%s); \
+	    LEVEL_DIR=$(TILE_DIR) FLAT_DIR=$(FLAT_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_SDC=$(abspath $(FLAT_SDC_DIR))/$(TILE)_$${mode}_$$corner.sdc PART_FINISH=$(abspath $(PART_FINISH)) \
+	    FLAT_PERIOD=$(FLAT_PERIOD) \
+	      $(PNR_RUN) $(FLAT_DIR)/$$mode/flat_timing_$$corner.log scripts/flat_timing.tcl > /dev/null 2>&1 || status=1; \
+	    echo "$(TILE) flat timing $$mode $$corner $$(( $$(date +%s) - start )) s" | tee -a $(TILE_DIR)/runtimes.txt; \
+	    cat $(FLAT_DIR)/$$mode/summary_$$corner.txt 2>/dev/null || tail -20 $(FLAT_DIR)/$$mode/flat_timing_$$corner.log; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -239,30 +246,27 @@ $(TILE_DIR)/abstract/$(TILE).lef: $(TILE_DIR)/abstract/stamp
 	done; \
 	echo "$(TILE) abstract $$(( $$(date +%s) - start )) s" | tee -a $(TILE_DIR)/runtimes.txt
 
-# Hand-off views of both levels in one folder: GDS, LEF, Liberty at each
-# corner, final netlist, parasitics and the sign-off constraints
-HANDOFF_DIR := $(BUILD)/handoff
+# At a clk period of 500 ps the functional mode must fail between
+# registers, and with every clk port budget 200 ps tighter it must fail
+# on the port paths.
+FLAT_FAULT_SDC := $(FLAT_DIR)/fault/sdc
 
-handoff: part-abstract tile-abstract
-	@rm -rf $(HANDOFF_DIR)
-	@for level in $(PART) $(TILE); do \
-	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  cp $(BUILD)/$$level/finish/$$level.gds $(BUILD)/$$level/finish/$$level.v \
-	     $(BUILD)/$$level/finish/$$level.spef $(BUILD)/$$level/finish/$$level.def \
-	     $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib \
-	     constraints/$$level.sdc constraints/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
-	done
-	@cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $(HANDOFF_DIR)"; cat $(HANDOFF_DIR)/SHA256SUMS | awk '{print "  " $$2}'
-
-# At a clk period of 500 ps the functional mode must fail
-flat-timing-fault: $(TILE_DIR)/finish/$(TILE).odb
-	@if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_PERIOD=500 FLAT_DIR=$(FLAT_DIR)/fault \
-	    > $(TILE_DIR)/flat-fault.txt 2>&1; then \
+flat-timing-fault: $(TILE_DIR)/finish/$(TILE).odb handoff-sdc
+	@if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_PERIOD=500 \
+	    FLAT_DIR=$(FLAT_DIR)/fault > $(TILE_DIR)/flat-fault.txt 2>&1; then \
 	  cat $(TILE_DIR)/flat-fault.txt; echo "$@: flat timing passed at 500 ps"; exit 1; fi
-	@grep -q "^FAIL.*setup -" $(TILE_DIR)/flat-fault.txt \
-	  || { cat $(TILE_DIR)/flat-fault.txt; echo "$@: no setup miss reported"; exit 1; }
+	@grep -q "^FAIL.*setup registers -" $(TILE_DIR)/flat-fault.txt \
+	  || { cat $(TILE_DIR)/flat-fault.txt; echo "$@: no setup miss between registers reported"; exit 1; }
 	@grep "^FAIL" $(TILE_DIR)/flat-fault.txt
+	@rm -rf $(FLAT_FAULT_SDC); mkdir -p $(FLAT_FAULT_SDC)
+	@awk '/^set_(input|output)_delay -clock clk -max / { $$5 = sprintf("%.2f", $$5 + 200) } { print }' \
+	  $(BUILD)/handoff-sdc/$(TILE)_func_slow.sdc > $(FLAT_FAULT_SDC)/$(TILE)_func_slow.sdc
+	@if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_SDC_DIR=$(FLAT_FAULT_SDC) \
+	    FLAT_DIR=$(FLAT_DIR)/fault-ports > $(TILE_DIR)/flat-fault-ports.txt 2>&1; then \
+	  cat $(TILE_DIR)/flat-fault-ports.txt; echo "$@: flat timing passed with port budgets 200 ps tighter"; exit 1; fi
+	@grep -q "^FAIL.*setup \(from\|to\)_ports -" $(TILE_DIR)/flat-fault-ports.txt \
+	  || { cat $(TILE_DIR)/flat-fault-ports.txt; echo "$@: no setup miss on a port path reported"; exit 1; }
+	@grep "^FAIL" $(TILE_DIR)/flat-fault-ports.txt
 	@echo "$@: flat timing failed as expected"
 
 tile-clean:

@@ -4,6 +4,8 @@
 
 # Taken from the environment (set by make):
 #   FLOW_DIR  LEVEL_DIR  PART_FINISH  FLAT_DIR  FLAT_MODE (func or shift)
+#   FLAT_CORNER (slow or fast)  FLAT_SDC (the top's constraints of the mode
+#   and corner, with the port references written as numbers)
 # and if not empty:
 #   FLAT_PERIOD  clk period in ps in place of the constraints' own
 
@@ -12,10 +14,11 @@ source $::env(FLOW_DIR)/common/kit.tcl
 set top      lgt_tile
 set part     lgt_part
 set parts    {u_part_w0 u_part_w1 u_part_w2 u_part_w3 u_part_e0 u_part_e1 u_part_e2 u_part_e3}
-set corners  {slow fast}
+set corner   $::env(FLAT_CORNER)
+set corners  [list $corner]
 set mode     $::env(FLAT_MODE)
 set out      $::env(FLAT_DIR)/$mode
-set sdc      [dict get {func constraints/lgt_tile.sdc shift constraints/lgt_tile_shift.sdc} $mode]
+set sdc      $::env(FLAT_SDC)
 
 set top_netlist  $::env(LEVEL_DIR)/finish/$top.v
 set top_spef     $::env(LEVEL_DIR)/finish/$top.spef
@@ -71,10 +74,10 @@ foreach corner $corners {
   }
 }
 
-# Port delays count from the mean arrival at the registers of both
-# levels, so the constraints are read behind the parasitics. The top's
-# SPEF is read again, since the loads of its ports come later.
-set ::clock_tree_built 1
+# One corner a session: the port budgets count from the clock arrival
+# that the top's own timing takes at this corner, written into the
+# constraints as numbers. The top's SPEF is read again, since the loads
+# of its ports come later.
 read_sdc $sdc
 read_top_spef
 set_propagated_clock [all_clocks]
@@ -143,11 +146,8 @@ foreach name $parts {
   lappend part_outputs {*}[get_pins $name/code_out*] {*}[get_pins $name/psum_out*] \
     {*}[get_pins $name/act_out*] {*}[get_pins $name/bld_out*] {*}[get_pins $name/scan_out*]
 }
-# Name, then the options of report_checks that pick its paths. The check
-# judges paths between registers. Paths from and to the top's ports are
-# shown only: their budgets count from the mean clock arrival, which here
-# takes in the partitions' registers and so lies later than in the top's
-# own timing, where the partitions are timing views.
+# Name, then the options of report_checks that pick its paths. Every
+# class is judged.
 set classes [list \
   registers    [list -from $registers -to $registers] \
   top_to_part  [list -from $top_registers -through $part_inputs -to $part_registers] \
@@ -162,49 +162,47 @@ set classes [list \
 
 proc worst {check corner options} {
   set ends [find_timing_paths -path_delay $check -corner $corner -group_path_count 1 {*}$options]
-  set slack ""
+  set found {}
   foreach end $ends {
     set value [get_property $end slack]
-    if {$slack eq "" || $value < $slack} {
-      set slack $value
+    if {![llength $found] || $value < [lindex $found 0]} {
+      set found [list $value [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
     }
   }
-  return $slack
+  return $found
 }
 
 set failed {}
 set rows {}
 foreach {check delay} {setup max hold min} {
-  foreach corner $corners {
-    set row [list $check $corner]
-    foreach {class options} $classes {
-      set slack [worst $delay $corner $options]
-      lappend row [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
-      if {$class eq "registers" && $slack eq ""} {
-        lappend failed "no $check path at $corner"
-      } elseif {$class eq "registers" && $slack < 0} {
-        lappend failed [format "%s %.1f ps at %s" $check $slack $corner]
-      }
-      report_checks -path_delay $delay -corner $corner -group_path_count 5 -format full_clock_expanded \
-        -fields {slew capacitance fanout} -digits 1 {*}$options > $out/${check}_${corner}_$class.txt
+  foreach {class options} $classes {
+    set found [worst $delay $corner $options]
+    if {![llength $found]} {
+      lappend failed "no $check path in $class"
+      lappend rows [list $check $class - - -]
+      continue
     }
-    lappend rows $row
+    lassign $found slack from to
+    lappend rows [list $check $class [format %.1f $slack] $from $to]
+    if {$slack < 0} {
+      lappend failed [format "%s %s %.1f ps" $check $class $slack]
+    }
+    report_checks -path_delay $delay -corner $corner -group_path_count 5 -format full_clock_expanded \
+      -fields {slew capacitance fanout} -digits 1 {*}$options > $out/${check}_${corner}_$class.txt
   }
 }
 
-set summary [open $out/summary.txt w]
-puts $summary "Flat timing of $top, $mode mode, with the final netlist and parasitics of $part in [llength $parts] instances"
-puts $summary [format "clk period %.1f ps, worst slack in ps by path class" $period]
+set summary [open $out/summary_$corner.txt w]
+puts $summary "Flat timing of $top, $mode mode, $corner corner, with the final netlist and parasitics of $part in [llength $parts] instances"
+puts $summary [format "clk period %.1f ps; constraints %s" $period [file tail $sdc]]
+puts $summary "Worst slack in ps by path class, every class judged"
 puts $summary ""
-set columns "%-6s %-6s %10s %12s %12s %12s %11s %9s"
-puts $summary [format $columns check corner {*}[dict keys $classes]]
+set columns "%-6s %-13s %9s  %s"
+puts $summary [format $columns check class slack "worst path"]
 foreach row $rows {
-  puts $summary [format $columns {*}$row]
+  lassign $row check class slack from to
+  puts $summary [format $columns $check $class $slack [expr {$slack eq "-" ? "none" : "$from -> $to"}]]
 }
-puts $summary ""
-puts $summary "Judged: paths between registers. Port paths are shown only, since their"
-puts $summary "budgets count from a mean clock arrival that differs from the top's own."
-
 puts $summary ""
 puts $summary "drivers without parasitics: [llength $unannotated] with loads, $floating without"
 foreach name [lrange $unannotated 0 9] {

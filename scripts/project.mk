@@ -79,8 +79,8 @@ own-checks: bench-tables xcheck gates-part gates-tile check-floorplan-part check
 # From a clean checkout: every level to GDS, then the command and the
 # project's own checks. Failures are listed and the run goes on.
 signoff:
-	bash scripts/ci_steps.sh part-finish part-abstract tile-finish handoff signoff-part signoff-tile \
-	  own-checks
+	bash scripts/ci_steps.sh part-finish part-abstract tile-finish signoff-part signoff-tile \
+	  handoff handoff-check handoff-check-fault own-checks
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -93,7 +93,7 @@ CI_STEPS := model-test cases-check bench-tables xcheck xcheck-fault \
             early-part part-abstract \
             tile-place check-floorplan-tile check-floorplan-tile-fault early-tile \
             tile-finish gates-tile scan-shift-tile scan-shift-tile-fault equiv-tile \
-            flat-timing flat-timing-fault handoff
+            flat-timing flat-timing-fault handoff-views
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)

@@ -1,0 +1,117 @@
+# ----------------------------------------------------------------------
+# handoff.mk    Hand-off set for chip integration
+# ----------------------------------------------------------------------
+
+.PHONY: handoff handoff-views handoff-sdc handoff-check handoff-check-fault
+
+TIMER          := sta
+READBACK       := openroad
+HANDOFF_DIR    := $(BUILD)/handoff
+HANDOFF_SDC    := $(BUILD)/handoff-sdc
+HANDOFF_LEVELS := lgt_part lgt_tile
+HANDOFF_MODES  := func shift
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_JOBS   ?= 4
+
+# Sign-off reports that the figures and the timing read-back refer to
+SIGNOFF_REPORT_PART ?= $(BUILD)/signoff/lgt_part/report.json
+SIGNOFF_REPORT_TILE ?= $(BUILD)/signoff/lgt_tile/report.json
+
+# ----------------------------------------------------------------------
+# Constraints with the port references as numbers
+# ----------------------------------------------------------------------
+
+# The committed constraints place the port budgets at the mean clock
+# arrival through the sign-off command's helper, which chip integration
+# does not have. One file a level, mode and corner is written from them,
+# with the reference measured on the final layout.
+HANDOFF_SDC_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/finish/$(level).v \
+                       $(BUILD)/$(level)/finish/$(level).spef constraints/$(level).sdc constraints/$(level)_shift.sdc) \
+                     $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/lgt_part/abstract/lgt_part_$(corner).lib) \
+                     scripts/handoff_sdc.tcl flow/common/kit.tcl
+
+handoff-sdc: $(HANDOFF_SDC)/done
+
+$(HANDOFF_SDC)/stamp: FORCE | part-finish part-abstract tile-finish
+	$(call stamp,$(HANDOFF_SDC_INPUTS),$(shell $(TIMER) -version 2>&1))
+
+$(HANDOFF_SDC)/done: $(HANDOFF_SDC)/stamp
+	@rm -f $(HANDOFF_SDC)/*.sdc $(HANDOFF_SDC)/*.log $@
+	@start=$$(date +%s); \
+	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  echo $$level $$mode $$corner; done; done; done \
+	| xargs -P $(HANDOFF_JOBS) -L 1 sh -c 'LEVEL=$$0 MODE=$$1 CORNER=$$2 BUILD=$(BUILD) OUT_DIR=$(HANDOFF_SDC) \
+	    $(TIMER) -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC)/$$0_$$1_$$2.log 2>&1 \
+	    || { tail -5 $(HANDOFF_SDC)/$$0_$$1_$$2.log; exit 255; }' \
+	|| { echo "handoff-sdc: a constraint file was not written"; exit 1; }; \
+	grep -h "port budgets" $(HANDOFF_SDC)/*.log; \
+	echo "handoff-sdc $$(( $$(date +%s) - start )) s"
+	@touch $@
+
+# ----------------------------------------------------------------------
+# Hand-off set
+# ----------------------------------------------------------------------
+
+# GDS, LEF, Liberty at each corner, final netlist, DEF, parasitics and
+# the constraints of each mode and corner, for both levels, with the
+# budgets, the bus plan and the integration notes beside them.
+handoff-views: part-abstract tile-abstract handoff-sdc
+	@rm -rf $(HANDOFF_DIR)
+	@for level in $(HANDOFF_LEVELS); do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp $(BUILD)/$$level/finish/$$level.gds $(BUILD)/$$level/finish/$$level.v \
+	     $(BUILD)/$$level/finish/$$level.spef $(BUILD)/$$level/finish/$$level.def \
+	     $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib \
+	     $(HANDOFF_SDC)/$${level}_*.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+	done
+	@mkdir -p $(HANDOFF_DIR)/doc
+	@cp doc/budgets.rst doc/bus_plan.rst doc/integration.rst $(HANDOFF_DIR)/doc/
+	@echo "handoff-views: $(HANDOFF_DIR)"
+
+# The whole set adds the figures, which come from the sign-off reports of
+# both levels, and the checksums.
+handoff: handoff-views
+	@for report in $(SIGNOFF_REPORT_PART) $(SIGNOFF_REPORT_TILE); do \
+	  test -f $$report || { echo "$@: no sign-off report $$report (make signoff-part signoff-tile)"; exit 1; }; \
+	done
+	@python3 scripts/handoff_figures.py --part $(SIGNOFF_REPORT_PART) --tile $(SIGNOFF_REPORT_TILE) \
+	  --commit "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" -o $(HANDOFF_DIR)/FIGURES.txt
+	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $(HANDOFF_DIR)"; awk '{print "  " $$2}' $(HANDOFF_DIR)/SHA256SUMS
+
+# ----------------------------------------------------------------------
+# Read-back of the hand-off set
+# ----------------------------------------------------------------------
+
+# A fresh timer session for each level, mode and corner reads the set
+# (Liberty, LEF, netlist, parasitics, constraints) and must agree with
+# the sign-off reports within HANDOFF_TOLERANCE_PS. The set carries the
+# flow's extraction, which differs a little from sign-off's own, and in
+# shift the open timer passes no clock through a clock gate whose test
+# pin is held high, so registers behind the gates drop out of that mode.
+HANDOFF_TOLERANCE_PS ?= 10
+HANDOFF_CHECK        := $(BUILD)/handoff-check
+
+handoff-check:
+	@test -f $(HANDOFF_DIR)/SHA256SUMS || { echo "$@: no hand-off set in $(HANDOFF_DIR)"; exit 1; }
+	@rm -rf $(HANDOFF_CHECK); mkdir -p $(HANDOFF_CHECK)
+	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  echo $$level $$mode $$corner; done; done; done \
+	| xargs -P $(HANDOFF_JOBS) -L 1 sh -c 'LEVEL=$$0 MODE=$$1 CORNER=$$2 HANDOFF_DIR=$(HANDOFF_DIR) OUT_DIR=$(HANDOFF_CHECK) \
+	    $(READBACK) -no_init -no_splash -exit scripts/handoff_check.tcl > $(HANDOFF_CHECK)/$$0_$$1_$$2.log 2>&1 \
+	    || { tail -5 $(HANDOFF_CHECK)/$$0_$$1_$$2.log; exit 255; }' \
+	|| { echo "$@: a read-back session failed"; exit 1; }
+	@python3 scripts/handoff_compare.py $(HANDOFF_CHECK) --part $(SIGNOFF_REPORT_PART) \
+	  --tile $(SIGNOFF_REPORT_TILE) --tolerance $(HANDOFF_TOLERANCE_PS) > $(HANDOFF_CHECK)/summary.txt; \
+	  status=$$?; cat $(HANDOFF_CHECK)/summary.txt; exit $$status
+
+# The comparison must fail where the read-back differs from sign-off:
+# here every slack of the read-back is moved by 15 ps.
+handoff-check-fault:
+	@test -f $(HANDOFF_CHECK)/summary.txt || { echo "$@: run handoff-check first"; exit 1; }
+	@if python3 scripts/handoff_compare.py $(HANDOFF_CHECK) --part $(SIGNOFF_REPORT_PART) \
+	    --tile $(SIGNOFF_REPORT_TILE) --tolerance $(HANDOFF_TOLERANCE_PS) --shift-ps 15 \
+	    > $(HANDOFF_CHECK)/fault.txt; then \
+	  cat $(HANDOFF_CHECK)/fault.txt; echo "$@: the comparison passed a shifted read-back"; exit 1; fi
+	@grep -m 3 "DIFFERS" $(HANDOFF_CHECK)/fault.txt
+	@echo "$@: the comparison failed as expected"
