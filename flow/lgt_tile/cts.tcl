@@ -24,7 +24,7 @@ estimate_parasitics -placement
 # clk reaches the partitions along the north strip and the top's
 # registers in the slab. hclk stays in the slab.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew -apply_ndr $cts_ndr
+  -max_skew $cts_max_skew -apply_ndr $cts_ndr -distance_between_buffers $cts_buffer_distance
 
 # ----------------------------------------------------------------------
 # Constraints behind the tree

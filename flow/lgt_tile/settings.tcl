@@ -148,9 +148,10 @@ set setup_margin     0.0
 # ----------------------------------------------------------------------
 
 # Signals and clocks up to M7, over the partitions M7 alone. M8 and M9
-# carry power only.
+# carry power only. Clocks stay off M4, so that the trunk runs along the
+# strip on M6 and its drops cross it on M7 (Bus Plan, section 7).
 set route_signal_layers M2-M7
-set route_clock_layers  M4-M7
+set route_clock_layers  M5-M7
 set clock_wire_layer    M5
 
 # Longest wire without a repeater, as on the through buses
@@ -169,6 +170,9 @@ set cts_buffers     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL B
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_max_skew    30
 set cts_ndr         root_only
+
+# Clock buffers at most 60 um apart along the strip (Bus Plan, section 7)
+set cts_buffer_distance 60
 
 # Repair after the tree, in ps. Hold is repaired at both corners with a
 # margin for the few ps that flat timing across the levels reads worse.
