@@ -242,11 +242,64 @@ Hops in the top         slab registers to position 0 and pin to pin across
 Stations                registers on every path of section 5, followed
                         through the partition's DEF
 Channels                no cell but a tie cell between facing partitions
+Channel wires           every facing connection one straight run, and no
+                        other wire in a channel but those of tie nets
+Clock strip             trunk and drops of ``clk`` beside the slab in the
+                        strip, along it on M6 and across it on M7, with
+                        buffers at most 60 um apart
 ======================  ====================================================
 
 A hop is the Manhattan distance between the centres of a driver's output
 pin and a load's input pin, so a detour of the wire is not counted. The
 check treats a tie cell in the clock strip above a channel as outside the
-channel. The routes of the wires inside the channels, the clock strip
-(section 7) and the path budget of section 8 are not checked by a script.
-The timing of these paths is checked by flat timing of both levels.
+channel.
+
+The channel wires and the clock strip are checked on the centre lines of
+the top's routed wires. A facing connection is straight when all of its
+wiring is one wire on its pins' layer (M6 for codes and sums, M4 for
+activations and build control), on one track that lies within both pins,
+covering the channel from edge to edge and reaching no further than the
+pins, with no via. The inner pins of position 0 face the slab's edge with
+no channel and no port buffer between them, so their wires are not held to
+this rule.
+
+The clock trunk is every net between the ``clk`` port and the buffers that
+drive the partitions' ``clk`` pins, and a drop is the net on such a pin.
+Beside the slab, every wire, patch and via of these nets must lie at or
+above the top edge of the partitions, or inside the partition's clock pin.
+A wire along the strip must be on M6 and a wire across it on M7. Other
+layers may carry runs of at most 0.5 um, which is enough to reach the
+partition's M5 pin from the first row of the strip, and any run within
+2 um of a buffer of the net, which reaches the buffer's pins. The distance
+from each clock buffer to each of its loads (a buffer's centre or the
+middle of a partition's ``clk`` pin) must be at most 60 um. Wiring over the
+slab is not checked, because the root buffer stands in the slab below the
+``clk`` pin.
+
+The make target checks the route or finish stage of the top with
+``--routed``, and the two wire items then fail unless more than half of
+the nets with two or more pins have wires. On a placed DEF they are
+skipped, and the check prints the reason. The partition has no wire items.
+
+The wire items gave the results below on the layout of the finish stage
+built from the current commit. Before the tree builder was given the
+60 um spacing and the clock nets were kept off M4, the same check failed
+the clock strip: six drops ran 4.2 to 5.5 um along the strip on M4, and
+the trunk's buffers stood up to 110.5 um apart.
+
+=============  ======  =======================================================
+Item           Result  Finding
+=============  ======  =======================================================
+Channel wires  pass    3768 facing connections, each one straight run (2556
+                       on M6, 1212 on M4). The only other wires in the
+                       channels belong to 12 tie nets, on M4 to M7.
+Clock strip    pass    22 trunk nets and 8 drops, all in the strip beside
+                       the slab, along it on M6. Each leaf buffer stands
+                       above its partition's pin, so a drop is a short M5
+                       via stack and no drop needs M7. The worst buffer hop
+                       is 59.6 um (``clkbuf_0_clk`` to ``clkbuf_1_1_0_clk``).
+=============  ======  =======================================================
+
+The scan nets in the strip, ``hclk``, the wires from position 0 into the
+slab and the path budget of section 8 are not checked by a script. The
+timing of these paths is checked by flat timing of both levels.

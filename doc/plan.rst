@@ -758,9 +758,12 @@ Floorplan and scan targets             utilization, keep-outs, pin sides and
                                        on the through nets, from the slab to
                                        position 0 and across the channels,
                                        register stations on every bus path,
-                                       and cells in the channels (channel
-                                       wire routes and clock and scan nets
-                                       not checked)
+                                       and cells in the channels; on the
+                                       routed top, straight bus wires across
+                                       the channels and the clock trunk and
+                                       drops in the strip on M6 and M7 with
+                                       buffers 60 um apart (scan nets not
+                                       checked)
 Flow gates (``gates-part``,            unconstrained ends, unmatched
 ``gates-tile``)                        constraints, legal placement, macros,
                                        supplies, SLVT share of at most 32%,

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# check_floorplan.py    Floorplan and scan targets of a placed level
+# check_floorplan.py    Floorplan, scan and wire targets of a level
 # ----------------------------------------------------------------------
 
 import argparse
@@ -21,6 +21,11 @@ CHAIN_LIMIT           = 1000
 TOP_SIGNAL_LAYER      = {"lgt_part": "M6", "lgt_tile": "M7"}
 SYNCHRONIZERS         = ("lgt_sync", "lgt_reset_sync")
 BUS_HOP_LIMIT         = 60.0
+CLOCK_TRUNK_LAYER     = "M6"
+CLOCK_DROP_LAYER      = "M7"
+CLOCK_ACCESS          = 500
+CLOCK_CELL_REACH      = 2000
+CLOCK_HOP_LIMIT       = 60.0
 
 # Bus plan: width, edge of the partition (the inner edge faces the
 # centre) and pin layer of each edge bus
@@ -277,8 +282,9 @@ class Def:
     WIRE_WORDS = {";", ")", "RECT", "MASK", "VIRTUAL", "TAPER", "TAPERRULE", "STYLE", "SHAPE",
                   "N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
-    def __init__(self, path):
+    def __init__(self, path, geometry=False):
         self.path = path
+        self.geometry = geometry
         self.design = ""
         self.dbu = 1000
         self.die = (0, 0, 0, 0)
@@ -288,6 +294,7 @@ class Def:
         self.net_terms = {}
         self.pin_net = {}
         self.wire_layers = {}
+        self.wires = {}
         self.via_layers = {}
         self.routed_nets = 0
         self.read()
@@ -412,38 +419,76 @@ class Def:
             index = tokens.index(")", index) + 1
         self.net_terms[name] = terms
 
-        # Wiring, by layer and by via name
-        layers = None
-        vias = None
+        # Wiring, by layer and by via name. With geometry, every wire is
+        # kept as ("wire", layer, x1, y1, x2, y2) between path points,
+        # every patch as ("patch", layer, box) and every via as ("via",
+        # name, x, y, x, y).
+        layers = set()
+        vias = set()
+        shapes = [] if self.geometry else None
         routing = False
+        layer = None
+        point = None
+        after_via = False
         while index < length:
             word = tokens[index]
-            if word == "+" and index + 1 < length and tokens[index + 1] in self.ROUTE_WORDS:
-                routing = True
-                index += 2
-                if index < length:
-                    layers = layers or set()
-                    vias = vias or set()
-                    layers.add(tokens[index])
-                index += 1
-                continue
             if word == "+":
-                routing = False
-            elif routing and word == "NEW":
-                layers.add(tokens[index + 1])
-                index += 2
-                continue
-            elif routing and word == "(":
-                index += 4 if tokens[index + 3] == ")" else 3
-                while index < length and tokens[index - 1] != ")":
+                routing = index + 2 < length and tokens[index + 1] in self.ROUTE_WORDS
+                if routing:
+                    layer = tokens[index + 2]
+                    layers.add(layer)
+                    point = None
+                    after_via = False
+                    index += 3
+                else:
                     index += 1
                 continue
-            elif routing and word not in self.WIRE_WORDS and not word.lstrip("-").isdigit():
+            if not routing:
+                index += 1
+                continue
+            if word == "NEW":
+                layer = tokens[index + 1]
+                layers.add(layer)
+                point = None
+                after_via = False
+                index += 2
+            elif word == "(":
+                close = tokens.index(")", index)
+                x, y = tokens[index + 1], tokens[index + 2]
+                if point is None and "*" in (x, y) or after_via:
+                    raise ValueError(f"net {name}: wiring that the check does not read near "
+                                     f"{' '.join(tokens[index:close + 1])}")
+                new = (point[0] if x == "*" else int(x), point[1] if y == "*" else int(y))
+                if shapes is not None and point is not None:
+                    shapes.append(("wire", layer, *point, *new))
+                point = new
+                index = close + 1
+            elif point is None and (word == "RECT" or word not in self.WIRE_WORDS):
+                raise ValueError(f"net {name}: {word} before the first point of a path")
+            elif word == "RECT":
+                offsets = [int(t) for t in tokens[index + 2:index + 6]]
+                if shapes is not None:
+                    shapes.append(("patch", layer, point[0] + offsets[0], point[1] + offsets[1],
+                                   point[0] + offsets[2], point[1] + offsets[3]))
+                index += 7
+            elif word in ("MASK", "STYLE", "TAPERRULE"):
+                index += 2
+            elif word == "VIRTUAL":
+                point = None
+                index += 1
+            elif word in self.WIRE_WORDS or word.lstrip("-").isdigit():
+                index += 1
+            else:
                 vias.add(word)
-            index += 1
+                if shapes is not None:
+                    shapes.append(("via", word, *point, *point))
+                after_via = True
+                index += 1
         if layers:
             self.routed_nets += 1
             self.wire_layers[name] = (layers, vias)
+            if shapes is not None:
+                self.wires[name] = shapes
 
 
 # ----------------------------------------------------------------------
@@ -509,6 +554,11 @@ class Report:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.skipped = 0
+
+    def skip(self, name, reason):
+        print(f"skip  {name:18} {reason}")
+        self.skipped += 1
 
     def result(self, name, violations, summary):
         status = "pass" if not violations else "FAIL"
@@ -523,6 +573,14 @@ class Report:
 
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def touches(shape, region):
+    """A wire, patch or via that reaches inside a region. A wire is its
+    centre line, and a via its point."""
+    _, _, x1, y1, x2, y2 = shape
+    return (min(x1, x2) < region[2] and max(x1, x2) > region[0]
+            and min(y1, y2) < region[3] and max(y1, y2) >= region[1])
 
 
 def cell_box(component, macro):
@@ -560,7 +618,7 @@ class Checker:
         self.lef = Lef()
         for path in args.lef:
             self.lef.read(path)
-        self.layout = Def(args.def_file)
+        self.layout = Def(args.def_file, geometry=True)
         self.level = self.layout.design
         self.report = Report()
         if self.layout.dbu != 1000:
@@ -631,7 +689,7 @@ class Checker:
             plan.run_part()
         else:
             plan.run_tile()
-        print(f"{self.report.passed} passed, {self.report.failed} failed")
+        print(f"{self.report.passed} passed, {self.report.failed} failed, {self.report.skipped} skipped")
         return 1 if self.report.failed else 0
 
     # ------------------------------------------------------------------
@@ -1305,13 +1363,13 @@ class Netlist:
         shapes = self.macro(owner).shapes.get(pin)
         return shapes[0][0] if shapes else None
 
-    def location(self, owner, pin):
-        """Centre of a port or of a placed cell's pin shapes, in DEF units."""
+    def pin_box(self, owner, pin):
+        """Bounding box of a port or of a placed cell's pin shapes, in DEF units."""
         if owner == "PIN":
             rect = self.layout.pins[pin].rect
             if rect is None:
                 raise ValueError(f"port {pin} is not placed")
-            return ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+            return rect
         component = self.layout.components[owner]
         macro = self.macro(owner)
         shapes = macro.shapes.get(pin)
@@ -1319,9 +1377,13 @@ class Netlist:
             raise ValueError(f"{owner} pin {pin} has no LEF shape or is not placed")
         box = tuple(round(value * 1000) for value in (min(s[1] for s in shapes), min(s[2] for s in shapes),
                                                       max(s[3] for s in shapes), max(s[4] for s in shapes)))
-        placed = transform(box, component.x, component.y, component.orient,
-                           round(macro.width * 1000), round(macro.height * 1000))
-        return ((placed[0] + placed[2]) / 2, (placed[1] + placed[3]) / 2)
+        return transform(box, component.x, component.y, component.orient,
+                         round(macro.width * 1000), round(macro.height * 1000))
+
+    def location(self, owner, pin):
+        """Centre of a port or of a placed cell's pin shapes, in DEF units."""
+        box = self.pin_box(owner, pin)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
     def hop(self, source, target):
         a = self.location(*source)
@@ -1631,6 +1693,7 @@ class BusPlan:
         self.tile_hops()
         self.tile_stations()
         self.channels()
+        self.wire_checks()
 
     def tile_links(self):
         """Facing connections of the plan, tied inputs and open outputs,
@@ -1879,22 +1942,27 @@ class BusPlan:
                            "; ".join(texts) + " (code E0 to E1 and sum E4 to E5 at every position, "
                            "act and bld A+1 to A+4 at p = 0 to 3)")
 
-    def channels(self):
-        netlist = self.netlist
-        violations = []
-        cells = defaultdict(int)
-        widths = []
+    def channel_regions(self):
+        """Channels between facing partitions, the full partition height
+        from the bottom of the die, with the problems found."""
         regions = []
+        problems = []
         for parts in self.sides.values():
             for inner, outer in zip(parts, parts[1:]):
                 if inner not in self.layout.components or outer not in self.layout.components:
-                    violations.append(f"cannot run: no instance {inner} or {outer}")
+                    problems.append(f"cannot run: no instance {inner} or {outer}")
                     continue
-                a = cell_box(self.layout.components[inner], netlist.macro(inner))
-                b = cell_box(self.layout.components[outer], netlist.macro(outer))
+                a = cell_box(self.layout.components[inner], self.netlist.macro(inner))
+                b = cell_box(self.layout.components[outer], self.netlist.macro(outer))
                 left, right = sorted((a, b))
                 regions.append(((left[2], self.layout.die[1], right[0], max(left[3], right[3])), inner, outer))
-                widths.append((right[0] - left[2]) / 1000)
+        return regions, problems
+
+    def channels(self):
+        netlist = self.netlist
+        cells = defaultdict(int)
+        regions, violations = self.channel_regions()
+        widths = [(region[2] - region[0]) / 1000 for region, _, _ in regions]
         for component in self.layout.components.values():
             if component.status == "UNPLACED" or netlist.is_block(component.name):
                 continue
@@ -1912,6 +1980,241 @@ class BusPlan:
                            f"{len(regions)} channels ({', '.join(f'{w:.3f}' for w in widths)} um wide, "
                            f"partition height) hold {listing}; tie cells allowed")
 
+    # ------------------------------------------------------------------
+    # Routed wires of the top
+    # ------------------------------------------------------------------
+
+    def wire_checks(self):
+        layout = self.layout
+        linked = [net for net, terms in layout.net_terms.items() if len(terms) > 1]
+        wired = sum(1 for net in linked if net in layout.wires)
+        if wired * 2 > len(linked):
+            self.channel_wires()
+            self.clock_strip()
+            return
+        reason = f"{wired} of {len(linked)} nets with two or more pins have wires"
+        for name in ("channel wires", "clock strip"):
+            if self.checker.args.routed:
+                self.report.result(name, [f"cannot run: the DEF is given as routed (--routed), but {reason}"],
+                                   "not checked")
+            else:
+                self.report.skip(name, f"skipped, the DEF is placed only ({reason}); "
+                                       "the routed DEF with --routed runs it")
+
+    def straight_run(self, net, driver, load, region, layer):
+        """Problems of one facing connection against a straight run: one
+        wire on the pins' layer, on one track within both pins, from pin
+        to pin across the whole channel and without a via."""
+        shapes = self.layout.wires.get(net)
+        ends = f"{driver[0]} {driver[1]} to {load[0]} {load[1]}"
+        if not shapes:
+            return [f"net {net}: no wires ({ends})"]
+        pins = [self.netlist.pin_box(*driver), self.netlist.pin_box(*load)]
+        problems = []
+        tracks = set()
+        spans = []
+        for kind, name, x1, y1, x2, y2 in shapes:
+            if kind == "via":
+                problems.append(f"net {net}: changes layer with {name} at ({x1 / 1000:.3f}, {y1 / 1000:.3f}) um "
+                                f"({ends})")
+            elif name != layer:
+                problems.append(f"net {net}: {kind} on {name} from x = {min(x1, x2) / 1000:.3f} to "
+                                f"{max(x1, x2) / 1000:.3f} um at y = {y1 / 1000:.3f} um, not on {layer} ({ends})")
+            elif kind == "wire":
+                tracks.update((y1, y2))
+                spans.append((min(x1, x2), max(x1, x2)))
+        if len(tracks) > 1:
+            listing = ", ".join(f"{y / 1000:.3f}" for y in sorted(tracks)[:4])
+            problems.append(f"net {net}: jogs over {len(tracks)} tracks (y = {listing} um), not one ({ends})")
+        elif tracks:
+            y = next(iter(tracks))
+            if not all(box[1] <= y <= box[3] for box in pins):
+                problems.append(f"net {net}: runs at y = {y / 1000:.3f} um, off its pins ({ends})")
+        reach = region[0]
+        for low, high in sorted(spans):
+            if low <= reach:
+                reach = max(reach, high)
+        if spans and reach < region[2]:
+            problems.append(f"net {net}: no {layer} run across the channel from x = {region[0] / 1000:.3f} to "
+                            f"{region[2] / 1000:.3f} um, covered to {reach / 1000:.3f} um ({ends})")
+        low = min(box[0] for box in pins)
+        high = max(box[2] for box in pins)
+        outside = [x for span in spans for x in span if not low <= x <= high]
+        if outside:
+            problems.append(f"net {net}: reaches x = {outside[0] / 1000:.3f} um, beyond its pins ({ends})")
+        return problems
+
+    def channel_wires(self):
+        netlist = self.netlist
+        regions, violations = self.channel_regions()
+        if not regions:
+            self.report.result("channel wires", violations + ["cannot run: no channels"], "not checked")
+            return
+        by_pair = {frozenset((inner, outer)): region for region, inner, outer in regions}
+        facing = set()
+        layers = defaultdict(int)
+        for driver, load in self.links:
+            net = netlist.term_net.get(driver)
+            region = by_pair.get(frozenset((driver[0], load[0])))
+            if net is None or region is None:
+                violations.append(f"cannot run: {driver[0]} {driver[1]} has no net or no channel")
+                continue
+            facing.add(net)
+            layer = BUS_PINS[bus_name(driver[1])][2]
+            layers[layer] += 1
+            violations += self.straight_run(net, driver, load, region, layer)
+
+        # Every other wire in a channel belongs to a tie net
+        tie_nets = set()
+        tie_layers = defaultdict(int)
+        for net, shapes in self.layout.wires.items():
+            if net in facing:
+                continue
+            tied = None
+            for kind, name, x1, y1, x2, y2 in shapes:
+                region = next((r for r in regions if touches((kind, name, x1, y1, x2, y2), r[0])), None)
+                if region is None:
+                    continue
+                if tied is None:
+                    driver = netlist.driver(net)
+                    tied = driver is not None and netlist.master(driver[0]).startswith(("TIEHI", "TIELO"))
+                if not tied:
+                    what = f"via {name}" if kind == "via" else f"{kind} on {name}"
+                    violations.append(f"net {net}: {what} in the channel between {region[1]} and {region[2]} "
+                                      f"at ({x1 / 1000:.3f}, {y1 / 1000:.3f}) um")
+                    break
+                tie_nets.add(net)
+                if kind != "via":
+                    tie_layers[name] += 1
+        bus_text = ", ".join(f"{count} on {layer}" for layer, count in sorted(layers.items()))
+        tie_text = ", ".join(f"{layer} {count}" for layer, count in sorted(tie_layers.items())) or "none"
+        self.report.result("channel wires", capped(violations, 12),
+                           f"{len(facing)} facing connections ({bus_text}), each one wire on its pins' layer, on one "
+                           "track within both pins, from pin to pin across the channel, no via; other wires in the "
+                           f"channels belong to {len(tie_nets)} tie nets (wires and patches {tie_text}); "
+                           "position 0 faces the slab, no channel")
+
+    def clock_strip(self):
+        netlist = self.netlist
+        layout = self.layout
+        parts = self.sides["west"] + self.sides["east"]
+        missing = [name for name in parts if name not in layout.components]
+        if missing or not self.sides["west"] or not self.sides["east"]:
+            self.report.result("clock strip", [f"cannot run: no instance {', '.join(missing) or 'on a side'}"],
+                               "not checked")
+            return
+        boxes = {name: cell_box(layout.components[name], netlist.macro(name)) for name in parts}
+        strip = max(box[3] for box in boxes.values())
+        slab = (boxes[self.sides["west"][0]][2], boxes[self.sides["east"][0]][0])
+        violations = []
+
+        # Drops on the partitions' clk pins, then the buffers up to the port
+        pin_boxes = defaultdict(list)
+        trunk = set()
+        for name in parts:
+            net = netlist.term_net.get((name, "clk"))
+            if net is None:
+                violations.append(f"{name} clk is open")
+                continue
+            pin_boxes[net].append(netlist.pin_box(name, "clk"))
+            current = net
+            for _ in range(32):
+                driver = netlist.driver(current)
+                if driver is None:
+                    violations.append(f"net {current} on the way to {name} clk has no single driver")
+                    break
+                owner, pin = driver
+                if owner == "PIN":
+                    if pin != "clk":
+                        violations.append(f"{name} clk comes from the port {pin}, not clk")
+                    break
+                entry, _ = Checker.repeater(netlist.master(owner))
+                current = netlist.term_net.get((owner, entry)) if entry else None
+                if current is None:
+                    violations.append(f"{name} clk passes {owner} ({netlist.master(owner)}), not a clock buffer")
+                    break
+                trunk.add(current)
+            else:
+                violations.append(f"{name} clk passes 32 buffers")
+        trunk -= set(pin_boxes)
+
+        # Buffer spacing: from each driver to each load, Manhattan between
+        # the buffers' centres and to the middle of a partition's clk pin
+        def centre(owner, pin):
+            if owner in pin_owners:
+                box = netlist.pin_box(owner, pin)
+            else:
+                box = cell_box(layout.components[owner], netlist.macro(owner))
+            return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+        pin_owners = set(parts)
+        worst_hop = (0.0, "")
+        for net in sorted(trunk) + sorted(pin_boxes):
+            driver = netlist.driver(net)
+            if driver is None or driver[0] == "PIN":
+                continue
+            start = centre(*driver)
+            for owner, pin in netlist.loads(net):
+                end = centre(owner, pin)
+                hop = (abs(end[0] - start[0]) + abs(end[1] - start[1])) / 1000
+                worst_hop = max(worst_hop, (hop, f"{driver[0]} to {owner}"))
+                if hop > CLOCK_HOP_LIMIT:
+                    violations.append(f"net {net}: {hop:.1f} um from {driver[0]} to {owner} {pin}, "
+                                      f"over {CLOCK_HOP_LIMIT:g} um")
+
+        for net in sorted(trunk) + sorted(pin_boxes):
+            shapes = layout.wires.get(net)
+            if not shapes:
+                violations.append(f"net {net}: no wires")
+                continue
+
+            # A repeater's pins are reached on the lower layers
+            reach = []
+            for owner, _ in layout.net_terms.get(net, []):
+                if owner != "PIN" and owner not in pin_owners and owner in layout.components:
+                    box = cell_box(layout.components[owner], netlist.macro(owner))
+                    reach.append((box[0] - CLOCK_CELL_REACH, box[1] - CLOCK_CELL_REACH,
+                                  box[2] + CLOCK_CELL_REACH, box[3] + CLOCK_CELL_REACH))
+
+            def at_cell(x1, y1, x2, y2):
+                return any(box[0] <= min(x1, x2) and max(x1, x2) <= box[2] and box[1] <= min(y1, y2)
+                           and max(y1, y2) <= box[3] for box in reach)
+
+            below = []
+            for kind, layer, x1, y1, x2, y2 in shapes:
+                low, high = min(x1, x2), max(x1, x2)
+                beside = [(a, b) for a, b in ((low, min(high, slab[0])), (max(low, slab[1]), high)) if a <= b]
+                if not beside or low >= slab[0] and high <= slab[1]:
+                    continue
+                if min(y1, y2) < strip and not any(box[0] <= low and high <= box[2] and box[1] <= min(y1, y2)
+                                                   for box in pin_boxes.get(net, [])):
+                    below.append((min(y1, y2), kind, layer, low))
+                if kind != "wire" or at_cell(x1, y1, x2, y2):
+                    continue
+                if y1 == y2:
+                    length = sum(b - a for a, b in beside)
+                    if layer != CLOCK_TRUNK_LAYER and length > CLOCK_ACCESS:
+                        violations.append(f"net {net}: on {layer} along the strip, {length / 1000:.3f} um from "
+                                          f"x = {low / 1000:.3f} to {high / 1000:.3f} um at y = {y1 / 1000:.3f} um, "
+                                          f"not on {CLOCK_TRUNK_LAYER}")
+                elif layer != CLOCK_DROP_LAYER and abs(y2 - y1) > CLOCK_ACCESS:
+                    violations.append(f"net {net}: on {layer} across the strip, {abs(y2 - y1) / 1000:.3f} um at "
+                                      f"x = {x1 / 1000:.3f} um from y = {min(y1, y2) / 1000:.3f} um, "
+                                      f"not on {CLOCK_DROP_LAYER}")
+            if below:
+                y, kind, layer, x = min(below)
+                violations.append(f"net {net}: below the strip (from {strip / 1000:.3f} um) beside the slab, "
+                                  f"lowest a {kind} on {layer} at ({x / 1000:.3f}, {y / 1000:.3f}) um; shapes "
+                                  f"below: {len(below)}")
+        self.report.result("clock strip", capped(violations, 12),
+                           f"{len(trunk)} trunk nets from the clk port and {len(pin_boxes)} drops to the partitions' "
+                           f"clk pins; beside the slab ({slab[0] / 1000:.3f} to {slab[1] / 1000:.3f} um) every wire "
+                           f"centre line in the strip (from {strip / 1000:.3f} um) or on a clk pin, along the strip "
+                           f"on {CLOCK_TRUNK_LAYER}, across it on {CLOCK_DROP_LAYER}, other layers in runs of at "
+                           f"most {CLOCK_ACCESS / 1000:.1f} um or within {CLOCK_CELL_REACH / 1000:.1f} um of a "
+                           f"buffer of the net; buffers at most {CLOCK_HOP_LIMIT:g} um apart (worst "
+                           f"{worst_hop[0]:.1f} um, {worst_hop[1]}); wiring over the slab not checked")
+
 
 # ----------------------------------------------------------------------
 # Main
@@ -1925,6 +2228,8 @@ def main():
     parser.add_argument("--rtl", required=True, help="RTL folder, for the synchronizer instances")
     parser.add_argument("--floorplan", help="the partition's floorplan DEF, for its starting utilization")
     parser.add_argument("--part-def", help="the partition's placed or routed DEF, for whole bus paths at the top")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is routed: the top's wire checks must run, or the check fails")
     args = parser.parse_args()
     try:
         checker = Checker(args)

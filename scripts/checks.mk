@@ -16,6 +16,11 @@ CHECK_LEFS    = $(addprefix --lef $(CHECK_KIT)/lef/,asap7_tech_1x_201209.lef \
                   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 CHECK_PART_LEF = $(or $(PART_ABSTRACT),$(BUILD)/lgt_part/abstract)/lgt_part.lef
 CHECK_PART_DEF = $(call check_latest,lgt_part,def)
+CHECK_TILE_DEF = $(call check_latest,lgt_tile,def)
+
+# A routed DEF of the top is checked with --routed, so that its wire
+# checks fail rather than skip when they find no wires
+CHECK_TILE_ROUTED = $(if $(filter %/finish/lgt_tile.def %/route/lgt_tile.def,$(CHECK_TILE_DEF)),--routed)
 
 # Latest placed or routed stage of a level: $(call check_latest,LEVEL,EXTENSION)
 check_latest = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(1)/$(stage)/$(1).$(2))))
@@ -36,19 +41,21 @@ check-floorplan-part:
 	  > $(CHECKS_DIR)/floorplan_part.log; status=$$?; cat $(CHECKS_DIR)/floorplan_part.log; exit $$status
 
 check-floorplan-tile:
-	$(call check_exists,$(call check_latest,lgt_tile,def),placed DEF of lgt_tile)
+	$(call check_exists,$(CHECK_TILE_DEF),placed DEF of lgt_tile)
 	$(call check_exists,$(CHECK_PART_LEF),partition LEF)
 	$(call check_exists,$(CHECK_PART_DEF),placed DEF of lgt_part)
 	@mkdir -p $(CHECKS_DIR)
-	@python3 scripts/check_floorplan.py $(call check_latest,lgt_tile,def) --settings flow/lgt_tile/settings.tcl \
-	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl rtl --part-def $(CHECK_PART_DEF) \
+	@python3 scripts/check_floorplan.py $(CHECK_TILE_DEF) --settings flow/lgt_tile/settings.tcl \
+	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl rtl --part-def $(CHECK_PART_DEF) $(CHECK_TILE_ROUTED) \
 	  > $(CHECKS_DIR)/floorplan_tile.log; status=$$?; cat $(CHECKS_DIR)/floorplan_tile.log; exit $$status
 
 check-floorplan-fault: check-floorplan-part-fault check-floorplan-tile-fault
 
 # The check must fail on a copy of the DEF with a pin on the wrong edge,
 # a mirrored macro, a chain that skips a flop, a wire above the top layer
-# and a broken bus plan, and name each of them.
+# and a broken bus plan, and name each of them. A routed top also gets a
+# bus wire on another layer, a jog, a foreign wire in a channel, a clock
+# drop below the strip and two trunk wires on other layers.
 check-floorplan-part-fault:
 	$(call check_exists,$(call check_latest,lgt_part,def),placed DEF of lgt_part)
 	@mkdir -p $(CHECKS_DIR)
@@ -63,14 +70,15 @@ check-floorplan-part-fault:
 	@echo "$@: the check failed as expected"
 
 check-floorplan-tile-fault:
-	$(call check_exists,$(call check_latest,lgt_tile,def),placed DEF of lgt_tile)
+	$(call check_exists,$(CHECK_TILE_DEF),placed DEF of lgt_tile)
 	$(call check_exists,$(CHECK_PART_LEF),partition LEF)
 	$(call check_exists,$(CHECK_PART_DEF),placed DEF of lgt_part)
 	@mkdir -p $(CHECKS_DIR)
-	@python3 tests/faults/break_floorplan.py $(call check_latest,lgt_tile,def) $(CHECKS_DIR)/fault_tile.def \
-	  --expect $(CHECKS_DIR)/fault_tile.expect
+	@python3 tests/faults/break_floorplan.py $(CHECK_TILE_DEF) $(CHECKS_DIR)/fault_tile.def \
+	  --expect $(CHECKS_DIR)/fault_tile.expect $(CHECK_TILE_ROUTED)
 	@if python3 scripts/check_floorplan.py $(CHECKS_DIR)/fault_tile.def --settings flow/lgt_tile/settings.tcl \
-	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl rtl --part-def $(CHECK_PART_DEF) > $(CHECKS_DIR)/fault_tile.log; \
+	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl rtl --part-def $(CHECK_PART_DEF) $(CHECK_TILE_ROUTED) \
+	  > $(CHECKS_DIR)/fault_tile.log; \
 	  then echo "$@: the check passed a DEF with faults"; exit 1; fi
 	@while read -r line; do \
 	  grep -F -- "$$line" $(CHECKS_DIR)/fault_tile.log || { echo "$@: not reported: $$line"; exit 1; }; \

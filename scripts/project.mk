@@ -92,7 +92,7 @@ CI_STEPS := model-test cases-check bench-tables xcheck xcheck-fault \
             scan-shift-part scan-shift-part-fault equiv-part equiv-fault \
             early-part part-abstract \
             tile-place check-floorplan-tile check-floorplan-tile-fault early-tile \
-            tile-finish gates-tile scan-shift-tile scan-shift-tile-fault equiv-tile \
+            tile-finish check-floorplan-tile check-floorplan-tile-fault gates-tile scan-shift-tile scan-shift-tile-fault equiv-tile \
             flat-timing flat-timing-fault handoff-views
 
 ci:

@@ -1,11 +1,21 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# break_floorplan.py    Placed DEF with four floorplan faults
+# break_floorplan.py    Placed or routed DEF with floorplan faults
 # ----------------------------------------------------------------------
 
 import argparse
 import re
 import sys
+
+# Wire faults of a routed top: a code wire across the first west channel
+# moved to M5, a jog of one track in an activation wire there, a wire of
+# a slab net dropped into that channel, the clock drop of one partition
+# moved 20 um down over the partition, and the longest M6 and M7 wires of
+# the trunk net above its buffer moved to M4 and M5.
+WIRE_FAULTS = {"channel": ("u_part_w1", "u_part_w0"), "code": "code_in[20]", "act": "act_in[30]",
+               "slab_net": ("u_part_w0", "code_in[1]"), "drop": "u_part_w2",
+               "bus_layer": "M5", "slab_layer": "M7", "trunk_layer": "M4", "cross_layer": "M5",
+               "drop_shift": 20000}
 
 # The faults, by level: a pin on the wrong edge, a mirrored macro, a
 # chain that skips one flop, a signal wire above the top layer, and the
@@ -18,7 +28,7 @@ FAULTS = {
                  "slot_pin": ("psum_in[0]", 3 * 64, "sum slots")},
     "lgt_tile": {"pin": "wc_data[0]", "macro_orient": ("FN", "N"), "macro": "lgt_part",
                  "layer": "M8", "repeater": ("u_part_w0", "code_in[0]", "bus hops"),
-                 "channel": "channels"},
+                 "channel": "channels", "wires": WIRE_FAULTS},
 }
 PLACEMENT = r"\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)"
 
@@ -42,11 +52,107 @@ def section(lines, name):
     return start, end
 
 
+def net_of(nets, text, *terms):
+    """Line range and name of the net that holds every term."""
+    for first, last in nets:
+        if all(f"( {owner} {pin} )" in text[first] for owner, pin in terms):
+            return first, last, text[first].split()[1]
+    sys.exit(f"break_floorplan: no net on {', '.join(' '.join(term) for term in terms)}")
+
+
+def replace(lines, first, last, old, new):
+    for index in range(first, last + 1):
+        if old in lines[index]:
+            lines[index] = lines[index].replace(old, new, 1)
+            return
+    sys.exit(f"break_floorplan: '{old}' not found in lines {first + 1} to {last + 1}")
+
+
+def wire_faults(lines, nets, text, plan, routed):
+    """Plants the wire faults in a routed DEF. A placed one takes none,
+    and the check must say that it skipped its wire checks."""
+    wired = sum(1 for first, _ in nets if "+ ROUTED" in text[first])
+    if wired * 2 <= len(nets):
+        if routed:
+            sys.exit(f"break_floorplan: the DEF is given as routed, but only {wired} of {len(nets)} nets have wires")
+        print(f"break_floorplan: {wired} of {len(nets)} nets have wires, so no wire faults")
+        return ["skip  channel wires", "skip  clock strip"]
+    expect = []
+    outer, inner = plan["channel"]
+    run = r"ROUTED (M\d) \( (-?\d+) (-?\d+) \) \( (-?\d+) \* \)"
+
+    # Code wire on another layer
+    pin = plan["code"]
+    first, last, name = net_of(nets, text, (outer, pin), (inner, pin.replace("_in", "_out")))
+    match = re.search(run, text[first])
+    if not match:
+        sys.exit(f"break_floorplan: net {name} is not one straight run")
+    replace(lines, first, last, f"ROUTED {match.group(1)} ", f"ROUTED {plan['bus_layer']} ")
+    middle = (int(match.group(2)) + int(match.group(4))) // 2
+    expect.append(f"channel wires: net {name}: wire on {plan['bus_layer']}")
+
+    # Jog of one track in the middle of the channel
+    pin = plan["act"]
+    first, last, name = net_of(nets, text, (outer, pin), (inner, pin.replace("_in", "_out")))
+    match = re.search(run, text[first])
+    if not match:
+        sys.exit(f"break_floorplan: net {name} is not one straight run")
+    layer, x1, y, x2 = match.group(1), int(match.group(2)), int(match.group(3)), int(match.group(4))
+    replace(lines, first, last, match.group(0),
+            f"ROUTED {layer} ( {x1} {y} ) ( {(x1 + x2) // 2} * ) ( * {y + 48} ) ( {x2} * )")
+    expect.append(f"channel wires: net {name}: jogs over 2 tracks")
+
+    # Slab net through the channel
+    first, last, name = net_of(nets, text, plan["slab_net"])
+    lines[last] = lines[last].rstrip().rstrip(";").rstrip() + \
+        f" NEW {plan['slab_layer']} ( {middle} 20000 ) ( * 30000 ) ;\n"
+    expect.append(f"channel wires: net {name}: wire on {plan['slab_layer']} in the channel between")
+
+    # Clock drop moved down over its partition, below the strip
+    first, last, drop = net_of(nets, text, (plan["drop"], "clk"))
+    buffer = next(o for o, _ in re.findall(r"\( (\S+) (\S+) \)", text[first]) if o != plan["drop"])
+    shift = plan["drop_shift"]
+    for index in range(first, last + 1):
+        lines[index] = re.sub(r"(?<!RECT )\( (-?\d+|\*) (-?\d+) ",
+                              lambda m: f"( {m.group(1)} {int(m.group(2)) - shift} ", lines[index])
+    expect.append(f"clock strip: net {drop}: below the strip")
+
+    # Longest M6 run of the trunk net into the drop's buffer moved to M4
+    first, last, trunk = net_of(nets, text, (buffer, "A"))
+    runs = [(abs(int(m.group(4)) - int(m.group(2))), m.group(0))
+            for m in re.finditer(r"(ROUTED|NEW) M6 \( (-?\d+) (-?\d+) \) \( (-?\d+) \* \)", text[first])]
+    if not runs:
+        sys.exit(f"break_floorplan: net {trunk} has no M6 run")
+    old = max(runs)[1]
+    replace(lines, first, last, old, old.replace(" M6 ", f" {plan['trunk_layer']} ", 1))
+    expect.append(f"clock strip: net {trunk}: on {plan['trunk_layer']} along the strip")
+
+    # A wire across the strip on M5 in the middle of that run, 1 um long
+    match = re.search(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) \* \)", old)
+    x, y = (int(match.group(1)) + int(match.group(3))) // 2, int(match.group(2))
+    lines[last] = lines[last].rstrip().rstrip(";").rstrip() + \
+        f" NEW {plan['cross_layer']} ( {x} {y} ) ( * {y + 1000} ) ;\n"
+    expect.append(f"clock strip: net {trunk}: on {plan['cross_layer']} across the strip")
+
+    # The drop's buffer moved 80 um south, away from the buffer that drives it
+    index = next((i for i, line in enumerate(lines) if line.lstrip().startswith(f"- {buffer} ")
+                  and re.search(PLACEMENT, line)), None)
+    if index is None:
+        sys.exit(f"break_floorplan: no placed component {buffer}")
+    match = re.search(PLACEMENT, lines[index])
+    lines[index] = lines[index].replace(match.group(0), f"+ {match.group(1)} ( {match.group(2)} "
+                                        f"{int(match.group(3)) - 80000} ) {match.group(4)}")
+    expect.append(f"clock strip: net {trunk}: ")
+    expect.append(f"to {buffer} A, over 60 um")
+    return expect
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--expect", required=True, help="file for the lines that the check must print")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed and takes the wire faults")
     args = parser.parse_args()
 
     with open(args.source) as stream:
@@ -211,6 +317,9 @@ def main():
         lines[index] = lines[index].replace(match.group(0),
                                             f"+ {match.group(1)} ( {tie_x} {(die[1] + die[3]) // 2} ) N")
         expect.append(f"{fault['channel']}: {words[1]} ({words[2]}) stands in the channel")
+
+    if "wires" in fault:
+        expect += wire_faults(lines, nets, text, fault["wires"], args.routed)
 
     with open(args.target, "w") as stream:
         stream.writelines(lines)
