@@ -65,7 +65,8 @@
       "+test=enable",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=scan_enable"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,7 +7,7 @@
 
 SIGNOFF  ?= signoff
 SO_JOBS  ?= 4
-BENCH_TESTS := workload stalls short_sets back_to_back illegal enable resets reset_sweep ahb
+BENCH_TESTS := workload stalls short_sets back_to_back illegal enable resets reset_sweep ahb scan_enable rows_carry
 
 # ----------------------------------------------------------------------
 # Model and cases
@@ -23,17 +23,18 @@ cases-check:
 	diff -r -x gen_cases.py -x '*.py' tests/cases $(BUILD)/cases
 
 # ----------------------------------------------------------------------
-# Bench with the SRAM table checker
+# Bench with the SRAM and clock gate checkers
 # ----------------------------------------------------------------------
 
-# The sign-off bench may not reach inside the design, so the checker that
-# compares every table with the model and asserts the ordering of the two
-# SRAM ports runs here, bound to all 64 SRAMs.
+# The sign-off bench may not reach inside the design, so the checkers
+# bound to every SRAM and clock gate, and the ROWS deposit, run here.
+BENCH_CHECKERS := tb/lgt_table_check.sv tb/lgt_gate_check.sv tb/lgt_rows_preset.sv
+
 bench-tables:
 	@mkdir -p $(BUILD)/tables
 	@python3 -c "import json; d = json.load(open('designs/lgt_tile.json')); \
 	  b = d['bench']['files']; \
-	  print('\n'.join(d['files'] + ['sim/fakeregfile_128x64.sv', 'sim/asap7_cells.sv'] + b[:1] + ['tb/lgt_table_check.sv'] + b[1:]))" \
+	  print('\n'.join(d['files'] + ['sim/fakeregfile_128x64.sv', 'sim/asap7_cells.sv'] + b[:1] + '$(BENCH_CHECKERS)'.split() + b[1:]))" \
 	  > $(BUILD)/tables/files.f
 	@for test in $(BENCH_TESTS); do \
 	  $(SIM_RUN) -f $(BUILD)/tables/files.f --top lgt_tile_tb --seed 1 +test=$$test +table_check \

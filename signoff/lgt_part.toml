@@ -147,3 +147,19 @@ input_ns  = [0.0, 1.5]
 output_ns = [0.0, 1.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
+
+# ----------------------------------------------------------------------
+# Bench with checkers bound inside the design
+# ----------------------------------------------------------------------
+
+# The main bench stays at the ports. This one adds the SRAM, clock gate
+# and ROWS checkers of the Verification Report, section 2, so that the
+# mutant runs see the SRAM pins and the gated clocks.
+[[extra_bench]]
+top      = "lgt_tile_tb"
+files    = ["rtl/lgt_sync.sv", "rtl/lgt_reset_sync.sv", "rtl/lgt_code_input.sv", "rtl/lgt_act_input.sv",
+            "rtl/lgt_reduce.sv", "rtl/lgt_out_queue.sv", "rtl/lgt_sequencer.sv", "rtl/lgt_snapshot_cdc.sv",
+            "rtl/lgt_regfile.sv", "rtl/lgt_tile.sv", "tb/lgt_tb_pkg.sv", "tb/lgt_table_check.sv",
+            "tb/lgt_gate_check.sv", "tb/lgt_rows_preset.sv", "tb/lgt_tile_tb.sv"]
+plusargs = ["+test=workload +table_check", "+test=resets +table_check", "+test=scan_enable +table_check",
+            "+test=rows_carry"]

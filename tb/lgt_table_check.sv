@@ -19,8 +19,12 @@ module lgt_table_check
   timeunit 1ns;
   timeprecision 1ps;
 
+  // Partition p stops reading and writing from edge 6 + p of a core reset.
+  localparam int RESET_QUIET_EDGES = 5;
+
   string path;
   int group;
+  int position;
   int messages;
 
   // Shadow of the written words
@@ -42,6 +46,7 @@ module lgt_table_check
   initial begin
     path = $sformatf("%m");
     group = ram_group(path);
+    position = part_position(path);
     if (group < 0)
       fail($sformatf("table checker cannot place the SRAM at %s", path));
     else
@@ -86,19 +91,13 @@ module lgt_table_check
     table_checks++;
   endfunction
 
-  always @(posedge rclk) begin
-    int unsigned now;
+  // Reads and writes of one edge against the rows in flight
+  function automatic void check_edge(int unsigned now);
     int index;
     logic [6:0] code;
     int slot;
 
-    now = cycle;
     index = (now - READ_EDGE) % RING;
-
-    if (seen_epoch != epoch) begin
-      seen_epoch = epoch;
-      release_all();
-    end
 
     // Data of the previous read
     if (read_due && rdata_out[59:0] !== read_expected[59:0])
@@ -164,6 +163,31 @@ module lgt_table_check
     end
     else if (wen_in !== 1'b0 && started)
       report($sformatf("write enable is %b", wen_in));
+  endfunction
+
+  always @(posedge rclk) begin
+    int unsigned now;
+
+    now = cycle;
+
+    if (seen_epoch != epoch) begin
+      seen_epoch = epoch;
+      release_all();
+    end
+
+    // Both enables are held low while scan_en is high.
+    if (scan_level && (ren_in !== 1'b0 || wen_in !== 1'b0))
+      report($sformatf("read enable %b, write enable %b while scan_en is high", ren_in, wen_in));
+
+    if (position >= 0 && reset_low_edges >= RESET_QUIET_EDGES + position && (ren_in !== 1'b0 || wen_in !== 1'b0))
+      report($sformatf("read enable %b, write enable %b at edge %0d of a core reset", ren_in, wen_in, reset_low_edges + 1));
+
+    // From a rise of scan_en to the next core reset the tables are
+    // undefined, and the reset empties both slots.
+    if (undefined_state)
+      read_due = 0;
+    else
+      check_edge(now);
   end
 
 endmodule

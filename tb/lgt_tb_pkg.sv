@@ -88,6 +88,33 @@ package lgt_tb_pkg;
   int ram_checkers [GROUPS];
   int table_checks;
 
+  // Clock, scan and reset levels for the bound checkers. clock_level
+  // follows clk in the same statement, and reset_low_edges counts the
+  // edges at which rst_n was low, updated after each edge.
+  // undefined_state runs from a rise of scan_en to the third edge of the
+  // next core reset.
+  bit          clock_level;
+  bit          scan_level;
+  bit          undefined_state;
+  int unsigned reset_low_edges;
+
+  // Clock gate checkers by kind, and the capture edge of each lane
+  localparam int GATE_KINDS   = 5;
+  localparam int GATE_TOP     = 0;
+  localparam int GATE_CAPTURE = 1;
+  localparam int GATE_STEP    = 2;
+  localparam int GATE_ENTRY   = 3;
+  localparam int GATE_SUM     = 4;
+  int          gate_checkers [GATE_KINDS];
+  int unsigned lane_capture_edge [string];
+  int unsigned step_checks;
+  int unsigned reset_checks;
+
+  // ROWS counter deposit
+  int          rows_preset_places;
+  bit          rows_preset_due;
+  logic [31:0] rows_preset_value;
+
   // --------------------------------------------------------------------
   // Reporting
   // --------------------------------------------------------------------
@@ -305,8 +332,52 @@ package lgt_tb_pkg;
   // --------------------------------------------------------------------
 
   // The partition instance names and the first generate index below them
-  // identify an SRAM. Only this function depends on the RTL's hierarchy.
+  // identify an SRAM. Only these functions depend on the RTL's hierarchy.
+  // They read the instance path, which survives the flattening of a
+  // mutant build, where every other internal name is lost.
   localparam string PARTITION_PREFIX = "u_part_";
+
+  function automatic int find(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return i;
+    return -1;
+  endfunction
+
+  // Position 0 to 3 of the partition that holds a path, or -1
+  function automatic int part_position(string path);
+    int at;
+    at = find(path, PARTITION_PREFIX);
+    if (at < 0 || at + PARTITION_PREFIX.len() + 1 >= path.len())
+      return -1;
+    at += PARTITION_PREFIX.len();
+    if ((path[at] != "w" && path[at] != "e") || path[at + 1] < "0" || path[at + 1] > "3")
+      return -1;
+    return int'(path[at + 1]) - int'("0");
+  endfunction
+
+  function automatic int gate_kind(string path);
+    if (part_position(path) < 0)
+      return GATE_TOP;
+    if (find(path, "u_capture_gate") >= 0)
+      return GATE_CAPTURE;
+    if (find(path, "u_step_gate") >= 0)
+      return GATE_STEP;
+    if (find(path, "u_entry_gate") >= 0)
+      return GATE_ENTRY;
+    if (find(path, "u_sum_gate") >= 0)
+      return GATE_SUM;
+    return -1;
+  endfunction
+
+  // Lane part of a capture or step gate path, shared by both gates
+  function automatic string lane_of(string path);
+    int at;
+    at = find(path, "u_capture_gate");
+    if (at < 0)
+      at = find(path, "u_step_gate");
+    return (at < 0) ? path : path.substr(0, at - 1);
+  endfunction
 
   function automatic int ram_group(string path);
     int at;

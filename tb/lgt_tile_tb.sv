@@ -298,7 +298,7 @@ module lgt_tile_tb;
     end
 
     // Valid and data hold until taken
-    if (ps_held && started && rst_n && low_edges == 0 && high_edges > RESET_RELEASE_EDGES)
+    if (ps_held && started && !undefined_state && rst_n && low_edges == 0 && high_edges > RESET_RELEASE_EDGES)
       if (ps_valid !== 1'b1 || {ps_last, ps_data} !== ps_held_word)
         fail($sformatf("ps_valid or ps_data changed before ps_ready: %b %h, held %h", ps_valid, {ps_last, ps_data}, ps_held_word));
     ps_held <= ps_valid === 1'b1 && ps_ready !== 1'b1;
@@ -308,7 +308,10 @@ module lgt_tile_tb;
     // only from the third edge of the first core reset (Interface
     // Specification, section 8), which the port monitor checks. Until
     // rst_n first rises the sink takes nothing.
-    if (ps_valid === 1'b1 && ps_ready === 1'b1 && powered_up) begin
+    // From a rise of scan_en to the next core reset the outputs are
+    // undefined. Rows taken then are dropped, and the sources restart
+    // from the set that was being received when scan_en rose.
+    if (ps_valid === 1'b1 && ps_ready === 1'b1 && powered_up && !undefined_state) begin
       if (done == accepted)
         fail($sformatf("row presented with no row outstanding: %h last %b", ps_data, ps_last));
       else if (step >= steps_total)
@@ -343,6 +346,7 @@ module lgt_tile_tb;
   // --------------------------------------------------------------------
 
   int max_outstanding = 0;
+  int reset_rows = 0;
 
   // Counts since the core reset, as the registers give them
   int unsigned rows_count = 0;
@@ -382,6 +386,10 @@ module lgt_tile_tb;
     if (!rst_n) begin
       low_edges <= low_edges + 1;
       high_edges <= 0;
+      // Transfers at the first two edges of a core reset belong to the
+      // state before it.
+      if (low_edges == RESET_ASSERT_EDGES)
+        undefined_state <= 1'b0;
       if (low_edges == 0) begin
         epoch <= epoch + 1;
         rows_count <= 0;
@@ -396,6 +404,12 @@ module lgt_tile_tb;
       low_edges <= 0;
       high_edges <= high_edges + 1;
     end
+    reset_low_edges <= rst_n ? 0 : reset_low_edges + 1;
+
+    // A row taken at the edge at which core_reset rises is the one that
+    // the partition reset must stop before E4.
+    if (row_taken && !rst_n && low_edges == RESET_ASSERT_EDGES - 1)
+      reset_rows++;
 
     // Nothing is taken or offered while the core is in reset
     if ((!rst_n && low_edges >= RESET_ASSERT_EDGES) || (rst_n && high_edges < RESET_RELEASE_EDGES)) begin
@@ -403,7 +417,7 @@ module lgt_tile_tb;
         fail($sformatf("core reset: wc_ready %b act_ready %b ps_valid %b at edge %0d after rst_n %s",
                        wc_ready, act_ready, ps_valid, rst_n ? high_edges + 1 : low_edges + 1, rst_n ? "rose" : "fell"));
     end
-    else if (started && $isunknown({wc_ready, act_ready, ps_valid}))
+    else if (started && !undefined_state && $isunknown({wc_ready, act_ready, ps_valid}))
       fail($sformatf("unknown handshake output: wc_ready %b act_ready %b ps_valid %b", wc_ready, act_ready, ps_valid));
 
     // Edge after rst_n rose at which act_ready is first high
@@ -427,11 +441,11 @@ module lgt_tile_tb;
       ring_codes[index] <= wc_data;
       accept_edge[accepted % RING] <= now;
       accepted <= accepted + 1;
-      if (accepted - delivered >= CREDITS)
+      if (accepted - delivered >= CREDITS && !undefined_state)
         fail($sformatf("row accepted while %0d credits are held", accepted - delivered));
 
       set = sets_count;
-      if (rows_in_set == 0) begin
+      if (rows_in_set == 0 && !undefined_state) begin
         if (chunks_count <= set)
           fail($sformatf("first row of set %0d accepted before its chunk was received", set));
         else if (now < beat31_edge[set % RING] + BUILD_EDGES + 1)
@@ -453,7 +467,7 @@ module lgt_tile_tb;
     if (beat_taken && rst_n) begin
       chunk = beats_count / BEATS;
       last_beat_edge <= now;
-      if (beats_count % BEATS == 0) begin
+      if (beats_count % BEATS == 0 && !undefined_state) begin
         beat0_edge[chunk % RING] <= now;
         if (chunk >= 1 && now < beat31_edge[(chunk - 1) % RING] + BUILD_EDGES + 1)
           fail($sformatf("beat 0 of chunk %0d accepted %0d edges after the last beat of chunk %0d",
@@ -470,7 +484,7 @@ module lgt_tile_tb;
 
     // Rows in flight and queued never exceed the credits
     outstanding = accepted + (row_taken && rst_n) - delivered - (sum_taken && accepted != delivered);
-    if (rst_n && high_edges > 0 && outstanding > CREDITS)
+    if (rst_n && high_edges > 0 && outstanding > CREDITS && !undefined_state)
       fail($sformatf("%0d rows outstanding after edge %0d", outstanding, now));
     if (outstanding > max_outstanding)
       max_outstanding <= outstanding;
@@ -482,13 +496,18 @@ module lgt_tile_tb;
 
   // 0 no data phase, 1 OKAY due, 2 first ERROR cycle due, 3 second ERROR cycle due
   int ahb_phase = 0;
+  bit ahb_undefined = 1'b0;
   bit hresetn_was_low = 1'b0;
 
   always @(posedge hclk) begin
     int phase;
 
     phase = ahb_phase;
-    if (hresetn !== 1'b1) begin
+    if (hresetn !== 1'b1)
+      ahb_undefined = 1'b0;
+    if (ahb_undefined)
+      phase = 0;
+    else if (hresetn !== 1'b1) begin
       if (hresetn_was_low && (hreadyout !== 1'b1 || hresp !== 1'b0))
         fail($sformatf("AHB during hresetn: hreadyout %b hresp %b", hreadyout, hresp));
       hresetn_was_low = 1'b1;
@@ -1335,6 +1354,91 @@ module lgt_tile_tb;
     check_counters("after core reset");
   endtask
 
+  // scan_en raised in function mode while the lanes write a chunk. Every
+  // scan flop takes an undefined value, so the run accepts any core output
+  // until the core reset and any AHB response until the fabric reset. The
+  // SRAM enables must stay low throughout, which the table checkers assert.
+  task automatic scan_window(input int cycles, input string what);
+    note($sformatf("scan_en high for %0d cycles, %s, at chunk %0d beat %0d, set %0d row %0d",
+                   cycles, what, act_step, act_beat, wc_step, wc_row));
+    @(negedge clk);
+    undefined_state = 1'b1;
+    ahb_undefined = 1'b1;
+    scan_en = 1'b1;
+    scan_level = 1'b1;
+    wait_clk(cycles);
+    @(negedge clk);
+    scan_en = 1'b0;
+    scan_level = 1'b0;
+    wait_clk(4);
+    both_resets(0.3, 1'b1);
+  endtask
+
+  task automatic test_scan_enable();
+    int waited;
+    int step;
+    schedule_add("base", 0, 6);
+    schedule_add("base", 0, 2);
+    start_run();
+    enable_tile();
+    run_schedule(1, 1, 1);
+
+    // All 64 lanes of a chunk are busy from 5 to 12 edges after beat 31
+    // at full rate.
+    waited = 0;
+    while (beats_count < 4 * BEATS && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (beats_count < 4 * BEATS)
+      fail("scan_enable: chunk 3 never received");
+    step = sink_step;
+    scan_window(30, "after beat 31");
+    wait_until_steps(step + 1, 4000, "after the first scan window");
+
+    // again while the first lanes of a chunk write and rows read
+    waited = 0;
+    while (!(act_beat == 6 && act_valid && wc_row > 0) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    step = sink_step;
+    scan_window(24, "mid-chunk");
+    wait_until_steps(schedule_length, 8000, "scan_enable");
+    if (sink_step <= step)
+      fail("scan_enable: no set received after the second scan window");
+    check_counters("scan_enable");
+  endtask
+
+  // The ROWS counter is deposited just below the carry into bit 25,
+  // since 2^25 rows take far longer than a run may.
+  task automatic test_rows_carry();
+    localparam logic [31:0] PRESET = 32'h01FF_FF00;
+    schedule_add("base", 0, 4);
+    start_run();
+    enable_tile();
+    if (rows_preset_places == 1) begin
+      @(negedge clk);
+      rows_preset_value = PRESET;
+      rows_preset_due = 1'b1;
+      wait_clk(2);
+      @(negedge clk);
+      if (rows_preset_due)
+        fail("rows_carry: ROWS deposit not made");
+      rows_count = rows_count + PRESET;
+      note($sformatf("ROWS deposit %h, carry into bit 25 after %0d rows", PRESET, 32'h0200_0000 - PRESET));
+    end
+    else if ($test$plusargs("table_check"))
+      fail("rows_carry: ROWS deposit not placed");
+    else
+      note("ROWS deposit not placed: carry into bit 25 not checked");
+    run_schedule(1, 1, 1);
+    wait_until_steps(schedule_length, 4000, "rows_carry");
+    check_counters("rows_carry");
+    if (rows_preset_places == 1 && rows_count < 32'h0200_0000)
+      fail($sformatf("rows_carry: %0d rows do not reach bit 25", rows_count - PRESET));
+  endtask
+
   // --------------------------------------------------------------------
   // Run control
   // --------------------------------------------------------------------
@@ -1345,17 +1449,30 @@ module lgt_tile_tb;
     for (int g = 0; g < GROUPS; g++)
       if (ram_checkers[g] == 1)
         found++;
-    // The SRAM checkers are bound from their own file. With +table_check,
-    // or once any of them is present, all 64 must be placed and used.
-    if ($test$plusargs("table_check") || found > 0) begin
+
+    // The SRAM and clock gate checkers are bound from their own files.
+    // With +table_check, or once any of them is present, every SRAM and
+    // clock gate must have its checker.
+    if ($test$plusargs("table_check") || found > 0 || gate_checkers.sum() > 0) begin
       if (found != GROUPS)
         fail($sformatf("table checkers placed at %0d of %0d SRAMs", found, GROUPS));
       if (table_checks == 0)
         fail("no table was checked");
+      if (gate_checkers[GATE_CAPTURE] != GROUPS || gate_checkers[GATE_STEP] != GROUPS ||
+          gate_checkers[GATE_ENTRY] != GROUPS || gate_checkers[GATE_SUM] != 2 * 4 || gate_checkers[GATE_TOP] == 0)
+        fail($sformatf("gate checkers placed at %0d capture, %0d step, %0d entry, %0d partition sum and %0d top gates",
+                       gate_checkers[GATE_CAPTURE], gate_checkers[GATE_STEP], gate_checkers[GATE_ENTRY],
+                       gate_checkers[GATE_SUM], gate_checkers[GATE_TOP]));
+      if (step_checks == 0)
+        fail("no step clock was checked");
     end
     else
-      note("table checkers not bound, SRAM contents not checked");
-    note($sformatf("%0d rows received, %0d table checks, %0d cycles", accepted, table_checks, cycle));
+      note("SRAM and clock gate checkers not bound: SRAM pins, tables and gated clocks not checked");
+    if (rows_preset_places > 1)
+      fail($sformatf("ROWS deposit placed %0d times", rows_preset_places));
+    note($sformatf("%0d rows received, %0d table checks, %0d step clock checks, %0d cycles",
+                   accepted, table_checks, step_checks, cycle));
+    note($sformatf("%0d core resets took a row at their second edge", reset_rows));
     if (errors == 0)
       $display("BENCH PASS");
     else begin
@@ -1373,8 +1490,11 @@ module lgt_tile_tb;
     // Clocks, with the phase of hclk set by the seed
     hclk_phase = 0.137 + 0.071 * (seed % 11);
     fork
-      forever
-        #(clk_period / 2.0) clk = ~clk;
+      forever begin
+        #(clk_period / 2.0);
+        clk = ~clk;
+        clock_level = clk;
+      end
       begin
         #(hclk_phase);
         forever
@@ -1414,6 +1534,8 @@ module lgt_tile_tb;
       "resets":       test_resets();
       "reset_sweep":  test_reset_sweep();
       "ahb":          test_ahb();
+      "scan_enable":  test_scan_enable();
+      "rows_carry":   test_rows_carry();
       default:        fail($sformatf("no test %s", test));
     endcase
     finish_run();
