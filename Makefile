@@ -220,5 +220,7 @@ $(BUILD)/views/fakeregfile_128x64.lib: $(SRAM_LIB) scripts/sram_power_view.py
 	python3 scripts/sram_power_view.py $< $@
 include scripts/project.mk
 include scripts/handoff.mk
+include scripts/pictures.mk
+include scripts/docs.mk
 include scripts/gates.mk
 include tools/equiv.mk

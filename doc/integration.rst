@@ -20,115 +20,175 @@ north and south edges.
 
 The function, ports and registers are given in the Interface
 Specification. This document gives what the chip needs to place, route,
-time and power the tile. The figures below name the run or the build step
-that made them.
+time, power and test the tile. Each figure names the run or the build
+step that made it. Figures that change with the layout are taken from the
+files of the hand-off set where possible, and FIGURES.txt of the set
+holds where a figure copied here differs from it.
 
-2. Views
-========
+2. Hand-off set
+===============
 
-``make handoff`` builds both levels from the sources and collects the
-views below in ``build/handoff/lgt_tile`` and ``build/handoff/lgt_part``,
-with a SHA256SUMS file. The chip needs only the tile's set. The
-partition's set is for flat timing and for checks that look inside the
-tile.
+``make handoff`` builds both levels where they are out of date and writes
+the set to ``build/handoff``, one folder a level and the documents beside
+them. It writes the constraints of section 4 from the final layout and
+collects the figures of the sign-off reports of both levels into
+FIGURES.txt. It stops when either sign-off report is missing. The chip
+needs only the tile's folder. The partition's folder is for flat timing
+and for checks that look inside the tile. The files are listed below,
+with ``<level>`` for ``lgt_tile`` or ``lgt_part``.
 
-=======================================  ============================================
-File                                     Contents
-=======================================  ============================================
-``lgt_tile.gds``                         Layout, with the partitions' layout merged
-``lgt_tile.lef``                         Abstract: outline, pins, obstructions
-``lgt_tile_slow.lib``                    Timing view, SS 0.63 V 100 C
-``lgt_tile_fast.lib``                    Timing view, fast corner of the kit
-``lgt_tile_typical.lib``                 Timing view, typical corner, for power
-``lgt_tile.v``                           Final netlist, partitions as cells
-``lgt_tile.def``, ``lgt_tile.spef``      Final placement and routing, parasitics
-``lgt_tile.sdc``                         Constraints of the functional mode
-``lgt_tile_shift.sdc``                   Constraints of the scan shift mode
-=======================================  ============================================
+=====================================  ================================================
+File                                   Contents
+=====================================  ================================================
+``<level>.gds``                        Layout, the tile's with the partitions' merged
+``<level>.lef``                        Abstract: outline, pins, obstructions
+``<level>_slow.lib``                   Timing view, SS 0.63 V 100 C
+``<level>_typical.lib``                Timing view, TT 0.70 V, for power
+``<level>_fast.lib``                   Timing view, FF 0.77 V
+``<level>.v``                          Final netlist, the tile's with partitions as cells
+``<level>.def``                        Final placement and routing
+``<level>.spef``                       Parasitics of the final layout
+``<level>_<mode>_<corner>.sdc``        Constraints of mode ``func`` or ``shift`` at one
+                                       corner, port references as numbers
+``doc/``                               Partition Port Budgets, Bus Plan, Integration Notes
+``FIGURES.txt``                        Sign-off figures of both levels, each with its run,
+                                       estimates marked
+``SHA256SUMS``                         Checksum of every file of the set
+=====================================  ================================================
 
 Each timing view is written in a session that holds its corner alone,
 from constraints without driving cells on the ports. A view written with
 several corners loaded takes the slow clock-to-output at the fast corner,
-which would hide hold misses at the chip level. Each view models the
-partitions by their own views of the same corner.
+which would hide hold misses at the chip level. Each view of the tile
+models the partitions by their own views of the same corner.
+
+``make handoff-check`` reads the set back in a fresh timer session for
+each level, mode and corner (Liberty, LEF, netlist, parasitics and the
+constraints of the set, nothing else) and compares the worst setup and
+hold slacks, between registers and at the outputs, with the sign-off
+reports, within 10 ps. The set carries the flow's extraction, which
+differs a little from the sign-off command's own.
+``make handoff-check-fault`` moves every read-back slack by 15 ps and must
+see the comparison fail.
+
+Note that in the open timer (OpenSTA) that reads the set back, a clock
+gate whose test pin is held at 1 passes no clock. With the ``shift``
+files the registers behind the clock gates are therefore untimed in that
+timer. The sign-off command times them.
 
 3. Pins
 =======
 
 All signal pins lie within the middle third of their edge (205.7 um to
-411.5 um from the west edge), on M5 and M7. The weight-code interface is
-on the south edge, facing the weight buffer. Everything else is on the
-north edge. The pin groups are listed below, with the span of their
-centres from the west edge.
+411.5 um from the west edge), on M5 and M7. The weight-code stream is on
+the south edge, facing the weight buffer, and every other signal is on
+the north edge. Each input has a BUFx2 driver and each output a 5 fF load
+in the port budgets of section 4. Each signal pin connects to one buffer
+of its own next to the pin. The supplies are connected at the M9 straps
+only. The supply shapes on the west and east edges are the ends of the
+tile's own wires and take no connection.
 
-======  ============================================  ======  ===============
-Edge    Ports                                         Pins    Span (um)
-======  ============================================  ======  ===============
-South   ``wc_valid``, ``wc_ready``, ``wc_data``,      451     293.1 to 324.1
-        ``wc_last``
-North   ``act_*``                                     386     288.3 to 323.0
-North   ``ps_*``                                      99      301.5 to 309.6
-North   AHB-Lite ``h*``, ``hclk``, ``hresetn``        88      309.7 to 329.3
-North   ``clk``, ``rst_n``, ``scan_en``               3       307.0 to 307.8
-North   ``scan_in``, ``scan_out``                     80      286.1 to 331.1
-======  ============================================  ======  ===============
-
-Each input has a BUFx2 driver and each output a 5 fF load in the port
-budgets of section 4, and each port has a buffer of its own next to its
-pin. ``hclk`` and ``hresetn`` lie at 309.7 um, beside ``clk``. The pin
-positions are in the LEF and are fixed from RTL freeze on.
+.. include:: pin_table.rst
 
 4. Clocks and port timing
 =========================
 
-``clk`` runs at 1.5 GHz (666.7 ps) and ``hclk`` at 1.0 GHz. They are
-asynchronous to each other. In scan shift both run at 200 MHz.
+4.1 Clocks
+----------
 
-The port budgets count from the mean clock arrival at the registers of
-the tile, at each corner, so that the chip places its own registers to
-that arrival. The mean arrivals of the build that these notes describe
-are given below (flow report ``build/lgt_tile/reports/finish/balance.txt``).
-The partitions' registers lie 10 to 21 ps after the top's own.
+``clk`` runs at 1.5 GHz (666.7 ps) and ``hclk`` at 1.0 GHz (1,000 ps).
+They are asynchronous to each other, and the tile makes every crossing
+between them inside (Tile Specification, section 6.5). In scan shift
+both run at 200 MHz. Both clock pins are on the north edge (section 3).
+The tile balances its own trees, and the chip brings each clock to its
+pin. The
+timing views give the shortest and the longest insertion delay of each
+clock at their corner as ``min_clock_tree_path`` and
+``max_clock_tree_path`` of the clock pin.
 
-======  ======================  ===========================
-Corner  Top registers (ps)      Partition registers (ps)
-======  ======================  ===========================
-Slow    264.6                   274.4 to 285.1
-Fast    169.1                   178.5 to 185.0
-======  ======================  ===========================
+4.2 Port reference
+------------------
 
-The budgets of the functional mode are the specification's and are given
-below as the input and output windows within the clock period, from the
-mean arrival.
+The port budgets of the Interface Specification, section 2, count from
+the arrival of the port's clock at the tile's registers. The hand-off
+constraints take as that arrival the register clock pin nearest the mean
+arrival, measured on the final layout with the derates of the
+constraints, and write its late and early arrival in a comment line of
+the form below::
 
-=====================================  ==========  ============================
-Ports                                  Clock       Window (ns), both directions
-=====================================  ==========  ============================
-``wc_*``                               ``clk``     0.0 to 0.235
-``act_*``, ``ps_*``                    ``clk``     0.0 to 0.265
-AHB-Lite, ``hresetn``                  ``hclk``    0.0 to 0.5
-Every port in shift                    both        0.0 to 1.0
-=====================================  ==========  ============================
+   # clk: reference <register>/CLK, late <arrival> ps, early <arrival> ps
 
-``rst_n`` and ``hresetn`` are released through the tile's own
-synchronizers and have no hold requirement. ``scan_in`` and ``scan_out``
-are static outside shift.
+The references of the layout built for the set are given below (build
+step ``make handoff-sdc``). A rebuilt layout moves them, and the comment
+lines of the set's constraints then hold.
+
+=======  ====================  ====================  ======================
+Corner   ``clk``, tile (ps)    ``hclk``, tile (ps)   ``clk``, partition (ps)
+         late / early          late / early          late / early
+=======  ====================  ====================  ======================
+Slow     350.3 / 302.3         59.7 / 49.5           184.2 / 155.3
+Typical  264.9 / 231.1         44.5 / 37.3           137.4 / 116.7
+Fast     219.3 / 191.9         36.7 / 31.1           113.3 / 96.9
+=======  ====================  ====================  ======================
+
+The sign-off command reports its own mean arrival in its report
+(``clock_arrival_clk_<mode>_<corner>_ns``, and ``clock_latency_ns`` at the
+slow corner), from its own extraction and without taking the nearest
+register. For the partition the sign-off run part-r7 gives 168.0 ps,
+126.0 ps and 104.6 ps at the slow, typical and fast corners. The numbers
+of the constraints are the ones that the port budgets count from.
+
+4.3 Timing the tile at the chip
+-------------------------------
+
+The chip times its paths to the tile with the tile's timing view of each
+corner, which holds the setup, hold and clock-to-output arcs of every
+port against its clock pin. The hand-off constraints state the budgets
+that the tile was closed against, and serve to check the chip's port
+paths against them and to time the tile's inside from its netlist and
+parasitics. There is one file a level, mode and corner
+(``lgt_tile_func_slow.sdc`` and so on). Each file must be read in a
+session that holds that corner's views alone, because its port
+references are numbers measured at that corner. The files are plain SDC
+and need no helper of the sign-off command.
+
+In the files an input or output delay counts from the clock edge at the
+tile's clock pin. The late arrival of the reference is added to every
+``-max`` input delay and taken from every ``-max`` output delay, and the
+early arrival likewise for ``-min``. The ``-max`` input delay of the
+weight-code inputs, for example, is the 235-ps budget plus the late
+``clk`` reference of its corner. The chip meets a budget when its data
+arrives at an input between the ``-min`` and the ``-max`` input delay
+after the clock edge at the tile's pin, and when it takes an output under
+the matching output delays.
+
+``rst_n`` has no port budget. It reaches only the asynchronous clears of
+the reset synchronizer, so its path inside the tile is bounded by one
+period of its mode (666.7 ps in ``func``) and has no hold requirement.
+``scan_in`` and ``scan_out`` are bounded the same way in ``func``, where
+they are static.
 
 5. Power
 ========
+
+5.1 Supply pins
+---------------
 
 The tile has one supply, VDD at 0.63 V (slow) to 0.77 V (fast), and VSS.
 Its supply pins are 57 VSS and 56 VDD straps on M9, 2 um wide and the
 full height of the tile, in pairs every 10.8 um. The VSS straps are
 centred at 8.0 um + n · 10.8 um from the west edge, and each VDD strap
-4.0 um east of its VSS strap. M8 crosses them in pairs every 10.8 um, M7
-carries the supply down onto the partitions' M6 pins, and the partitions
-have M5 and M6 straps of their own.
+4.0 um east of its VSS strap (section 3). M8 crosses them in pairs every
+10.8 um, M7 carries the supply down onto the partitions' M6 pins, and the
+partitions have M5 and M6 straps of their own.
+
+5.2 Assumed bumps
+-----------------
 
 The static drop is judged at assumed bump positions, because the chip's
 bump map is not known to the tile. The assumption is 29 columns of bumps
 21.6 um apart, placed about the die's centre, with VDD and VSS in turn
-and VDD in both end columns, and two rows at 25.7 um and 77.2 um from
+and VDD in both end columns, and two rows at 25.7 um and 75.2 um from
 the south edge. Each supply therefore has a bump every 43.2 um along a
 row, 15 columns of VDD and 14 of VSS, 58 bumps in all. Each bump sits on
 the M9 strap of its supply nearest its column and is modelled as three
@@ -145,25 +205,223 @@ VSS     29.6, 72.8 and on every 43.2 um to 591.2
 The feed points are written by ``scripts/bump_points.py`` from the top's
 layout settings, for the flow's drop estimate and for the tile's sign-off
 configuration. A chip whose bumps lie elsewhere, or further apart, must
-judge the drop again with its own bump map. The limit of 3% a rail is
-split into 1% inside a partition and 2% in the tile above it.
+judge the drop again with its own bump map.
 
-6. Scan
+5.3 Current
+-----------
+
+The tile draws its current from VDD and returns it on VSS, so both rails
+carry the same current. It is the workload power at the typical corner
+divided by 0.70 V, because the drop analysis reports currents only for
+each segment of the grid. The figures below are those of runs tile-03
+and part-06. For the layout of a hand-off set, the power lines of its
+FIGURES.txt give the current in the same way.
+
+=============================  ==========  ============  =========
+Load                           Power (mW)  Current (mA)  Run
+=============================  ==========  ============  =========
+Tile                           220.4       315           tile-03
+One partition                  26.1        35.3          part-06
+Top's own cells                11.5        16            tile-03
+=============================  ==========  ============  =========
+
+At the assumed bumps this is about 10.5 mA for each of the 30 VDD bumps
+and 11.2 mA for each of the 28 VSS bumps on average.
+
+5.4 Drop between the levels
+---------------------------
+
+The static drop limit of 3% a rail is split into 1% inside a partition
+and 2% in the tile above it (Tile Specification, section 9). The
+partition's drop is judged alone, from its M6 supply pins to its cells.
+The tile's drop is judged from the assumed bumps, with each partition
+loading the grid with the power of its own run. The figures are given
+below.
+
+==========================  =====  ======  ======  =========
+Level                       Limit  VDD     VSS     Run
+==========================  =====  ======  ======  =========
+Partition, own pins         1%     0.94%   0.80%   part-06
+Tile, at the assumed bumps  2%     1.61%   1.91%   tile-03
+==========================  =====  ======  ======  =========
+
+The drops of the two levels add, so a cell in a partition sees at most
+the sum of the two worst figures, 2.55% on VDD and 2.71% on VSS, against
+the 3% of a rail. The drop peaks in the partition at the east end, where
+each supply's outermost bump column stands 11 um (VDD) and 26 um (VSS)
+inside the die edge (run tile-03).
+
+6. Resets
+=========
+
+Both resets are active low. ``rst_n`` is the core reset. It is asserted
+asynchronously and released through the tile's own synchronizer, so the
+chip can release it at any point of the ``clk`` cycle. ``hresetn`` is the
+fabric reset. It is sampled at ``hclk`` edges and must be released in step
+with ``hclk``, as AHB requires, within the AHB input budget. The minimum
+lengths are given below (Interface Specification, section 8, derived in
+the Tile Specification, section 6.3).
+
+=============  =================================  ==============================
+Reset          Held low for at least              Clears
+=============  =================================  ==============================
+``rst_n``      16 ``clk`` and 8 ``hclk`` cycles   Core: slots, rows, queue,
+                                                  credits, core counters
+``hresetn``    8 ``hclk`` and 16 ``clk`` cycles   Register file, so ENABLE falls
+=============  =================================  ==============================
+
+Both lengths of a reset apply at once, so both clocks must run while a
+reset is held, at any rate, shift included. The Interface Specification
+sets no order between the two resets. A power-up sequence that meets its
+rules is given below, with the port behaviour of the Interface
+Specification, section 8.
+
+#. Start ``clk`` and ``hclk`` and hold ``rst_n`` and ``hresetn`` low for
+   the lengths above. ``wc_ready``, ``act_ready`` and ``ps_valid`` are low
+   from the third ``clk`` edge. ``hreadyout`` and ``hresp`` are defined from
+   the first ``hclk`` edge that samples ``hresetn`` low.
+#. Release ``hresetn`` with ``hclk``. A transfer whose address phase is at
+   the first edge that samples ``hresetn`` high is accepted. The counter
+   registers read zero until the first snapshot completes.
+#. Release ``rst_n``. ``core_reset`` falls at the fourth ``clk`` edge after
+   the release, or at the fifth when the synchronizer resolves late.
+#. Write 1 to ``CTRL.ENABLE``. Beat 0 of chunk 0 can be accepted at the
+   fifth ``clk`` edge after the release of ``rst_n`` at the earliest, and
+   ``wc_ready`` rises once chunk 0 is written (section 7).
+
+A core reset alone keeps the register file and its ENABLE, and the
+upstream streams must then restart as section 7 gives. A fabric reset
+alone clears ENABLE, so the core stops accepting and drains, and the
+partial-sum stream continues.
+
+7. Weight buffer, activations and accumulator
+=============================================
+
+The tile exchanges three valid/ready streams on ``clk`` with its
+neighbours, listed below. The rules are those of the Interface
+Specification, sections 4, 5 and 8.
+
+==============  ===========  =====  ==========================================
+Stream          Ports        Edge   Transfer
+==============  ===========  =====  ==========================================
+Weight codes    ``wc_*``     south  One row of 64 codes, ``wc_last`` on the
+                                    last row of a set
+Activations     ``act_*``    north  One beat of a chunk, 32 beats a chunk, no
+                                    last signal
+Partial sums    ``ps_*``     north  One row of six sums for every accepted
+                                    row, in order, ``ps_last`` copied from
+                                    ``wc_last``
+==============  ===========  =====  ==========================================
+
+A transfer takes place at a rising ``clk`` edge at which valid and ready
+are both high. The tile's ``wc_ready``, ``act_ready``, ``ps_valid``,
+``ps_data`` and ``ps_last`` come from registers and never depend on an
+input in the same cycle, so a neighbour can wait for ready before it
+raises valid, and the accumulator can derive ``ps_ready`` from
+``ps_valid``. A source may drop its valid in any cycle, and data is
+sampled only at a transfer.
+
+The weight buffer sends the sets of rows, and the activation source the
+chunks. The k-th set after a core reset is computed with the k-th chunk
+after it. The tile holds two chunks, one in use and one being built, so
+the activation source must be able to send chunk k+1 while set k is
+being accepted, and the weight buffer must be able to send all of set k
+before chunk k+2 is sent. The first row of a set is accepted on the 49th
+edge after beat 31 of its chunk at the earliest. ``wc_ready`` is also low
+while ``CTRL.ENABLE`` is 0 and during the core reset.
+
+The accumulator may hold ``ps_ready`` low for any number of cycles. Once
+``ps_valid`` is high it stays high with its data until the transfer,
+except at a core reset. A row holds one of 16 credits from its
+acceptance until its partial sums are taken, and ``wc_ready`` is low
+while all 16 are held, so the tile stops the weight buffer rather than
+drop a row. With the queue empty the latency from a row to its sums is 8
+cycles. With ``ps_ready`` high, one activation beat a cycle and
+sets of at least 80 rows, the tile accepts one row every cycle.
+
+The tile carries no chunk or set numbers at its ports. After a core
+reset both upstream streams must restart from the oldest set whose
+``ps_last`` was not accepted: the weight buffer with the first row of that
+set and the activation source with beat 0 of that set's chunk. The
+accumulator discards the rows of that set that it received before the
+reset (Interface Specification, section 8, and Tile Specification,
+section 6.4). ``ps_ready`` is ignored during the core reset. A source that
+continued where it had stopped would pair rows with the wrong chunk
+without any error at the tile.
+
+When ``CTRL.ENABLE`` is cleared, transfers on either input stream can
+still be accepted up to the third ``clk`` edge after the ``hclk`` edge
+that clears it, or the fourth when the synchronizer resolves late
+(Interface Specification, section 5.3). Accepted rows drain as usual.
+
+8. Scan
 =======
 
-The tile has 40 scan chains, ``scan_in[39:0]`` to ``scan_out[39:0]``,
-shifted with ``scan_en`` high. Chains 0 to 31 are the partitions' own
-(four a partition, 778 or 779 flops), chains 32 to 38 hold the top's
-``clk`` registers (524 flops each) and chain 39 its ``hclk`` registers
-(138 flops). Every scan flop has an inverting output, so a chain with an
-odd number of flops returns its pattern inverted. The table SRAMs are
-disabled while ``scan_en`` is high. No chain crosses between ``clk`` and
-``hclk``, and the synchronizers' flops are not on any chain. The chain
-lengths and inversions above are from the scan shift simulation
-(``make scan-shift-tile``).
+The tile has 40 scan chains, ``scan_in[i]`` to ``scan_out[i]``, shifted
+with ``scan_en`` high and both clocks at 200 MHz. Each chain belongs to
+one clock, and no chain crosses between ``clk`` and ``hclk``. The chains
+are listed below (build steps ``make check-floorplan-tile``, which traces
+them in the final DEF, and ``make scan-shift-tile``, which shifts them in
+the simulator, both on the layout built for the set).
 
-7. Limits of these notes
-========================
+==========  ========  ==================  ====================================
+Chains      Clock     Flops               Contents
+==========  ========  ==================  ====================================
+4p to 4p+3  ``clk``   778 (4p), 779       Partition instance p, in the order
+                      (4p+1 to 4p+3)      ``u_part_w0`` to ``u_part_w3``,
+                                          ``u_part_e0`` to ``u_part_e3``
+32 to 38    ``clk``   524 each            The top's ``clk`` registers
+39          ``hclk``  138                 The top's ``hclk`` registers
+==========  ========  ==================  ====================================
+
+The chains hold 28,726 flops, every scan flop of the tile. Chains 0 to 31
+pass no flop of the top. Every scan flop has an inverting output, so a
+chain with an odd number of flops returns its pattern inverted (chains
+4p+1 to 4p+3). The synchronizers' 18 flops are not on any chain. The
+order of the flops on a chain is that of the scan input connections in
+the final netlist, because the chains are stitched by location in
+layout and the DEF has no SCANCHAINS section.
+
+``scan_en`` runs as a buffered net to the top's flops and to every
+partition. The chip holds it low in functional use, and the functional
+constraints set it to 0. The tester holds it high for the whole shift,
+which also opens every clock gate through its test pin, and the shift
+constraints set it to 1. Its change between the two modes is not timed
+by either set of constraints. While ``scan_en`` is high the read and write
+enables of all 64 SRAMs are low, which the shift simulation checks at
+every edge. The shift simulation leaves every input other than the
+clocks, ``scan_en`` and ``scan_in`` unknown, the resets included, so
+shifting needs no reset. The tile's state after a shift is not defined,
+and both resets must be applied before functional use (Verification
+Report, section 7). ``scan_in`` and ``scan_out`` must be static outside
+shift.
+
+9. Estimates
+============
+
+The figures below are estimates, for the reasons given. FIGURES.txt of
+the hand-off set marks the first three as E1 to E3.
+
+* Power, current and drop. The kit's SRAM has an abstract Liberty view
+  with no measured power. Each SRAM counts with its view, less the view's
+  placeholder clock-pin energy, plus 1.5 mW (Tile Specification,
+  section 9). The activity comes from a simulation without cell delays,
+  so glitch power is left out.
+* Drop of the tile. It is judged at the assumed bumps of section 5.2, not
+  at the chip's bumps.
+* Timing of paths through the SRAMs. The kit's SRAM view is typical only
+  and serves every corner with delays derated by 10% either way.
+* Port references. They are measured by the open timer on the flow's
+  extraction, which differs a little from the sign-off command's own.
+  ``make handoff-check`` holds the resulting difference in slack within
+  10 ps.
+* Timing of the tile at sign-off. The partitions are timed by their
+  timing views, not flat. Flat timing of both levels by the project's own
+  script read setup +5.3 ps and hold +7.9 ps between registers (run
+  tile-03).
+
+10. Limits of these notes
+=========================
 
 The following are not covered by the views and must be judged by the
 chip:
@@ -173,3 +431,5 @@ chip:
   no rules or the project no check.
 * Timing of the paths from the tile's ports to the chip's registers with
   the chip's own clock tree, beyond the budgets of section 4.
+* The switch of ``scan_en`` between shift and capture, and any capture at
+  the functional rate (section 8).

@@ -65,7 +65,7 @@ handoff-views: part-abstract tile-abstract handoff-sdc
 	     $(HANDOFF_SDC)/$${level}_*.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
 	done
 	@mkdir -p $(HANDOFF_DIR)/doc
-	@cp doc/budgets.rst doc/bus_plan.rst doc/integration.rst $(HANDOFF_DIR)/doc/
+	@cp doc/budgets.rst doc/bus_plan.rst doc/integration.rst doc/pin_table.rst $(HANDOFF_DIR)/doc/
 	@echo "handoff-views: $(HANDOFF_DIR)"
 
 # The whole set adds the figures, which come from the sign-off reports of

@@ -63,6 +63,15 @@ def main():
         ("Static drop, top at the assumed bumps, VSS", item(tile, "ir", "drop/VSS").split(",")[0], "T", "E2"),
     ]
     for level, report, run in (("tile", tile, "T"), ("partition", part, "P")):
+        for code, corner in CORNERS:
+            key = f"clock_arrival_clk_func_{code}_ns"
+            rows.append((f"Mean clk arrival at the registers, {level}, {corner}",
+                         f"{figure(report, key) * 1000:.1f} ps", run, ""))
+    for code, corner in CORNERS:
+        key = f"clock_arrival_hclk_func_{code}_ns"
+        rows.append((f"Mean hclk arrival at the registers, tile, {corner}",
+                     f"{figure(tile, key) * 1000:.1f} ps", "T", ""))
+    for level, report, run in (("tile", tile, "T"), ("partition", part, "P")):
         for mode in ("func", "shift"):
             for code, corner in CORNERS:
                 for check in ("setup", "hold"):
