@@ -559,6 +559,23 @@ columns of 17.3 um that run its full height, with centres 17.0 um and
 51.0 um from the inner edge. The through buses are repeated in these
 columns.
 
+The routed floorplans of both levels are shown below, with standard cells
+coloured by the units of section 4.1 and the power grid, filler and tap
+cells left out. The routed netlist is flat, so a cell without a unit in
+its name takes the unit of the nearest register that it feeds.
+
+.. figure:: images/lgt_tile_floorplan.png
+   :width: 100%
+
+   Tile floorplan with the centre slab enlarged (layouts of commit
+   5793837, ``make floorplan-pictures``).
+
+.. figure:: images/lgt_part_floorplan.png
+   :width: 70%
+
+   Partition floorplan. The SRAM of ``g_engine[n]`` is marked en, and the
+   inner edge faces the centre slab (same layouts).
+
 7.3 Pins
 --------
 
