@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 .PHONY: model-test cases-check bench-tables signoff-front-part signoff-front-tile \
+        drc-seeds-part drc-seeds-tile drc-windows-part drc-windows-tile \
         early-part early-tile ci signoff signoff-part signoff-tile own-checks
 
 SIGNOFF  ?= signoff
@@ -73,6 +74,34 @@ signoff-part: views
 
 signoff-tile: views
 	$(SIGNOFF) run signoff/lgt_tile.toml -j $(SO_JOBS)
+
+# ----------------------------------------------------------------------
+# Further draws of the DRC deck's windows
+# ----------------------------------------------------------------------
+
+# The deck checks a large die on a sample of its windows, and each seed
+# draws another sample. drc-seeds-LEVEL runs the drc check once a seed of
+# DRC_SEEDS; drc-windows-LEVEL lists the windows that the whole sign-off
+# run and the seed runs drew, and fails while any window is left.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+
+drc-seeds-part: views
+	@for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/lgt_part.toml --only drc --seed $$seed -j $(SO_JOBS) \
+	    --out $(BUILD)/signoff/drc-part-s$$seed | tail -1 || exit 1; \
+	done
+
+drc-seeds-tile: views
+	@for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/lgt_tile.toml --only drc --seed $$seed -j $(SO_JOBS) \
+	    --out $(BUILD)/signoff/drc-tile-s$$seed | tail -1 || exit 1; \
+	done
+
+drc-windows-part:
+	$(PYTHON) scripts/drc_windows.py $(BUILD)/signoff/lgt_part $(sort $(wildcard $(BUILD)/signoff/drc-part-s*))
+
+drc-windows-tile:
+	$(PYTHON) scripts/drc_windows.py $(BUILD)/signoff/lgt_tile $(sort $(wildcard $(BUILD)/signoff/drc-tile-s*))
 
 own-checks: bench-tables xcheck gates-part gates-tile check-floorplan-part check-floorplan-tile \
             scan-shift-part scan-shift-tile equiv-part equiv-tile flat-timing

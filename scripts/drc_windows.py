@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# drc_windows.py    Die windows covered by sampled DRC runs
+# ----------------------------------------------------------------------
+
+# The sign-off deck checks a large die on a sample of 10 um windows and
+# writes the clip of each window as drc/windowN.gds. A window is known by
+# the extent of its clipped horizontal and vertical wiring; the die is cut
+# into ceil(width / 10) by ceil(height / 10) equal windows, and the count
+# must equal the one that the report gives.
+
+import argparse
+import glob
+import json
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+
+BOUNDARY = 235
+HORIZONTAL = (20, 40, 60)
+VERTICAL = (30, 50, 70)
+SLACK_UM = 1.5
+
+
+def report_notes(folder):
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        sys.exit(f"drc_windows: no report in {folder}")
+    with open(path) as handle:
+        report = json.load(handle)
+    drc = report["checks"].get("drc")
+    if drc is None or drc["status"] not in ("pass", "fail"):
+        sys.exit(f"drc_windows: {folder} holds no drc result")
+    for note in drc["notes"]:
+        match = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
+        if match:
+            markers = drc["figures"].get("drc_violations", {}).get("value")
+            return int(match.group(1)), int(match.group(2)), drc["status"], markers
+    sys.exit(f"drc_windows: {folder} does not say how many windows the deck ran on")
+
+
+def windows(folder):
+    files = glob.glob(os.path.join(folder, "drc", "window*.gds"))
+    found = {}
+    die = None
+    for path in files:
+        layout = db.Layout()
+        layout.read(path)
+        top = layout.top_cell()
+        boundary = layout.find_layer(BOUNDARY, 0)
+        if boundary is None:
+            sys.exit(f"drc_windows: {path} has no die boundary")
+        die = top.dbbox_per_layer(boundary)
+        across, along = db.DBox(), db.DBox()
+        for index in layout.layer_indexes():
+            number = layout.get_info(index).layer
+            if number in VERTICAL:
+                across += top.dbbox_per_layer(index)
+            if number in HORIZONTAL:
+                along += top.dbbox_per_layer(index)
+        number = int(re.search(r"window(\d+)\.gds$", path).group(1))
+        found[number] = (across, along)
+    return die, found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folders", nargs="+", help="sign-off output folders of drc runs")
+    args = parser.parse_args()
+
+    covered = {}
+    total = None
+    grid = None
+    rows_out = []
+    for folder in args.folders:
+        ran, count, status, markers = report_notes(folder)
+        die, found = windows(folder)
+        if len(found) != ran:
+            sys.exit(f"drc_windows: {folder} ran on {ran} windows but holds {len(found)} window files")
+        columns, rows = math.ceil(die.width() / 10 - 1e-9), math.ceil(die.height() / 10 - 1e-9)
+        if columns * rows != count:
+            sys.exit(f"drc_windows: {columns} x {rows} windows do not make the {count} of the report")
+        if grid is None:
+            grid, total = (columns, rows, die.width() / columns, die.height() / rows), count
+        elif grid[:2] != (columns, rows):
+            sys.exit("drc_windows: the folders hold dies of different sizes")
+        pitch_x, pitch_y = grid[2], grid[3]
+        new = 0
+        for number, (across, along) in sorted(found.items()):
+            if across.empty() or along.empty():
+                sys.exit(f"drc_windows: window {number} of {folder} has no wiring to place it by")
+            column = int(across.center().x // pitch_x)
+            row = int(along.center().y // pitch_y)
+            inside = (across.left > column * pitch_x - SLACK_UM and across.right < (column + 1) * pitch_x + SLACK_UM
+                      and along.bottom > row * pitch_y - SLACK_UM and along.top < (row + 1) * pitch_y + SLACK_UM)
+            if not inside:
+                sys.exit(f"drc_windows: window {number} of {folder} does not fit one grid window")
+            if (column, row) not in covered:
+                new += 1
+            covered.setdefault((column, row), []).append(os.path.basename(folder.rstrip("/")))
+        rows_out.append((os.path.basename(folder.rstrip("/")), ran, new, len(covered), status, markers))
+
+    print(f"die cut into {grid[0]} x {grid[1]} windows of {grid[2]:.3f} x {grid[3]:.3f} um ({total})")
+    print(f"{'run':24} {'drawn':>6} {'new':>5} {'covered':>8}  result")
+    for name, ran, new, union, status, markers in rows_out:
+        print(f"{name:24} {ran:6d} {new:5d} {union:8d}  {status}, {markers} markers")
+    missing = sorted(set((c, r) for c in range(grid[0]) for r in range(grid[1])) - set(covered))
+    print()
+    if missing:
+        spans = ", ".join(f"({c * grid[2]:.1f}, {r * grid[3]:.1f})" for c, r in missing[:24])
+        more = f" and {len(missing) - 24} more" if len(missing) > 24 else ""
+        print(f"NOT COVERED: {len(missing)} of {total} windows, lower-left corners in um: {spans}{more}")
+        return 1
+    print(f"COVERED: all {total} windows drawn at least once")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
