@@ -222,5 +222,6 @@ include scripts/project.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
 include scripts/docs.mk
+include scripts/formal.mk
 include scripts/gates.mk
 include tools/equiv.mk

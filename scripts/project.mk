@@ -104,7 +104,7 @@ drc-windows-tile:
 	$(PYTHON) scripts/drc_windows.py $(BUILD)/signoff/lgt_tile $(sort $(wildcard $(BUILD)/signoff/drc-tile-s*))
 
 own-checks: bench-tables xcheck gates-part gates-tile check-floorplan-part check-floorplan-tile \
-            scan-shift-part scan-shift-tile equiv-part equiv-tile flat-timing
+            scan-shift-part scan-shift-tile equiv-part equiv-tile flat-timing formal-p93
 
 # From a clean checkout: every level to GDS, then the command and the
 # project's own checks. Failures are listed and the run goes on.
@@ -123,7 +123,7 @@ CI_STEPS := model-test cases-check bench-tables xcheck xcheck-fault \
             early-part part-abstract \
             tile-place check-floorplan-tile check-floorplan-tile-fault early-tile \
             tile-finish check-floorplan-tile check-floorplan-tile-fault gates-tile scan-shift-tile scan-shift-tile-fault equiv-tile \
-            flat-timing flat-timing-fault handoff-views
+            flat-timing flat-timing-fault handoff-views formal-p93 formal-p93-fault
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
