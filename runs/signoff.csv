@@ -15,16 +15,16 @@ lgt_part,timed_endpoints,15142
 lgt_part,wire_length_um,149906
 lgt_tile,bench_latency_cycles,8
 lgt_tile,bench_rows_per_kcycle,1000
-lgt_tile,cell_area_um2,2384.22
+lgt_tile,cell_area_um2,2414.84
 lgt_tile,core_area_um2,63160.1
 lgt_tile,die_area_um2,63493.4
 lgt_tile,excepted_endpoints,712
 lgt_tile,exceptions,18
-lgt_tile,hold_slack_ns,0.008756
+lgt_tile,hold_slack_ns,0.007776
 lgt_tile,max_delays_ns,6.6667
 lgt_tile,period_ns,0.6667
-lgt_tile,power_mw,220.437
-lgt_tile,setup_slack_ns,0.017103
+lgt_tile,power_mw,220.74
+lgt_tile,setup_slack_ns,0.010608
 lgt_tile,synth_cells,9008
 lgt_tile,timed_endpoints,19882
-lgt_tile,wire_length_um,126773
+lgt_tile,wire_length_um,127298
