@@ -47,7 +47,8 @@ File                                   Contents
 ``<level>_fast.lib``                   Timing view, FF 0.77 V
 ``<level>.v``                          Final netlist, the tile's with partitions as cells
 ``<level>.def``                        Final placement and routing
-``<level>.spef``                       Parasitics of the final layout
+``<level>.spef``                       Parasitics of the final layout, the sign-off
+                                       command's extraction (one set for every corner)
 ``<level>_<mode>_<corner>.sdc``        Constraints of mode ``func`` or ``shift`` at one
                                        corner, port references as numbers
 ``doc/``                               Partition Port Budgets, Bus Plan, Integration Notes
@@ -66,15 +67,15 @@ models the partitions by their own views of the same corner.
 each level, mode and corner (Liberty, LEF, netlist, parasitics and the
 constraints of the set, nothing else) and compares the worst setup and
 hold slacks, between registers and at the outputs, with the sign-off
-reports, within 10 ps. The set carries the flow's extraction, which
-differs a little from the sign-off command's own.
+reports, within 2 ps in the functional mode and 10 ps in shift.
 ``make handoff-check-fault`` moves every read-back slack by 15 ps and must
 see the comparison fail.
 
 Note that in the open timer (OpenSTA) that reads the set back, a clock
 gate whose test pin is held at 1 passes no clock. With the ``shift``
 files the registers behind the clock gates are therefore untimed in that
-timer. The sign-off command times them.
+timer, and its worst shift-mode hold reads up to 9.6 ps better than
+sign-off's. The sign-off command times them.
 
 3. Pins
 =======
@@ -412,9 +413,10 @@ the hand-off set marks the first three as E1 to E3.
 * Timing of paths through the SRAMs. The kit's SRAM view is typical only
   and serves every corner with delays derated by 10% either way.
 * Port references. They are measured by the open timer on the flow's
-  extraction, which differs a little from the sign-off command's own.
-  ``make handoff-check`` holds the resulting difference in slack within
-  10 ps.
+  extraction, which differs a little from the sign-off command's own,
+  while the set carries sign-off's extraction. ``make handoff-check``
+  holds the resulting difference in slack within 2 ps in the functional
+  mode.
 * Timing of the tile at sign-off. The partitions are timed by their
   timing views, not flat. Flat timing of both levels by the project's own
   script read setup +5.3 ps and hold +7.9 ps between registers (run

@@ -69,11 +69,14 @@ handoff-views: part-abstract tile-abstract handoff-sdc
 	@echo "handoff-views: $(HANDOFF_DIR)"
 
 # The whole set adds the figures, which come from the sign-off reports of
-# both levels, and the checksums.
+# both levels, and the checksums. Its parasitics are sign-off's own
+# extraction, which serves every corner, in place of the flow's.
 handoff: handoff-views
 	@for report in $(SIGNOFF_REPORT_PART) $(SIGNOFF_REPORT_TILE); do \
 	  test -f $$report || { echo "$@: no sign-off report $$report (make signoff-part signoff-tile)"; exit 1; }; \
 	done
+	@cp $(dir $(SIGNOFF_REPORT_PART))parasitics/SS.spef $(HANDOFF_DIR)/lgt_part/lgt_part.spef
+	@cp $(dir $(SIGNOFF_REPORT_TILE))parasitics/SS.spef $(HANDOFF_DIR)/lgt_tile/lgt_tile.spef
 	@python3 scripts/handoff_figures.py --part $(SIGNOFF_REPORT_PART) --tile $(SIGNOFF_REPORT_TILE) \
 	  --commit "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" -o $(HANDOFF_DIR)/FIGURES.txt
 	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
@@ -85,11 +88,12 @@ handoff: handoff-views
 
 # A fresh timer session for each level, mode and corner reads the set
 # (Liberty, LEF, netlist, parasitics, constraints) and must agree with
-# the sign-off reports within HANDOFF_TOLERANCE_PS. The set carries the
-# flow's extraction, which differs a little from sign-off's own, and in
-# shift the open timer passes no clock through a clock gate whose test
-# pin is held high, so registers behind the gates drop out of that mode.
-HANDOFF_TOLERANCE_PS ?= 10
+# the sign-off reports within HANDOFF_TOLERANCE_PS. In shift the open
+# timer passes no clock through a clock gate whose test pin is held high,
+# so registers behind the gates drop out of that mode; HANDOFF_SHIFT_PS
+# bounds the difference there.
+HANDOFF_TOLERANCE_PS ?= 2
+HANDOFF_SHIFT_PS     ?= 10
 HANDOFF_CHECK        := $(BUILD)/handoff-check
 
 handoff-check:
@@ -102,7 +106,8 @@ handoff-check:
 	    || { tail -5 $(HANDOFF_CHECK)/$$0_$$1_$$2.log; exit 255; }' \
 	|| { echo "$@: a read-back session failed"; exit 1; }
 	@python3 scripts/handoff_compare.py $(HANDOFF_CHECK) --part $(SIGNOFF_REPORT_PART) \
-	  --tile $(SIGNOFF_REPORT_TILE) --tolerance $(HANDOFF_TOLERANCE_PS) > $(HANDOFF_CHECK)/summary.txt; \
+	  --tile $(SIGNOFF_REPORT_TILE) --tolerance $(HANDOFF_TOLERANCE_PS) \
+	  --shift-tolerance $(HANDOFF_SHIFT_PS) > $(HANDOFF_CHECK)/summary.txt; \
 	  status=$$?; cat $(HANDOFF_CHECK)/summary.txt; exit $$status
 
 # The comparison must fail where the read-back differs from sign-off:
@@ -110,7 +115,8 @@ handoff-check:
 handoff-check-fault:
 	@test -f $(HANDOFF_CHECK)/summary.txt || { echo "$@: run handoff-check first"; exit 1; }
 	@if python3 scripts/handoff_compare.py $(HANDOFF_CHECK) --part $(SIGNOFF_REPORT_PART) \
-	    --tile $(SIGNOFF_REPORT_TILE) --tolerance $(HANDOFF_TOLERANCE_PS) --shift-ps 15 \
+	    --tile $(SIGNOFF_REPORT_TILE) --tolerance $(HANDOFF_TOLERANCE_PS) \
+	    --shift-tolerance $(HANDOFF_SHIFT_PS) --shift-ps 15 \
 	    > $(HANDOFF_CHECK)/fault.txt; then \
 	  cat $(HANDOFF_CHECK)/fault.txt; echo "$@: the comparison passed a shifted read-back"; exit 1; fi
 	@grep -m 3 "DIFFERS" $(HANDOFF_CHECK)/fault.txt

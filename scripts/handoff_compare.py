@@ -29,7 +29,9 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--part", required=True)
     parser.add_argument("--tile", required=True)
-    parser.add_argument("--tolerance", type=float, default=3.0)
+    parser.add_argument("--tolerance", type=float, default=2.0)
+    parser.add_argument("--shift-tolerance", type=float, default=None,
+                        help="tolerance in the shift mode, where the timer drops gated registers")
     parser.add_argument("--shift-ps", type=float, default=0.0)
     args = parser.parse_args()
 
@@ -67,7 +69,10 @@ def main():
                 failed.append(f"{level} {key}: missing in the {'sign-off report' if signed is None else 'read-back'}")
                 continue
             difference = read - signed
-            state = "agrees" if abs(difference) <= args.tolerance else "DIFFERS"
+            tolerance = args.tolerance
+            if mode == "shift" and args.shift_tolerance is not None:
+                tolerance = args.shift_tolerance
+            state = "agrees" if abs(difference) <= tolerance else "DIFFERS"
             if state != "agrees":
                 failed.append(f"{level} {key}: {difference:+.1f} ps")
             rows.append((level, key, signed, read, difference, state))
@@ -77,7 +82,8 @@ def main():
     for level, key, signed, read, difference, state in rows:
         print(f"{level:9} {key:24} {signed:9.1f} {read:10.1f} {difference:+7.1f}  {state}")
     print()
-    print(f"slacks in ps; tolerance {args.tolerance:g} ps")
+    shift = "" if args.shift_tolerance is None else f", {args.shift_tolerance:g} ps in shift"
+    print(f"slacks in ps; tolerance {args.tolerance:g} ps{shift}")
     if failed:
         print("FAIL: " + "; ".join(failed))
         return 1
