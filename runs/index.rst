@@ -24,7 +24,14 @@ part-05      lgt_part    sign-off    +10.5     0         +7.5      -         0  
 tile-02      lgt_tile    sign-off    +52.9     0         -35.4     0         0    2,440       tile-02-first-signoff
 part-06      lgt_part    sign-off    +10.5     0         +7.5      -         0    2,658       part-06-signoff-again
 tile-03      lgt_tile    sign-off    +17.1     0         +8.8      0         0    2,384       tile-03-signoff
+tile-04      lgt_tile    sign-off    +10.6     0         +7.8      0         0    2,415       tile-04-clock-strip (2)
+part-07      lgt_part    sign-off    +10.5     0         +7.5      -         0    2,658       part-07-tile-05-signoff
+tile-05      lgt_tile    sign-off    +10.6     0         +7.8      0         0    2,415       part-07-tile-05-signoff
+flat-01      both        flat        +5.3      0         +7.9      -         -    -           flat-01-every-class
 ===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 
 (1) Gcell edges over the capacity after the 25% layer adjustment, none over
 its real capacity.
+
+(2) Layout checks of the sign-off command only (``--only``), the whole
+sign-off of that layout being run tile-05.
