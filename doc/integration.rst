@@ -135,8 +135,9 @@ Fast     219.3 / 191.9         36.7 / 31.1           113.3 / 96.9
 The sign-off command reports its own mean arrival in its report
 (``clock_arrival_clk_<mode>_<corner>_ns``, and ``clock_latency_ns`` at the
 slow corner), from its own extraction and without taking the nearest
-register. For the partition the sign-off run part-r7 gives 168.0 ps,
-126.0 ps and 104.6 ps at the slow, typical and fast corners. The numbers
+register. Run part-07 gives 168.0 ps, 126.0 ps and 104.6 ps for the
+partition at the slow, typical and fast corners, and run tile-05 gives
+325.8 ps, 247.9 ps and 205.8 ps for ``clk`` at the tile. The numbers
 of the constraints are the ones that the port budgets count from.
 
 4.3 Timing the tile at the chip
@@ -214,16 +215,16 @@ judge the drop again with its own bump map.
 The tile draws its current from VDD and returns it on VSS, so both rails
 carry the same current. It is the workload power at the typical corner
 divided by 0.70 V, because the drop analysis reports currents only for
-each segment of the grid. The figures below are those of runs tile-03
-and part-06. For the layout of a hand-off set, the power lines of its
+each segment of the grid. The figures below are those of runs tile-05
+and part-07. For the layout of a hand-off set, the power lines of its
 FIGURES.txt give the current in the same way.
 
 =============================  ==========  ============  =========
 Load                           Power (mW)  Current (mA)  Run
 =============================  ==========  ============  =========
-Tile                           220.4       315           tile-03
-One partition                  26.1        35.3          part-06
-Top's own cells                11.5        16            tile-03
+Tile                           220.7       315           tile-05
+One partition                  26.1        37.3          part-07
+Top's own cells                11.8        17            tile-05
 =============================  ==========  ============  =========
 
 At the assumed bumps this is about 10.5 mA for each of the 30 VDD bumps
@@ -242,15 +243,15 @@ below.
 ==========================  =====  ======  ======  =========
 Level                       Limit  VDD     VSS     Run
 ==========================  =====  ======  ======  =========
-Partition, own pins         1%     0.94%   0.80%   part-06
-Tile, at the assumed bumps  2%     1.61%   1.91%   tile-03
+Partition, own pins         1%     0.94%   0.80%   part-07
+Tile, at the assumed bumps  2%     1.61%   1.91%   tile-05
 ==========================  =====  ======  ======  =========
 
 The drops of the two levels add, so a cell in a partition sees at most
 the sum of the two worst figures, 2.55% on VDD and 2.71% on VSS, against
 the 3% of a rail. The drop peaks in the partition at the east end, where
 each supply's outermost bump column stands 11 um (VDD) and 26 um (VSS)
-inside the die edge (run tile-03).
+inside the die edge (run tile-05).
 
 6. Resets
 =========
@@ -419,8 +420,9 @@ the hand-off set marks the first three as E1 to E3.
   mode.
 * Timing of the tile at sign-off. The partitions are timed by their
   timing views, not flat. Flat timing of both levels by the project's own
-  script read setup +5.3 ps and hold +7.9 ps between registers (run
-  tile-03).
+  script read setup +5.3 ps and hold +7.9 ps between registers and
+  +7.9 ps and +10.4 ps at the ports, in every class and both modes
+  (run flat-01).
 
 10. Limits of these notes
 =========================
