@@ -30,6 +30,11 @@ table, the verification report and the integration notes for the chip
 
 ## Status
 
+Version 1.0 ([release note](doc/release-1.0.rst)): the release run of
+commit `8523e99` (run release-1.0), from a clean clone with an empty build
+folder, gave SIGNOFF PASS at both levels with `--release`, after
+`make signoff` passed all its steps.
+
 Both levels are signed off: the `signoff` command gives SIGNOFF PASS for
 `lgt_part` (28 checks) and `lgt_tile` (29 checks) on the layouts that
 commit `a6eebbf` builds, with the outline goals judged, and
@@ -54,7 +59,7 @@ reports are in [runs/signoff/](runs/signoff).
 | SLVT share of cells | at most 32% | 16.9% partition, 5.5% top | part-04, tile-04 (flow gates) |
 | Utilization at the start | 63% | partition 63.2%; routed 74.8% | part-02, part-04 |
 | Line and branch coverage | at least 90% | 100% and 100% | tile-05 |
-| Mutants caught, all and control | at least 85% and 70% | 100% and 95% at each level with the extra bench; main bench alone 93.3%/80.0% (partition), 90.0%/85.0% (tile) | part-07, tile-05 |
+| Mutants caught, all and control | at least 85% and 70% | 100% and 95% at each level with the extra bench; at the release, main bench alone, 96.7% and 85.0% at each level | part-07, tile-05, release-1.0 |
 
 Closed and open:
 
