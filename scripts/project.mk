@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 .PHONY: model-test cases-check bench-tables signoff-front-part signoff-front-tile \
-        drc-seeds-part drc-seeds-tile drc-windows-part drc-windows-tile \
+        drc-seeds-part drc-seeds-tile drc-windows-part drc-windows-tile drc-part-in-tile \
         early-part early-tile ci signoff signoff-part signoff-tile own-checks
 
 SIGNOFF  ?= signoff
@@ -102,6 +102,12 @@ drc-windows-part:
 
 drc-windows-tile:
 	$(PYTHON) scripts/drc_windows.py $(BUILD)/signoff/lgt_tile $(sort $(wildcard $(BUILD)/signoff/drc-tile-s*))
+
+# Partition windows that only the tile's draws cover, through its instances
+drc-part-in-tile:
+	$(PYTHON) scripts/drc_part_in_tile.py --part $(BUILD)/signoff/lgt_part $(sort $(wildcard $(BUILD)/signoff/drc-part-s*)) \
+	  --tile $(BUILD)/signoff/lgt_tile $(sort $(wildcard $(BUILD)/signoff/drc-tile-s*)) \
+	  --tile-def $(BUILD)/lgt_tile/finish/lgt_tile.def
 
 own-checks: bench-tables xcheck gates-part gates-tile check-floorplan-part check-floorplan-tile \
             scan-shift-part scan-shift-tile equiv-part equiv-tile flat-timing formal-p93
