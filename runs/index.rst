@@ -28,6 +28,7 @@ tile-04      lgt_tile    sign-off    +10.6     0         +7.8      0         0  
 part-07      lgt_part    sign-off    +10.5     0         +7.5      -         0    2,658       part-07-tile-05-signoff
 tile-05      lgt_tile    sign-off    +10.6     0         +7.8      0         0    2,415       part-07-tile-05-signoff
 flat-01      both        flat        +5.3      0         +7.9      -         -    -           flat-01-every-class
+drc-01       both        drc         -         -         -         -         0    -           drc-01-windows
 release-1.0  both        release     +10.6     0         +7.8      0         0    2,415       release-1.0 (3)
 ===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 

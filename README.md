@@ -33,7 +33,9 @@ table, the verification report and the integration notes for the chip
 Version 1.0 ([release note](doc/release-1.0.rst)): the release run of
 commit `8523e99` (run release-1.0), from a clean clone with an empty build
 folder, gave SIGNOFF PASS at both levels with `--release`, after
-`make signoff` passed all its steps.
+`make signoff` passed all its steps. A clean clone of commit `6084cbc`
+passed `make ci` (34 steps, 24 minutes on 15 cores, empty HOME), the
+test command named below.
 
 Both levels are signed off: the `signoff` command gives SIGNOFF PASS for
 `lgt_part` (28 checks) and `lgt_tile` (29 checks) on the layouts that
@@ -73,7 +75,7 @@ Closed and open:
 | Scan | 40 chains flushed end to end at gate level; all 64 SRAMs' enables stay low in shift |
 | Surviving mutants | T107 open: the ROWS carry into bit 25 is caught by a bench deposit on the RTL, which the flattened mutant build of the sign-off command cannot hold; P93 proven to change no SRAM write (`make formal-p93`); Verification Report, section 6 |
 | Bus plan conformance | closed by the floorplan check at both levels, and on the routed top: straight channel wires, clock trunk and drops in the strip on M6 and M7 with buffers at most 60 um apart; scan nets in the strip not checked by a script |
-| DRC | open: the sign-off deck checks sampled windows; further seeds drew 63 of the partition's 70 windows and part of the tile's 682, recorded in run drc-01; markers of the rules that stock blocks also break are not judged |
+| DRC | partition closed, tile open: the sign-off deck checks sampled windows. With 25 further seeds every part of the partition was drawn (65 of 70 windows directly, the other five inside the tile's draws over its instances); 8 further seeds drew 503 of the tile's 682 windows, and 179 were never drawn (51 of them touch the slab, channels, strip or edge). No judged marker in any draw (run drc-01). Markers of the rules that stock blocks also break are not judged |
 | Supply drop at the chip's bumps | open for the chip: judged only at the assumed bump plan of the Integration Notes, section 5 |
 | Hand-off set | closed: `make handoff` collects both levels' views, numeric constraints, documents and figures; `make handoff-check` reads them back within 2 ps of sign-off (functional mode) |
 
