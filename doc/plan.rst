@@ -823,10 +823,10 @@ Item                            Partition                   Centre slab
 Cells and SRAMs at synthesis    4,179 um²                   1,581 um²
 Area at 63%                     6,634 um²                   2,510 um²
 Area of the outline             6,613 um² (63.2%)           4,766 um² (33.2%)
-Cells at the routed layout      2,658 um² (run part-05)     2,384 um² (run tile-03)
+Cells at the routed layout      2,658 um² (run part-07)     2,415 um² (run tile-05)
 ==============================  ==========================  ==========================
 
 Scan, the clock tree, port and hold buffers and repair grew the
 partition's cells by 38% over synthesis, and the routed partition is 74.8%
 full with taps and SRAMs. The slab's cells grew from 1,581 um² to
-2,384 um², half of the slab's area.
+2,415 um², half of the slab's area.
