@@ -54,7 +54,7 @@ both levels and on the routed top, the hand-off set and its read-back.
 Open, each with its cause in the README and the run records:
 
 * The DRC deck checks sampled windows. Further draws (run drc-01) took
-  every part of the partition through the deck, but left 179 of the
+  every part of the partition through the deck, but left 78 of the
   tile's 682 windows undrawn, and markers of the rules that stock blocks
   also break are not judged.
 * Mutant T107 (ROWS carry into bit 25) is caught only on the RTL by a

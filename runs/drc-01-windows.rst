@@ -11,8 +11,8 @@ sample of them (36 of the partition's 70 and 137 of the tile's 682), and
 ``--seed`` draws another sample. The drc check was run again with further
 seeds, each with its own output folder (``make drc-seeds-part`` and
 ``drc-seeds-tile``), on the GDS of runs part-07 and tile-05
-(``lgt_part.gds`` 1a138bae, ``lgt_tile.gds`` ff8502b3), 3 or 4 jobs each,
-beside the other runs of the day. Every run passed with no judged marker.
+(``lgt_part.gds`` 1a138bae, ``lgt_tile.gds`` ff8502b3), 3 to 14 jobs
+each, beside the other runs of the day. Every run passed with no judged marker.
 
 The reports do not list the windows that a seed drew, but each run keeps
 the clip of every window it checked (``drc/windowN.gds``).
@@ -82,8 +82,9 @@ layout has been through the deck at least once:
   
   COVERED: every partition window drawn by a partition run or by the tile's runs over its instances
 
-Tile, seeds 1 to 6, 21 and 22 and the whole run tile-05 (``make
-drc-windows-tile``), each draw taking about 20 minutes:
+Tile, seeds 1 to 12, 21 and 22 and the whole run tile-05 (``make
+drc-windows-tile``), each draw taking about 20 minutes at 3 or 4 jobs and
+7 minutes at 14:
 
 ::
 
@@ -91,21 +92,27 @@ drc-windows-tile``), each draw taking about 20 minutes:
   run                       drawn   new  covered  result
   lgt_tile                    137   137      137  pass, 0 markers
   drc-tile-s1                 137    73      210  pass, 0 markers
-  drc-tile-s2                 137    54      264  pass, 0 markers
-  drc-tile-s21                137    55      319  pass, 0 markers
-  drc-tile-s22                137    38      357  pass, 0 markers
-  drc-tile-s3                 137    50      407  pass, 0 markers
-  drc-tile-s4                 137    43      450  pass, 0 markers
-  drc-tile-s5                 137    27      477  pass, 0 markers
-  drc-tile-s6                 137    26      503  pass, 0 markers
+  drc-tile-s10                137    58      268  pass, 0 markers
+  drc-tile-s11                137    52      320  pass, 0 markers
+  drc-tile-s12                137    36      356  pass, 0 markers
+  drc-tile-s2                 137    43      399  pass, 0 markers
+  drc-tile-s21                137    33      432  pass, 0 markers
+  drc-tile-s22                137    28      460  pass, 0 markers
+  drc-tile-s3                 137    37      497  pass, 0 markers
+  drc-tile-s4                 137    27      524  pass, 0 markers
+  drc-tile-s5                 137    20      544  pass, 0 markers
+  drc-tile-s6                 137    18      562  pass, 0 markers
+  drc-tile-s7                 137    12      574  pass, 0 markers
+  drc-tile-s8                 137    17      591  pass, 0 markers
+  drc-tile-s9                 137    13      604  pass, 0 markers
   
-  NOT COVERED: 179 of 682 windows, lower-left corners in um: (10.0, 28.1), (10.0, 93.5), (19.9, 9.4), (19.9, 28.1), (19.9, 65.5), (19.9, 93.5), (29.9, 9.4), (29.9, 18.7), (29.9, 37.4), (29.9, 46.8), (29.9, 93.5), (39.8, 28.1), (39.8, 46.8), (49.8, 0.0), (49.8, 18.7), (49.8, 46.8), (49.8, 65.5), (49.8, 74.8), (59.7, 46.8), (59.7, 93.5), (69.7, 9.4), (69.7, 84.2), (69.7, 93.5), (79.6, 0.0) and 155 more
+  NOT COVERED: 78 of 682 windows, lower-left corners in um: (10.0, 28.1), (10.0, 93.5), (19.9, 28.1), (19.9, 65.5), (19.9, 93.5), (29.9, 46.8), (39.8, 46.8), (49.8, 0.0), (49.8, 18.7), (49.8, 65.5), (49.8, 74.8), (59.7, 46.8), (69.7, 9.4), (79.6, 28.1), (89.6, 9.4), (89.6, 18.7), (89.6, 65.5), (99.6, 28.1), (109.5, 0.0), (119.5, 56.1), (119.5, 74.8), (129.4, 28.1), (139.4, 0.0), (139.4, 18.7) and 54 more
 
-The tile is not covered: 179 of its 682 windows were never drawn. Of
-these, 128 lie wholly inside a partition instance, whose own shapes are
+The tile is not covered: 78 of its 682 windows were never drawn. Of
+these, 60 lie wholly inside a partition instance, whose own shapes are
 covered above, so only the top's shapes over the partitions (the M8 and
-M9 mesh and its vias) are unchecked there; 51 touch the slab, a channel,
-the clock strip or the die edge. The last draws added 26 windows each,
-so at this rate some twenty more draws, about seven hours at 4 jobs,
-would be needed, and the windows that hold little may take longer. This
+M9 mesh and its vias) are unchecked there; 18 touch the slab, a channel,
+the clock strip or the die edge. The last draws added about ten windows
+each, and the windows that hold little are drawn least, so some ten to
+twenty more draws (one to two hours at 14 jobs) would be needed. This
 stays open (README, DRC row).
