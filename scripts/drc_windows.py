@@ -69,6 +69,8 @@ def windows(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="sign-off output folders of drc runs")
+    parser.add_argument("--fewest", type=int, default=0, metavar="K",
+                        help="also list the K windows drawn the fewest times, with their counts")
     args = parser.parse_args()
 
     covered = {}
@@ -107,7 +109,14 @@ def main():
     print(f"{'run':24} {'drawn':>6} {'new':>5} {'covered':>8}  result")
     for name, ran, new, union, status, markers in rows_out:
         print(f"{name:24} {ran:6d} {new:5d} {union:8d}  {status}, {markers} markers")
-    missing = sorted(set((c, r) for c in range(grid[0]) for r in range(grid[1])) - set(covered))
+    everywhere = [(c, r) for c in range(grid[0]) for r in range(grid[1])]
+    missing = sorted(set(everywhere) - set(covered))
+    if args.fewest:
+        counts = sorted(everywhere, key=lambda w: (len(covered.get(w, [])), w))[:args.fewest]
+        print()
+        print(f"fewest draws in {len(rows_out)} runs (lower-left corner in um: runs that drew it):")
+        for c, r in counts:
+            print(f"  ({c * grid[2]:.1f}, {r * grid[3]:.1f}): {len(covered.get((c, r), []))}")
     print()
     if missing:
         spans = ", ".join(f"({c * grid[2]:.1f}, {r * grid[3]:.1f})" for c, r in missing[:24])

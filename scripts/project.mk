@@ -97,11 +97,15 @@ drc-seeds-tile: views
 	    --out $(BUILD)/signoff/drc-tile-s$$seed | tail -1 || exit 1; \
 	done
 
+DRC_FEWEST ?= 8
+
 drc-windows-part:
-	$(PYTHON) scripts/drc_windows.py $(BUILD)/signoff/lgt_part $(sort $(wildcard $(BUILD)/signoff/drc-part-s*))
+	$(PYTHON) scripts/drc_windows.py --fewest $(DRC_FEWEST) $(BUILD)/signoff/lgt_part \
+	  $$(ls -dv $(BUILD)/signoff/drc-part-s* 2>/dev/null)
 
 drc-windows-tile:
-	$(PYTHON) scripts/drc_windows.py $(BUILD)/signoff/lgt_tile $(sort $(wildcard $(BUILD)/signoff/drc-tile-s*))
+	$(PYTHON) scripts/drc_windows.py --fewest $(DRC_FEWEST) $(BUILD)/signoff/lgt_tile \
+	  $$(ls -dv $(BUILD)/signoff/drc-tile-s* 2>/dev/null)
 
 # Partition windows that only the tile's draws cover, through its instances
 drc-part-in-tile:
