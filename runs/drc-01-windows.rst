@@ -12,7 +12,7 @@ sample of them (36 of the partition's 70 and 137 of the tile's 682), and
 seeds, each with its own output folder (``make drc-seeds-part`` and
 ``drc-seeds-tile``), on the GDS of runs part-07 and tile-05
 (``lgt_part.gds`` 1a138bae, ``lgt_tile.gds`` ff8502b3): partition seeds
-1 to 25, and tile seeds 1 to 61, 63 and 65. Every run passed with no
+1 to 25, and tile seeds 1 to 67. Every run passed with no
 judged marker.
 
 The reports do not list the windows that a seed drew, but each run keeps
@@ -79,12 +79,12 @@ runs the deck on the partition's shapes there. ``make drc-part-in-tile``
 takes the tile's drawn windows back into the partition through every
 instance and finds all five covered, so every part of the partition's
 layout has been through the deck at least once (summary lines of its
-output, with all 64 tile runs):
+output, with all 68 tile runs):
 
 ::
 
   partition: 65 of 70 windows drawn by 26 runs
-  tile: 681 of 682 windows drawn by 64 runs
+  tile: 681 of 682 windows drawn by 68 runs
   partition window at (29.2, 19.4) um: covered by the tile's draws over the instances
   partition window at (29.2, 77.8) um: covered by the tile's draws over the instances
   partition window at (29.2, 87.5) um: covered by the tile's draws over the instances
@@ -96,9 +96,9 @@ output, with all 64 tile runs):
 2. Tile
 =======
 
-Seeds 1 to 61, 63 and 65 and the whole run tile-05. A draw took about
+Seeds 1 to 67 and the whole run tile-05. A draw took about
 7 minutes at 14 jobs alone, and about 10 minutes at 7 or 8 jobs with two
-draws side by side (seeds 14 to 65):
+draws side by side (seeds 14 to 67):
 
 ::
 
@@ -166,24 +166,28 @@ draws side by side (seeds 14 to 65):
   drc-tile-s59                137     0      681  pass, 0 markers
   drc-tile-s60                137     0      681  pass, 0 markers
   drc-tile-s61                137     0      681  pass, 0 markers
+  drc-tile-s62                137     0      681  pass, 0 markers
   drc-tile-s63                137     0      681  pass, 0 markers
+  drc-tile-s64                137     0      681  pass, 0 markers
   drc-tile-s65                137     0      681  pass, 0 markers
+  drc-tile-s66                137     0      681  pass, 0 markers
+  drc-tile-s67                137     0      681  pass, 0 markers
 
-  fewest draws in 64 runs (lower-left corner in um: runs that drew it):
+  fewest draws in 68 runs (lower-left corner in um: runs that drew it):
     (467.9, 74.8): 0
     (19.9, 28.1): 2
-    (49.8, 18.7): 2
     (139.4, 0.0): 2
     (378.3, 18.7): 2
-    (457.9, 65.5): 2
     (477.8, 28.1): 2
     (527.6, 84.2): 2
-    (597.3, 65.5): 2
-    (10.0, 28.1): 3
+    (49.8, 18.7): 3
+    (59.7, 9.4): 3
+    (79.6, 28.1): 3
+    (189.1, 28.1): 3
 
   NOT COVERED: 1 of 682 windows, lower-left corners in um: (467.9, 74.8)
 
-681 of the tile's 682 windows were drawn at least once, in 64 runs, none
+681 of the tile's 682 windows were drawn at least once, in 68 runs, none
 with a judged marker. The one window never drawn, (467.9, 74.8) to
 (477.8, 84.2) um, lies across the channel between partitions
 ``u_part_e1`` and ``u_part_e2`` (x 472.4 to 475.6 um) and the edges of
@@ -194,10 +198,10 @@ the repository), are the supply mesh alone: 1 shape on M6, 21 V6, 5 M7,
 175 V7, 5 M8, 504 V8, 4 M9 and 2 M9 pin shapes, and the die boundary; no
 cell and no signal wire of the top. The same mesh crosses the channel in
 the windows below and above it, drawn 12 and 8 times, and in the
-neighbouring windows of the same row, drawn 7 times each.
+neighbouring windows of the same row, drawn 7 and 8 times.
 
-The rarest windows were drawn 2 times in 64 runs, about 3% a run. At that
+The rarest windows were drawn 2 times in 68 runs, about 3% a run. At that
 rate a further draw would reach the last window with even odds after
-about 22 draws and with 95% after about 95 (1 - 0.969^k), that is 2 to 8
+about 23 draws and with 95% after about 100 (1 - 0.971^k), that is 2 to 8
 hours with two draws side by side, and it may be rarer still. This stays
 open (README, DRC row).
