@@ -12,7 +12,7 @@ sample of them (36 of the partition's 70 and 137 of the tile's 682), and
 seeds, each with its own output folder (``make drc-seeds-part`` and
 ``drc-seeds-tile``), on the GDS of runs part-07 and tile-05
 (``lgt_part.gds`` 1a138bae, ``lgt_tile.gds`` ff8502b3): partition seeds
-1 to 25, and tile seeds 1 to 67. Every run passed with no
+1 to 25, and tile seeds 1 to 73. Every run passed with no
 judged marker.
 
 The reports do not list the windows that a seed drew, but each run keeps
@@ -79,12 +79,12 @@ runs the deck on the partition's shapes there. ``make drc-part-in-tile``
 takes the tile's drawn windows back into the partition through every
 instance and finds all five covered, so every part of the partition's
 layout has been through the deck at least once (summary lines of its
-output, with all 68 tile runs):
+output, with all 74 tile runs):
 
 ::
 
   partition: 65 of 70 windows drawn by 26 runs
-  tile: 681 of 682 windows drawn by 68 runs
+  tile: 682 of 682 windows drawn by 74 runs
   partition window at (29.2, 19.4) um: covered by the tile's draws over the instances
   partition window at (29.2, 77.8) um: covered by the tile's draws over the instances
   partition window at (29.2, 87.5) um: covered by the tile's draws over the instances
@@ -96,9 +96,9 @@ output, with all 68 tile runs):
 2. Tile
 =======
 
-Seeds 1 to 67 and the whole run tile-05. A draw took about
-7 minutes at 14 jobs alone, and about 10 minutes at 7 or 8 jobs with two
-draws side by side (seeds 14 to 67):
+Seeds 1 to 73 and the whole run tile-05. A draw took about
+7 minutes at 14 jobs alone, and 8 to 10 minutes at 7 or 8 jobs with two
+draws side by side (seeds 14 to 73):
 
 ::
 
@@ -172,36 +172,41 @@ draws side by side (seeds 14 to 67):
   drc-tile-s65                137     0      681  pass, 0 markers
   drc-tile-s66                137     0      681  pass, 0 markers
   drc-tile-s67                137     0      681  pass, 0 markers
+  drc-tile-s68                137     0      681  pass, 0 markers
+  drc-tile-s69                137     0      681  pass, 0 markers
+  drc-tile-s70                137     1      682  pass, 0 markers
+  drc-tile-s71                137     0      682  pass, 0 markers
+  drc-tile-s72                137     0      682  pass, 0 markers
+  drc-tile-s73                137     0      682  pass, 0 markers
 
-  fewest draws in 68 runs (lower-left corner in um: runs that drew it):
-    (467.9, 74.8): 0
-    (19.9, 28.1): 2
-    (139.4, 0.0): 2
+  fewest draws in 74 runs (lower-left corner in um: runs that drew it):
+    (467.9, 74.8): 1
     (378.3, 18.7): 2
     (477.8, 28.1): 2
     (527.6, 84.2): 2
+    (19.9, 28.1): 3
     (49.8, 18.7): 3
     (59.7, 9.4): 3
     (79.6, 28.1): 3
-    (189.1, 28.1): 3
+    (139.4, 0.0): 3
+    (238.9, 84.2): 3
 
-  NOT COVERED: 1 of 682 windows, lower-left corners in um: (467.9, 74.8)
+  COVERED: all 682 windows drawn at least once
 
-681 of the tile's 682 windows were drawn at least once, in 68 runs, none
-with a judged marker. The one window never drawn, (467.9, 74.8) to
-(477.8, 84.2) um, lies across the channel between partitions
+Every one of the tile's 682 windows was drawn at least once, in 74 runs,
+none with a judged marker. The last window left after seed 67, (467.9,
+74.8) to (477.8, 84.2) um, lies across the channel between partitions
 ``u_part_e1`` and ``u_part_e2`` (x 472.4 to 475.6 um) and the edges of
-both instances. The partition's shapes in it are covered by section 1.
-The top's own shapes there, counted once in the tile's GDS outside the
-partition cells by a KLayout query typed for this record (not kept in
-the repository), are the supply mesh alone: 1 shape on M6, 21 V6, 5 M7,
-175 V7, 5 M8, 504 V8, 4 M9 and 2 M9 pin shapes, and the die boundary; no
-cell and no signal wire of the top. The same mesh crosses the channel in
-the windows below and above it, drawn 12 and 8 times, and in the
-neighbouring windows of the same row, drawn 7 and 8 times.
+both instances; seed 70 drew it and passed. Its top-level shapes,
+counted once in the tile's GDS outside the partition cells by a KLayout
+query typed for this record (not kept in the repository), are the supply
+mesh alone: 1 shape on M6, 21 V6, 5 M7, 175 V7, 5 M8, 504 V8, 4 M9 and 2
+M9 pin shapes, and the die boundary. Seeds 71 to 73 had started before
+seed 70 ended and were left to finish.
 
-The rarest windows were drawn 2 times in 68 runs, about 3% a run. At that
-rate a further draw would reach the last window with even odds after
-about 23 draws and with 95% after about 100 (1 - 0.971^k), that is 2 to 8
-hours with two draws side by side, and it may be rarer still. This stays
-open (README, DRC row).
+The draw is weighted: the windows that hold little were drawn by 1 to 3
+of the 74 runs, while some windows were drawn by every run; a window was
+drawn 14.9 times on average (counted with the functions of
+``scripts/drc_windows.py`` over the same 74 folders). Every window of both
+dies has now been through the deck, on the GDS of runs part-07 and
+tile-05.

@@ -75,7 +75,7 @@ Closed and open:
 | Scan | 40 chains flushed end to end at gate level; all 64 SRAMs' enables stay low in shift |
 | Surviving mutants | T107 open: the ROWS carry into bit 25 is caught by a bench deposit on the RTL, which the flattened mutant build of the sign-off command cannot hold; P93 proven to change no SRAM write (`make formal-p93`); Verification Report, section 6 |
 | Bus plan conformance | closed by the floorplan check at both levels, and on the routed top: straight channel wires, clock trunk and drops in the strip on M6 and M7 with buffers at most 60 um apart; scan nets in the strip not checked by a script |
-| DRC | partition closed, tile open by one window: the sign-off deck checks sampled windows. With 25 further seeds every part of the partition was drawn (65 of 70 windows directly, the other five inside the tile's draws over its instances); 67 further seeds drew 681 of the tile's 682 windows. The one never drawn lies across the channel between `u_part_e1` and `u_part_e2`, 75 to 84 um up, and holds only the top's supply mesh (M6 to M9 and their vias) besides partition shapes covered by the partition's draws; the windows around it were drawn 7 to 12 times each. No judged marker in any draw (run drc-01). Markers of the rules that stock blocks also break are not judged |
+| DRC | closed at both levels: the sign-off deck checks sampled windows, so further seeds were drawn until every window had been through it. With 25 further seeds every part of the partition was drawn (65 of 70 windows directly, the other five inside the tile's draws over its instances); 73 further seeds drew all 682 of the tile's windows (the last, across the channel between `u_part_e1` and `u_part_e2`, by seed 70). No judged marker in any draw (run drc-01, on the GDS of runs part-07 and tile-05). Markers of the rules that stock blocks also break are not judged |
 | Supply drop at the chip's bumps | open for the chip: judged only at the assumed bump plan of the Integration Notes, section 5 |
 | Hand-off set | closed: `make handoff` collects both levels' views, numeric constraints, documents and figures; `make handoff-check` reads them back within 2 ps of sign-off (functional mode) |
 
