@@ -33,9 +33,9 @@ table, the verification report and the integration notes for the chip
 Version 1.0 ([release note](doc/release-1.0.rst)): the release run of
 commit `8523e99` (run release-1.0), from a clean clone with an empty build
 folder, gave SIGNOFF PASS at both levels with `--release`, after
-`make signoff` passed all its steps. A clean clone of commit `6084cbc`
-passed `make ci` (34 steps, 24 minutes on 15 cores, empty HOME), the
-test command named below.
+`make signoff` passed all its steps. A clean clone of commit `0b1e038`
+passed `make ci` (34 steps, 15 minutes on 15 cores with nothing else
+running, empty HOME), the test command named below.
 
 Both levels are signed off: the `signoff` command gives SIGNOFF PASS for
 `lgt_part` (28 checks) and `lgt_tile` (29 checks) on the layouts that
