@@ -113,7 +113,8 @@ activations a of chunk k, it is
 where w(g, i) is weight i of code g, and all weights of an illegal code are
 zero. S(t) lies between -32,768 and 32,768 and is saturated to the signed
 16-bit range, so only +32,768 changes (to 32,767). ``ps_last`` equals
-``wc_last`` of the row.
+``wc_last`` of the row. A row in which any token saturated is reported by
+ERROR.SATURATED (section 6.2); the partial sums carry no mark of it.
 
 4. Handshakes
 =============
@@ -231,9 +232,9 @@ The slave follows AHB-Lite with the rules below.
   response. ``hreadyout`` and ``hresp`` come from registers only. After
   power-up they are unknown until the first ``hclk`` edge that samples
   ``hresetn`` low, and a testbench judges them only from then on.
-* ``hsize``, ``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:1]`` are
-  ignored. Every access is a whole-word access, and a write uses only bit
-  0 of ``hwdata``, which is the only writable bit of CTRL and ERROR.
+* ``hsize``, ``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:2]`` are
+  ignored. Every access is a whole-word access. A write to CTRL uses only
+  bit 0 of ``hwdata``, and a write to ERROR only bits 0 and 1.
 * A write to a read-only register is ignored with an OKAY response.
 * Bits that no field uses read as zero.
 * ``hrdata`` shows the register selected by the address of the last
@@ -254,13 +255,17 @@ Offset  Name     Access  Reset       Contents
 0x000   CTRL     RW      0           [0] ENABLE
 0x004   STATUS   RO      see below   [0] ENABLE_SEEN, [1] CORE_RESET, [2] IDLE,
                                      [3] SNAPSHOT_VALID
-0x008   ERROR    W1C     0           [0] ILLEGAL_CODE
+0x008   ERROR    W1C     0           [0] ILLEGAL_CODE, [1] SATURATED
 0x00C   ROWS     RO      0           rows accepted since core reset
 0x010   SETS     RO      0           rows with ``wc_last`` accepted since core reset
 0x014   CHUNKS   RO      0           chunks fully received since core reset
 0x018   ILLEGAL  RO      0           illegal codes accepted since core reset
 0x01C   ID       RO      0x4C475401  constant
 ======  =======  ======  ==========  =================================================
+
+ERROR.SATURATED was added in release 1.1 as a change to the routed
+release 1.0 tile. In release 1.0, bit 1 of ERROR reads zero and a write to
+it has no effect.
 
 The fields are specified below.
 
@@ -279,6 +284,12 @@ ILLEGAL_CODE        Set when a snapshot reports that an illegal code was accepte
                     since the previous snapshot. Writing 1 clears it, writing 0
                     has no effect. A set in the same cycle as the clearing write
                     wins.
+SATURATED           Set when a snapshot reports that, since the previous
+                    snapshot, a row with at least one saturated token was
+                    written into the output queue. Writing 1 to bit 1 clears
+                    it, writing 0 has no effect. A set in the same cycle as the
+                    clearing write wins. The two bits of ERROR are set and
+                    cleared independently.
 ROWS to ILLEGAL     Values of the latest completed snapshot (section 7). Reset
                     value 0 until the first snapshot after ``hresetn``.
 ==================  ==================================================================
@@ -301,25 +312,34 @@ ILLEGAL  two edges after the edge that accepts a row, by the number
          of illegal codes in the row (0 to 64)
 =======  ===========================================================
 
+A row is written into the output queue at edge E7 of its pipeline
+(section 5.2), with its saturated value. The core notes a saturated row at
+that edge, so a row is counted by ROWS several edges before its
+saturation is noted. Only a row that is written counts. The sums that an
+empty pipeline slot leaves in the E6 registers are never noted, even if
+they would saturate.
+
 7. Counter snapshots
 ====================
 
-The four counters and the illegal-code flag live in the ``clk`` domain and
-are read through snapshots. The fabric side runs a four-phase request and
+The four counters and the two error flags (illegal code and saturated
+row) live in the ``clk`` domain and are read through snapshots. The fabric side runs a four-phase request and
 acknowledge handshake continuously, and each side sees the other's level
 through a two-flop synchronizer.
 
-* The core side captures all four counters and the flag at a ``clk`` edge
-  at which it sees the request high and its own acknowledge is low. No
-  capture is made while either domain's reset is seen by the core. The
+* The core side captures all four counters and both flags at a ``clk``
+  edge at which it sees the request high and its own acknowledge is low.
+  No capture is made while either domain's reset is seen by the core. The
   acknowledge rises at the capturing edge.
-* The flag is cleared in the core at every capture, so each illegal code
-  is reported by one snapshot, unless a core reset comes first. An illegal
-  code counted at the capturing edge goes to the next snapshot, in the
-  flag and in ILLEGAL.
-* The fabric side copies the counters, and sets ERROR.ILLEGAL_CODE when
-  the flag is set and STATUS.SNAPSHOT_VALID, at the ``hclk`` edge at which
-  its request and the synchronized acknowledge are both high. Its request
+* Each flag is cleared in the core at every capture, so each illegal code
+  and each saturated row is reported by one snapshot, unless a core reset
+  comes first. An illegal code counted at the capturing edge goes to the
+  next snapshot, in the flag and in ILLEGAL. A saturated row written into
+  the queue at the capturing edge goes to the next snapshot too.
+* The fabric side copies the counters, sets ERROR.ILLEGAL_CODE when the
+  illegal-code flag is set, sets ERROR.SATURATED when the saturation flag
+  is set, and sets STATUS.SNAPSHOT_VALID, at the ``hclk`` edge at which its
+  request and the synchronized acknowledge are both high. Its request
   falls at that edge.
 * A core reset clears the core side, and ``hresetn`` clears the fabric
   side. Each side also drops its half of the handshake when it sees the
@@ -327,8 +347,9 @@ through a two-flop synchronizer.
 
 While both domains run, a read of ROWS, SETS, CHUNKS or ILLEGAL returns a
 value that the core held at most 40 ``hclk`` cycles before the read's data
-phase, and an illegal code sets ILLEGAL_CODE at most 40 ``hclk`` cycles
-after it was accepted. A read returns the complete old or the complete new
+phase. An illegal code sets ILLEGAL_CODE at most 40 ``hclk`` cycles after
+it was accepted, and a saturated row sets SATURATED at most 40 ``hclk``
+cycles after it was written into the queue. A read returns the complete old or the complete new
 value of one register. Reads of two registers can come from different
 snapshots, so software that compares counters must allow for one snapshot
 of difference.
@@ -344,7 +365,8 @@ apply at once.
 Reset          Minimum length               Effect
 =============  ===========================  ==================================================
 ``rst_n``      16 ``clk`` and 8 ``hclk``    Both slots empty, rows in flight and queued rows
-               cycles                       discarded, credits free, core counters cleared.
+               cycles                       discarded, credits free, core counters and both
+                                            core flags cleared.
                                             ``wc_ready``, ``act_ready`` and ``ps_valid`` low.
                                             The register file keeps its values and answers
                                             AHB transfers, and STATUS.CORE_RESET is 1.
@@ -378,7 +400,11 @@ The timing of each reset at the ports is as follows.
 * A transfer whose address phase is at the first edge that samples
   ``hresetn`` high is accepted normally.
 * After ``hresetn`` the counter registers read zero until the first
-  snapshot completes, and SNAPSHOT_VALID then reads 1.
+  snapshot completes, and SNAPSHOT_VALID then reads 1. ERROR reads zero
+  from the first ``hclk`` edge that samples ``hresetn`` low.
+* A core reset alone leaves ERROR as it is. A flag that the core had
+  noted but not yet captured is lost, and a capture already made is still
+  reported.
 
 After a core reset both upstream streams must restart from the oldest set
 whose ``ps_last`` was not accepted, the weight source with the first row of
@@ -423,6 +449,20 @@ memory or handshake is given below, or the order is stated to be free.
      - An illegal code accepted less than one snapshot round before a core
        reset may never set ILLEGAL_CODE, because the reset clears the flag
        in the core. The ILLEGAL counter restarts from zero.
+   * - AHB write of 1 to SATURATED in the same cycle as a new saturation
+       report
+     - The report wins, and the bit is set after that edge. ILLEGAL_CODE
+       follows its own rule at the same edge.
+   * - Write to clear SATURATED against a later report
+     - A saturated row written into the queue before the clearing write
+       but reported by a later snapshot sets the bit again after the write.
+   * - Core reset against a saturated row not yet reported
+     - A saturated row written less than one snapshot round before a core
+       reset may never set SATURATED, because the reset clears the flag in
+       the core. A row that the reset discards before E7 is never noted.
+   * - Saturated sums in an empty pipeline slot
+     - Never noted. The E6 registers keep the sums of the last row that
+       passed, and only a queue write takes the saturation into the flag.
    * - Snapshot copy and a register read in the same cycle
      - The order is free. The read returns the complete old or the
        complete new value.
