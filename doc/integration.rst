@@ -67,15 +67,25 @@ models the partitions by their own views of the same corner.
 each level, mode and corner (Liberty, LEF, netlist, parasitics and the
 constraints of the set, nothing else) and compares the worst setup and
 hold slacks, between registers and at the outputs, with the sign-off
-reports, within 2 ps in the functional mode and 10 ps in shift.
+reports, within 2 ps in both modes. It also counts the register clock
+pins that no rising clock edge reaches, which must be none.
 ``make handoff-check-fault`` moves every read-back slack by 15 ps and must
-see the comparison fail.
+see every slack of both levels and both modes reported as differing.
 
-Note that in the open timer (OpenSTA) that reads the set back, a clock
-gate whose test pin is held at 1 passes no clock. With the ``shift``
-files the registers behind the clock gates are therefore untimed in that
-timer, and its worst shift-mode hold reads up to 9.6 ps better than
-sign-off's. The sign-off command times them.
+The ``shift`` files hold ``scan_en`` at 1 on each load of its buffer
+tree instead of on its port, and disable the setup and hold checks of
+the clock gates' test pins (SE) by name, which the constant would also
+disable. The open timer (OpenSTA 3.1.0, in ``sta`` and OpenROAD) needs
+this form. With SE held at 1 it disables the one unconditional CLK to
+GCLK arc of the kit's clock gate, the only arc with a rising edge,
+because the condition of a falling-only arc (ENA + !ENA SE) is then
+true. With the port held, as in the committed constraints, 2,828 of the
+partition's 3,115 flops and 3,447 of the tile's 3,824 have no clock in
+that timer. The sign-off command times them. With the set's form every
+flop is timed, and ``check_setup -unconstrained_endpoints`` reports no
+endpoint (run handoff-02). ``make handoff-timer-case`` times one clock
+gate of the kit driving one scan flop with both forms, and fails while
+the open timer leaves the flop untimed with the port held.
 
 3. Pins
 =======
@@ -388,8 +398,9 @@ layout and the DEF has no SCANCHAINS section.
 partition. The chip holds it low in functional use, and the functional
 constraints set it to 0. The tester holds it high for the whole shift,
 which also opens every clock gate through its test pin, and the shift
-constraints set it to 1. Its change between the two modes is not timed
-by either set of constraints. While ``scan_en`` is high the read and write
+constraints set it to 1 (the hand-off files on its loads, section 2).
+Its change between the two modes is not timed by either set of
+constraints. While ``scan_en`` is high the read and write
 enables of all 64 SRAMs are low, which the shift simulation checks at
 every edge. The shift simulation leaves every input other than the
 clocks, ``scan_en`` and ``scan_in`` unknown, the resets included, so
@@ -416,8 +427,7 @@ the hand-off set marks the first three as E1 to E3.
 * Port references. They are measured by the open timer on the flow's
   extraction, which differs a little from the sign-off command's own,
   while the set carries sign-off's extraction. ``make handoff-check``
-  holds the resulting difference in slack within 2 ps in the functional
-  mode.
+  holds the resulting difference in slack within 2 ps in both modes.
 * Timing of the tile at sign-off. The partitions are timed by their
   timing views, not flat. Flat timing of both levels by the project's own
   script read setup +5.3 ps and hold +7.9 ps between registers and

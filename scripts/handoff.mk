@@ -2,7 +2,7 @@
 # handoff.mk    Hand-off set for chip integration
 # ----------------------------------------------------------------------
 
-.PHONY: handoff handoff-views handoff-sdc handoff-check handoff-check-fault
+.PHONY: handoff handoff-views handoff-sdc handoff-check handoff-check-fault handoff-timer-case
 
 TIMER          := sta
 READBACK       := openroad
@@ -44,7 +44,7 @@ $(HANDOFF_SDC)/done: $(HANDOFF_SDC)/stamp
 	    $(TIMER) -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC)/$$0_$$1_$$2.log 2>&1 \
 	    || { tail -5 $(HANDOFF_SDC)/$$0_$$1_$$2.log; exit 255; }' \
 	|| { echo "handoff-sdc: a constraint file was not written"; exit 1; }; \
-	grep -h "port budgets" $(HANDOFF_SDC)/*.log; \
+	grep -h -e "port budgets" -e "scan_en held" $(HANDOFF_SDC)/*.log; \
 	echo "handoff-sdc $$(( $$(date +%s) - start )) s"
 	@touch $@
 
@@ -88,12 +88,8 @@ handoff: handoff-views
 
 # A fresh timer session for each level, mode and corner reads the set
 # (Liberty, LEF, netlist, parasitics, constraints) and must agree with
-# the sign-off reports within HANDOFF_TOLERANCE_PS. In shift the open
-# timer passes no clock through a clock gate whose test pin is held high,
-# so registers behind the gates drop out of that mode; HANDOFF_SHIFT_PS
-# bounds the difference there.
+# the sign-off reports within HANDOFF_TOLERANCE_PS in both modes.
 HANDOFF_TOLERANCE_PS ?= 2
-HANDOFF_SHIFT_PS     ?= 10
 HANDOFF_CHECK        := $(BUILD)/handoff-check
 
 handoff-check:
@@ -106,18 +102,46 @@ handoff-check:
 	    || { tail -5 $(HANDOFF_CHECK)/$$0_$$1_$$2.log; exit 255; }' \
 	|| { echo "$@: a read-back session failed"; exit 1; }
 	@python3 scripts/handoff_compare.py $(HANDOFF_CHECK) --part $(SIGNOFF_REPORT_PART) \
-	  --tile $(SIGNOFF_REPORT_TILE) --tolerance $(HANDOFF_TOLERANCE_PS) \
-	  --shift-tolerance $(HANDOFF_SHIFT_PS) > $(HANDOFF_CHECK)/summary.txt; \
+	  --tile $(SIGNOFF_REPORT_TILE) --tolerance $(HANDOFF_TOLERANCE_PS) > $(HANDOFF_CHECK)/summary.txt; \
 	  status=$$?; cat $(HANDOFF_CHECK)/summary.txt; exit $$status
 
 # The comparison must fail where the read-back differs from sign-off:
-# here every slack of the read-back is moved by 15 ps.
+# here every slack of the read-back is moved by 15 ps, and every slack of
+# both levels and both modes must be reported as differing.
 handoff-check-fault:
 	@test -f $(HANDOFF_CHECK)/summary.txt || { echo "$@: run handoff-check first"; exit 1; }
 	@if python3 scripts/handoff_compare.py $(HANDOFF_CHECK) --part $(SIGNOFF_REPORT_PART) \
-	    --tile $(SIGNOFF_REPORT_TILE) --tolerance $(HANDOFF_TOLERANCE_PS) \
-	    --shift-tolerance $(HANDOFF_SHIFT_PS) --shift-ps 15 \
+	    --tile $(SIGNOFF_REPORT_TILE) --tolerance $(HANDOFF_TOLERANCE_PS) --shift-ps 15 \
 	    > $(HANDOFF_CHECK)/fault.txt; then \
 	  cat $(HANDOFF_CHECK)/fault.txt; echo "$@: the comparison passed a shifted read-back"; exit 1; fi
-	@grep -m 3 "DIFFERS" $(HANDOFF_CHECK)/fault.txt
+	@if grep " agrees$$" $(HANDOFF_CHECK)/fault.txt; then \
+	  echo "$@: the slacks above passed a 15 ps shift"; exit 1; fi
+	@for level in lgt_part lgt_tile; do for mode in func shift; do \
+	  count=$$(grep -c "^$$level *[a-z_]*/$$mode/.* DIFFERS$$" $(HANDOFF_CHECK)/fault.txt); \
+	  echo "$$level $$mode: $$count slacks differ"; \
+	  test $$count -gt 0 || { echo "$@: no $$level $$mode slack was compared"; exit 1; }; \
+	done; done
 	@echo "$@: the comparison failed as expected"
+
+# ----------------------------------------------------------------------
+# Clock gate case of the open timer
+# ----------------------------------------------------------------------
+
+# One clock gate of the kit drives one scan flop, with scan_en held at
+# its port as the committed shift constraints hold it, and at the flop's
+# SE pin alone as the hand-off shift constraints hold it. The open timer
+# leaves the flop untimed in the first, so this target fails while that
+# fault is in the timer.
+TIMER_CASE_DIR := tests/cases/timer
+TIMER_CASE_OUT := $(BUILD)/timer-case
+
+handoff-timer-case:
+	@rm -rf $(TIMER_CASE_OUT); mkdir -p $(TIMER_CASE_OUT)
+	@status=0; for sdc in icg_shift_pins.sdc icg_shift_port.sdc; do \
+	  CASE_DIR=$(TIMER_CASE_DIR) CASE_SDC=$$sdc $(TIMER) -no_init -exit scripts/timer_case.tcl \
+	    > $(TIMER_CASE_OUT)/$${sdc%.sdc}.log 2>&1 || status=1; \
+	  grep "^timer case" $(TIMER_CASE_OUT)/$${sdc%.sdc}.log \
+	    || { echo "$@: $$sdc gave no result"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "$@: a gated flop is not timed"; exit 1; fi
+	@echo "$@: the gated flop is timed in both"

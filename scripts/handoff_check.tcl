@@ -77,8 +77,24 @@ foreach delay {max min} {
   }
 }
 
+# ----------------------------------------------------------------------
+# Registers without a clock
+# ----------------------------------------------------------------------
+
+# A register clock pin that no rising clock edge reaches is untimed, as
+# behind a clock gate that the timer takes as closed.
+set untimed {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend untimed [get_full_name $pin]
+  }
+}
+
 set file [open $::env(OUT_DIR)/${level}_${mode}_$corner.tsv w]
 dict for {class found} $worst {
   puts $file [join [concat $level $mode $corner $class $found] \t]
 }
+puts $file [join [list $level $mode $corner untimed_registers [llength $untimed] \
+  [expr {[llength $untimed] ? [lindex $untimed 0] : "-"}] -] \t]
 close $file

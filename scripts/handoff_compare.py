@@ -30,8 +30,6 @@ def main():
     parser.add_argument("--part", required=True)
     parser.add_argument("--tile", required=True)
     parser.add_argument("--tolerance", type=float, default=2.0)
-    parser.add_argument("--shift-tolerance", type=float, default=None,
-                        help="tolerance in the shift mode, where the timer drops gated registers")
     parser.add_argument("--shift-ps", type=float, default=0.0)
     args = parser.parse_args()
 
@@ -45,6 +43,7 @@ def main():
         print(f"{level}: sign-off report {path} ({name}, {verdict})")
 
     rows = []
+    counts = []
     failed = []
     files = sorted(glob.glob(os.path.join(args.folder, "*.tsv")))
     if not files:
@@ -52,6 +51,7 @@ def main():
         return 1
     for path in files:
         found = {}
+        untimed = None
         with open(path) as handle:
             for line in handle:
                 fields = line.rstrip("\n").split("\t")
@@ -59,8 +59,17 @@ def main():
                     failed.append(f"{os.path.basename(path)}: line not understood: {line.strip()}")
                     continue
                 level, mode, corner, check, slack = fields[:5]
-                found[(level, mode, corner, check)] = float(slack) + args.shift_ps
+                if check == "untimed_registers":
+                    untimed = int(slack)
+                else:
+                    found[(level, mode, corner, check)] = float(slack) + args.shift_ps
         level, mode, corner = os.path.basename(path)[:-4].rsplit("_", 2)
+        if untimed is None:
+            failed.append(f"{level} {mode}/{CORNERS[corner]}: no count of registers without a clock")
+        else:
+            counts.append((level, mode, CORNERS[corner], untimed))
+            if untimed:
+                failed.append(f"{level} {mode}/{CORNERS[corner]}: {untimed} registers without a clock")
         for check in CLASSES:
             key = f"{check}/{mode}/{CORNERS[corner]}"
             signed = reports[level].get(key)
@@ -69,10 +78,7 @@ def main():
                 failed.append(f"{level} {key}: missing in the {'sign-off report' if signed is None else 'read-back'}")
                 continue
             difference = read - signed
-            tolerance = args.tolerance
-            if mode == "shift" and args.shift_tolerance is not None:
-                tolerance = args.shift_tolerance
-            state = "agrees" if abs(difference) <= tolerance else "DIFFERS"
+            state = "agrees" if abs(difference) <= args.tolerance else "DIFFERS"
             if state != "agrees":
                 failed.append(f"{level} {key}: {difference:+.1f} ps")
             rows.append((level, key, signed, read, difference, state))
@@ -82,8 +88,9 @@ def main():
     for level, key, signed, read, difference, state in rows:
         print(f"{level:9} {key:24} {signed:9.1f} {read:10.1f} {difference:+7.1f}  {state}")
     print()
-    shift = "" if args.shift_tolerance is None else f", {args.shift_tolerance:g} ps in shift"
-    print(f"slacks in ps; tolerance {args.tolerance:g} ps{shift}")
+    print("registers without a clock: " + ", ".join(f"{level} {mode}/{corner} {count}"
+                                                    for level, mode, corner, count in counts))
+    print(f"slacks in ps; tolerance {args.tolerance:g} ps in both modes")
     if failed:
         print("FAIL: " + "; ".join(failed))
         return 1

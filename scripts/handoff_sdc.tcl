@@ -36,9 +36,10 @@ file mkdir $out
 
 # The parasitics are read before the constraints, so that the reference
 # is picked on the extracted tree, and again after them for the port loads.
-# The reference is taken in the functional mode for both modes: the tree
-# is the same, and with scan_en high the timer passes no clock through the
-# clock gates, which would leave their registers out of the mean.
+# The reference is taken in the functional mode for both modes. The tree
+# is the same, and with scan_en held at its port the open timer passes no
+# clock through the clock gates, which would leave their registers out of
+# the mean.
 foreach file [kit_libs $corner] {
   read_liberty $file
 }
@@ -82,12 +83,76 @@ if {![dict size $references]} {
 }
 
 # ----------------------------------------------------------------------
+# Loads of scan_en
+# ----------------------------------------------------------------------
+
+# Shift files hold scan_en at its loads, not at its port, and leave the
+# clock gates' SE pins free. With SE at 1 the open timer (OpenSTA 3.1.0)
+# disables the gate's unconditional CLK to GCLK arc, the only one with a
+# rising edge, because the condition of the kit's falling-only arc then
+# holds. Every register behind a gate would be untimed. Each load takes
+# the value that scan_en at 1 gives it through buffers and inverters, and
+# the gates' SE checks, which that constant would disable, are disabled
+# by name.
+set scan_net [get_nets -quiet scan_en]
+if {$scan_net eq ""} {
+  error "handoff sdc: $level has no net scan_en"
+}
+set scan_held {0 {} 1 {}}
+set scan_gates {}
+set nets [list [list $scan_net 1]]
+while {[llength $nets]} {
+  set nets [lassign $nets item]
+  lassign $item net value
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set lib_cell [get_lib_cells -of_objects $cell]
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      lappend nets [list [get_nets -of_objects $output] [expr {$value ^ [get_property $lib_cell is_inverter]}]]
+    } elseif {[string match ICG* [get_name $lib_cell]] && [get_property $pin name] eq "SE"} {
+      lappend scan_gates [get_full_name $cell]
+    } else {
+      dict lappend scan_held $value [get_full_name $pin]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
 # Rewritten constraints
 # ----------------------------------------------------------------------
 
 set generated {}
 set budgets 0
+set scan_loads 0
 foreach line [split $text \n] {
+  if {$mode eq "shift" && [regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+scan_en\]\s*$} $line]} {
+    lappend generated \
+      "# Generated: scan_en held at each of its loads but the SE pins of the" \
+      "# clock gates, so that the open timer passes the clock through them."
+    foreach value {1 0} {
+      set pins [lsort -dictionary [dict get $scan_held $value]]
+      if {[llength $pins]} {
+        lappend generated "set_case_analysis $value \[get_pins \{"
+        foreach pin $pins {
+          lappend generated "  $pin"
+        }
+        lappend generated "\}\]"
+        incr scan_loads [llength $pins]
+      }
+    }
+    if {[llength $scan_gates]} {
+      lappend generated "" \
+        "# Generated: scan_en is static in shift, and a constant on the gates'" \
+        "# SE pins would disable these checks." \
+        "set_disable_timing -from CLK -to SE \[get_cells \{"
+      foreach cell [lsort -dictionary $scan_gates] {
+        lappend generated "  $cell"
+      }
+      lappend generated "\}\]"
+    }
+    continue
+  }
   if {[regexp {^\s*source\s+\S*sdc\.tcl} $line]} {
     continue
   }
@@ -111,6 +176,10 @@ foreach line [split $text \n] {
   lappend generated $line
 }
 
+if {$mode eq "shift" && !$scan_loads} {
+  error "handoff sdc: $sdc does not hold scan_en at 1 on its port"
+}
+
 # Banner of the generated file
 set name ${level}_${mode}_$corner.sdc
 set banner [list \
@@ -125,9 +194,18 @@ set banner [list \
   "# the -max input delays and taken from the -max output delays, the early" \
   "# arrival likewise for -min. Read it with the $corner corner's views only." \
   ""]
+if {$mode eq "shift"} {
+  set banner [linsert $banner end-1 \
+    "# scan_en is held at 1 on each of its loads, not on its port, and the" \
+    "# clock gates' SE checks are disabled by name, so that the open timer" \
+    "# passes the clock through the gates (Integration Notes, section 2)."]
+}
 set body [lrange $generated [lsearch -regexp $generated {^\s*$}] end]
 set file [open $out/$name w]
 puts $file [join [concat $banner $body] \n]
 close $file
+if {$mode eq "shift"} {
+  puts [format "%s: scan_en held at %d loads, SE checks of %d clock gates disabled" $name $scan_loads [llength $scan_gates]]
+}
 puts [format "%s: %d port budgets, references %s" $name $budgets \
   [join [lmap {name value} $references {format "%s %.2f/%.2f ps" [lindex $value 0] {*}[lrange $value 1 2]}] ", "]]
