@@ -138,3 +138,68 @@ recorded in runs/. The findings are listed below.
        section 6.3).
      - resets run, a core reset a fraction of a cycle before an edge with
        rows queued and ``ps_ready`` high
+
+2. Release 1.1: ERROR.SATURATED
+===============================
+
+The change that adds ERROR.SATURATED (Interface Specification, sections
+6.2 and 7) was reviewed before the ECO from the requirements, the plan,
+the changed sections and the RTL patch. The cases worked through were a
+saturated row at, one edge before and one edge after the capturing edge,
+a clearing write in the same cycle as a set (bit 1, bit 0, both and
+neither), each reset alone in every phase of a snapshot round and both
+together, a saturated sum left in the E6 registers of an empty pipeline
+slot, a row discarded by a core reset before E7, and the bound from the
+queue write to the bit being set (at most 18 ``hclk`` cycles with every
+synchronizer resolving late, against the specified 40). The RTL followed
+the rules of ILLEGAL_CODE in each of them. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The patch came with no test of the new bit. The bench run named in
+       the ECO's design file did not exist, and no existing run read
+       ERROR bit 1 or produced a saturated row with ERROR read.
+     - serious
+     - A run of its own for the bit, written from the specification, as
+       a patch of the bench (Verification Report, section 8).
+     - saturated run, on the patched RTL and both ECO netlists
+   * - E2
+     - A saturated row written at C-1, with the capture C on an ``hclk``
+       edge and ``rst_n`` asserted at C. The acknowledge was high for one
+       ``clk`` cycle between two ``hclk`` edges, no copy followed, and the
+       next capture overwrote the held bit. The specification said that a
+       capture already made is still reported.
+     - moderate
+     - The reset rules now say that a flag noted or captured but not yet
+       copied when ``core_reset`` rises can be lost, and that a row written
+       more than 40 ``hclk`` cycles before ``rst_n`` falls has set its bit
+       (Interface Specification, section 8).
+     - saturated run, core reset in mid-snapshot, read of ERROR in the
+       first cycle after the reset
+   * - E3
+     - ``hresetn`` alone, with a saturated row noted in the core but not
+       captured: the bit was set after the reset ended, with no saturated
+       row written since. The specification did not say whether the core's
+       flags survive ``hresetn``.
+     - moderate
+     - ``hresetn`` does not clear the core's flags. A noted flag is reported
+       by the first round after the reset, and a capture not yet copied is
+       lost (Interface Specification, sections 8 and 9).
+     - saturated run, ``hresetn`` alone in mid-snapshot
+   * - E4
+     - The Tile Specification still gave the snapshot crossing as 129 bits
+       with one flag, and section 9 used "one snapshot round" without a
+       figure.
+     - minor
+     - 130 bits with both flags, and the loss window given as 40 ``hclk``
+       cycles.
+     - the sign-off crossings check of the ECO (qualified crossing of the
+       held saturation flag)

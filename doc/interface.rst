@@ -402,9 +402,16 @@ The timing of each reset at the ports is as follows.
 * After ``hresetn`` the counter registers read zero until the first
   snapshot completes, and SNAPSHOT_VALID then reads 1. ERROR reads zero
   from the first ``hclk`` edge that samples ``hresetn`` low.
-* A core reset alone leaves ERROR as it is. A flag that the core had
-  noted but not yet captured is lost, and a capture already made is still
-  reported.
+* A core reset alone leaves ERROR as it is. A flag that the core has
+  noted, or captured but the fabric side has not yet copied, when
+  ``core_reset`` rises can be lost. A saturated row written, or an illegal
+  code accepted, more than 40 ``hclk`` cycles before ``rst_n`` falls has
+  already set its bit.
+* ``hresetn`` alone does not clear the core's flags. A saturated row
+  written, or an illegal code accepted, before or during ``hresetn`` that
+  the core has not yet captured sets its bit within 40 ``hclk`` cycles
+  after ``hresetn`` rises. One whose snapshot was captured but not copied
+  when ``hresetn`` was first sampled low is lost.
 
 After a core reset both upstream streams must restart from the oldest set
 whose ``ps_last`` was not accepted, the weight source with the first row of
@@ -446,9 +453,9 @@ memory or handshake is given below, or the order is stated to be free.
        a later snapshot sets the bit again after the write. The clear
        removes only reports completed before its edge.
    * - Core reset against an illegal code not yet reported
-     - An illegal code accepted less than one snapshot round before a core
-       reset may never set ILLEGAL_CODE, because the reset clears the flag
-       in the core. The ILLEGAL counter restarts from zero.
+     - An illegal code accepted less than 40 ``hclk`` cycles before
+       ``rst_n`` falls can fail to set ILLEGAL_CODE, because the reset
+       clears the flag in the core. The ILLEGAL counter restarts from zero.
    * - AHB write of 1 to SATURATED in the same cycle as a new saturation
        report
      - The report wins, and the bit is set after that edge. ILLEGAL_CODE
@@ -457,9 +464,10 @@ memory or handshake is given below, or the order is stated to be free.
      - A saturated row written into the queue before the clearing write
        but reported by a later snapshot sets the bit again after the write.
    * - Core reset against a saturated row not yet reported
-     - A saturated row written less than one snapshot round before a core
-       reset may never set SATURATED, because the reset clears the flag in
-       the core. A row that the reset discards before E7 is never noted.
+     - A saturated row written less than 40 ``hclk`` cycles before
+       ``rst_n`` falls can fail to set SATURATED, because the reset clears
+       the flag in the core. A row that the reset discards before E7 is
+       never noted.
    * - Saturated sums in an empty pipeline slot
      - Never noted. The E6 registers keep the sums of the last row that
        passed, and only a queue write takes the saturation into the flag.
@@ -511,7 +519,10 @@ memory or handshake is given below, or the order is stated to be free.
      - The fabric side drops its request and clears its copies and
        SNAPSHOT_VALID. The core side sees the reset through a synchronizer,
        makes no capture and drops its acknowledge. A new round starts only
-       after the fabric side sees the acknowledge low.
+       after the fabric side sees the acknowledge low. The core's error
+       flags are not cleared, so a flag noted but not yet captured is
+       reported by the first round after the reset, and a capture not yet
+       copied is lost (section 8).
    * - ``rst_n`` and ``hresetn`` together
      - Each has the effect above. The handshake starts again after the
        later of the two ends.

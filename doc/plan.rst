@@ -430,14 +430,14 @@ Signal                      Direction        Structure
 ``STATUS.IDLE``             clk to hclk      two-stage synchronizer
 Snapshot request            hclk to clk      two-stage synchronizer
 Snapshot acknowledge        clk to hclk      two-stage synchronizer
-Snapshot data, 129 bits     clk to hclk      held registers, copied on
+Snapshot data, 130 bits     clk to hclk      held registers, copied on
                                              acknowledge
 ==========================  ===============  ==============================
 
 The snapshot handshake is a four-phase level handshake that the fabric side
-runs continuously. The core side captures the counters and the
-illegal-code flag into held registers when it sees the request and then
-raises the acknowledge. The fabric side copies them when it sees the
+runs continuously. The core side captures the counters and the two error
+flags (illegal code and, from release 1.1, saturated row) into held
+registers when it sees the request and then raises the acknowledge. The fabric side copies them when it sees the
 acknowledge. The held registers have no reset and change only at a capture,
 so a copy that follows an acknowledge seen late, after a core reset, still
 reads one complete capture.
