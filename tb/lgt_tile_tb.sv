@@ -33,6 +33,9 @@ module lgt_tile_tb;
   // Enable reaches the core through two clk flops.
   localparam int ENABLE_EDGES = 4;
 
+  // Rebuild limit, beat 0 of a chunk to the first row of its set
+  localparam int REBUILD_LIMIT = 96;
+
   // --------------------------------------------------------------------
   // Clocks, resets and ports
   // --------------------------------------------------------------------
@@ -361,6 +364,14 @@ module lgt_tile_tb;
   int unsigned last_beat_edge = 0;
   int unsigned rows_in_set = 0;
 
+  // Rebuild times of the chunks whose weight source stayed valid from
+  // beat 0 to the first row of the set
+  int unsigned wc_idle_edge = 0;
+  int rebuild_min = 0;
+  int rebuild_max = 0;
+  int rebuild_measured = 0;
+  int rebuild_skipped = 0;
+
   // Workload figures
   int unsigned first_accept = 0;
   int unsigned last_accept = 0;
@@ -426,6 +437,9 @@ module lgt_tile_tb;
     else if (high_edges > 0 && high_edges < 40 && ready_after_reset == 0 && act_ready === 1'b1)
       ready_after_reset <= high_edges + 1;
 
+    if (wc_valid !== 1'b1)
+      wc_idle_edge <= now;
+
     if (no_transfer && (row_taken || beat_taken))
       fail($sformatf("transfer while enable is low: row %b beat %b", row_taken, beat_taken));
 
@@ -448,8 +462,19 @@ module lgt_tile_tb;
       if (rows_in_set == 0 && !undefined_state) begin
         if (chunks_count <= set)
           fail($sformatf("first row of set %0d accepted before its chunk was received", set));
-        else if (now < beat31_edge[set % RING] + BUILD_EDGES + 1)
-          fail($sformatf("first row of set %0d accepted %0d edges after the chunk's last beat", set, now - beat31_edge[set % RING]));
+        else begin
+          if (now < beat31_edge[set % RING] + BUILD_EDGES + 1)
+            fail($sformatf("first row of set %0d accepted %0d edges after the chunk's last beat", set, now - beat31_edge[set % RING]));
+          if (wc_idle_edge >= beat0_edge[set % RING])
+            rebuild_skipped <= rebuild_skipped + 1;
+          else begin
+            rebuild_measured <= rebuild_measured + 1;
+            if (now - beat0_edge[set % RING] > rebuild_max)
+              rebuild_max <= now - beat0_edge[set % RING];
+            if (rebuild_measured == 0 || now - beat0_edge[set % RING] < rebuild_min)
+              rebuild_min <= now - beat0_edge[set % RING];
+          end
+        end
       end
       rows_in_set <= wc_last ? 0 : rows_in_set + 1;
       rows_count <= rows_count + 1;
@@ -856,6 +881,15 @@ module lgt_tile_tb;
     enable_tile();
     wait_until_steps(schedule_length, 6000, "back_to_back");
     note($sformatf("%0d chunks in edges %0d to %0d", chunks_count, beat0_edge[0], last_beat_edge));
+
+    // Every chunk of the run counts, with the weight source valid throughout.
+    note($sformatf("rebuild %0d to %0d cycles over %0d chunks", rebuild_min, rebuild_max, rebuild_measured));
+    $display("FIGURE rebuild_cycles %0d", rebuild_max);
+    if (rebuild_measured != schedule_length || rebuild_skipped != 0)
+      fail($sformatf("rebuild measured for %0d of %0d chunks, %0d with the weight source idle",
+                     rebuild_measured, schedule_length, rebuild_skipped));
+    if (rebuild_max > REBUILD_LIMIT)
+      fail($sformatf("rebuild_cycles %0d is above %0d", rebuild_max, REBUILD_LIMIT));
   endtask
 
   task automatic test_illegal();
