@@ -4,7 +4,8 @@
 
 .PHONY: model-test cases-check bench-tables signoff-front-part signoff-front-tile \
         drc-seeds-part drc-seeds-tile drc-windows-part drc-windows-tile drc-part-in-tile \
-        early-part early-tile ci signoff signoff-part signoff-tile own-checks
+        early-part early-tile ci signoff signoff-part signoff-tile own-checks \
+        signoff-front-eco early-eco signoff-eco
 
 SIGNOFF  ?= signoff
 SO_JOBS  ?= 4
@@ -22,6 +23,7 @@ model-test:
 cases-check:
 	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases
+	python3 tests/cases/gen_overflow.py $(BUILD)/cases
 	diff -r -x gen_cases.py -x '*.py' -x timer tests/cases $(BUILD)/cases
 
 # ----------------------------------------------------------------------
@@ -60,6 +62,10 @@ signoff-front-tile: views
 	$(SIGNOFF) run signoff/lgt_tile.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) \
 	  --out $(BUILD)/signoff/front-tile
 
+signoff-front-eco: views eco-sources
+	$(SIGNOFF) run signoff/lgt_tile_saturated.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) \
+	  --out $(BUILD)/signoff/front-eco
+
 # Constraints and taps on the placed layout
 early-part: views
 	$(SIGNOFF) run signoff/lgt_part.toml --early $(BUILD)/lgt_part/place/lgt_part.def -j $(SO_JOBS) \
@@ -69,12 +75,22 @@ early-tile: views
 	$(SIGNOFF) run signoff/lgt_tile.toml --early $(BUILD)/lgt_tile/place/lgt_tile.def -j $(SO_JOBS) \
 	  --out $(BUILD)/signoff/early-tile
 
+# The ECO places its cells in the routed database, so its placed layout
+# is that of its route stage
+early-eco: views eco-sources
+	$(SIGNOFF) run signoff/lgt_tile_saturated.toml --early $(ECO_DIR)/route/lgt_tile.def -j $(SO_JOBS) \
+	  --out $(BUILD)/signoff/early-eco
+
 # Whole runs, one level at a time, partition first
 signoff-part: views
 	$(SIGNOFF) run signoff/lgt_part.toml -j $(SO_JOBS)
 
 signoff-tile: views
 	$(SIGNOFF) run signoff/lgt_tile.toml -j $(SO_JOBS)
+
+# Needs the partition's run, as the tile's does
+signoff-eco: views eco-sources
+	$(SIGNOFF) run signoff/lgt_tile_saturated.toml -j $(SO_JOBS)
 
 # ----------------------------------------------------------------------
 # Further draws of the DRC deck's windows
