@@ -2,7 +2,7 @@
 # equiv.mk    Equivalence of the final netlists with the RTL
 # ----------------------------------------------------------------------
 
-.PHONY: equiv-part equiv-tile equiv-fault
+.PHONY: equiv-part equiv-tile equiv-fault equiv-eco
 
 EQUIV_DIR         = $(BUILD)/equiv
 EQUIV_THREADS    := 4
@@ -23,11 +23,11 @@ equiv_need = @test -n "$(1)" -a -e "$(1)" || { echo "$@: no $(2) ($(1))"; exit 1
 # Inputs of a proof
 # ----------------------------------------------------------------------
 
-# Final database and synthesis stages of LEVEL, and a new DIR/in:
-# $(call equiv_inputs,DIR,LEVEL)
+# Final database and synthesis stages of LEVEL in its FOLDER (by default
+# build/LEVEL), and a new DIR/in: $(call equiv_inputs,DIR,LEVEL,FOLDER)
 define equiv_inputs
-	$(call equiv_need,$(BUILD)/$(2)/finish/$(2).odb,final database of $(2))
-	$(call equiv_need,$(BUILD)/$(2)/synth/stages,synthesis stages of $(2))
+	$(call equiv_need,$(or $(3),$(BUILD)/$(2))/finish/$(2).odb,final database of $(2))
+	$(call equiv_need,$(or $(3),$(BUILD)/$(2))/synth/stages,synthesis stages of $(2))
 	@rm -rf $(1) && mkdir -p $(1)/in
 endef
 
@@ -40,10 +40,10 @@ define equiv_reference
 	  || { tail -20 $(1)/ref.log; exit 1; }
 endef
 
-# Netlist of the final database of LEVEL, with its scan outputs made
-# wires, into DIR/in/net.v: $(call equiv_netlist,DIR,LEVEL)
+# Netlist of the final database of LEVEL in its FOLDER, with its scan
+# outputs made wires, into DIR/in/net.v: $(call equiv_netlist,DIR,LEVEL,FOLDER)
 define equiv_netlist
-	@NETLIST_ODB=$(BUILD)/$(2)/finish/$(2).odb NETLIST_OUT=$(1)/$(2).v \
+	@NETLIST_ODB=$(or $(3),$(BUILD)/$(2))/finish/$(2).odb NETLIST_OUT=$(1)/$(2).v \
 	  $(PNR_RUN) $(1)/netlist.log scripts/write_netlist.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(1)/netlist.log; exit 1; }
 	@python3 scripts/remove_ports.py $(1)/$(2).v $(1)/in/net.v --top $(2) $(addprefix --port ,$(EQUIV_SCAN_PORTS))
@@ -123,6 +123,20 @@ equiv-tile:
 	$(call equiv_job,$(EQUIV_TILE_DIR),lgt_tile,clk hclk,$(BUILD)/lgt_tile/synth/stages,control_rule: off)
 	$(call equiv_run,$(EQUIV_TILE_DIR))
 	$(call equiv_pass,$(EQUIV_TILE_DIR))
+
+# The ECO's final netlist against the patched RTL, with the stages of
+# the patched synthesis as hints and the partitions boxed as above
+EQUIV_ECO_DIR = $(ECO_DIR)/equiv
+EQUIV_ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TILE_RTL) $(filter-out $(TILE_RTL),$(PART_RTL)))
+
+equiv-eco:
+	$(call equiv_need,$(ECO_SRC)/applied,patched sources (make eco-sources))
+	$(call equiv_inputs,$(EQUIV_ECO_DIR),lgt_tile,$(ECO_DIR))
+	$(call equiv_reference,$(EQUIV_ECO_DIR),lgt_tile,$(EQUIV_ECO_RTL),--blackbox lgt_part)
+	$(call equiv_netlist,$(EQUIV_ECO_DIR),lgt_tile,$(ECO_DIR))
+	$(call equiv_job,$(EQUIV_ECO_DIR),lgt_tile,clk hclk,$(ECO_DIR)/synth/stages,control_rule: off)
+	$(call equiv_run,$(EQUIV_ECO_DIR))
+	$(call equiv_pass,$(EQUIV_ECO_DIR))
 
 # ----------------------------------------------------------------------
 # Fault
