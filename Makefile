@@ -226,3 +226,4 @@ include scripts/docs.mk
 include scripts/formal.mk
 include scripts/gates.mk
 include tools/equiv.mk
+include scripts/eco_checks.mk

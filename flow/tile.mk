@@ -198,22 +198,28 @@ FLAT_MODES   ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_SDC_DIR ?= $(BUILD)/handoff-sdc
 
-flat-timing: $(TILE_DIR)/finish/$(TILE).odb handoff-sdc
-	@mkdir -p $(FLAT_DIR)
+# Flat timing of the top whose final files are in LEVEL_DIR, into DIR,
+# with the constraints of SDC_DIR: $(call flat_timing,LEVEL_DIR,DIR,SDC_DIR)
+define flat_timing
+	@mkdir -p $(2)
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
-	  rm -rf $(FLAT_DIR)/$$mode; mkdir -p $(FLAT_DIR)/$$mode; \
+	  rm -rf $(2)/$$mode; mkdir -p $(2)/$$mode; \
 	  for corner in $(FLAT_CORNERS); do \
 	    start=$$(date +%s); \
-	    LEVEL_DIR=$(TILE_DIR) FLAT_DIR=$(FLAT_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    FLAT_SDC=$(abspath $(FLAT_SDC_DIR))/$(TILE)_$${mode}_$$corner.sdc PART_FINISH=$(abspath $(PART_FINISH)) \
+	    LEVEL_DIR=$(1) FLAT_DIR=$(2) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_SDC=$(abspath $(3))/$(TILE)_$${mode}_$$corner.sdc PART_FINISH=$(abspath $(PART_FINISH)) \
 	    FLAT_PERIOD=$(FLAT_PERIOD) \
-	      $(PNR_RUN) $(FLAT_DIR)/$$mode/flat_timing_$$corner.log scripts/flat_timing.tcl > /dev/null 2>&1 || status=1; \
-	    echo "$(TILE) flat timing $$mode $$corner $$(( $$(date +%s) - start )) s" | tee -a $(TILE_DIR)/runtimes.txt; \
-	    cat $(FLAT_DIR)/$$mode/summary_$$corner.txt 2>/dev/null || tail -20 $(FLAT_DIR)/$$mode/flat_timing_$$corner.log; \
+	      $(PNR_RUN) $(2)/$$mode/flat_timing_$$corner.log scripts/flat_timing.tcl > /dev/null 2>&1 || status=1; \
+	    echo "$(TILE) flat timing $$mode $$corner $$(( $$(date +%s) - start )) s" | tee -a $(1)/runtimes.txt; \
+	    cat $(2)/$$mode/summary_$$corner.txt 2>/dev/null || tail -20 $(2)/$$mode/flat_timing_$$corner.log; \
 	  done; \
 	done; \
 	exit $$status
+endef
+
+flat-timing: $(TILE_DIR)/finish/$(TILE).odb handoff-sdc
+	$(call flat_timing,$(TILE_DIR),$(FLAT_DIR),$(FLAT_SDC_DIR))
 
 # Static drop estimate of the finished tile at the assumed bumps
 tile-power: $(TILE_DIR)/power/stamp.done
@@ -248,26 +254,31 @@ $(TILE_DIR)/abstract/$(TILE).lef: $(TILE_DIR)/abstract/stamp
 
 # At a clk period of 500 ps the functional mode must fail between
 # registers, and with every clk port budget 200 ps tighter it must fail
-# on the port paths.
-FLAT_FAULT_SDC := $(FLAT_DIR)/fault/sdc
+# on the port paths. The runs go through TARGET, whose folder is the
+# variable DIR_VARIABLE and whose constraints SDC_VARIABLE; the results
+# stay in DIR and the log in LOG_STEM-*.txt:
+# $(call flat_timing_fault,TARGET,DIR_VARIABLE,SDC_VARIABLE,DIR,SDC_DIR,LOG_STEM)
+define flat_timing_fault
+	@if $(MAKE) --no-print-directory $(1) FLAT_MODES=func FLAT_CORNERS=slow FLAT_PERIOD=500 \
+	    $(2)=$(4)/fault > $(6)-fault.txt 2>&1; then \
+	  cat $(6)-fault.txt; echo "$@: flat timing passed at 500 ps"; exit 1; fi
+	@grep -q "^FAIL.*setup registers -" $(6)-fault.txt \
+	  || { cat $(6)-fault.txt; echo "$@: no setup miss between registers reported"; exit 1; }
+	@grep "^FAIL" $(6)-fault.txt
+	@rm -rf $(4)/fault/sdc; mkdir -p $(4)/fault/sdc
+	@awk '/^set_(input|output)_delay -clock clk -max / { $$5 = sprintf("%.2f", $$5 + 200) } { print }' \
+	  $(5)/$(TILE)_func_slow.sdc > $(4)/fault/sdc/$(TILE)_func_slow.sdc
+	@if $(MAKE) --no-print-directory $(1) FLAT_MODES=func FLAT_CORNERS=slow $(3)=$(4)/fault/sdc \
+	    $(2)=$(4)/fault-ports > $(6)-fault-ports.txt 2>&1; then \
+	  cat $(6)-fault-ports.txt; echo "$@: flat timing passed with port budgets 200 ps tighter"; exit 1; fi
+	@grep -q "^FAIL.*setup \(from\|to\)_ports -" $(6)-fault-ports.txt \
+	  || { cat $(6)-fault-ports.txt; echo "$@: no setup miss on a port path reported"; exit 1; }
+	@grep "^FAIL" $(6)-fault-ports.txt
+	@echo "$@: flat timing failed as expected"
+endef
 
 flat-timing-fault: $(TILE_DIR)/finish/$(TILE).odb handoff-sdc
-	@if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_PERIOD=500 \
-	    FLAT_DIR=$(FLAT_DIR)/fault > $(TILE_DIR)/flat-fault.txt 2>&1; then \
-	  cat $(TILE_DIR)/flat-fault.txt; echo "$@: flat timing passed at 500 ps"; exit 1; fi
-	@grep -q "^FAIL.*setup registers -" $(TILE_DIR)/flat-fault.txt \
-	  || { cat $(TILE_DIR)/flat-fault.txt; echo "$@: no setup miss between registers reported"; exit 1; }
-	@grep "^FAIL" $(TILE_DIR)/flat-fault.txt
-	@rm -rf $(FLAT_FAULT_SDC); mkdir -p $(FLAT_FAULT_SDC)
-	@awk '/^set_(input|output)_delay -clock clk -max / { $$5 = sprintf("%.2f", $$5 + 200) } { print }' \
-	  $(BUILD)/handoff-sdc/$(TILE)_func_slow.sdc > $(FLAT_FAULT_SDC)/$(TILE)_func_slow.sdc
-	@if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_SDC_DIR=$(FLAT_FAULT_SDC) \
-	    FLAT_DIR=$(FLAT_DIR)/fault-ports > $(TILE_DIR)/flat-fault-ports.txt 2>&1; then \
-	  cat $(TILE_DIR)/flat-fault-ports.txt; echo "$@: flat timing passed with port budgets 200 ps tighter"; exit 1; fi
-	@grep -q "^FAIL.*setup \(from\|to\)_ports -" $(TILE_DIR)/flat-fault-ports.txt \
-	  || { cat $(TILE_DIR)/flat-fault-ports.txt; echo "$@: no setup miss on a port path reported"; exit 1; }
-	@grep "^FAIL" $(TILE_DIR)/flat-fault-ports.txt
-	@echo "$@: flat timing failed as expected"
+	$(call flat_timing_fault,flat-timing,FLAT_DIR,FLAT_SDC_DIR,$(FLAT_DIR),$(BUILD)/handoff-sdc,$(TILE_DIR)/flat)
 
 tile-clean:
 	rm -rf $(TILE_DIR)

@@ -20,7 +20,8 @@ CHECK_TILE_DEF = $(call check_latest,lgt_tile,def)
 
 # A routed DEF of the top is checked with --routed, so that its wire
 # checks fail rather than skip when they find no wires
-CHECK_TILE_ROUTED = $(if $(filter %/finish/lgt_tile.def %/route/lgt_tile.def,$(CHECK_TILE_DEF)),--routed)
+check_routed      = $(if $(filter %/finish/lgt_tile.def %/route/lgt_tile.def,$(1)),--routed)
+CHECK_TILE_ROUTED = $(call check_routed,$(CHECK_TILE_DEF))
 
 # Latest placed or routed stage of a level: $(call check_latest,LEVEL,EXTENSION)
 check_latest = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(1)/$(stage)/$(1).$(2))))
@@ -40,14 +41,20 @@ check-floorplan-part:
 	  $(CHECK_LEFS) --rtl rtl --floorplan $(BUILD)/lgt_part/floorplan/lgt_part.def \
 	  > $(CHECKS_DIR)/floorplan_part.log; status=$$?; cat $(CHECKS_DIR)/floorplan_part.log; exit $$status
 
-check-floorplan-tile:
-	$(call check_exists,$(CHECK_TILE_DEF),placed DEF of lgt_tile)
+# Floorplan check of the top's DEF against the RTL in RTL_DIR, into LOG:
+# $(call check_floorplan_top,DEF,RTL_DIR,LOG)
+define check_floorplan_top
+	$(call check_exists,$(1),placed DEF of lgt_tile)
 	$(call check_exists,$(CHECK_PART_LEF),partition LEF)
 	$(call check_exists,$(CHECK_PART_DEF),placed DEF of lgt_part)
-	@mkdir -p $(CHECKS_DIR)
-	@python3 scripts/check_floorplan.py $(CHECK_TILE_DEF) --settings flow/lgt_tile/settings.tcl \
-	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl rtl --part-def $(CHECK_PART_DEF) $(CHECK_TILE_ROUTED) \
-	  > $(CHECKS_DIR)/floorplan_tile.log; status=$$?; cat $(CHECKS_DIR)/floorplan_tile.log; exit $$status
+	@mkdir -p $(dir $(3))
+	@python3 scripts/check_floorplan.py $(1) --settings flow/lgt_tile/settings.tcl \
+	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl $(2) --part-def $(CHECK_PART_DEF) $(call check_routed,$(1)) \
+	  > $(3); status=$$?; cat $(3); exit $$status
+endef
+
+check-floorplan-tile:
+	$(call check_floorplan_top,$(CHECK_TILE_DEF),rtl,$(CHECKS_DIR)/floorplan_tile.log)
 
 check-floorplan-fault: check-floorplan-part-fault check-floorplan-tile-fault
 
@@ -69,37 +76,51 @@ check-floorplan-part-fault:
 	done < $(CHECKS_DIR)/fault_part.expect
 	@echo "$@: the check failed as expected"
 
-check-floorplan-tile-fault:
-	$(call check_exists,$(CHECK_TILE_DEF),placed DEF of lgt_tile)
+# Fault run of the top's DEF, with the copy and its log at STEM.def and
+# STEM.log: $(call check_floorplan_top_fault,DEF,RTL_DIR,STEM)
+define check_floorplan_top_fault
+	$(call check_exists,$(1),placed DEF of lgt_tile)
 	$(call check_exists,$(CHECK_PART_LEF),partition LEF)
 	$(call check_exists,$(CHECK_PART_DEF),placed DEF of lgt_part)
-	@mkdir -p $(CHECKS_DIR)
-	@python3 tests/faults/break_floorplan.py $(CHECK_TILE_DEF) $(CHECKS_DIR)/fault_tile.def \
-	  --expect $(CHECKS_DIR)/fault_tile.expect $(CHECK_TILE_ROUTED)
-	@if python3 scripts/check_floorplan.py $(CHECKS_DIR)/fault_tile.def --settings flow/lgt_tile/settings.tcl \
-	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl rtl --part-def $(CHECK_PART_DEF) $(CHECK_TILE_ROUTED) \
-	  > $(CHECKS_DIR)/fault_tile.log; \
+	@mkdir -p $(dir $(3))
+	@python3 tests/faults/break_floorplan.py $(1) $(3).def \
+	  --expect $(3).expect $(call check_routed,$(1))
+	@if python3 scripts/check_floorplan.py $(3).def --settings flow/lgt_tile/settings.tcl \
+	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl $(2) --part-def $(CHECK_PART_DEF) $(call check_routed,$(1)) \
+	  > $(3).log; \
 	  then echo "$@: the check passed a DEF with faults"; exit 1; fi
 	@while read -r line; do \
-	  grep -F -- "$$line" $(CHECKS_DIR)/fault_tile.log || { echo "$@: not reported: $$line"; exit 1; }; \
-	done < $(CHECKS_DIR)/fault_tile.expect
+	  grep -F -- "$$line" $(3).log || { echo "$@: not reported: $$line"; exit 1; }; \
+	done < $(3).expect
 	@echo "$@: the check failed as expected"
+endef
+
+check-floorplan-tile-fault:
+	$(call check_floorplan_top_fault,$(CHECK_TILE_DEF),rtl,$(CHECKS_DIR)/fault_tile)
 
 # ----------------------------------------------------------------------
 # Four-state simulation
 # ----------------------------------------------------------------------
 
 XCHECK_SEED ?= 1
-XCHECK_RTL   = rtl/lgt_pkg.sv $(filter-out rtl/lgt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+xcheck_rtl   = $(1)/lgt_pkg.sv $(filter-out $(1)/lgt_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
+XCHECK_RTL   = $(call xcheck_rtl,rtl)
 XCHECK_SIM   = sim/fakeregfile_128x64.sv sim/asap7_cells.sv tb/lgt_xcheck_tb.sv
 
+# Four-state run of the files listed in DIR/files.f: $(call xcheck_sim,DIR)
+xcheck_sim   = $(SIM_RUN) -f $(1)/files.f --top lgt_xcheck_tb --seed $(XCHECK_SEED) > $(1)/sim.log 2>&1
+
+# Run and verdict of FILES in DIR: $(call xcheck_run,DIR,FILES)
+define xcheck_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) > $(1)/files.f
+	@$(call xcheck_sim,$(1)); status=$$?; \
+	grep -E 'xcheck|rror' $(1)/sim.log; \
+	test $$status -eq 0 && grep -q '^xcheck PASS' $(1)/sim.log
+endef
+
 xcheck:
-	@mkdir -p $(CHECKS_DIR)/xcheck
-	@printf '%s\n' $(XCHECK_RTL) $(XCHECK_SIM) > $(CHECKS_DIR)/xcheck/files.f
-	@$(SIM_RUN) -f $(CHECKS_DIR)/xcheck/files.f --top lgt_xcheck_tb --seed $(XCHECK_SEED) \
-	  > $(CHECKS_DIR)/xcheck/sim.log 2>&1; status=$$?; \
-	grep -E 'xcheck|rror' $(CHECKS_DIR)/xcheck/sim.log; \
-	test $$status -eq 0 && grep -q '^xcheck PASS' $(CHECKS_DIR)/xcheck/sim.log
+	$(call xcheck_run,$(CHECKS_DIR)/xcheck,$(XCHECK_RTL) $(XCHECK_SIM))
 
 # The register behind ps_last loses its reset in a copy of the RTL, and
 # the testbench must see ps_last unknown.
@@ -110,8 +131,7 @@ xcheck-fault:
 	@patch -s -p1 -d $(CHECKS_DIR)/xcheck_fault < tests/faults/xcheck_no_reset.patch
 	@printf '%s\n' $(addprefix $(CHECKS_DIR)/xcheck_fault/,$(XCHECK_RTL)) $(XCHECK_SIM) \
 	  > $(CHECKS_DIR)/xcheck_fault/files.f
-	@if $(SIM_RUN) -f $(CHECKS_DIR)/xcheck_fault/files.f --top lgt_xcheck_tb --seed $(XCHECK_SEED) \
-	  > $(CHECKS_DIR)/xcheck_fault/sim.log 2>&1 || grep -q '^xcheck PASS' $(CHECKS_DIR)/xcheck_fault/sim.log; \
+	@if $(call xcheck_sim,$(CHECKS_DIR)/xcheck_fault) || grep -q '^xcheck PASS' $(CHECKS_DIR)/xcheck_fault/sim.log; \
 	  then echo "$@: the testbench passed RTL without the ps_last reset"; exit 1; fi
 	@grep -m 3 'ps_last is' $(CHECKS_DIR)/xcheck_fault/sim.log || { echo "$@: no unknown ps_last reported"; exit 1; }
 	@grep 'xcheck FAIL' $(CHECKS_DIR)/xcheck_fault/sim.log
@@ -125,23 +145,29 @@ SCAN_SEED   ?= 1
 SCAN_MODELS  = $(CHECK_KIT)/verilog/stdcell
 SCAN_SRAM    = sim/fakeregfile_128x64.sv
 
-# Netlist of the latest placed or routed database: $(call scan_netlist,LEVEL)
-define scan_netlist
-	$(call check_exists,$(call check_latest,$(1),odb),placed database of $(1))
-	@mkdir -p $(CHECKS_DIR)/netlist
-	@NETLIST_ODB=$(call check_latest,$(1),odb) NETLIST_OUT=$(CHECKS_DIR)/netlist/$(1).v \
-	  $(PNR_RUN) $(CHECKS_DIR)/netlist/$(1).log scripts/write_netlist.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(CHECKS_DIR)/netlist/$(1).log; exit 1; }
-	@echo "$@: $(CHECKS_DIR)/netlist/$(1).v from $(call check_latest,$(1),odb)"
+# Netlist of database ODB of LEVEL into FILE.v, with its log in FILE.log:
+# $(call scan_netlist_of,LEVEL,ODB,FILE)
+define scan_netlist_of
+	$(call check_exists,$(2),placed database of $(1))
+	@mkdir -p $(dir $(3))
+	@NETLIST_ODB=$(2) NETLIST_OUT=$(3).v \
+	  $(PNR_RUN) $(3).log scripts/write_netlist.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(3).log; exit 1; }
+	@echo "$@: $(3).v from $(2)"
 endef
 
-# Simulation and verdict in folder DIR: $(call scan_sim,DIR), $(call scan_verdict,DIR)
-scan_sim     = $(SIM_RUN) -f $(1)/files.f --top scan_shift_tb --seed $(SCAN_SEED) > $(1)/sim.log 2>&1
-scan_verdict = python3 scripts/scan_shift.py judge --out $(1) $(1)/sim.log > $(1)/verdict.log
+# Netlist of the latest placed or routed database: $(call scan_netlist,LEVEL)
+scan_netlist = $(call scan_netlist_of,$(1),$(call check_latest,$(1),odb),$(CHECKS_DIR)/netlist/$(1))
 
+# Simulation and verdict in folder DIR, the verdict with judge OPTIONS:
+# $(call scan_sim,DIR), $(call scan_verdict,DIR,OPTIONS)
+scan_sim     = $(SIM_RUN) -f $(1)/files.f --top scan_shift_tb --seed $(SCAN_SEED) > $(1)/sim.log 2>&1
+scan_verdict = python3 scripts/scan_shift.py judge --out $(1) $(2) $(1)/sim.log > $(1)/verdict.log
+
+# $(call scan_run,DIR,OPTIONS)
 define scan_run
 	@$(call scan_sim,$(1)) || { grep -v '^SHIFT' $(1)/sim.log | tail -20; exit 1; }
-	@$(call scan_verdict,$(1)); status=$$?; cat $(1)/verdict.log; exit $$status
+	@$(call scan_verdict,$(1),$(2)); status=$$?; cat $(1)/verdict.log; exit $$status
 endef
 
 # A fault run must end in a verdict that names a broken chain, and, where
@@ -168,11 +194,15 @@ scan-shift-part: scan-netlist-part
 	$(call scan_run,$(CHECKS_DIR)/scan_part)
 
 # The top runs with every partition in place, so that its 40 chains are
-# shifted end to end.
-scan-shift-tile: scan-netlist-part scan-netlist-tile
-	@python3 scripts/scan_shift.py prepare --netlist $(CHECKS_DIR)/netlist/lgt_tile.v --top lgt_tile \
+# shifted end to end: $(call scan_prepare_tile,NETLIST,DIR)
+define scan_prepare_tile
+	@python3 scripts/scan_shift.py prepare --netlist $(1) --top lgt_tile \
 	  --part-netlist $(CHECKS_DIR)/netlist/lgt_part.v \
-	  --kit $(SCAN_MODELS) --sram $(SCAN_SRAM) --seed $(SCAN_SEED) --out $(CHECKS_DIR)/scan_tile
+	  --kit $(SCAN_MODELS) --sram $(SCAN_SRAM) --seed $(SCAN_SEED) --out $(2)
+endef
+
+scan-shift-tile: scan-netlist-part scan-netlist-tile
+	$(call scan_prepare_tile,$(CHECKS_DIR)/netlist/lgt_tile.v,$(CHECKS_DIR)/scan_tile)
 	$(call scan_run,$(CHECKS_DIR)/scan_tile)
 
 # One scan input tied low in a copy of the netlist must break its chain,
@@ -184,10 +214,14 @@ scan-shift-part-fault: scan-netlist-part
 	  --kit $(SCAN_MODELS) --sram $(SCAN_SRAM) --seed $(SCAN_SEED) --out $(CHECKS_DIR)/scan_part_fault
 	$(call scan_fault,$(CHECKS_DIR)/scan_part_fault,memory)
 
+# Fault run of the top's NETLIST in DIR, with break_chain.py OPTIONS:
+# $(call scan_tile_fault,NETLIST,DIR,OPTIONS)
+define scan_tile_fault
+	@mkdir -p $(2)
+	@python3 tests/faults/break_chain.py $(1) $(2)/lgt_tile.v $(3)
+	$(call scan_prepare_tile,$(2)/lgt_tile.v,$(2))
+	$(call scan_fault,$(2))
+endef
+
 scan-shift-tile-fault: scan-netlist-part scan-netlist-tile
-	@mkdir -p $(CHECKS_DIR)/scan_tile_fault
-	@python3 tests/faults/break_chain.py $(CHECKS_DIR)/netlist/lgt_tile.v $(CHECKS_DIR)/scan_tile_fault/lgt_tile.v
-	@python3 scripts/scan_shift.py prepare --netlist $(CHECKS_DIR)/scan_tile_fault/lgt_tile.v --top lgt_tile \
-	  --part-netlist $(CHECKS_DIR)/netlist/lgt_part.v \
-	  --kit $(SCAN_MODELS) --sram $(SCAN_SRAM) --seed $(SCAN_SEED) --out $(CHECKS_DIR)/scan_tile_fault
-	$(call scan_fault,$(CHECKS_DIR)/scan_tile_fault)
+	$(call scan_tile_fault,$(CHECKS_DIR)/netlist/lgt_tile.v,$(CHECKS_DIR)/scan_tile_fault)

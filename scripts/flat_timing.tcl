@@ -82,6 +82,64 @@ read_sdc $sdc
 read_top_spef
 set_propagated_clock [all_clocks]
 
+# ----------------------------------------------------------------------
+# scan_en in shift
+# ----------------------------------------------------------------------
+
+# The hand-off shift constraints hold scan_en at the top's loads, the
+# partitions' scan_en pins among them, and from those pins the constant
+# reaches the SE pins of the partitions' clock gates. With SE at 1 the
+# open timer turns off the gate's only rising CLK to GCLK arc and leaves
+# every register behind it without a clock. The hold is therefore moved
+# to the leaf loads of both levels, as the hand-off constraints do at
+# one: each load but a gate's SE pin takes the value that scan_en at 1
+# gives it through buffers and inverters, and the gates' SE checks are
+# disabled by name.
+set scan_loads    0
+set scan_released 0
+set scan_gates    {}
+if {$mode eq "shift"} {
+  set scan_net [get_nets -quiet scan_en]
+  if {[get_ports -quiet scan_en] eq "" || $scan_net eq ""} {
+    error "flat timing: $top has no port and net scan_en"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set nets [list [list $scan_net 1]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets item]
+    lassign $item net value
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $pin is_hierarchical]} {
+        unset_case_analysis $pin
+        incr scan_released
+        lappend nets [list [get_nets [get_full_name $pin]] $value]
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        lappend nets [list [get_nets -of_objects $output] [expr {$value ^ [get_property $lib_cell is_inverter]}]]
+      } elseif {[string match ICG* [get_name $lib_cell]] && [get_property $pin name] eq "SE"} {
+        lappend scan_gates $cell
+      } else {
+        set_case_analysis $value $pin
+        incr scan_loads
+      }
+    }
+  }
+  if {!$scan_loads} {
+    error "flat timing: scan_en reaches no load"
+  }
+  if {[llength $scan_gates]} {
+    set_disable_timing -from CLK -to SE $scan_gates
+  }
+}
+
 # The memories have one typical view; the partition's constraints derate
 # them by 10 %, and so does this run.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
@@ -172,7 +230,25 @@ proc worst {check corner options} {
   return $found
 }
 
+# Every register in use takes the rising edge of its clock, so a clock
+# pin without a rising arrival has no clock. A falling-edge register
+# would be counted here too and fail the run.
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+
 set failed {}
+if {![llength $clock_pins]} {
+  lappend failed "no register clock pin"
+}
+if {[llength $unclocked]} {
+  lappend failed "[llength $unclocked] of [llength $clock_pins] register clock pins without a clock"
+}
 set rows {}
 foreach {check delay} {setup max hold min} {
   foreach {class options} $classes {
@@ -194,7 +270,16 @@ foreach {check delay} {setup max hold min} {
 
 set summary [open $out/summary_$corner.txt w]
 puts $summary "Flat timing of $top, $mode mode, $corner corner, with the final netlist and parasitics of $part in [llength $parts] instances"
+puts $summary "Netlist and parasitics of $top from $::env(LEVEL_DIR)/finish"
 puts $summary [format "clk period %.1f ps; constraints %s" $period [file tail $sdc]]
+if {$mode eq "shift"} {
+  puts $summary [format "scan_en held at %d leaf loads, released at %d partition pins, SE checks of %d clock gates disabled" \
+    $scan_loads $scan_released [llength $scan_gates]]
+}
+puts $summary [format "register clock pins: %d, %d without a clock" [llength $clock_pins] [llength $unclocked]]
+foreach name [lrange $unclocked 0 9] {
+  puts $summary "  $name"
+}
 puts $summary "Worst slack in ps by path class, every class judged"
 puts $summary ""
 set columns "%-6s %-13s %9s  %s"

@@ -11,22 +11,24 @@ GATES_PENDING = signoff/pending
 # SLVT cells at most this share of the logic cells, in %
 GATES_SLVT_LIMIT ?= 32
 
-# Latest saved stage of a level: $(call gates_stage,LEVEL)
-gates_stage = $(firstword $(foreach stage,$(GATES_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).odb),$(stage))))
+# Latest saved stage of a level in its FOLDER (by default build/LEVEL):
+# $(call gates_stage,LEVEL,FOLDER)
+gates_stage = $(firstword $(foreach stage,$(GATES_STAGES),$(if $(wildcard $(or $(2),$(BUILD)/$(1))/$(stage)/$(1).odb),$(stage))))
 
-# Gates of LEVEL on its latest database, with the session opened by
-# OPEN, into NAME.txt: $(call gates_run,LEVEL,OPEN,NAME,SDC,CHECK_SDC,STAGE_REPORT)
+# Gates of LEVEL on the latest database in its FOLDER, with the session
+# opened by OPEN, into STEM.txt and STEM.log:
+# $(call gates_run,LEVEL,OPEN,STEM,SDC,CHECK_SDC,STAGE_REPORT,FOLDER)
 define gates_run
-	@test -n "$(call gates_stage,$(1))" || { echo "$@: no saved stage of $(1)"; exit 1; }
-	@mkdir -p $(GATES_DIR)
-	@rm -f $(GATES_DIR)/$(3).txt
-	@LEVEL_DIR=$(BUILD)/$(1) PART_ABSTRACT=$(abspath $(or $(PART_ABSTRACT),$(BUILD)/lgt_part/abstract)) \
-	  GATES_LEVEL=$(1) GATES_STAGE=$(call gates_stage,$(1)) GATES_OPEN=$(2) \
-	  GATES_ODB=$(BUILD)/$(1)/$(call gates_stage,$(1))/$(1).odb \
+	@test -n "$(call gates_stage,$(1),$(7))" || { echo "$@: no saved stage of $(1)"; exit 1; }
+	@mkdir -p $(dir $(3))
+	@rm -f $(3).txt
+	@LEVEL_DIR=$(or $(7),$(BUILD)/$(1)) PART_ABSTRACT=$(abspath $(or $(PART_ABSTRACT),$(BUILD)/lgt_part/abstract)) \
+	  GATES_LEVEL=$(1) GATES_STAGE=$(call gates_stage,$(1),$(7)) GATES_OPEN=$(2) \
+	  GATES_ODB=$(or $(7),$(BUILD)/$(1))/$(call gates_stage,$(1),$(7))/$(1).odb \
 	  GATES_SDC="$(4)" GATES_CHECK_SDC="$(5)" GATES_STAGES=$(6) \
-	  GATES_PENDING=$(GATES_PENDING) GATES_SLVT_LIMIT=$(GATES_SLVT_LIMIT) GATES_OUT=$(GATES_DIR)/$(3).txt \
-	  $(PNR_RUN) $(GATES_DIR)/$(3).log scripts/flow_gates.tcl > /dev/null 2>&1; status=$$?; \
-	if [ -f $(GATES_DIR)/$(3).txt ]; then cat $(GATES_DIR)/$(3).txt; else tail -20 $(GATES_DIR)/$(3).log; fi; \
+	  GATES_PENDING=$(GATES_PENDING) GATES_SLVT_LIMIT=$(GATES_SLVT_LIMIT) GATES_OUT=$(3).txt \
+	  $(PNR_RUN) $(3).log scripts/flow_gates.tcl > /dev/null 2>&1; status=$$?; \
+	if [ -f $(3).txt ]; then cat $(3).txt; else tail -20 $(3).log; fi; \
 	exit $$status
 endef
 
@@ -37,11 +39,11 @@ endef
 gates: gates-part gates-tile
 
 gates-part:
-	$(call gates_run,lgt_part,open_stage,part,$(BUILD)/lgt_part/synth/lgt_part.sdc,\
+	$(call gates_run,lgt_part,open_stage,$(GATES_DIR)/part,$(BUILD)/lgt_part/synth/lgt_part.sdc,\
 	  constraints/lgt_part.sdc constraints/lgt_part_shift.sdc,$(BUILD)/lgt_part/reports/stages.txt)
 
 gates-tile:
-	$(call gates_run,lgt_tile,open_tile,tile,$(BUILD)/lgt_tile/synth/lgt_tile.sdc,\
+	$(call gates_run,lgt_tile,open_tile,$(GATES_DIR)/tile,$(BUILD)/lgt_tile/synth/lgt_tile.sdc,\
 	  constraints/lgt_tile.sdc constraints/lgt_tile_shift.sdc,$(BUILD)/lgt_tile/reports/stages.txt)
 
 # ----------------------------------------------------------------------
@@ -76,5 +78,5 @@ gates-fault:
 
 .PHONY: gates-part-run-fault
 gates-part-run-fault:
-	$(call gates_run,lgt_part,open_stage,fault/part,$(GATES_FAULT_DIR)/session.sdc,\
+	$(call gates_run,lgt_part,open_stage,$(GATES_FAULT_DIR)/part,$(GATES_FAULT_DIR)/session.sdc,\
 	  $(GATES_FAULT_DIR)/lgt_part.sdc,$(GATES_FAULT_DIR)/stages.txt)

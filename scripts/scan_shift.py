@@ -254,6 +254,7 @@ def judge(args):
         print("0 passed, 1 failed")
         return 1
 
+    lengths = {}
     total = 0
     for chain in range(chains):
         column = chains - 1 - chain
@@ -266,6 +267,7 @@ def judge(args):
                   f"(first known bit at cycle {first}, {seen.count('x')} unknown cycles)")
             failed += 1
             continue
+        lengths[chain] = length
         total += length
         inverts = "inverted" if length % 2 else "not inverted"
         if length > CHAIN_LIMIT:
@@ -292,8 +294,43 @@ def judge(args):
     else:
         print(f"FAIL  flops: the chains hold {total} flops, the netlist has {expect['flops']} scan flops")
         failed += 1
+    if args.baseline:
+        if compare(lengths, chains, args.baseline, args.baseline_name):
+            passed += 1
+        else:
+            failed += 1
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
+
+
+def compare(lengths, chains, baseline, name):
+    """Prints the chain lengths beside those of an earlier verdict. Fails
+    where the earlier verdict lacks a chain or this run could not trace
+    one."""
+    before = {}
+    for line in Path(baseline).read_text().splitlines():
+        match = re.match(r"pass  chain (\d+): (\d+) flops", line)
+        if match:
+            before[int(match.group(1))] = int(match.group(2))
+    print(f"chain lengths in flops, {name} ({baseline}) and this run:")
+    print(f"  {'chain':>5}  {name:>12}  {'this run':>8}  {'change':>6}")
+    changed = []
+    for chain in range(chains):
+        old = before.get(chain)
+        new = lengths.get(chain)
+        change = f"{new - old:+d}" if old is not None and new is not None else "-"
+        print(f"  {chain:>5}  {'-' if old is None else old:>12}  {'-' if new is None else new:>8}  {change:>6}")
+        if old is not None and new is not None and new != old:
+            changed.append(f"{chain} ({change})")
+    missing = [chain for chain in range(chains) if chain not in before or chain not in lengths]
+    if missing or len(before) != chains:
+        print(f"FAIL  baseline: {len(before)} chains in {baseline}, {chains} here, "
+              f"no pair of lengths for chains {missing}")
+        return False
+    added = sum(lengths.values()) - sum(before.values())
+    print(f"pass  baseline: {len(changed)} chains changed against {name}"
+          f"{': ' + ', '.join(changed) if changed else ''}; {added:+d} flops in all")
+    return True
 
 
 # ----------------------------------------------------------------------
@@ -315,6 +352,8 @@ def main():
 
     verdict = commands.add_parser("judge", help="compares scan_out with scan_in")
     verdict.add_argument("--out", required=True)
+    verdict.add_argument("--baseline", help="an earlier verdict whose chain lengths are printed beside these")
+    verdict.add_argument("--baseline-name", default="baseline", help="name of the earlier run in the table")
     verdict.add_argument("log")
 
     args = parser.parse_args()

@@ -8,8 +8,8 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: break_chain.py NETLIST COPY")
+    if len(sys.argv) not in (3, 5) or (len(sys.argv) == 5 and sys.argv[3] != "--flop"):
+        sys.exit("usage: break_chain.py NETLIST COPY [--flop INSTANCE]")
     text = open(sys.argv[1]).read()
 
     # The scan flop in the middle of the netlist loses its scan input
@@ -17,6 +17,13 @@ def main():
     if not flops:
         sys.exit(f"break_chain: no scan flops in {sys.argv[1]}")
     flop = flops[len(flops) // 2]
+
+    # or the named one, such as a flop that an ECO added to a chain
+    if len(sys.argv) == 5:
+        named = [match for match in flops if match.group(1).lstrip("\\") == sys.argv[4].replace("\\", "")]
+        if not named:
+            sys.exit(f"break_chain: no scan flop {sys.argv[4]} in {sys.argv[1]}")
+        flop = named[0]
     body = flop.group(2)
     broken = re.sub(r"\.SI\([^()]*\)", ".SI(1'b0)", body, count=1)
     if broken == body:
