@@ -28,3 +28,19 @@ lgt_tile,setup_slack_ns,0.010608
 lgt_tile,synth_cells,9008
 lgt_tile,timed_endpoints,19882
 lgt_tile,wire_length_um,127298
+lgt_tile-saturated,bench_latency_cycles,8
+lgt_tile-saturated,bench_rebuild_cycles,80
+lgt_tile-saturated,bench_rows_per_kcycle,1000
+lgt_tile-saturated,cell_area_um2,2436.58
+lgt_tile-saturated,core_area_um2,63160.1
+lgt_tile-saturated,die_area_um2,63493.4
+lgt_tile-saturated,excepted_endpoints,716
+lgt_tile-saturated,exceptions,18
+lgt_tile-saturated,hold_slack_ns,0.007723
+lgt_tile-saturated,max_delays_ns,6.6667
+lgt_tile-saturated,period_ns,0.6667
+lgt_tile-saturated,power_mw,220.872
+lgt_tile-saturated,setup_slack_ns,0.012464
+lgt_tile-saturated,synth_cells,8985
+lgt_tile-saturated,timed_endpoints,19894
+lgt_tile-saturated,wire_length_um,128303

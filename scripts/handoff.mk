@@ -13,9 +13,18 @@ HANDOFF_MODES  := func shift
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_JOBS   ?= 4
 
-# Sign-off reports that the figures and the timing read-back refer to
+# Release 1.1: the tile is the ERROR.SATURATED ECO on the routed tile of
+# release 1.0, with its own constraints (handoff-sdc-eco); the partition
+# is release 1.0's. Sign-off reports that the figures and the timing
+# read-back refer to:
 SIGNOFF_REPORT_PART ?= $(BUILD)/signoff/lgt_part/report.json
-SIGNOFF_REPORT_TILE ?= $(BUILD)/signoff/lgt_tile/report.json
+SIGNOFF_REPORT_TILE ?= $(BUILD)/signoff/lgt_tile-saturated/report.json
+HANDOFF_RELEASE     := 1.1
+
+# Final layout, views and constraints of each level in the set
+handoff_finish   = $(if $(filter lgt_tile,$(1)),$(ECO_DIR)/finish,$(BUILD)/$(1)/finish)
+handoff_abstract = $(if $(filter lgt_tile,$(1)),$(ECO_DIR)/abstract,$(BUILD)/$(1)/abstract)
+handoff_sdc      = $(if $(filter lgt_tile,$(1)),$(ECO_DIR)/handoff-sdc,$(HANDOFF_SDC))
 
 # ----------------------------------------------------------------------
 # Constraints with the port references as numbers
@@ -55,15 +64,14 @@ $(HANDOFF_SDC)/done: $(HANDOFF_SDC)/stamp
 # GDS, LEF, Liberty at each corner, final netlist, DEF, parasitics and
 # the constraints of each mode and corner, for both levels, with the
 # budgets, the bus plan and the integration notes beside them.
-handoff-views: part-abstract tile-abstract handoff-sdc
+handoff-views: part-abstract eco-tile handoff-sdc handoff-sdc-eco
 	@rm -rf $(HANDOFF_DIR)
-	@for level in $(HANDOFF_LEVELS); do \
-	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  cp $(BUILD)/$$level/finish/$$level.gds $(BUILD)/$$level/finish/$$level.v \
-	     $(BUILD)/$$level/finish/$$level.spef $(BUILD)/$$level/finish/$$level.def \
-	     $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib \
-	     $(HANDOFF_SDC)/$${level}_*.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
-	done
+	@$(foreach level,$(HANDOFF_LEVELS), \
+	  mkdir -p $(HANDOFF_DIR)/$(level) && \
+	  cp $(call handoff_finish,$(level))/$(level).gds $(call handoff_finish,$(level))/$(level).v \
+	     $(call handoff_finish,$(level))/$(level).spef $(call handoff_finish,$(level))/$(level).def \
+	     $(call handoff_abstract,$(level))/$(level).lef $(call handoff_abstract,$(level))/$(level)_*.lib \
+	     $(call handoff_sdc,$(level))/$(level)_*.sdc $(HANDOFF_DIR)/$(level)/ || exit 1;)
 	@mkdir -p $(HANDOFF_DIR)/doc
 	@cp doc/budgets.rst doc/bus_plan.rst doc/integration.rst doc/pin_table.rst $(HANDOFF_DIR)/doc/
 	@echo "handoff-views: $(HANDOFF_DIR)"
@@ -78,6 +86,7 @@ handoff: handoff-views
 	@cp $(dir $(SIGNOFF_REPORT_PART))parasitics/SS.spef $(HANDOFF_DIR)/lgt_part/lgt_part.spef
 	@cp $(dir $(SIGNOFF_REPORT_TILE))parasitics/SS.spef $(HANDOFF_DIR)/lgt_tile/lgt_tile.spef
 	@python3 scripts/handoff_figures.py --part $(SIGNOFF_REPORT_PART) --tile $(SIGNOFF_REPORT_TILE) \
+	  --release $(HANDOFF_RELEASE) \
 	  --commit "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" -o $(HANDOFF_DIR)/FIGURES.txt
 	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $(HANDOFF_DIR)"; awk '{print "  " $$2}' $(HANDOFF_DIR)/SHA256SUMS

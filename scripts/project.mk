@@ -5,7 +5,7 @@
 .PHONY: model-test cases-check bench-tables signoff-front-part signoff-front-tile \
         drc-seeds-part drc-seeds-tile drc-windows-part drc-windows-tile drc-part-in-tile \
         early-part early-tile ci signoff signoff-part signoff-tile own-checks \
-        signoff-front-eco early-eco signoff-eco
+        signoff-front-eco signoff-front-tops early-eco signoff-eco
 
 SIGNOFF  ?= signoff
 SO_JOBS  ?= 4
@@ -61,6 +61,10 @@ signoff-front-part: views
 signoff-front-tile: views
 	$(SIGNOFF) run signoff/lgt_tile.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) \
 	  --out $(BUILD)/signoff/front-tile
+
+# The release top and the ECO side by side, each at SO_JOBS
+signoff-front-tops: views eco-sources
+	$(MAKE) --no-print-directory -j 2 signoff-front-tile signoff-front-eco
 
 signoff-front-eco: views eco-sources
 	$(SIGNOFF) run signoff/lgt_tile_saturated.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) \
@@ -136,21 +140,23 @@ own-checks: bench-tables xcheck gates-part gates-tile check-floorplan-part check
 # From a clean checkout: every level to GDS, then the command and the
 # project's own checks. Failures are listed and the run goes on.
 signoff:
-	bash scripts/ci_steps.sh part-finish part-abstract tile-finish signoff-part signoff-tile \
-	  handoff handoff-check handoff-check-fault own-checks
+	bash scripts/ci_steps.sh part-finish part-abstract tile-finish tile-abstract eco-tile \
+	  signoff-part signoff-tile signoff-eco handoff handoff-check handoff-check-fault \
+	  own-checks eco-own-checks eco-own-checks-fault
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := model-test cases-check bench-tables xcheck xcheck-fault \
-            signoff-front-part signoff-front-tile \
+CI_STEPS := model-test eco-model-test cases-check bench-tables xcheck xcheck-fault \
+            signoff-front-part signoff-front-tops \
             part-finish gates-part gates-fault check-floorplan-part check-floorplan-part-fault \
             scan-shift-part scan-shift-part-fault equiv-part equiv-fault \
             early-part part-abstract \
             tile-place check-floorplan-tile check-floorplan-tile-fault early-tile \
             tile-finish check-floorplan-tile check-floorplan-tile-fault gates-tile scan-shift-tile scan-shift-tile-fault equiv-tile \
-            flat-timing flat-timing-fault handoff-views formal-p93 formal-p93-fault
+            flat-timing flat-timing-fault eco-tile early-eco eco-own-checks eco-own-checks-fault \
+            handoff-views formal-p93 formal-p93-fault
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)

@@ -24,6 +24,12 @@ except = ["u_regfile.saturated_q$_SDFFE_PP0P_", "u_snapshot.held_saturated_q$_DF
           "u_snapshot.saturated_pending_q$_DFFE_PP_", "_15097_", "_15098_", "_15099_"]
 reason = "ERROR.SATURATED: three new registers join the clock tree, and the three cells that drove hrdata[1] in release 1.0 are replaced by the new read cone"
 
+# Rebuild of a slot within 96 cycles of its first activation beat (Tile
+# Specification, section 5), measured by the back_to_back run
+[[goal]]
+figure = "bench_rebuild_cycles"
+max    = 96
+
 # The ECO's own targets, from the cones of the synthesized patch
 # (build/eco/saturated/cones/cones.txt): 191 cells of the changed cones,
 # 3 registers and 1 buffer for hwdata[1], which release 1.0 left unread;
