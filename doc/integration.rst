@@ -18,6 +18,14 @@ carries power on M7 to M9, so the chip routes no wire over it. The chip
 meets the tile at its M9 supply straps and at its signal pins on the
 north and south edges.
 
+Release 1.1 is the routed tile of release 1.0 with one functional change,
+made as an ECO: ERROR.SATURATED (ERROR bit 1, write 1 to clear) reports a
+row whose sums were saturated. The ECO added 195 cells and removed 3 in
+the top level, with every other cell in its place, and left the
+partitions, the pins and the outline as they were, so the tile's LEF is
+identical to release 1.0's and the chip's floorplan stands. Its timing
+views, netlist, parasitics and constraints are new.
+
 The function, ports and registers are given in the Interface
 Specification. This document gives what the chip needs to place, route,
 time, power and test the tile. Each figure names the run or the build
@@ -382,11 +390,18 @@ Chains      Clock     Flops               Contents
 4p to 4p+3  ``clk``   778 (4p), 779       Partition instance p, in the order
                       (4p+1 to 4p+3)      ``u_part_w0`` to ``u_part_w3``,
                                           ``u_part_e0`` to ``u_part_e3``
-32 to 38    ``clk``   524 each            The top's ``clk`` registers
-39          ``hclk``  138                 The top's ``hclk`` registers
+32 to 36    ``clk``   524 each            The top's ``clk`` registers
+38          ``clk``   524                 The top's ``clk`` registers
+37          ``clk``   526                 The top's ``clk`` registers, with
+                                          the two new ``clk`` registers of
+                                          release 1.1
+39          ``hclk``  139                 The top's ``hclk`` registers, with
+                                          the new ``hclk`` register
 ==========  ========  ==================  ====================================
 
-The chains hold 28,726 flops, every scan flop of the tile. Chains 0 to 31
+The chains hold 28,729 flops, every scan flop of the tile (28,726 in
+release 1.0, whose chains 37 and 39 held 524 and 138; ``make
+scan-shift-eco`` prints both). Chains 0 to 31
 pass no flop of the top. Every scan flop has an inverting output, so a
 chain with an odd number of flops returns its pattern inverted (chains
 4p+1 to 4p+3). The synchronizers' 18 flops are not on any chain. The
@@ -430,9 +445,10 @@ the hand-off set marks the first three as E1 to E3.
   holds the resulting difference in slack within 2 ps in both modes.
 * Timing of the tile at sign-off. The partitions are timed by their
   timing views, not flat. Flat timing of both levels by the project's own
-  script read setup +5.3 ps and hold +7.9 ps between registers and
-  +7.9 ps and +10.4 ps at the ports, in every class and both modes
-  (run flat-01).
+  script, with every register clocked in both modes, read setup +5.3 ps
+  and hold +7.9 ps between registers in the functional mode, and hold
+  +7.9 ps in shift, on the tile of release 1.1 (``make flat-timing-eco``,
+  run eco-01).
 
 10. Limits of these notes
 =========================
