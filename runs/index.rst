@@ -30,6 +30,8 @@ tile-05      lgt_tile    sign-off    +10.6     0         +7.8      0         0  
 flat-01      both        flat        +5.3      0         +7.9      -         -    -           flat-01-every-class
 drc-01       both        drc         -         -         -         -         0    -           drc-01-windows
 release-1.0  both        release     +10.6     0         +7.8      0         0    2,415       release-1.0 (3)
+handoff-02   both        hand-off    -         -         -         -         -    -           handoff-02-shift-clock-gates
+eco-01       lgt_tile    ECO         +12.5     0         +7.7      0         0    2,437       eco-01-saturated
 ===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 
 (1) Gcell edges over the capacity after the 25% layer adjustment, none over
