@@ -30,6 +30,7 @@ UNITS = {
         ("Other logic",            "#7f7f7f", None),
     ],
     "lgt_tile": [
+        ("ECO of release 1.1",     "#ff00ff", r"eco_"),
         ("Weight-code input",      "#1f77b4", r"u_code_input\."),
         ("Activation input",       "#ff7f0e", r"u_act_input\."),
         ("Top reduction",          "#2ca02c", r"u_reduce\."),

@@ -13,7 +13,8 @@ FLOORPLAN_LEFS      = $(addprefix $(FLOORPLAN_KIT_LEF)/,asap7_tech_1x_201209.lef
                         asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 FLOORPLAN_PART_LEF  = $(or $(PART_ABSTRACT),$(BUILD)/lgt_part/abstract)/lgt_part.lef
 FLOORPLAN_PART_DEF  = $(BUILD)/lgt_part/finish/lgt_part.def
-FLOORPLAN_TILE_DEF  = $(BUILD)/lgt_tile/finish/lgt_tile.def
+# Release 1.1: the tile is the ECO's
+FLOORPLAN_TILE_DEF  = $(ECO_DIR)/finish/lgt_tile.def
 FLOORPLAN_IMAGES    = doc/images
 FLOORPLAN_INPUTS    = $(FLOORPLAN_PART_DEF) $(FLOORPLAN_TILE_DEF) $(FLOORPLAN_PART_LEF) $(FLOORPLAN_LEFS)
 
