@@ -131,7 +131,7 @@ $(ECO_DIR)/finish/$(TILE).gds: $(ECO_DIR)/finish/$(TILE).odb $(TILE_PART_GDS) $(
 
 eco-abstract: $(ECO_DIR)/abstract/$(TILE).lef
 
-$(ECO_DIR)/abstract/stamp: FORCE | $(ECO_DIR)/finish/$(TILE).odb
+$(ECO_DIR)/abstract/stamp: FORCE | $(ECO_DIR)/finish/$(TILE).odb $(TILE_DIR)/abstract/$(TILE).lef
 	$(call stamp,$(ECO_DIR)/finish/$(TILE).odb $(ECO_DIR)/finish/$(TILE).spef $(TILE_PART_VIEWS) \
 	  $(PART_ABSTRACT)/$(PART)_typical.lib $(TILE_COMMON) flow/$(TILE)/abstract.tcl,$(TILE_LAYOUT_WORDS))
 

@@ -1,5 +1,6 @@
 name,figure,value
 lgt_part,bench_latency_cycles,8
+lgt_part,bench_rebuild_cycles,80
 lgt_part,bench_rows_per_kcycle,1000
 lgt_part,cell_area_um2,2657.8
 lgt_part,core_area_um2,6576.75
@@ -14,6 +15,7 @@ lgt_part,synth_cells,12872
 lgt_part,timed_endpoints,15142
 lgt_part,wire_length_um,149906
 lgt_tile,bench_latency_cycles,8
+lgt_tile,bench_rebuild_cycles,80
 lgt_tile,bench_rows_per_kcycle,1000
 lgt_tile,cell_area_um2,2414.84
 lgt_tile,core_area_um2,63160.1
