@@ -124,11 +124,24 @@ of the final netlist against the patched RTL.
   ``scan_en`` and lack the SE pins of the three new flops, so the ECO has
   its own set (``make handoff-sdc-eco``).
 
-4. Not checked
+4. DRC of the changed area
+==========================
+
+The sign-off's DRC deck drew 137 of the tile's 682 windows in this run,
+with no judged marker. ``make drc-windows-eco`` lists the windows that
+the ECO's 195 cells touch (a cell taken as 1.5 um by one row) and fails
+while one of them was not drawn::
+
+  judged: the 17 windows of the 195 cells that match ^(eco_|u_regfile\.saturated_q|u_snapshot\.(held_)?saturated)
+  COVERED: all 17 windows drawn at least once
+
+The deck weights its draw towards dense windows, so the centre slab was
+drawn whole. Given the top's tap cells instead, the same script reported
+15 of 35 windows not covered and failed. The rerouted nets outside those
+windows were checked by the router alone (0 violations).
+
+5. Not checked
 ==============
 
-The sign-off's DRC deck drew 137 of the tile's 682 windows in this run.
-The windows over the ECO's new cells and rerouted nets were not drawn by
-further seeds, so DRC of the changed area rests on this sample and on the
-router's own check (0 violations). The mutant draw placed no mutant in
-the new logic (Verification Report, section 8).
+The mutant draw placed no mutant in the new logic (Verification Report,
+section 8).

@@ -66,11 +66,36 @@ def windows(folder):
     return die, found
 
 
+# Windows that the cells of a DEF touch, whose names match a pattern. A
+# cell is taken as 1.5 um by one row from its origin, more than any cell
+# of the ECO, so that a cell across a window edge counts in both.
+def cell_windows(def_file, pattern, pitch_x, pitch_y):
+    text = open(def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nCOMPONENTS")
+    body = text[start:text.index("END COMPONENTS", start)]
+    found = set()
+    count = 0
+    for match in re.finditer(r"- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", body):
+        if not re.search(pattern, match.group(1)):
+            continue
+        count += 1
+        x, y = int(match.group(2)) / units, int(match.group(3)) / units
+        for corner_x in (x, x + 1.5):
+            for corner_y in (y, y + 0.27):
+                found.add((int(corner_x // pitch_x), int(corner_y // pitch_y)))
+    if count == 0:
+        sys.exit(f"drc_windows: no cell of {def_file} matches {pattern}")
+    return count, found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="sign-off output folders of drc runs")
     parser.add_argument("--fewest", type=int, default=0, metavar="K",
                         help="also list the K windows drawn the fewest times, with their counts")
+    parser.add_argument("--def", dest="def_file", help="judge only the windows of these cells of a DEF")
+    parser.add_argument("--cells", help="pattern of the cell names, with --def")
     args = parser.parse_args()
 
     covered = {}
@@ -110,6 +135,11 @@ def main():
     for name, ran, new, union, status, markers in rows_out:
         print(f"{name:24} {ran:6d} {new:5d} {union:8d}  {status}, {markers} markers")
     everywhere = [(c, r) for c in range(grid[0]) for r in range(grid[1])]
+    if args.def_file:
+        cells, touched = cell_windows(args.def_file, args.cells, grid[2], grid[3])
+        everywhere = sorted(touched)
+        total = len(everywhere)
+        print(f"judged: the {total} windows of the {cells} cells that match {args.cells}")
     missing = sorted(set(everywhere) - set(covered))
     if args.fewest:
         counts = sorted(everywhere, key=lambda w: (len(covered.get(w, [])), w))[:args.fewest]

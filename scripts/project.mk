@@ -5,7 +5,7 @@
 .PHONY: model-test cases-check bench-tables signoff-front-part signoff-front-tile \
         drc-seeds-part drc-seeds-tile drc-windows-part drc-windows-tile drc-part-in-tile \
         early-part early-tile ci signoff signoff-part signoff-tile own-checks \
-        signoff-front-eco signoff-front-tops early-eco signoff-eco
+        signoff-front-eco signoff-front-tops early-eco signoff-eco drc-windows-eco
 
 SIGNOFF  ?= signoff
 SO_JOBS  ?= 4
@@ -127,6 +127,15 @@ drc-windows-part:
 drc-windows-tile:
 	$(PYTHON) scripts/drc_windows.py --fewest $(DRC_FEWEST) $(BUILD)/signoff/lgt_tile \
 	  $$(ls -dv $(BUILD)/signoff/drc-tile-s* 2>/dev/null)
+
+# Windows over the cells of the ECO of release 1.1, drawn by the ECO's
+# sign-off runs
+ECO_CELLS := ^(eco_|u_regfile\.saturated_q|u_snapshot\.(held_)?saturated)
+
+drc-windows-eco:
+	$(PYTHON) scripts/drc_windows.py $(BUILD)/signoff/lgt_tile-saturated \
+	  $$(ls -dv $(BUILD)/signoff/drc-eco-s* 2>/dev/null) \
+	  --def $(ECO_DIR)/finish/lgt_tile.def --cells '$(ECO_CELLS)'
 
 # Partition windows that only the tile's draws cover, through its instances
 drc-part-in-tile:
