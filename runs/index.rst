@@ -32,6 +32,7 @@ drc-01       both        drc         -         -         -         -         0  
 release-1.0  both        release     +10.6     0         +7.8      0         0    2,415       release-1.0 (3)
 handoff-02   both        hand-off    -         -         -         -         -    -           handoff-02-shift-clock-gates
 eco-01       lgt_tile    ECO         +12.5     0         +7.7      0         0    2,437       eco-01-saturated
+release-1.1  both        release     +12.5     0         +7.7      0         0    2,437       release-1.1 (4)
 ===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 
 (1) Gcell edges over the capacity after the 25% layer adjustment, none over
@@ -41,3 +42,6 @@ its real capacity.
 sign-off of that layout being run tile-05.
 
 (3) Figures of the tile; the partition's are those of part-07.
+
+(4) Figures of the ECO tile (``lgt_tile-saturated``); the partition's are
+those of part-07, which the release run repeated.

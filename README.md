@@ -14,12 +14,15 @@ an AHB-Lite register file on its own clock.
 
 ![Floorplan of the routed tile, 617.22 x 102.87 um](doc/images/lgt_tile_floorplan.png)
 
-The routed tile by unit (`make floorplan-pictures`, layouts of commit
-`5793837`, runs part-07 and tile-05): the eight partitions with their
-SRAMs and pins, the channels and the clock strip, and below them the
-centre slab enlarged, with the top's cells coloured by unit. The power
-grid and the fillers are left out; the routed die with its supply mesh is
-in [doc/images/layout.png](doc/images/layout.png) (`make tile-picture`).
+The routed tile of release 1.1 by unit (`make floorplan-pictures`, runs
+part-07 and eco-01): the eight partitions with their SRAMs and pins, the
+channels and the clock strip, and below them the centre slab enlarged,
+with the top's cells coloured by unit. The cells that the ECO of release
+1.1 added are magenta (192 cells; the two port buffers that they alone
+drive take their colour too, and the three new registers that of their
+unit). The power grid and the fillers are left out; the routed die with
+its supply mesh is in [doc/images/layout.png](doc/images/layout.png)
+(`make eco-picture`).
 
 The documents are in [doc/](doc): the specification with floorplan,
 clocking and RTL freeze (`plan.rst`), the ports and registers
@@ -30,54 +33,75 @@ table, the verification report and the integration notes for the chip
 
 ## Status
 
-Version 1.0 ([release note](doc/release-1.0.rst)): the release run of
-commit `8523e99` (run release-1.0), from a clean clone with an empty build
-folder, gave SIGNOFF PASS at both levels with `--release`, after
-`make signoff` passed all its steps. A clean clone of commit `0b1e038`
-passed `make ci` (34 steps, 15 minutes on 15 cores with nothing else
-running, empty HOME), the test command named below.
+Version 1.1 ([release note](doc/release-1.1.rst)) adds one register bit,
+ERROR.SATURATED, as an ECO on the routed top of release 1.0. The release
+run of commit `6070bb4` (run release-1.1), from a clean clone with an
+empty build folder, passed `make signoff` (14 steps) and gave SIGNOFF
+PASS with `--release` for `lgt_part` and `lgt_tile-saturated`.
+A clean clone of the same commit passed `make ci` (39 steps, 30 minutes
+on 15 cores with the release run beside it, empty HOME), the test command
+named below.
 
-Both levels are signed off: the `signoff` command gives SIGNOFF PASS for
-`lgt_part` (28 checks) and `lgt_tile` (29 checks) on the layouts that
-commit `a6eebbf` builds, with the outline goals judged, and
-`signoff/pending` is empty. The RTL is frozen at `6ff7b5c` (Tile
-Specification, section 12). The figures below come from those sign-off
-runs (part-07, tile-05) unless the run column names another; runs are
-described in [runs/](runs/index.rst), and short excerpts of the sign-off
-reports are in [runs/signoff/](runs/signoff).
+The frozen RTL (Tile Specification, section 12), the flow scripts and the
+release 1.0 sign-off configurations are unchanged, and `make` still
+rebuilds the release 1.0 databases byte for byte (tile GDS `ff8502b3`,
+partition GDS `1a138bae`). The change stands in `eco/saturated` as
+patches of the RTL, the model and the benches, which make applies to a
+copy. The ECO (`make eco-tile`, [run eco-01](runs/eco-01-saturated.rst))
+brings only the cones of the changed registers and of `hrdata[1]` into
+the routed top database: 195 cells added, 3 removed, none moved, 438 nets
+rerouted, and the tile's LEF is identical to release 1.0's. It has its
+own sign-off configuration, `signoff/lgt_tile_saturated.toml`, with the
+locked limits of the tile, a frozen table on the release 1.0 database and
+the ECO's own goals. `signoff/pending` is empty.
+
+The figures below come from the release run (release-1.1) unless the run
+column names another. The partition is that of release 1.0, so its
+figures are those of run part-07, which the release run repeated. Short
+excerpts of the sign-off reports are in [runs/signoff/](runs/signoff).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.5 GHz (666.7 ps) | setup +10.6 ps tile, +10.5 ps partition; hold +7.8 ps tile, +7.5 ps partition | tile-05, part-07 |
-| Flat timing across both levels (own script) | no negative slack in any class | setup +5.3 ps between registers and +7.9 ps at the ports; hold +7.9 ps; every class, both modes | flat-01 |
-| Rows per 1,000 cycles, sets of 96 | at least 1000 | 1000 | tile-05 |
-| Weight-code beat to partial-sum beat | at most 13 cycles | 8 | tile-05 |
-| Rebuild after its first activation beat | at most 96 cycles | 79 (by design, Tile Specification, section 5) | - |
-| Size, cells as placed, 64 SRAMs | about 310,000 | 151,879: 17,146 in each of the eight partitions and 14,711 in the top, with 64 SRAMs; below the target because `ENGINES` is at its largest value and no logic is added to reach a size (Tile Specification, section 10) | part-07, tile-05 |
-| Outline | 6,614 um2 partition, 63,494 um2 tile | 68.04 x 97.2 um (6,613.5 um2); 617.22 x 102.87 um (63,493.4 um2), aspect 6:1 | part-07, tile-05 |
+| Core clock | 1.5 GHz (666.7 ps) | setup +12.5 ps tile, +10.5 ps partition; hold +7.7 ps tile, +7.5 ps partition | release-1.1 (part-07 for the partition) |
+| Flat timing across both levels (own script) | no negative slack in any class | setup +5.3 ps and hold +7.9 ps between registers in the functional mode; every class, both modes, every register clocked | release-1.1 (`make flat-timing-eco`) |
+| Rows per 1,000 cycles, sets of 96 | at least 1000 | 1000 | release-1.1 |
+| Weight-code beat to partial-sum beat | at most 13 cycles | 8 | release-1.1 |
+| Rebuild after its first activation beat | at most 96 cycles | 80, from the edge that accepts beat 0 to the edge that accepts the first row of its set (back_to_back run, on the RTL and both netlists) | release-1.1 |
+| ERROR.SATURATED set after a saturated row | at most 40 hclk cycles | 3 to 11 hclk cycles over a snapshot round (saturated run) | release-1.1 |
+| ECO: cells added, removed, moved; nets rerouted | goals of 195, 3, 0; at most 445 | 195, 3, 0; 438 | eco-01, release-1.1 |
+| Size, cells as placed, 64 SRAMs | about 310,000 | 152,071: 17,146 in each of the eight partitions and 14,903 in the top, with 64 SRAMs; below the target because `ENGINES` is at its largest value and no logic is added to reach a size (Tile Specification, section 10) | part-07, eco-01 |
+| Outline | 6,614 um2 partition, 63,494 um2 tile | 68.04 x 97.2 um (6,613.5 um2); 617.22 x 102.87 um (63,493.4 um2), aspect 6:1; LEF identical to release 1.0's | part-07, release-1.1 |
 | Static IR drop, partition | at most 1% | 0.94% VDD, 0.80% VSS | part-07 |
-| Static IR drop, top at the assumed bumps | at most 2% | 1.61% VDD, 1.91% VSS (estimate: assumed bumps) | tile-05 |
-| Power, workload at the typical corner | - | 220.7 mW (26.1 mW a partition, SRAMs at 1.5 mW each; estimate: SRAM views) | tile-05 |
-| SLVT share of cells | at most 32% | 16.9% partition, 5.5% top | part-04, tile-04 (flow gates) |
+| Static IR drop, top at the assumed bumps | at most 2% | 1.61% VDD, 1.91% VSS (estimate: assumed bumps) | release-1.1 |
+| Power, workload at the typical corner | - | 220.9 mW (26.1 mW a partition, SRAMs at 1.5 mW each; estimate: SRAM views) | release-1.1 |
+| SLVT share of cells | at most 32% | 16.9% partition, 5.8% top | part-04, eco-01 (flow gates) |
 | Utilization at the start | 63% | partition 63.2%; routed 74.8% | part-02, part-04 |
-| Line and branch coverage | at least 90% | 100% and 100% | tile-05 |
-| Mutants caught, all and control | at least 85% and 70% | 100% and 95% at each level with the extra bench; at the release, main bench alone, 96.7% and 85.0% at each level | part-07, tile-05, release-1.0 |
+| Line and branch coverage | at least 90% | 100% and 100% | release-1.1 |
+| Mutants caught, all and control | at least 85% and 70% | 100% and 95% with the extra bench (eco-01); at the release, main bench alone, 96.7% and 85.0% at each level | eco-01, release-1.1 |
+
+The release 1.0 figures of the partition stand (run part-07, repeated
+by the release run). Those of the release 1.0 top (run tile-05: setup
++10.6 ps, hold +7.8 ps, 220.7 mW, 14,711 cells) describe the tile that
+release 1.1 replaces.
 
 Closed and open:
 
 | Item | State |
 |---|---|
-| RTL, model, testbench (eleven runs and an extra bench) | closed; all runs pass on the RTL and on the synthesized and final netlists of both levels; RTL frozen |
-| Partition to GDS and sign-off | closed (SIGNOFF PASS, outline goal judged) |
-| Top to GDS and sign-off | closed (SIGNOFF PASS, outline goal judged) |
-| Flat timing of both levels (own script) | closed: every class judged against the top's own port reference, both modes, slow and fast (run flat-01) |
-| Equivalence of final netlists with the RTL (own proof) | closed at both levels, with `scan_en` held low; scan paths and the clock-domain crossings are outside the proof |
-| Scan | 40 chains flushed end to end at gate level; all 64 SRAMs' enables stay low in shift |
-| Surviving mutants | T107 open: the ROWS carry into bit 25 is caught by a bench deposit on the RTL, which the flattened mutant build of the sign-off command cannot hold; P93 proven to change no SRAM write (`make formal-p93`); Verification Report, section 6 |
-| Bus plan conformance | closed by the floorplan check at both levels, and on the routed top: straight channel wires, clock trunk and drops in the strip on M6 and M7 with buffers at most 60 um apart; scan nets in the strip not checked by a script |
-| DRC | closed at both levels: the sign-off deck checks sampled windows, so further seeds were drawn until every window had been through it. With 25 further seeds every part of the partition was drawn (65 of 70 windows directly, the other five inside the tile's draws over its instances); 73 further seeds drew all 682 of the tile's windows (the last, across the channel between `u_part_e1` and `u_part_e2`, by seed 70). No judged marker in any draw (run drc-01, on the GDS of runs part-07 and tile-05). Markers of the rules that stock blocks also break are not judged |
+| RTL, model, testbench (twelve runs with the ECO's, and an extra bench) | closed; all runs pass on the patched RTL and on the synthesized and final netlists; RTL frozen at release 1.0, the change as patches |
+| ERROR.SATURATED | closed: specified (Interface Specification, sections 6.2 to 9), reviewed (Design Review, section 2, findings E1 to E4), patched, tested by the saturated run on the RTL and both ECO netlists (Verification Report, section 8) |
+| ECO on the routed release 1.0 top | closed: SIGNOFF PASS of `lgt_tile-saturated` with the frozen and goals checks judged (runs eco-01 and release-1.1) |
+| Partition to GDS and sign-off | closed (SIGNOFF PASS, outline goal judged), release 1.0's layout |
+| Flat timing of both levels (own script) | closed on the ECO top: every class judged against the top's own port reference, both modes, slow and fast, every register clocked (`make flat-timing-eco`) |
+| Equivalence of final netlists with the RTL (own proof) | closed at both levels and on the ECO top against the patched RTL, with `scan_en` held low; scan paths and the clock-domain crossings are outside the proof |
+| Scan | 40 chains flushed end to end at gate level on the ECO top (28,729 flops; chains 37 and 39 grew by 2 and 1); all 64 SRAMs' enables stay low in shift |
+| Rebuild time | closed: measured in the back_to_back run on the RTL and, through the sign-off's gate simulation, on both netlists; fails above 96 |
+| Surviving mutants | T107 open: the ROWS carry into bit 25 is caught by a bench deposit on the RTL, which the flattened mutant build of the sign-off command cannot hold; P93 proven to change no SRAM write (`make formal-p93`, smtbmc with z3); the mutant draw of the patched design placed no mutant in the new logic, which two hand-made faults stand in for (Verification Report, section 8) |
+| Bus plan conformance | closed by the floorplan check at both levels and on the routed ECO top; scan nets in the clock strip not checked by a script |
+| DRC | closed at both levels for release 1.0 (run drc-01: every window drawn, no judged marker), and for the ECO's changed area: the sign-off of run eco-01 drew all 17 windows that its 195 cells touch, with no judged marker (`make drc-windows-eco`); the rerouted nets outside them were checked by the router alone. Markers of the rules that stock blocks also break are not judged |
 | Supply drop at the chip's bumps | open for the chip: judged only at the assumed bump plan of the Integration Notes, section 5 |
-| Hand-off set | closed: `make handoff` collects both levels' views, numeric constraints, documents and figures; `make handoff-check` reads them back within 2 ps of sign-off (functional mode) |
+| Hand-off set | closed: `make handoff` builds the 1.1 set from the ECO tile and the release 1.0 partition; `make handoff-check` reads it back within 2 ps of sign-off in both modes, with every register clocked (runs handoff-02, release-1.1) |
+| Open timer through clock gates in shift | open (a fault of the timer): OpenSTA 3.1.0 passes no rising clock through the kit's clock gate with SE held at 1. The hand-off shift constraints and flat timing therefore hold `scan_en` at its loads, not at the gates' SE pins; `make handoff-timer-case` keeps the one-gate case and fails while the timer does (run handoff-02) |
 
 ## Building
 
@@ -85,18 +109,21 @@ The flow needs the machine's tools: synthesis, the router, the simulator
 and the equivalence checker named in [tools/README.rst](tools/README.rst),
 the `signoff` command (the project's sign-off; only its SIGNOFF PASS
 counts), OpenROAD for the layout pictures, Python 3 with KLayout's module,
-GNU make, tclsh and the ASAP7 kit under `/opt/orfs/flow/platforms/asap7`.
+GNU make, patch, tclsh and the ASAP7 kit under
+`/opt/orfs/flow/platforms/asap7`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, benches, the sign-off command's RTL, bench, coverage and mutant checks at both levels, both levels to GDS, flow gates, floorplan, scan shift, equivalence and flat-timing checks with their fault runs, the proof of P93, and the hand-off views |
+| `make ci` | the test command: model tests, benches, the sign-off command's RTL, bench, coverage and mutant checks at both levels and on the ECO, both levels to GDS and the ECO through detailed routing, flow gates, floorplan, scan shift, equivalence and flat-timing checks with their fault runs, the proof of P93, and the hand-off views |
 | `make part-finish part-abstract` | the partition to GDS and its views |
-| `make tile-finish tile-power` | the top to GDS and its drop estimate |
-| `make handoff` | the hand-off set of both levels in `build/handoff` (after the sign-off runs): GDS, LEF, Liberty a corner, netlist, DEF, sign-off parasitics, constraints a mode and corner, the budgets, bus plan and integration notes, and a figures file |
+| `make tile-finish tile-power` | the release 1.0 top to GDS and its drop estimate |
+| `make eco-tile` | the ECO of release 1.1 on the routed release 1.0 top: patched sources, synthesis, changed cones, placement and routing, fill, GDS and views |
+| `make eco-own-checks eco-own-checks-fault` | the project's own checks on the ECO top, and their fault runs |
+| `make handoff` | the release 1.1 hand-off set in `build/handoff` (after the sign-off runs): GDS, LEF, Liberty a corner, netlist, DEF, sign-off parasitics, constraints a mode and corner, the budgets, bus plan and integration notes, and a figures file |
 | `make handoff-check` | reads the hand-off set back in a fresh timer session and compares it with the sign-off reports |
 | `make floorplan-pictures` | the floorplan pictures of both levels in `doc/images` |
 | `make drc-seeds-part drc-windows-part` (and `-tile`) | further draws of the DRC deck's windows, and the windows covered |
 | `make formal-p93` | the proof that mutant P93 changes no SRAM write |
-| `make signoff` | every level from a clean build to GDS, then the sign-off command at both levels, the hand-off set with its read-back, and the own checks |
+| `make signoff` | every level from a clean build to GDS, the ECO included, then the sign-off command on `lgt_part`, `lgt_tile` and `lgt_tile-saturated`, the hand-off set with its read-back, and the own checks of both tops |
 
 `build/` holds every generated file and is never committed.
