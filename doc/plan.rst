@@ -813,6 +813,14 @@ levels called for no RTL change: every miss it found was mended in the
 constraints, the layout or the testbench. A later RTL change must name the
 report, review finding or failing test that needs it.
 
+Release 1.1 adds ERROR.SATURATED at the request of chip software, which
+could not tell a saturated partial sum from a true 32,767 (Interface
+Specification, section 6.2). The frozen RTL stays as it is. The change
+stands as patches in ``eco/saturated``, which make applies to a copy, and
+reaches the layout as an ECO on the routed top of release 1.0: 195 cells
+added and 3 removed in the centre slab, whose cells then take 2,437 um²
+(run eco-01).
+
 The outline that the freeze fixes is derived from the measured areas at
 63% utilization, as section 7.1 gives. The figures below compare the
 derivation with the routed layouts of the frozen RTL.

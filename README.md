@@ -33,7 +33,8 @@ table, the verification report and the integration notes for the chip
 
 ## Status
 
-Version 1.1 ([release note](doc/release-1.1.rst)) adds one register bit,
+Version 1.1 ([release note](doc/release-1.1.rst); that of release 1.0 is
+[doc/release-1.0.rst](doc/release-1.0.rst)) adds one register bit,
 ERROR.SATURATED, as an ECO on the routed top of release 1.0. The release
 run of commit `6070bb4` (run release-1.1), from a clean clone with an
 empty build folder, passed `make signoff` (14 steps) and gave SIGNOFF
