@@ -193,7 +193,9 @@ the rules of ILLEGAL_CODE in each of them. The findings are listed below.
      - ``hresetn`` does not clear the core's flags. A noted flag is reported
        by the first round after the reset, and a capture not yet copied is
        lost (Interface Specification, sections 8 and 9).
-     - saturated run, ``hresetn`` alone in mid-snapshot
+     - saturated run, ``hresetn`` alone with the bit set and a read in the
+       first cycle after it. A flag noted but not captured when ``hresetn``
+       rises has no run of its own (Verification Report, section 8).
    * - E4
      - The Tile Specification still gave the snapshot crossing as 129 bits
        with one flag, and section 9 used "one snapshot round" without a
