@@ -5,7 +5,7 @@
 .PHONY: model-test cases-check bench-tables signoff-front-part signoff-front-tile \
         drc-seeds-part drc-seeds-tile drc-windows-part drc-windows-tile drc-part-in-tile \
         early-part early-tile ci signoff signoff-part signoff-tile own-checks \
-        signoff-front-eco signoff-front-tops early-eco signoff-eco drc-windows-eco
+        signoff-front-eco signoff-front early-eco signoff-eco drc-windows-eco
 
 SIGNOFF  ?= signoff
 SO_JOBS  ?= 4
@@ -62,9 +62,9 @@ signoff-front-tile: views
 	$(SIGNOFF) run signoff/lgt_tile.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) \
 	  --out $(BUILD)/signoff/front-tile
 
-# The release top and the ECO side by side, each at SO_JOBS
-signoff-front-tops: views eco-sources
-	$(MAKE) --no-print-directory -j 2 signoff-front-tile signoff-front-eco
+# The partition, the release top and the ECO side by side, each at SO_JOBS
+signoff-front: views eco-sources
+	$(MAKE) --no-print-directory -j 3 signoff-front-part signoff-front-tile signoff-front-eco
 
 signoff-front-eco: views eco-sources
 	$(SIGNOFF) run signoff/lgt_tile_saturated.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) \
@@ -158,7 +158,7 @@ signoff:
 # ----------------------------------------------------------------------
 
 CI_STEPS := model-test eco-model-test cases-check bench-tables xcheck xcheck-fault \
-            signoff-front-part signoff-front-tops \
+            signoff-front \
             part-finish gates-part gates-fault check-floorplan-part check-floorplan-part-fault \
             scan-shift-part scan-shift-part-fault equiv-part equiv-fault \
             early-part part-abstract \
