@@ -286,7 +286,8 @@ the Tile Specification, section 6.3).
 Reset          Held low for at least              Clears
 =============  =================================  ==============================
 ``rst_n``      16 ``clk`` and 8 ``hclk`` cycles   Core: slots, rows, queue,
-                                                  credits, core counters
+                                                  credits, core counters and
+                                                  error flags
 ``hresetn``    8 ``hclk`` and 16 ``clk`` cycles   Register file, so ENABLE falls
 =============  =================================  ==============================
 
@@ -463,3 +464,33 @@ chip:
   the chip's own clock tree, beyond the budgets of section 4.
 * The switch of ``scan_en`` between shift and capture, and any capture at
   the functional rate (section 8).
+
+11. Register map
+================
+
+The AHB-Lite slave on ``hclk`` holds the registers below, at byte offsets
+within its 4-KB space. Every access is a whole word, an unmapped address
+gets the two-cycle ERROR response, and the rules of each field, the
+snapshots and the resets are those of the Interface Specification,
+sections 6 to 8.
+
+======  =======  ======  ==========  =================================================
+Offset  Name     Access  Reset       Contents
+======  =======  ======  ==========  =================================================
+0x000   CTRL     RW      0           [0] ENABLE
+0x004   STATUS   RO      see spec.   [0] ENABLE_SEEN, [1] CORE_RESET, [2] IDLE,
+                                     [3] SNAPSHOT_VALID
+0x008   ERROR    W1C     0           [0] ILLEGAL_CODE, [1] SATURATED (release 1.1)
+0x00C   ROWS     RO      0           rows accepted since core reset
+0x010   SETS     RO      0           rows with ``wc_last`` accepted since core reset
+0x014   CHUNKS   RO      0           chunks fully received since core reset
+0x018   ILLEGAL  RO      0           illegal codes accepted since core reset
+0x01C   ID       RO      0x4C475401  constant
+======  =======  ======  ==========  =================================================
+
+ROWS to ILLEGAL and both ERROR bits reach the register file through the
+counter snapshot, so a read returns a value at most 40 ``hclk`` cycles
+old, and an illegal code or a saturated row sets its bit at most 40
+``hclk`` cycles after it. SATURATED is set by a row whose partial sum of
+some token was +32,768 and was sent as 32,767. In release 1.0, bit 1 of
+ERROR reads zero.
