@@ -85,8 +85,11 @@ Open, each with its cause in the README and the run records:
 ===============
 
 ``make handoff`` builds the set in ``build/handoff``: the tile's files
-from the ECO, the partition's from release 1.0. The checksums of the
-release run are listed below. The parasitics are the sign-off command's
+from the ECO, the partition's from release 1.0. The checksums below are
+those of the release run's set, rebuilt by ``make handoff`` in the same
+build at commit d01303c, which added the register map to the Integration
+Notes. Only the notes and the commit line of FIGURES.txt changed, and
+the read-back passed again (48 slacks within 2 ps). The parasitics are the sign-off command's
 extraction, whose header holds the date of the run, so their checksums
 differ from run to run. The partition's shift constraints are written
 anew, holding ``scan_en`` at its loads (run handoff-02); every other file
@@ -95,10 +98,10 @@ of the partition equals release 1.0's.
 ===================================  ================
 File                                 SHA-256 (first 16)
 ===================================  ================
-FIGURES.txt                          da2c7c6dfbba137f
+FIGURES.txt                          95457e3900bd9ec7
 doc/budgets.rst                      015d7ced094f424c
 doc/bus_plan.rst                     6f0bebab73f3035e
-doc/integration.rst                  77c5e751916858b3
+doc/integration.rst                  00bce192c3aba75c
 doc/pin_table.rst                    05da0a810ee51562
 lgt_part/lgt_part.def                325dd4715d701a55
 lgt_part/lgt_part.gds                1a138bae365d1c68

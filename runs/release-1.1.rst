@@ -40,6 +40,12 @@ release, ECO tile       about    SIGNOFF PASS, 30 checks, frozen and
                         33 min   goals judged
 ======================  =======  ========================================
 
+After the release run, the Integration Notes gained the register map
+(commit d01303c). The release clone was moved to that commit and
+``make handoff handoff-check handoff-check-fault`` ran again in the same
+build, with no stage redone: only ``doc/integration.rst`` and the commit
+line of FIGURES.txt changed in the set, and the read-back passed again.
+
 The layouts are byte-identical to those of the working build: partition
 GDS ``1a138bae``, release 1.0 tile GDS ``ff8502b3``, ECO tile GDS
 ``32b2121b``, and the ECO tile's LEF ``badae56c`` is release 1.0's.
