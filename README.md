@@ -40,8 +40,11 @@ run of commit `6070bb4` (run release-1.1), from a clean clone with an
 empty build folder, passed `make signoff` (14 steps) and gave SIGNOFF
 PASS with `--release` for `lgt_part` and `lgt_tile-saturated`.
 A clean clone of the same commit passed `make ci` (39 steps, 30 minutes
-on 15 cores with the release run beside it, empty HOME), the test command
-named below.
+on 15 cores with the release run beside it, empty HOME). The test command
+named below then ran its front-end sign-off and P93 steps side by side,
+and a clean clone of commit `fb2e978` passed it alone in 28.5 minutes (38
+steps, empty HOME, package installation included); later commits change
+documents only.
 
 The frozen RTL (Tile Specification, section 12), the flow scripts and the
 release 1.0 sign-off configurations are unchanged, and `make` still
