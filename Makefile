@@ -5,6 +5,18 @@
 THREADS ?= 4
 BUILD   := build
 
+# Speed grade: empty for the 1.5 GHz grade of releases 1.0 and 1.1, 1g6
+# for the 1.6 GHz grade (Tile Specification, section 10). A grade's
+# levels build in folders of their own, and its constraints take their
+# period and budgets from constraints/grades.sdc through LGT_GRADE.
+GRADE ?=
+ifneq ($(GRADE),)
+GRADE_SUFFIX := _$(GRADE)
+GRADE_WORDS  := GRADE=$(GRADE)
+export LGT_GRADE := $(GRADE)
+endif
+GRADE_SDC := constraints/grades.sdc
+
 include tools/tools.mk
 
 export FLOW_DIR := $(CURDIR)/flow
@@ -46,15 +58,15 @@ endef
 # ----------------------------------------------------------------------
 
 PART     := lgt_part
-PART_DIR := $(BUILD)/$(PART)
+PART_DIR := $(BUILD)/$(PART)$(GRADE_SUFFIX)
 PART_SDC := constraints/$(PART).sdc
 PART_RTL := rtl/lgt_pkg.sv rtl/lgt_part.sv rtl/lgt_builder_lane.sv \
             rtl/lgt_lookup_engine.sv rtl/lgt_part_tree.sv rtl/lgt_table_ram.sv \
             rtl/lgt_clock_gate.sv
 
 PART_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl \
-               flow/$(PART)/settings.tcl $(PNR_HOOKS)
-PART_LAYOUT_WORDS := $(PNR_VERSION) THREADS=$(THREADS)
+               flow/$(PART)/settings.tcl $(PNR_HOOKS) $(GRADE_SDC)
+PART_LAYOUT_WORDS := $(PNR_VERSION) THREADS=$(THREADS) $(GRADE_WORDS)
 KIT_MACRO_LEF     := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 part: part-abstract
@@ -63,7 +75,7 @@ part: part-abstract
 part-synth: $(PART_DIR)/synth/$(PART).v
 
 $(PART_DIR)/synth/stamp: FORCE
-	$(call stamp,$(PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl,$(SYNTH_VERSION) THREADS=$(THREADS))
+	$(call stamp,$(PART_RTL) $(PART_SDC) $(GRADE_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl,$(SYNTH_VERSION) THREADS=$(THREADS) $(GRADE_WORDS))
 
 $(PART_DIR)/synth/$(PART).v: $(PART_DIR)/synth/stamp
 	@start=$$(date +%s); \

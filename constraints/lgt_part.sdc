@@ -5,6 +5,7 @@
 # Times in ps, loads in fF.
 
 source /opt/signoff/sdc.tcl
+source constraints/grades.sdc ;# the grade's period and budgets
 
 proc port_bits {name first last} {
   set bits {}
@@ -18,7 +19,7 @@ proc port_bits {name first last} {
 # Clock clk
 # ----------------------------------------------------------------------
 
-create_clock -name clk -period 666.7 [get_ports clk]
+create_clock -name clk -period $lgt(period) [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -64,13 +65,13 @@ set outside [at_mean_arrival clk]
 # ----------------------------------------------------------------------
 
 # Own slot, captured by the code register
-set_input_delay  {*}$outside -max 430 [port_bits code_in 0 57]
-set_input_delay  {*}$outside -min 0   [port_bits code_in 0 57]
+set_input_delay  {*}$outside -max $lgt(code_own_in) [port_bits code_in 0 57]
+set_input_delay  {*}$outside -min $lgt(data_in_min) [port_bits code_in 0 57]
 
 # Outer slots, passed to the next partition through buffers
-set_input_delay  {*}$outside -max 320 [port_bits code_in 58 231]
-set_input_delay  {*}$outside -min 0   [port_bits code_in 58 231]
-set_output_delay {*}$outside -max 217 [get_ports code_out*]
+set_input_delay  {*}$outside -max $lgt(code_pass_in) [port_bits code_in 58 231]
+set_input_delay  {*}$outside -min $lgt(data_in_min) [port_bits code_in 58 231]
+set_output_delay {*}$outside -max $lgt(code_out) [get_ports code_out*]
 set_output_delay {*}$outside -min 0   [get_ports code_out*]
 
 # ----------------------------------------------------------------------
@@ -78,22 +79,22 @@ set_output_delay {*}$outside -min 0   [get_ports code_out*]
 # ----------------------------------------------------------------------
 
 # Sums of the outer partitions, passed to psum_out[335:84] through buffers
-set_input_delay  {*}$outside -max 437 [get_ports psum_in*]
-set_input_delay  {*}$outside -min 0   [get_ports psum_in*]
-set_output_delay {*}$outside -max 100 [port_bits psum_out 84 335]
+set_input_delay  {*}$outside -max $lgt(psum_in) [get_ports psum_in*]
+set_input_delay  {*}$outside -min $lgt(data_in_min) [get_ports psum_in*]
+set_output_delay {*}$outside -max $lgt(psum_pass_out) [port_bits psum_out 84 335]
 set_output_delay {*}$outside -min 0   [port_bits psum_out 84 335]
 
 # Own sum, from the sum register
-set_output_delay {*}$outside -max 430 [port_bits psum_out 0 83]
+set_output_delay {*}$outside -max $lgt(psum_own_out) [port_bits psum_out 0 83]
 set_output_delay {*}$outside -min 0   [port_bits psum_out 0 83]
 
 # ----------------------------------------------------------------------
 # Activations and build control
 # ----------------------------------------------------------------------
 
-set_input_delay  {*}$outside -max 367 [get_ports {act_in* bld_in*}]
-set_input_delay  {*}$outside -min 0   [get_ports {act_in* bld_in*}]
-set_output_delay {*}$outside -max 280 [get_ports {act_out* bld_out*}]
+set_input_delay  {*}$outside -max $lgt(bus_in) [get_ports {act_in* bld_in*}]
+set_input_delay  {*}$outside -min $lgt(data_in_min) [get_ports {act_in* bld_in*}]
+set_output_delay {*}$outside -max $lgt(bus_out) [get_ports {act_out* bld_out*}]
 set_output_delay {*}$outside -min 0   [get_ports {act_out* bld_out*}]
 
 # ----------------------------------------------------------------------
@@ -102,7 +103,7 @@ set_output_delay {*}$outside -min 0   [get_ports {act_out* bld_out*}]
 
 # scan_en is held at 0 above and the chains carry no data in this mode.
 # They keep the registered-bus budget so that every port stays constrained.
-set_input_delay  {*}$outside -max 367 [get_ports {scan_in* scan_en}]
+set_input_delay  {*}$outside -max $lgt(bus_in) [get_ports {scan_in* scan_en}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_in* scan_en}]
-set_output_delay {*}$outside -max 280 [get_ports scan_out*]
+set_output_delay {*}$outside -max $lgt(bus_out) [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]

@@ -3,12 +3,13 @@
 # ----------------------------------------------------------------------
 
 # Times in ps, capacitances in fF.
+source constraints/grades.sdc ;# the grade's clk period; the port budgets hold for every grade
 
 # ----------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------
 
-create_clock -name clk  -period 666.7  [get_ports clk]
+create_clock -name clk  -period $lgt(period) [get_ports clk]
 create_clock -name hclk -period 1000.0 [get_ports hclk]
 
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -87,7 +88,7 @@ set_output_delay {*}$fabric -min 0   $ahb_outputs
 # rst_n is asserted without a clock and reaches only the asynchronous
 # clears of the reset synchronizer's first two flops. Its release is
 # bounded by one core period instead of a port budget.
-set_max_delay -ignore_clock_latency 666.7 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $lgt(period) -from [get_ports rst_n]
 
 # The synchronizer absorbs a release near the clock edge, so rst_n has
 # no hold requirement.
@@ -100,8 +101,8 @@ set_false_path -hold -from [get_ports rst_n]
 # The tester holds the scan data ports still outside shift, so they have
 # no budget in this mode. Their paths are bounded by one core period,
 # which keeps the long wires to the outer partitions in check.
-set_max_delay -ignore_clock_latency 666.7 -from [get_ports {scan_in[*]}]
-set_max_delay -ignore_clock_latency 666.7 -to   [get_ports {scan_out[*]}]
+set_max_delay -ignore_clock_latency $lgt(period) -from [get_ports {scan_in[*]}]
+set_max_delay -ignore_clock_latency $lgt(period) -to   [get_ports {scan_out[*]}]
 
 # Static ports have no hold requirement.
 set_false_path -hold -from [get_ports {scan_in[*]}]
@@ -113,7 +114,7 @@ set_false_path -hold -to   [get_ports {scan_out[*]}]
 
 # Every path into clk ends at a two-stage synchronizer. It must settle
 # within one clk period.
-set_max_delay -ignore_clock_latency 666.7 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $lgt(period) -from [get_clocks hclk] -to [get_clocks clk]
 
 # The clocks are asynchronous, so no hold relation exists into clk.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

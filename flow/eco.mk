@@ -42,7 +42,7 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))
 eco-synth: $(ECO_DIR)/synth/$(TILE).v
 
 $(ECO_DIR)/synth/stamp: FORCE | $(ECO_SRC)/applied $(TILE_PART_LEF)
-	$(call stamp,$(ECO_RTL) $(TILE_SDC) $(TILE_PART_VIEWS) $(SYNTH_SCRIPT) flow/common/kit.tcl,$(SYNTH_VERSION) THREADS=$(THREADS))
+	$(call stamp,$(ECO_RTL) $(TILE_SDC) $(GRADE_SDC) $(TILE_PART_VIEWS) $(SYNTH_SCRIPT) flow/common/kit.tcl,$(SYNTH_VERSION) THREADS=$(THREADS))
 
 $(ECO_DIR)/synth/$(TILE).v: $(ECO_DIR)/synth/stamp
 	@start=$$(date +%s); \

@@ -6,13 +6,21 @@
         tile-finish tile-power tile-picture tile-abstract flat-timing flat-timing-fault tile-clean
 
 TILE           := lgt_tile
-TILE_DIR       := $(BUILD)/$(TILE)
+TILE_DIR       := $(BUILD)/$(TILE)$(GRADE_SUFFIX)
 TILE_SDC       := constraints/$(TILE).sdc
 TILE_SHIFT_SDC := constraints/$(TILE)_shift.sdc
 TILE_RTL       := rtl/lgt_pkg.sv rtl/lgt_tile.sv rtl/lgt_sequencer.sv rtl/lgt_code_input.sv \
                   rtl/lgt_act_input.sv rtl/lgt_reduce.sv rtl/lgt_out_queue.sv \
                   rtl/lgt_snapshot_cdc.sv rtl/lgt_regfile.sv rtl/lgt_sync.sv \
                   rtl/lgt_reset_sync.sv rtl/lgt_clock_gate.sv
+
+# A grade has the function of release 1.1: the RTL with the patches of
+# eco/saturated, applied to a copy by eco-sources (flow/eco.mk).
+TILE_RTL_READY :=
+ifneq ($(GRADE),)
+TILE_RTL       := $(patsubst rtl/%,$(BUILD)/eco/saturated/src/rtl/%,$(TILE_RTL))
+TILE_RTL_READY := $(BUILD)/eco/saturated/src/applied
+endif
 
 # The partitions enter as their abstract, a LEF and one Liberty view a
 # corner, and synthesis keeps each instance as a cell of that Liberty.
@@ -27,8 +35,8 @@ TILE_PART_VIEWS := $(TILE_PART_LEF) $(PART_ABSTRACT)/$(PART)_slow.lib $(PART_ABS
 TILE_LAYOUT_LEF := $(TILE_PART_LEF)
 
 TILE_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl \
-               flow/$(TILE)/settings.tcl flow/$(TILE)/figures.tcl $(PNR_HOOKS)
-TILE_LAYOUT_WORDS := $(PNR_VERSION) THREADS=$(THREADS)
+               flow/$(TILE)/settings.tcl flow/$(TILE)/figures.tcl $(PNR_HOOKS) $(GRADE_SDC)
+TILE_LAYOUT_WORDS := $(PNR_VERSION) THREADS=$(THREADS) $(GRADE_WORDS)
 
 # Runs a layout stage of the top and notes its time: $(call tile_layout,STAGE)
 define tile_layout
@@ -48,8 +56,8 @@ tile: tile-finish
 
 tile-synth: $(TILE_DIR)/synth/$(TILE).v
 
-$(TILE_DIR)/synth/stamp: FORCE | $(TILE_PART_LEF)
-	$(call stamp,$(TILE_RTL) $(TILE_SDC) $(TILE_PART_VIEWS) $(SYNTH_SCRIPT) flow/common/kit.tcl,$(SYNTH_VERSION) THREADS=$(THREADS))
+$(TILE_DIR)/synth/stamp: FORCE | $(TILE_PART_LEF) $(TILE_RTL_READY)
+	$(call stamp,$(TILE_RTL) $(TILE_SDC) $(GRADE_SDC) $(TILE_PART_VIEWS) $(SYNTH_SCRIPT) flow/common/kit.tcl,$(SYNTH_VERSION) THREADS=$(THREADS) $(GRADE_WORDS))
 
 $(TILE_DIR)/synth/$(TILE).v: $(TILE_DIR)/synth/stamp
 	@start=$$(date +%s); \

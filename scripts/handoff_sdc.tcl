@@ -63,6 +63,17 @@ read_spef $spef
 # budgets and its early arrival the -min budgets.
 set text [read [set in [open $sdc]]]
 close $in
+
+# The grade's numbers (constraints/grades.sdc, grade from LGT_GRADE) are
+# written into the text, and the line that reads them is left out.
+source constraints/grades.sdc
+set text [regsub -all -line {^\s*source\s+constraints/grades\.sdc\M.*\n} $text {}]
+foreach name [array names lgt] {
+  set text [string map [list "\$lgt($name)" $lgt($name)] $text]
+}
+if {[regexp {\$lgt\(} $text]} {
+  error "handoff sdc: a grade value in $sdc is not in constraints/grades.sdc"
+}
 set references {}
 foreach {line name clock} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]} $text] {
   if {[get_clocks -quiet $clock] eq ""} {
