@@ -3,15 +3,17 @@
 # ----------------------------------------------------------------------
 
 THREADS ?= 4
-BUILD   := build
 
 # Speed grade: empty for the 1.5 GHz grade of releases 1.0 and 1.1, 1g6
-# for the 1.6 GHz grade (Tile Specification, section 10). A grade's
-# levels build in folders of their own, and its constraints take their
-# period and budgets from constraints/grades.sdc through LGT_GRADE.
+# for the 1.6 GHz grade (Tile Specification, section 13). A grade builds
+# in a build folder of its own, build/grade-GRADE, with the same targets,
+# and its constraints take their period and budgets from
+# constraints/grades.sdc through LGT_GRADE.
 GRADE ?=
-ifneq ($(GRADE),)
-GRADE_SUFFIX := _$(GRADE)
+ifeq ($(GRADE),)
+BUILD := build
+else
+BUILD := build/grade-$(GRADE)
 GRADE_WORDS  := GRADE=$(GRADE)
 export LGT_GRADE := $(GRADE)
 endif
@@ -58,7 +60,7 @@ endef
 # ----------------------------------------------------------------------
 
 PART     := lgt_part
-PART_DIR := $(BUILD)/$(PART)$(GRADE_SUFFIX)
+PART_DIR := $(BUILD)/$(PART)
 PART_SDC := constraints/$(PART).sdc
 PART_RTL := rtl/lgt_pkg.sv rtl/lgt_part.sv rtl/lgt_builder_lane.sv \
             rtl/lgt_lookup_engine.sv rtl/lgt_part_tree.sv rtl/lgt_table_ram.sv \

@@ -1,23 +1,23 @@
 {
   "top": "lgt_tile",
   "files": [
-    "build/eco/saturated/src/rtl/lgt_pkg.sv",
-    "build/eco/saturated/src/rtl/lgt_sync.sv",
-    "build/eco/saturated/src/rtl/lgt_clock_gate.sv",
-    "build/eco/saturated/src/rtl/lgt_table_ram.sv",
-    "build/eco/saturated/src/rtl/lgt_builder_lane.sv",
-    "build/eco/saturated/src/rtl/lgt_lookup_engine.sv",
-    "build/eco/saturated/src/rtl/lgt_part_tree.sv",
-    "build/eco/saturated/src/rtl/lgt_part.sv",
-    "build/eco/saturated/src/rtl/lgt_reset_sync.sv",
-    "build/eco/saturated/src/rtl/lgt_code_input.sv",
-    "build/eco/saturated/src/rtl/lgt_act_input.sv",
-    "build/eco/saturated/src/rtl/lgt_reduce.sv",
-    "build/eco/saturated/src/rtl/lgt_out_queue.sv",
-    "build/eco/saturated/src/rtl/lgt_sequencer.sv",
-    "build/eco/saturated/src/rtl/lgt_snapshot_cdc.sv",
-    "build/eco/saturated/src/rtl/lgt_regfile.sv",
-    "build/eco/saturated/src/rtl/lgt_tile.sv"
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_pkg.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_sync.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_clock_gate.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_table_ram.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_builder_lane.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_lookup_engine.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_part_tree.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_part.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_reset_sync.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_code_input.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_act_input.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_reduce.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_out_queue.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_sequencer.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_snapshot_cdc.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_regfile.sv",
+    "build/grade-1g6/eco/saturated/src/rtl/lgt_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,8 +47,8 @@
   "bench": {
     "top": "lgt_tile_tb",
     "files": [
-      "build/eco/saturated/src/tb/lgt_tb_pkg.sv",
-      "build/eco/saturated/src/tb/lgt_tile_tb.sv"
+      "build/grade-1g6/eco/saturated/src/tb/lgt_tb_pkg.sv",
+      "build/grade-1g6/eco/saturated/src/tb/lgt_tile_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -71,7 +71,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/saturated/src/model/lgt_model.py",
+  "model": "build/grade-1g6/eco/saturated/src/model/lgt_model.py",
   "macros": [
     "fakeregfile_128x64",
     "lgt_part"

@@ -144,3 +144,82 @@ The partition's sign-off checks these budgets at its ports, at the slow and
 fast corners in both modes. Flat timing across both levels, with extracted
 parasitics, checks the paths that the budgets split. Their results are
 recorded in runs/.
+
+9. The 1.6 GHz grade
+====================
+
+The grade runs ``clk`` at 625 ps with the same uncertainties (20 ps setup,
+8 ps hold), so 625 - 20 = 605 ps are left for a path, 42 ps less than at
+667 ps. The physical figures of the sections above stay as they are: a
+crossing of one partition takes 110 ps, the top's launch and centre wire
+100 ps, a capture 120 ps, and a registered bus's launch 210 ps. The 42 ps
+come out of the margins, and every window that a partition's own logic or
+feedthrough needs keeps its width. The numbers are set in one place,
+``constraints/grades.sdc``, from which both levels' constraints read them.
+
+Code bus (section 3). The end partition's own slot still arrives after the
+top's launch and three crossings, and the window to its code register
+keeps the capture and takes what is left of the margin:
+
+   own-slot input delay = 100 + 3 · 110 = 430 ps
+
+   window to E1 = 605 - 430 = 175 ps = 120 (capture) + 55 (margin)
+
+   through input delay = 100 + 2 · 110 = 320 ps
+
+   through output delay = 120 + 55 = 175 ps
+
+   through window = 605 - 320 - 175 = 110 ps
+
+Sum bus (section 4), the mirror image:
+
+   own-sum output delay = 3 · 110 + 100 = 430 ps
+
+   window from E4 = 605 - 430 = 175 ps = 120 (launch) + 55 (margin)
+
+   through input delay = 175 + 2 · 110 = 395 ps
+
+   through output delay = 100 ps
+
+   through window = 605 - 395 - 100 = 110 ps
+
+Registered buses (section 5). Of the 605 ps, 605 - 210 - 120 = 275 ps
+are left, split 137 and 138:
+
+   input delay = 210 + 137 = 347 ps, leaving 605 - 347 = 258 ps to the
+   register
+
+   output delay = 120 + 138 = 258 ps, leaving 605 - 258 = 347 ps from the
+   register
+
+Least input delays. At 667 ps every minimum delay is 0 ps. Hold repair
+then pads the feedthroughs, whose buffers give about 20 ps at the fast
+corner against a hold requirement of 8 ps plus the flow's 12-ps margin,
+and each pad of about 30 ps at the slow corner comes out of a 110-ps
+through window. The first placement and routing of the grade
+(Verification Report, the runs of the grade) lost 21.8 ps so on 88
+feedthrough ends. Every data input of a partition is driven by a register,
+in the top or in a partition, directly or through feedthroughs, whose
+clock-to-output at the fast corner is about 31 ps (SDFHx1, LVT). The
+grade therefore gives ``code_in``, ``psum_in``, ``act_in`` and ``bld_in`` a
+least input delay of 15 ps, which leaves 16 ps for the hold skew between
+the launching register and the reference. Flat timing across both levels
+checks hold with the real arrivals. The scan ports keep 0 ps.
+
+==============================  =====  ==========  ===========  ====================
+Port group (1.6 GHz grade)      Bits   Input (ps)  Output (ps)  Window inside (ps)
+==============================  =====  ==========  ===========  ====================
+``code_in`` slot 0              58     15 to 430                175 to E1
+``code_in`` slots 1 to 3        174    15 to 320                110 to ``code_out``
+``code_out``                    174                0 to 175
+``psum_out`` slot 0             84                 0 to 430     175 from E4
+``psum_in``                     252    15 to 395                110 to ``psum_out``
+``psum_out`` slots 1 to 3       252                0 to 100
+``act_in``, ``bld_in``          203    15 to 347                258 to the register
+``act_out``, ``bld_out``        202                0 to 258     347 from the register
+``scan_en``, ``scan_in``        5      0 to 347
+``scan_out``                    4                  0 to 258
+==============================  =====  ==========  ===========  ====================
+
+Shift mode (section 7) is the same in both grades: 200 MHz, 1,500 ps at
+every partition port.

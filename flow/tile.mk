@@ -6,7 +6,7 @@
         tile-finish tile-power tile-picture tile-abstract flat-timing flat-timing-fault tile-clean
 
 TILE           := lgt_tile
-TILE_DIR       := $(BUILD)/$(TILE)$(GRADE_SUFFIX)
+TILE_DIR       := $(BUILD)/$(TILE)
 TILE_SDC       := constraints/$(TILE).sdc
 TILE_SHIFT_SDC := constraints/$(TILE)_shift.sdc
 TILE_RTL       := rtl/lgt_pkg.sv rtl/lgt_tile.sv rtl/lgt_sequencer.sv rtl/lgt_code_input.sv \
@@ -76,7 +76,7 @@ tile-floorplan: $(TILE_DIR)/floorplan/$(TILE).odb
 
 $(TILE_DIR)/floorplan/stamp: FORCE | $(TILE_DIR)/synth/$(TILE).v $(TILE_LAYOUT_LEF)
 	$(call stamp,$(TILE_DIR)/synth/$(TILE).v $(TILE_DIR)/synth/$(TILE).sdc $(TILE_PART_VIEWS) \
-	  $(TILE_LAYOUT_LEF) $(TILE_COMMON) flow/$(TILE)/floorplan.tcl,$(TILE_LAYOUT_WORDS))
+	  $(TILE_LAYOUT_LEF) $(TILE_COMMON) flow/$(TILE)/floorplan.tcl flow/$(TILE)/release_pins.tcl,$(TILE_LAYOUT_WORDS))
 
 $(TILE_DIR)/floorplan/$(TILE).odb: $(TILE_DIR)/floorplan/stamp
 	$(call tile_layout,floorplan)

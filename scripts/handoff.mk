@@ -13,18 +13,32 @@ HANDOFF_MODES  := func shift
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_JOBS   ?= 4
 
+ifeq ($(GRADE),)
 # Release 1.1: the tile is the ERROR.SATURATED ECO on the routed tile of
 # release 1.0, with its own constraints (handoff-sdc-eco); the partition
 # is release 1.0's. Sign-off reports that the figures and the timing
 # read-back refer to:
-SIGNOFF_REPORT_PART ?= $(BUILD)/signoff/lgt_part/report.json
-SIGNOFF_REPORT_TILE ?= $(BUILD)/signoff/lgt_tile-saturated/report.json
+SIGNOFF_REPORT_PART ?= build/signoff/lgt_part/report.json
+SIGNOFF_REPORT_TILE ?= build/signoff/lgt_tile-saturated/report.json
 HANDOFF_RELEASE     := 1.1
+HANDOFF_TILE        := eco-tile handoff-sdc-eco
 
 # Final layout, views and constraints of each level in the set
 handoff_finish   = $(if $(filter lgt_tile,$(1)),$(ECO_DIR)/finish,$(BUILD)/$(1)/finish)
 handoff_abstract = $(if $(filter lgt_tile,$(1)),$(ECO_DIR)/abstract,$(BUILD)/$(1)/abstract)
 handoff_sdc      = $(if $(filter lgt_tile,$(1)),$(ECO_DIR)/handoff-sdc,$(HANDOFF_SDC))
+else
+# Release 1.2, the 1.6 GHz grade: both levels are the grade's own, in its
+# build folder, with the grade's sign-off reports.
+SIGNOFF_REPORT_PART ?= build/signoff/lgt_part_$(GRADE)/report.json
+SIGNOFF_REPORT_TILE ?= build/signoff/lgt_tile_$(GRADE)/report.json
+HANDOFF_RELEASE     := 1.2
+HANDOFF_TILE        := tile-abstract
+
+handoff_finish   = $(BUILD)/$(1)/finish
+handoff_abstract = $(BUILD)/$(1)/abstract
+handoff_sdc      = $(HANDOFF_SDC)
+endif
 
 # ----------------------------------------------------------------------
 # Constraints with the port references as numbers
@@ -64,7 +78,7 @@ $(HANDOFF_SDC)/done: $(HANDOFF_SDC)/stamp
 # GDS, LEF, Liberty at each corner, final netlist, DEF, parasitics and
 # the constraints of each mode and corner, for both levels, with the
 # budgets, the bus plan and the integration notes beside them.
-handoff-views: part-abstract eco-tile handoff-sdc handoff-sdc-eco
+handoff-views: part-abstract $(HANDOFF_TILE) handoff-sdc
 	@rm -rf $(HANDOFF_DIR)
 	@$(foreach level,$(HANDOFF_LEVELS), \
 	  mkdir -p $(HANDOFF_DIR)/$(level) && \

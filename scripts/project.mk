@@ -5,7 +5,10 @@
 .PHONY: model-test cases-check bench-tables signoff-front-part signoff-front-tile \
         drc-seeds-part drc-seeds-tile drc-windows-part drc-windows-tile drc-part-in-tile \
         early-part early-tile ci signoff signoff-part signoff-tile own-checks \
-        signoff-front-eco signoff-front early-eco signoff-eco drc-windows-eco
+        signoff-front-eco signoff-front early-eco signoff-eco drc-windows-eco \
+        signoff-front-part-1g6 signoff-front-tile-1g6 early-part-1g6 early-tile-1g6 \
+        signoff-part-1g6 signoff-tile-1g6 tile-pin-places tile-pin-places-check tile-lef-check-1g6 \
+        tile-lef-check-1g6-fault
 
 SIGNOFF  ?= signoff
 SO_JOBS  ?= 4
@@ -95,6 +98,69 @@ signoff-tile: views
 # Needs the partition's run, as the tile's does
 signoff-eco: views eco-sources
 	$(SIGNOFF) run signoff/lgt_tile_saturated.toml -j $(SO_JOBS)
+
+# ----------------------------------------------------------------------
+# The 1.6 GHz grade
+# ----------------------------------------------------------------------
+
+# The grade builds in build/grade-1g6 with the same targets, run by a make
+# of its own: make grade-TARGET runs make GRADE=1g6 TARGET.
+GRADE_MAKE := $(MAKE) --no-print-directory GRADE=1g6
+
+grade-%:
+	$(GRADE_MAKE) $*
+
+signoff-front-part-1g6: grade-views
+	$(SIGNOFF) run signoff/lgt_part_1g6.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) \
+	  --out $(BUILD)/signoff/front-part-1g6
+
+signoff-front-tile-1g6: grade-views grade-eco-sources
+	$(SIGNOFF) run signoff/lgt_tile_1g6.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) \
+	  --out $(BUILD)/signoff/front-tile-1g6
+
+early-part-1g6: grade-views
+	$(SIGNOFF) run signoff/lgt_part_1g6.toml --early build/grade-1g6/lgt_part/place/lgt_part.def -j $(SO_JOBS) \
+	  --out $(BUILD)/signoff/early-part-1g6
+
+early-tile-1g6: grade-views grade-eco-sources
+	$(SIGNOFF) run signoff/lgt_tile_1g6.toml --early build/grade-1g6/lgt_tile/place/lgt_tile.def -j $(SO_JOBS) \
+	  --out $(BUILD)/signoff/early-tile-1g6
+
+# The grade's tile places its pins from a list of the release tile's
+# (flow/lgt_tile/release_pins.tcl), generated from release 1.0's LEF, which
+# release 1.1 keeps. tile-pin-places writes it again; the check fails when
+# the committed list differs from a fresh one.
+RELEASE_TILE_LEF := build/lgt_tile/abstract/lgt_tile.lef
+GRADE_TILE_LEF   := build/grade-1g6/lgt_tile/abstract/lgt_tile.lef
+
+tile-pin-places: tile-abstract
+	python3 scripts/lef_pins.py tcl $(RELEASE_TILE_LEF) flow/lgt_tile/release_pins.tcl
+
+tile-pin-places-check: tile-abstract
+	@mkdir -p $(BUILD)/pins
+	python3 scripts/lef_pins.py tcl $(RELEASE_TILE_LEF) $(BUILD)/pins/release_pins.tcl
+	diff flow/lgt_tile/release_pins.tcl $(BUILD)/pins/release_pins.tcl
+
+# The grade's tile keeps the release tile's outline and every pin, signal
+# and supply, with its layer and shapes. The fault run moves one pin of a
+# copy of the grade's LEF by one M7 track, and the comparison must fail.
+tile-lef-check-1g6: tile-abstract grade-tile-abstract
+	python3 scripts/lef_pins.py compare $(RELEASE_TILE_LEF) $(GRADE_TILE_LEF)
+
+tile-lef-check-1g6-fault: tile-abstract grade-tile-abstract
+	@mkdir -p $(BUILD)/pins
+	@awk '/^  PIN act_data\[0\]$$/ { pin = 1 } pin && /^ *RECT / { $$2 += 0.064; $$4 += 0.064; pin = 0 } { print }' \
+	  $(GRADE_TILE_LEF) > $(BUILD)/pins/moved_pin.lef
+	@if python3 scripts/lef_pins.py compare $(RELEASE_TILE_LEF) $(BUILD)/pins/moved_pin.lef; then \
+	  echo "$@: a moved pin passed"; exit 1; fi
+	@echo "$@: the comparison failed as expected"
+
+# Whole runs, partition first
+signoff-part-1g6: grade-views
+	$(SIGNOFF) run signoff/lgt_part_1g6.toml -j $(SO_JOBS)
+
+signoff-tile-1g6: grade-views grade-eco-sources
+	$(SIGNOFF) run signoff/lgt_tile_1g6.toml -j $(SO_JOBS)
 
 # ----------------------------------------------------------------------
 # Further draws of the DRC deck's windows

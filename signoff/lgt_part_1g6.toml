@@ -6,9 +6,9 @@ include = "signoff/lgt_part_1g6.limits.toml"
 design  = "designs/lgt_part_1g6.json"
 
 [files]
-synth = "build/lgt_part_1g6/synth/lgt_part.v"
-def   = "build/lgt_part_1g6/finish/lgt_part.def"
-gds   = "build/lgt_part_1g6/finish/lgt_part.gds"
+synth = "build/grade-1g6/lgt_part/synth/lgt_part.v"
+def   = "build/grade-1g6/lgt_part/finish/lgt_part.def"
+gds   = "build/grade-1g6/lgt_part/finish/lgt_part.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -31,7 +31,7 @@ sdc  = ["constraints/lgt_part_shift.sdc"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
-lib   = { typical = "build/views/fakeregfile_128x64.lib" }
+lib   = { typical = "build/grade-1g6/views/fakeregfile_128x64.lib" }
 
 # ----------------------------------------------------------------------
 # Inserted test logic

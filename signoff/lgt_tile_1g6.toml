@@ -9,9 +9,9 @@ include = "signoff/lgt_tile_1g6.limits.toml"
 design  = "designs/lgt_tile_1g6.json"
 
 [files]
-synth = "build/lgt_tile_1g6/synth/lgt_tile.v"
-def   = "build/lgt_tile_1g6/finish/lgt_tile.def"
-gds   = "build/lgt_tile_1g6/finish/lgt_tile.gds"
+synth = "build/grade-1g6/lgt_tile/synth/lgt_tile.v"
+def   = "build/grade-1g6/lgt_tile/finish/lgt_tile.def"
+gds   = "build/grade-1g6/lgt_tile/finish/lgt_tile.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -34,13 +34,13 @@ sdc  = ["constraints/lgt_tile_shift.sdc"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
-lib   = { typical = "build/views/fakeregfile_128x64.lib" }
+lib   = { typical = "build/grade-1g6/views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "lgt_part"
-lef  = "build/lgt_part_1g6/abstract/lgt_part.lef"
-gds  = "build/lgt_part_1g6/finish/lgt_part.gds"
-lib  = { slow = "build/lgt_part_1g6/abstract/lgt_part_slow.lib", typical = "build/lgt_part_1g6/abstract/lgt_part_typical.lib", fast = "build/lgt_part_1g6/abstract/lgt_part_fast.lib" }
+lef  = "build/grade-1g6/lgt_part/abstract/lgt_part.lef"
+gds  = "build/grade-1g6/lgt_part/finish/lgt_part.gds"
+lib  = { slow = "build/grade-1g6/lgt_part/abstract/lgt_part_slow.lib", typical = "build/grade-1g6/lgt_part/abstract/lgt_part_typical.lib", fast = "build/grade-1g6/lgt_part/abstract/lgt_part_fast.lib" }
 
 # ----------------------------------------------------------------------
 # Crossings (Tile Specification, section 6.5)
@@ -201,8 +201,8 @@ reason = "the smallest tile sum is 64 x -512 = -32,768, the 16-bit minimum, so n
 # mutant runs see the SRAM pins and the gated clocks.
 [[extra_bench]]
 top      = "lgt_tile_tb"
-files    = ["build/eco/saturated/src/tb/lgt_tb_pkg.sv", "build/eco/saturated/src/tb/lgt_table_check.sv",
-            "build/eco/saturated/src/tb/lgt_gate_check.sv", "build/eco/saturated/src/tb/lgt_rows_preset.sv",
-            "build/eco/saturated/src/tb/lgt_tile_tb.sv"]
+files    = ["build/grade-1g6/eco/saturated/src/tb/lgt_tb_pkg.sv", "build/grade-1g6/eco/saturated/src/tb/lgt_table_check.sv",
+            "build/grade-1g6/eco/saturated/src/tb/lgt_gate_check.sv", "build/grade-1g6/eco/saturated/src/tb/lgt_rows_preset.sv",
+            "build/grade-1g6/eco/saturated/src/tb/lgt_tile_tb.sv"]
 plusargs = ["+test=workload +table_check", "+test=resets +table_check", "+test=scan_enable +table_check",
             "+test=rows_carry"]

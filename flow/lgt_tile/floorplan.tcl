@@ -372,7 +372,30 @@ if {[lindex $south 0] < $slab_left || [lindex $south 1] > $slab_right} {
   error "floorplan: the weight code pins need [lindex $south 0] to [lindex $south 1] um, wider than the slab"
 }
 
-place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance $pin_min_tracks -min_distance_in_tracks
+if {[info exists tile_pin_places]} {
+  # A speed grade keeps every pin of the release tile (Tile Specification,
+  # section 13), so that the chip floorplan takes either grade. The shapes
+  # are drawn as given, since place_pin rounds a centre on a half nm.
+  proc release_pin {name layer x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: no pin $name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set dbu [$block getDbUnitsPerMicron]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {round($x0 * $dbu)}] \
+      [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+  }
+  source $tile_pin_places
+  puts "floorplan: [llength [$block getBTerms]] pins placed as in [file tail $tile_pin_places]"
+} else {
+  place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance $pin_min_tracks -min_distance_in_tracks
+}
 
 # Every pin must lie in the middle third of its edge
 set third [expr {$die_width / 3}]

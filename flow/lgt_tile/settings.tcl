@@ -71,6 +71,12 @@ set north_units {u_act_input u_reduce u_out_queue}
 
 set tap_distance  25
 
+# A speed grade other than the release's places each signal pin where the
+# release tile has it, from the generated list of its LEF's pins
+if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) ne ""} {
+  set tile_pin_places $::env(FLOW_DIR)/lgt_tile/release_pins.tcl
+}
+
 # Width of the strips along the slab's edges where the partitions' buses
 # enter, which the placer keeps clear
 set slab_edge_width 2.700
