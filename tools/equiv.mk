@@ -117,7 +117,7 @@ equiv-part:
 # glitches on clocks and resets and the crossings are left unchecked.
 equiv-tile:
 	$(call equiv_inputs,$(EQUIV_TILE_DIR),lgt_tile)
-	$(call equiv_reference,$(EQUIV_TILE_DIR),lgt_tile,$(TILE_RTL) $(filter-out $(TILE_RTL),$(PART_RTL)),\
+	$(call equiv_reference,$(EQUIV_TILE_DIR),lgt_tile,$(TILE_RTL) $(filter-out $(TILE_RTL_BASE),$(PART_RTL)),\
 	  --blackbox lgt_part)
 	$(call equiv_netlist,$(EQUIV_TILE_DIR),lgt_tile)
 	$(call equiv_job,$(EQUIV_TILE_DIR),lgt_tile,clk hclk,$(BUILD)/lgt_tile/synth/stages,control_rule: off)
