@@ -16,9 +16,14 @@ TILE_RTL       := rtl/lgt_pkg.sv rtl/lgt_tile.sv rtl/lgt_sequencer.sv rtl/lgt_co
 
 # A grade has the function of release 1.1: the RTL with the patches of
 # eco/saturated, applied to a copy by eco-sources (flow/eco.mk).
+TILE_RTL_BASE  := $(TILE_RTL)
+TILE_RTL_DIR   := rtl
+TILE_TB_DIR    := tb
 TILE_RTL_READY :=
 ifneq ($(GRADE),)
-TILE_RTL       := $(patsubst rtl/%,$(BUILD)/eco/saturated/src/rtl/%,$(TILE_RTL))
+TILE_RTL_DIR   := $(BUILD)/eco/saturated/src/rtl
+TILE_TB_DIR    := $(BUILD)/eco/saturated/src/tb
+TILE_RTL       := $(patsubst rtl/%,$(TILE_RTL_DIR)/%,$(TILE_RTL))
 TILE_RTL_READY := $(BUILD)/eco/saturated/src/applied
 endif
 

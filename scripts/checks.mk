@@ -54,7 +54,7 @@ define check_floorplan_top
 endef
 
 check-floorplan-tile:
-	$(call check_floorplan_top,$(CHECK_TILE_DEF),rtl,$(CHECKS_DIR)/floorplan_tile.log)
+	$(call check_floorplan_top,$(CHECK_TILE_DEF),$(TILE_RTL_DIR),$(CHECKS_DIR)/floorplan_tile.log)
 
 check-floorplan-fault: check-floorplan-part-fault check-floorplan-tile-fault
 
@@ -96,7 +96,7 @@ define check_floorplan_top_fault
 endef
 
 check-floorplan-tile-fault:
-	$(call check_floorplan_top_fault,$(CHECK_TILE_DEF),rtl,$(CHECKS_DIR)/fault_tile)
+	$(call check_floorplan_top_fault,$(CHECK_TILE_DEF),$(TILE_RTL_DIR),$(CHECKS_DIR)/fault_tile)
 
 # ----------------------------------------------------------------------
 # Four-state simulation
@@ -104,8 +104,8 @@ check-floorplan-tile-fault:
 
 XCHECK_SEED ?= 1
 xcheck_rtl   = $(1)/lgt_pkg.sv $(filter-out $(1)/lgt_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
-XCHECK_RTL   = $(call xcheck_rtl,rtl)
-XCHECK_SIM   = sim/fakeregfile_128x64.sv sim/asap7_cells.sv tb/lgt_xcheck_tb.sv
+XCHECK_RTL   = $(call xcheck_rtl,$(TILE_RTL_DIR))
+XCHECK_SIM   = sim/fakeregfile_128x64.sv sim/asap7_cells.sv $(TILE_TB_DIR)/lgt_xcheck_tb.sv
 
 # Four-state run of the files listed in DIR/files.f: $(call xcheck_sim,DIR)
 xcheck_sim   = $(SIM_RUN) -f $(1)/files.f --top lgt_xcheck_tb --seed $(XCHECK_SEED) > $(1)/sim.log 2>&1
@@ -127,9 +127,10 @@ xcheck:
 xcheck-fault:
 	@rm -rf $(CHECKS_DIR)/xcheck_fault
 	@mkdir -p $(CHECKS_DIR)/xcheck_fault
-	@cp -r rtl $(CHECKS_DIR)/xcheck_fault/
+	@mkdir -p $(CHECKS_DIR)/xcheck_fault/rtl
+	@cp -r $(TILE_RTL_DIR)/. $(CHECKS_DIR)/xcheck_fault/rtl/
 	@patch -s -p1 -d $(CHECKS_DIR)/xcheck_fault < tests/faults/xcheck_no_reset.patch
-	@printf '%s\n' $(addprefix $(CHECKS_DIR)/xcheck_fault/,$(XCHECK_RTL)) $(XCHECK_SIM) \
+	@printf '%s\n' $(patsubst $(TILE_RTL_DIR)/%,$(CHECKS_DIR)/xcheck_fault/rtl/%,$(XCHECK_RTL)) $(XCHECK_SIM) \
 	  > $(CHECKS_DIR)/xcheck_fault/files.f
 	@if $(call xcheck_sim,$(CHECKS_DIR)/xcheck_fault) || grep -q '^xcheck PASS' $(CHECKS_DIR)/xcheck_fault/sim.log; \
 	  then echo "$@: the testbench passed RTL without the ps_last reset"; exit 1; fi
