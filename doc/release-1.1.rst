@@ -69,10 +69,13 @@ now measured; the proof of P93 on z3.
 
 Open, each with its cause in the README and the run records:
 
-* The open timer passes no clock through the kit's clock gate with its
-  test enable held at 1. The hand-off and flat-timing constraints work
-  round it by holding ``scan_en`` at its loads; ``make
-  handoff-timer-case`` fails on the one-gate case while the timer does.
+* The kit's Liberty gives the clock gate's rising CLK to GCLK edge only
+  in an unconditional arc, and the open timer (OpenSTA 3.1.0) disables
+  that arc once the condition of a sibling falling-only arc holds. With
+  the test enable held at 1 no rising clock reaches the gated registers.
+  The hand-off and flat-timing constraints hold ``scan_en`` at its loads
+  instead; ``make handoff-timer-case`` keeps the one-gate case and fails
+  while the two rules meet so.
 * Mutant T107 is caught only on the RTL by a bench deposit, and the draw
   of mutants placed none in the new logic, which two hand-made faults
   stand in for (Verification Report, section 8).

@@ -39,8 +39,13 @@ below.
   nets estimate     445
 
 The pending flag reads the carry of all six tile sums, so its cone copies
-their adders (173 cells) instead of tapping the release's saturation
-logic, whose internal nets have no names to find. The goals of the ECO's
+their adders (173 of the 195 cells) instead of tapping the release's
+saturation logic, whose internal nets have no names to find. This is a
+known cost of bringing in whole cones by register name. The ECO is signed
+off as it stands. A later ECO would find the existing nets instead, by
+structure (the adders' carry nets, traced from the sum registers of the
+routed netlist) or by an equivalence match of the new cone's internal
+points against the routed netlist, and connect the few new cells to them. The goals of the ECO's
 configuration were set from these figures before its sign-off: 195 cells
 added (191, the 3 registers and a buffer for ``hwdata[1]``, which release
 1.0 left unread), 3 removed (the old read logic of ``hrdata[1]``), none

@@ -8,8 +8,9 @@ Run handoff-02: shift read-back through clock gates
 
 The hand-off set's shift constraints were read back by the open timer
 with the registers behind the clock gates untimed, and the read-back
-was allowed 10 ps in shift for that reason. The fault is in the timer,
-not in the constraints. The hand-off shift files now hold ``scan_en`` in
+was allowed 10 ps in shift for that reason. The cause lies in the kit's
+Liberty arcs together with the timer's rule for conditional arcs, not in
+the constraints, as given below. The hand-off shift files now hold ``scan_en`` in
 a form that the timer handles, every register is timed, and the
 read-back agrees with sign-off within 2 ps in both modes.
 
@@ -158,8 +159,9 @@ fix it reported 4,068 and 6,027 unconstrained endpoints.
 Open and unchecked
 ==================
 
-* The timer fault stays open, with ``make handoff-timer-case`` failing
-  on it. It is not part of ``make ci``.
+* The clock-gate case stays open, with ``make handoff-timer-case``
+  failing on it while the Liberty's arcs and the timer's rule stay as
+  they are. It is not part of ``make ci``.
 * Flat timing (``make flat-timing``) reads the tile's generated shift
   file with the partitions flattened. The hold on the partitions'
   ``scan_en`` pins then reaches their clock gates, so in a flat session

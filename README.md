@@ -105,7 +105,7 @@ Closed and open:
 | DRC | closed at both levels for release 1.0 (run drc-01: every window drawn, no judged marker), and for the ECO's changed area: the sign-off of run eco-01 drew all 17 windows that its 195 cells touch, with no judged marker (`make drc-windows-eco`); the rerouted nets outside them were checked by the router alone. Markers of the rules that stock blocks also break are not judged |
 | Supply drop at the chip's bumps | open for the chip: judged only at the assumed bump plan of the Integration Notes, section 5 |
 | Hand-off set | closed: `make handoff` builds the 1.1 set from the ECO tile and the release 1.0 partition; `make handoff-check` reads it back within 2 ps of sign-off in both modes, with every register clocked (runs handoff-02, release-1.1) |
-| Open timer through clock gates in shift | open (a fault of the timer): OpenSTA 3.1.0 passes no rising clock through the kit's clock gate with SE held at 1. The hand-off shift constraints and flat timing therefore hold `scan_en` at its loads, not at the gates' SE pins; `make handoff-timer-case` keeps the one-gate case and fails while the timer does (run handoff-02) |
+| Open timer through clock gates in shift | open: the kit's Liberty gives the clock gate's rising CLK to GCLK edge only in an unconditional arc, beside two falling-only arcs with conditions, and OpenSTA 3.1.0 disables the unconditional arc once a sibling arc's condition holds under case analysis. With SE held at 1 no rising clock then reaches the gated registers. The hand-off shift constraints and flat timing therefore hold `scan_en` at its loads, not at the gates' SE pins; `make handoff-timer-case` keeps the one-gate case and fails while the two rules meet so (run handoff-02) |
 
 ## Building
 
