@@ -838,3 +838,125 @@ Scan, the clock tree, port and hold buffers and repair grew the
 partition's cells by 38% over synthesis, and the routed partition is 74.8%
 full with taps and SRAMs. The slab's cells grew from 1,581 um² to
 2,415 um², half of the slab's area.
+
+13. The 1.6 GHz grade
+=====================
+
+13.1 Grade
+----------
+
+The chip's faster bin runs the compute columns at 1.6 GHz, so the tile has
+a second grade with ``clk`` at 625 ps at the slow corner. The grade has
+the function of release 1.1 (ERROR.SATURATED included), the same outline
+and the same pins, each on the layer and at the place of release 1.1, so
+that the chip floorplan takes either grade. It is built from the frozen
+RTL with the patches of ``eco/saturated`` applied to a copy, synthesized
+and laid out afresh at 625 ps in a build folder of its own
+(``make GRADE=1g6``), and signed off as ``lgt_part_1g6`` and
+``lgt_tile_1g6``. Release 1.1 is unchanged.
+
+The grade differs from the 1.5 GHz grade in the items below. Everything
+else holds as specified above: ``hclk`` at 1.0 GHz, shift at 200 MHz,
+uncertainties of 20 ps (setup) and 8 ps (hold), the drop split of 1% and
+2%, the routing layers, the rows, the latency and both outlines.
+
+=============================  ======================  ======================
+Item                           1.5 GHz grade           1.6 GHz grade
+=============================  ======================  ======================
+``clk`` period                 667 ps                  625 ps
+SRAM power an instance         1.5 mW                  1.6 mW
+Tile port budgets (weight      235, 265 and 500 ps     235, 265 and 500 ps
+codes, activations and sums,
+AHB-Lite)
+Partition port budgets         Budgets, sections 3-6   Budgets, section 9
+Least input delay of a         0 ps                    15 ps
+partition's data inputs
+Rebuild, first beat to ready   96 cycles at most       96 cycles at most,
+                                                       also a sign-off goal
+=============================  ======================  ======================
+
+The tile's port budgets are the chip's, so they keep their values in ps.
+Scaled with the period they would be 221 and 249 ps, which would give the
+tile more time than the chip leaves it and leave the chip's side of each
+path over its period. The 42 ps that the grade takes away therefore come
+out of the tile's own paths and the partitions' margins.
+
+The period and the partition budgets of both grades are set in one place,
+``constraints/grades.sdc``, which the functional constraints of both levels
+read. A grade's own sign-off modes read ``constraints/grade_1g6.sdc``
+first, which selects it, and the grade's build sets ``LGT_GRADE``.
+
+13.2 Closure plan
+-----------------
+
+Moved to 625 ps without change, the routed layouts of release 1.1 miss
+in three places: a builder lane (``digit_neg_q`` into ``wdata_q``, about
+-31 ps), the weight-code input into ``codes_q`` through the compare against
+40 and its zeroing (about -29 ps, -34 ps flat), and registers inside the
+partitions timed flat (about -36 ps). The long buses keep 24 ps or more.
+The means planned for each class are listed below, cheapest first. A bus
+station buys nothing here: the buses pass, and a station costs three
+cycles a direction through the identical partitions, so none is planned
+unless a run at 625 ps shows a bus path failing.
+
+============================  ===============================================
+Path class                    Means
+============================  ===============================================
+Builder lane (``digit_neg_q``  Synthesis at 625 ps, which maps the lane's
+to ``wdata_q``)               adder with SLVT cells and sizes it, then the
+                              flow's repair. In reserve: the lane adder split
+                              across a register within its 41 steps, which
+                              the bench's bound checkers of the 41 step edges
+                              allow only if no edge moves.
+Weight-code input to          Synthesis and repair at 625 ps against the
+``codes_q``                   unchanged 235 ps budget (SLVT and sizing of the
+                              compare and zeroing). In reserve: the compare
+                              moved behind ``codes_q``, which adds no cycle
+                              but changes the RTL behind a define.
+Registers inside a partition  SLVT and sizing by synthesis and repair at
+(adder tree, lookup)          625 ps in the partition's own flow.
+Feedthroughs (code and sum    Windows of 110 ps kept (Budgets, section 9).
+buses)                        Hold pads kept off them by the least input
+                              delay of 15 ps.
+Long buses and stations       None. They keep 24 ps or more.
+============================  ===============================================
+
+No RTL change is planned. An RTL change would need a reason from a timing
+report, keep the latency within 13 cycles, stand behind a define that only
+the grade's design files and synthesis set, and keep every internal edge
+that the bench's bound checkers fix: the SRAM read two edges after a row is
+accepted, the 41 step edges of a builder lane, the clock gates by instance
+and kind, and partition p quiet from edge 5 + p of a core reset.
+
+13.3 Threshold voltages
+-----------------------
+
+At most 32% of the cells of each level may be SLVT. Synthesis at 625 ps
+chooses among LVT, RVT and SLVT and the repair steps may swap to SLVT.
+The 1.5 GHz grade uses 16.9% in the partition and 5.8% at the top. The
+grade's first full runs used about 21% in the partition and 6 to 8% at the
+top (runs grade-01 and grade-02), well inside the limit, which the flow
+gates check at both levels.
+
+13.4 Hold at the fast corner
+----------------------------
+
+Hold is repaired at both corners with the flow's margin of 12 ps at both
+levels, since the sign-off extraction reads fast hold 1 to 2 ps under the
+flow's and flat timing a few ps worse again. More SLVT cells make data
+paths faster at the fast corner as well, so hold is judged flat across
+both levels at the fast corner, where every register is clocked. With a
+least input delay of 0 ps the partition's hold repair padded the
+feedthroughs and cost them their setup window. The grade's data inputs
+therefore take 15 ps, which the launching register's clock-to-output of
+about 31 ps at the fast corner covers with 16 ps to spare for skew
+(Budgets, section 9).
+
+13.5 Power and drop
+-------------------
+
+At 1.5 GHz the drop is 0.94% in a partition and 1.91% at the top. The
+grade's clock is 6.7% faster and the SRAMs draw 1.6 mW, which takes the
+drop to about 1.01% and 2.04%, over both shares. The grid change of each
+level that brings it back within its share is given in section 13.6.
+

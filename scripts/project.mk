@@ -8,7 +8,8 @@
         signoff-front-eco signoff-front early-eco signoff-eco drc-windows-eco \
         signoff-front-part-1g6 signoff-front-tile-1g6 early-part-1g6 early-tile-1g6 \
         signoff-part-1g6 signoff-tile-1g6 tile-pin-places tile-pin-places-check tile-lef-check-1g6 \
-        tile-lef-check-1g6-fault
+        tile-lef-check-1g6-fault ci-front-grade ci-grade-layout ci-grade-early \
+        own-checks-1g6 own-checks-1g6-fault
 
 SIGNOFF  ?= signoff
 SO_JOBS  ?= 4
@@ -217,21 +218,49 @@ own-checks: bench-tables xcheck gates-part gates-tile check-floorplan-part check
 signoff:
 	bash scripts/ci_steps.sh part-finish part-abstract tile-finish tile-abstract eco-tile \
 	  signoff-part signoff-tile signoff-eco handoff handoff-check handoff-check-fault \
-	  own-checks eco-own-checks eco-own-checks-fault
+	  own-checks eco-own-checks eco-own-checks-fault \
+	  grade-part-finish grade-part-abstract grade-tile-finish grade-tile-abstract \
+	  signoff-part-1g6 signoff-tile-1g6 grade-handoff grade-handoff-check grade-handoff-check-fault \
+	  own-checks-1g6 own-checks-1g6-fault tile-lef-check-1g6 tile-lef-check-1g6-fault tile-pin-places-check
+
+# The own checks on the 1.6 GHz grade, and their fault runs. The bench
+# with the SRAM and clock gate checkers and the proof of P93 read the RTL
+# alone, which the grade shares with release 1.1, so they run once above.
+own-checks-1g6:
+	$(GRADE_MAKE) xcheck gates-part gates-tile check-floorplan-part check-floorplan-tile \
+	  scan-shift-part scan-shift-tile equiv-part equiv-tile flat-timing
+
+own-checks-1g6-fault:
+	$(GRADE_MAKE) xcheck-fault gates-fault check-floorplan-part-fault check-floorplan-tile-fault \
+	  scan-shift-part-fault scan-shift-tile-fault equiv-fault flat-timing-fault
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
 CI_STEPS := model-test eco-model-test cases-check bench-tables xcheck xcheck-fault \
-            signoff-front \
+            ci-front-grade \
             part-finish gates-part gates-fault check-floorplan-part check-floorplan-part-fault \
             scan-shift-part scan-shift-part-fault equiv-part equiv-fault \
             early-part part-abstract \
             tile-place check-floorplan-tile check-floorplan-tile-fault early-tile \
             tile-finish check-floorplan-tile check-floorplan-tile-fault gates-tile scan-shift-tile scan-shift-tile-fault equiv-tile \
             flat-timing flat-timing-fault eco-tile early-eco eco-own-checks eco-own-checks-fault \
-            handoff-views formal-p93 formal-p93-fault
+            handoff-views formal-p93 formal-p93-fault \
+            ci-grade-early grade-equiv-part grade-equiv-tile tile-lef-check-1g6 tile-lef-check-1g6-fault \
+            tile-pin-places-check
+
+# The front-end sign-off of the 1.5 GHz designs runs beside the 1.6 GHz
+# grade's layout of both levels through detailed routing, and the grade's
+# two early runs side by side
+ci-front-grade: views eco-sources
+	$(MAKE) --no-print-directory -j 2 signoff-front ci-grade-layout
+
+ci-grade-layout:
+	$(GRADE_MAKE) part-finish part-abstract tile-finish
+
+ci-grade-early:
+	$(MAKE) --no-print-directory -j 2 early-part-1g6 early-tile-1g6
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)

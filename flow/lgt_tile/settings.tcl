@@ -180,6 +180,12 @@ set cts_ndr         root_only
 # Clock buffers at most 60 um apart along the strip (Bus Plan, section 7)
 set cts_buffer_distance 60
 
+# The 1.6 GHz grade's tree put leaf buffers some um from the partitions'
+# clk pins, whose wires were then routed along the strip on M4
+if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) ne ""} {
+  set cts_drops_under_pins 1
+}
+
 # Repair after the tree, in ps. Hold is repaired at both corners with a
 # margin for the few ps that flat timing across the levels reads worse.
 set cts_setup_margin 0
