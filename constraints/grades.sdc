@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------
 
 # Times in ps. The one place where a grade's numbers are set: both levels'
-# functional constraints read them from here (Tile Specification, section
-# 10; Partition Port Budgets, sections 3 to 6).
+# constraints read them from here (Tile Specification, section 13;
+# Partition Port Budgets, sections 3 to 6 for 1g5 and 9 for 1g6).
 #
 # The grade is lgt_grade, which a grade's own constraint file sets ahead
 # of the level's (constraints/grade_1g6.sdc), or else LGT_GRADE from the

@@ -66,11 +66,11 @@ set outside [at_mean_arrival clk]
 
 # Own slot, captured by the code register
 set_input_delay  {*}$outside -max $lgt(code_own_in) [port_bits code_in 0 57]
-set_input_delay  {*}$outside -min $lgt(data_in_min) [port_bits code_in 0 57]
+set_input_delay  {*}$outside -min $lgt(data_in_min)   [port_bits code_in 0 57]
 
 # Outer slots, passed to the next partition through buffers
 set_input_delay  {*}$outside -max $lgt(code_pass_in) [port_bits code_in 58 231]
-set_input_delay  {*}$outside -min $lgt(data_in_min) [port_bits code_in 58 231]
+set_input_delay  {*}$outside -min $lgt(data_in_min)   [port_bits code_in 58 231]
 set_output_delay {*}$outside -max $lgt(code_out) [get_ports code_out*]
 set_output_delay {*}$outside -min 0   [get_ports code_out*]
 
@@ -80,7 +80,7 @@ set_output_delay {*}$outside -min 0   [get_ports code_out*]
 
 # Sums of the outer partitions, passed to psum_out[335:84] through buffers
 set_input_delay  {*}$outside -max $lgt(psum_in) [get_ports psum_in*]
-set_input_delay  {*}$outside -min $lgt(data_in_min) [get_ports psum_in*]
+set_input_delay  {*}$outside -min $lgt(data_in_min)   [get_ports psum_in*]
 set_output_delay {*}$outside -max $lgt(psum_pass_out) [port_bits psum_out 84 335]
 set_output_delay {*}$outside -min 0   [port_bits psum_out 84 335]
 
@@ -93,7 +93,7 @@ set_output_delay {*}$outside -min 0   [port_bits psum_out 0 83]
 # ----------------------------------------------------------------------
 
 set_input_delay  {*}$outside -max $lgt(bus_in) [get_ports {act_in* bld_in*}]
-set_input_delay  {*}$outside -min $lgt(data_in_min) [get_ports {act_in* bld_in*}]
+set_input_delay  {*}$outside -min $lgt(data_in_min)   [get_ports {act_in* bld_in*}]
 set_output_delay {*}$outside -max $lgt(bus_out) [get_ports {act_out* bld_out*}]
 set_output_delay {*}$outside -min 0   [get_ports {act_out* bld_out*}]
 

@@ -5,6 +5,7 @@
 # Times in ps, loads in fF.
 
 source /opt/signoff/sdc.tcl
+source constraints/grades.sdc ;# the grade's least input delay of the data inputs
 
 # ----------------------------------------------------------------------
 # Clock clk
@@ -63,6 +64,6 @@ set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 set data_inputs  [get_ports {code_in* psum_in* act_in* bld_in*}]
 set data_outputs [get_ports {code_out* psum_out* act_out* bld_out*}]
 set_input_delay  {*}$outside -max 1500 $data_inputs
-set_input_delay  {*}$outside -min 0    $data_inputs
+set_input_delay  {*}$outside -min $lgt(data_in_min)    $data_inputs
 set_output_delay {*}$outside -max 1500 $data_outputs
 set_output_delay {*}$outside -min 0    $data_outputs

@@ -9,7 +9,7 @@ source constraints/grades.sdc ;# the grade's clk period; the port budgets hold f
 # Clocks
 # ----------------------------------------------------------------------
 
-create_clock -name clk  -period $lgt(period) [get_ports clk]
+create_clock -name clk  -period $lgt(period)  [get_ports clk]
 create_clock -name hclk -period 1000.0 [get_ports hclk]
 
 set_clock_uncertainty -setup 20 [all_clocks]

@@ -197,14 +197,16 @@ then pads the feedthroughs, whose buffers give about 20 ps at the fast
 corner against a hold requirement of 8 ps plus the flow's 12-ps margin,
 and each pad of about 30 ps at the slow corner comes out of a 110-ps
 through window. The first placement and routing of the grade
-(Verification Report, the runs of the grade) lost 21.8 ps so on 88
-feedthrough ends. Every data input of a partition is driven by a register,
+(run grade-01) lost 21.8 ps so on 88 feedthrough ends. Every data input of a partition is driven by a register,
 in the top or in a partition, directly or through feedthroughs, whose
 clock-to-output at the fast corner is about 31 ps (SDFHx1, LVT). The
 grade therefore gives ``code_in``, ``psum_in``, ``act_in`` and ``bld_in`` a
-least input delay of 15 ps, which leaves 16 ps for the hold skew between
-the launching register and the reference. Flat timing across both levels
-checks hold with the real arrivals. The scan ports keep 0 ps.
+least input delay of 15 ps in both modes, since the same registers drive
+them in shift. The partitions' registers are clocked 14 to 24 ps after
+the top's at the fast corner, so the least input delay is a repair
+setting, not a hold budget that adds up between the levels: flat timing
+across both levels checks hold with the real arrivals. The scan ports
+keep 0 ps.
 
 ==============================  =====  ==========  ===========  ====================
 Port group (1.6 GHz grade)      Bits   Input (ps)  Output (ps)  Window inside (ps)
@@ -221,5 +223,6 @@ Port group (1.6 GHz grade)      Bits   Input (ps)  Output (ps)  Window inside (p
 ``scan_out``                    4                  0 to 258
 ==============================  =====  ==========  ===========  ====================
 
-Shift mode (section 7) is the same in both grades: 200 MHz, 1,500 ps at
-every partition port.
+Shift mode (section 7) is the same in both grades, 200 MHz and 1,500 ps
+at every partition port, but for the least input delay of the data
+inputs above.

@@ -212,6 +212,22 @@ Margin for derating and residual skew          97               97
 Total                                          667              667
 =============================================  ===============  ===============
 
+In the 1.6 GHz grade (Tile Specification, section 13) the same segments
+are kept and the margin takes the 42 ps that the grade removes, as below.
+
+=============================================  ===============  ===============
+Segment, 1.6 GHz grade                         Codes out (ps)   Sums in (ps)
+=============================================  ===============  ===============
+Top launch, clock to output and centre wire    100
+Partition launch, clock to output and wire                      120
+Three partition crossings, 110 each            330              330
+Capture in the partition, pin to register      120
+Centre wire and top capture                                     100
+Setup uncertainty                              20               20
+Margin for derating and residual skew          55               55
+Total                                          625              625
+=============================================  ===============  ===============
+
 A crossing is pin to pin through 68.04 um of partition and 3.24 um of
 channel with two repeaters. The registered buses are ordinary
 register-to-register paths of one partition pitch (71.28 um). The partition's port budgets that

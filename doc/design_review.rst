@@ -205,3 +205,158 @@ the rules of ILLEGAL_CODE in each of them. The findings are listed below.
        cycles.
      - the sign-off crossings check of the ECO (qualified crossing of the
        held saturation flag)
+
+3. Release 1.2: the 1.6 GHz grade
+=================================
+
+The grade (Tile Specification, section 13) was reviewed from the
+requirements, the plan, the changed sections of the Partition Port
+Budgets and the constraints, with the reports of the grade's first full
+layouts. The budgets were recomputed at 625 ps, and the cases worked
+through were the worst weight-code input path of release 1.1, the code
+and sum paths to the end partition segment by segment, the drop at the
+grade's power, hold at the fast corner with more SLVT cells and the new
+least input delay, scan shift and the fabric clock with its crossings.
+Findings G1 to G4 concern the grade's first plan, before its layouts;
+G5 to G16 came from the review. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The first plan aimed its closure means at the long bus paths, which
+       keep 24 ps or more at 625 ps, while a builder lane (-31 ps), the
+       weight-code input (-29 ps, -34 ps flat) and the registers inside
+       the partitions timed flat (-36 ps) fail.
+     - serious
+     - Section 13.2 gives a means for each failing class and none for the
+       buses.
+     - runs grade-01 and grade-02 (every class above 0 ps in the flow),
+       flat timing of the final layouts (run grade-04)
+   * - G2
+     - A bus station, or a builder lane split that moves one of its 41
+       step edges, moves an internal edge that the bench's bound checkers
+       fix (SRAM read, lane steps, clock gates, reset quiet edges), so the
+       clean design would fail them.
+     - serious
+     - No station and no lane split. The RTL is unchanged, and section
+       13.2 keeps every bound edge as a condition of any later change.
+     - the grade's sign-off bench and its extra bench with the bound
+       checkers (run grade-04)
+   * - G3
+     - A feedthrough station costs three cycles a direction through the
+       identical partitions, and stations both ways exceed the latency
+       limit of 13 cycles.
+     - serious
+     - No station is planned unless a bus path fails at 625 ps, which none
+       did.
+     - ``bench_latency_cycles`` of 8 in the grade's sign-off (run grade-04)
+   * - G4
+     - Port delays scaled with the period (about 220 and 248 ps) would
+       have relaxed the stated 235 and 265 ps and left the chip's side of
+       the path over its period.
+     - serious
+     - The tile's port budgets keep their values in ps in every grade, and
+       only the period and the partition budgets change with the grade
+       (``constraints/grades.sdc``).
+     - the grade's sign-off against the locked port limits (run grade-04),
+       the hand-off read-back
+   * - G5
+     - The plan gave no grid or power change, while the drop at the grade's
+       power is 0.994% in the partition (0.006 points under its share) and
+       an estimated 2.04% at the top.
+     - serious
+     - Section 13.6 gives the grid change of each level with its figures.
+     - run grade-03 and the ``ir`` check of the grade's sign-off (run
+       grade-04)
+   * - G6
+     - The least input delay was set in the functional mode only. In shift
+       the data inputs kept 0 ps, which the layout never repairs against,
+       and shift hold at the fast corner read 3.4 ps
+       (``act_in[73]`` to ``act_q[73]``).
+     - moderate
+     - The data inputs take the grade's least input delay in shift too,
+       since the same registers drive them.
+     - sign-off hold in shift at the fast corner (run grade-04)
+   * - G7
+     - The 15 ps least input delay was justified by 16 ps of skew, but the
+       partitions' registers are clocked 14 to 24 ps after the top's at the
+       fast corner, so a launch from the top can reach a partition pin
+       about 8 ps after its reference.
+     - moderate
+     - The least input delay is stated as a repair setting, not a hold
+       budget. Hold across the partitions' pins is judged flat at the fast
+       corner with the real arrivals.
+     - flat timing, hold of the classes top to partition and partition to
+       partition at the fast corner (run grade-04)
+   * - G8
+     - The plan gave the flow's hold margin as 12 ps at both levels. The
+       top's is 10 ps.
+     - minor
+     - Section 13.4 corrected.
+     - none needed
+   * - G9
+     - The weight-code input path passes by 14.3 ps flat, but 116 ps of the
+       path are hold pads, which the tile port's least input delay of 0 ps
+       (the chip's locked budget) and the gated clock of ``codes_q`` call
+       for. The SLVT and sizing of the plan were not what closed it.
+     - moderate
+     - Kept, and listed as the first path to watch. The reserve of section
+       13.2 (the compare moved behind ``codes_q``) also shortens the pads'
+       share.
+     - flat timing and the grade's top sign-off (run grade-04)
+   * - G10
+     - Flat timing and the hand-off constraints of run grade-02 were taken
+       on a top layout older than its final one.
+     - moderate
+     - Both rerun on the final layouts.
+     - ``make GRADE=1g6 flat-timing`` and the hand-off read-back (run
+       grade-04, release 1.2)
+   * - G11
+     - Along the code bus to the end partition the top's launch took
+       149 ps against 100 ps, and the crossings 67 to 75 ps against 110
+       ps, so only the total of the path budget holds.
+     - minor
+     - The Bus Plan keeps the segments of section 8 as planning figures.
+       Flat timing judges the whole path.
+     - flat timing, class top to partition (run grade-04)
+   * - G12
+     - ``hresetn`` to the fabric reset synchronizer keeps 31.6 ps under the
+       500 ps budget, against about 73 ps at 1.5 GHz, because the crossing
+       bounds follow the ``clk`` period.
+     - minor
+     - None needed: the bound is one period of the capturing clock.
+     - sign-off slack (run grade-04)
+   * - G13
+     - The Interface Specification, the Integration Notes and the Bus Plan
+       still gave only the 1.5 GHz grade's clock, bounds, power and drop.
+     - minor
+     - Each gives the grade's figures beside the 1.5 GHz ones.
+     - none needed
+   * - G14
+     - Wrong or missing references: the grade's section number in the
+       constraints, a figure cited to the Verification Report instead of
+       its run, runs missing from the run table, drop figures without a
+       run.
+     - minor
+     - Corrected.
+     - none needed
+   * - G15
+     - The SRAM power of 1.6 mW an instance is the 1.5 mW of the
+       requirements scaled with the clock, which the plan did not say.
+     - minor
+     - Section 13.1 gives the reason.
+     - the ``power`` and ``ir`` checks on the grade's limits (run grade-04)
+   * - G16
+     - The 55 ps margin of the end-partition path covers about 29 ps of
+       clock variation on the unshared tree and 9 to 21 ps of offset
+       between the levels, so it is thin in principle.
+     - minor
+     - None. The measured crossings are faster than their budgets.
+     - flat timing (run grade-04)

@@ -25,7 +25,8 @@ the top.
 ================  ===  =====  =====  =============================================
 Port              Dir  Width  Clock  Function
 ================  ===  =====  =====  =============================================
-``clk``           in   1             core clock, 1.5 GHz
+``clk``           in   1             core clock, 1.5 GHz (1.6 GHz in the
+                                     1.6 GHz grade)
 ``rst_n``         in   1             core reset, active low, asserted
                                      asynchronously
 ``hclk``          in   1             fabric clock, 1.0 GHz, asynchronous to
@@ -58,15 +59,16 @@ Port              Dir  Width  Clock  Function
 ================  ===  =====  =====  =============================================
 
 The port timing at the tile boundary is given below against the period of
-the port's clock. Input delays are the arrival after the edge, and output
-delays the time required before the next edge.
+the port's clock, with that of the 1.6 GHz grade in parentheses. The
+budgets in ps are the same in both grades. Input delays are the arrival
+after the edge, and output delays the time required before the next edge.
 
 ======================================  ============  ============  ========
 Ports                                   Input (ps)    Output (ps)   Period
 ======================================  ============  ============  ========
-``wc_*``                                235           235           667
-``act_*``                               265           265           667
-``ps_*``                                265           265           667
+``wc_*``                                235           235           667 (625)
+``act_*``                               265           265           667 (625)
+``ps_*``                                265           265           667 (625)
 AHB-Lite and ``hresetn``                500           500           1,000
 Every port in shift mode                1,000         1,000         5,000
 ======================================  ============  ============  ========

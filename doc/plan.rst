@@ -864,7 +864,8 @@ uncertainties of 20 ps (setup) and 8 ps (hold), the drop split of 1% and
 Item                           1.5 GHz grade           1.6 GHz grade
 =============================  ======================  ======================
 ``clk`` period                 667 ps                  625 ps
-SRAM power an instance         1.5 mW                  1.6 mW
+SRAM power an instance         1.5 mW                  1.6 mW (scaled with the
+                                                       clock)
 Tile port budgets (weight      235, 265 and 500 ps     235, 265 and 500 ps
 codes, activations and sums,
 AHB-Lite)
@@ -876,7 +877,7 @@ Rebuild, first beat to ready   96 cycles at most       96 cycles at most,
 =============================  ======================  ======================
 
 The tile's port budgets are the chip's, so they keep their values in ps.
-Scaled with the period they would be 221 and 249 ps, which would give the
+Scaled with the period they would be about 220 and 248 ps, which would give the
 tile more time than the chip leaves it and leave the chip's side of each
 path over its period. The 42 ps that the grade takes away therefore come
 out of the tile's own paths and the partitions' margins.
@@ -902,9 +903,9 @@ unless a run at 625 ps shows a bus path failing.
 ============================  ===============================================
 Path class                    Means
 ============================  ===============================================
-Builder lane (``digit_neg_q``  Synthesis at 625 ps, which maps the lane's
-to ``wdata_q``)               adder with SLVT cells and sizes it, then the
-                              flow's repair. In reserve: the lane adder split
+Builder lane                  Synthesis at 625 ps, which maps the lane's
+(``digit_neg_q`` to           adder with SLVT cells and sizes it, then the
+``wdata_q``)                  flow's repair. In reserve: the lane adder split
                               across a register within its 41 steps, which
                               the bench's bound checkers of the 41 step edges
                               allow only if no edge moves.
@@ -941,22 +942,31 @@ gates check at both levels.
 13.4 Hold at the fast corner
 ----------------------------
 
-Hold is repaired at both corners with the flow's margin of 12 ps at both
-levels, since the sign-off extraction reads fast hold 1 to 2 ps under the
-flow's and flat timing a few ps worse again. More SLVT cells make data
+Hold is repaired at both corners with the flow's margin, 12 ps in the
+partition and 10 ps at the top, since the sign-off extraction reads fast
+hold a few ps under the flow's and flat timing a few ps worse again. The
+layout repairs against the functional constraints only, so hold in shift,
+where ``scan_en`` is 1, is judged by sign-off and flat timing. More SLVT cells make data
 paths faster at the fast corner as well, so hold is judged flat across
 both levels at the fast corner, where every register is clocked. With a
 least input delay of 0 ps the partition's hold repair padded the
 feedthroughs and cost them their setup window. The grade's data inputs
-therefore take 15 ps, which the launching register's clock-to-output of
-about 31 ps at the fast corner covers with 16 ps to spare for skew
+therefore take 15 ps in both modes, since the same registers drive them
+in shift. The launching register's clock-to-output is about 31 ps at the
+fast corner, and the partitions' registers are clocked 14 to 24 ps after
+the top's there, so a launch from the top can come as early as about 8 ps
+after a partition's reference. The budget is therefore no proof of hold
+between the levels: flat timing at the fast corner, with the real
+arrivals, is the check of every path across a partition's pins
 (Budgets, section 9).
 
 13.5 Power and drop
 -------------------
 
-At 1.5 GHz the drop is 0.94% in a partition and 1.91% at the top. The
-grade's clock is 6.7% faster and the SRAMs draw 1.6 mW, which takes the
-drop to about 1.01% and 2.04%, over both shares. The grid change of each
+At 1.5 GHz the drop is 0.94% in a partition (run part-07) and 1.91% at
+the top (run tile-05). The grade's clock is 6.7% faster and the SRAMs draw
+1.6 mW, which takes the drop to about 1.01% and 2.04%, over both shares.
+The grade's first partition measured 0.994% (run grade-02), 0.006 points
+under its share. The grid change of each
 level that brings it back within its share is given in section 13.6.
 

@@ -20,7 +20,7 @@ sdc  = ["constraints/grade_1g6.sdc", "constraints/lgt_part.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/lgt_part_shift.sdc"]
+sdc  = ["constraints/grade_1g6.sdc", "constraints/lgt_part_shift.sdc"]
 
 # ----------------------------------------------------------------------
 # Macros
@@ -140,7 +140,14 @@ modes     = ["func"]
 output_ns = [0.0, 0.258]
 load_ff   = 5
 
-# Tester interface in shift
+# Tester interface in shift. The data inputs keep the grade's least input
+# delay, since the same registers drive them.
+[[timing.port]]
+name      = ["code_in*", "psum_in*", "act_in*", "bld_in*"]
+modes     = ["shift"]
+input_ns  = [0.015, 1.5]
+driver    = "BUFx2_ASAP7_75t_R"
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]

@@ -23,14 +23,15 @@ sdc  = ["constraints/grade_1g6.sdc", "constraints/lgt_tile.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/lgt_tile_shift.sdc"]
+sdc  = ["constraints/grade_1g6.sdc", "constraints/lgt_tile_shift.sdc"]
 
 # ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
 # The power view is the kit's with its placeholder clock-pin energy
-# removed; the limits add 1.6 mW to each instance instead.
+# removed. The partitions' SRAMs load the top's grid with the power of the
+# partition's own run, which adds 1.6 mW to each instance.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
