@@ -970,3 +970,27 @@ The grade's first partition measured 0.994% (run grade-02), 0.006 points
 under its share. The grid change of each
 level that brings it back within its share is given in section 13.6.
 
+13.6 Power grid of the grade
+----------------------------
+
+In the grade's first partition (run grade-02) the worst VDD node lies at
+the east edge of the logic band, at (67.39, 34.56) um. The M5 VDD stripe
+at x = 65.06 um draws 0.60 mA from the M6 VDD stripe at y = 40.6 um and
+carries 0.34 mA of it 6 um south to the band's bottom row, with no M6
+VDD stripe below. That run costs 5.4 mV of the 6.96 mV (0.994%). The
+grade's M5 core stripes are therefore 0.216 um wide, the next width of
+the kit's table, in place of 0.120 um, with their centres and pitch
+kept. The stripe's resistance falls to 0.56 times, and the drop to 4.44
+mV (0.63%) on VDD and 4.85 mV (0.69%) on VSS (``--only ir`` runs of the
+grade's partition, run grade-03).
+
+At the top the drop peaks on VSS in the east end partition, where the
+outermost VSS bump column stands 26 um inside the die edge and the current
+runs along the M8 straps to it. M9 and the M8 straps that reach the die
+edges are the tile's power pins, which stay those of release 1.1, and M8
+may be at most 2 um wide. The grade therefore adds one 0.9 um VSS strap on
+M8 in the middle of each 4.8 um gap between the pairs, ending 1 um short
+of both die edges. That raises the VSS conductance of M8 by 1.45 times and
+leaves VDD, which stands lower (1.61% at 1.5 GHz), as it is. The measured
+figures of both levels are those of the grade's sign-off (run grade-04).
+

@@ -60,6 +60,11 @@ add_pdn_stripe -grid top -layer M5 {*}$pdn_m5
 add_pdn_stripe -grid top -layer M6 {*}$pdn_m6 -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 {*}$pdn_m7
 add_pdn_stripe -grid top -layer M8 {*}$pdn_m8
+if {[info exists pdn_m8_inner]} {
+  foreach strap $pdn_m8_inner {
+    add_pdn_stripe -grid top -layer M8 {*}$strap
+  }
+}
 add_pdn_stripe -grid top -layer M9 {*}$pdn_m9
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -154,6 +159,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pdn: straps kept off $pin_keepouts pins"
+
+# Inner M8 straps end short of the die edges, so that the power pins
+# keep the release's shapes. Each keep-out covers one strap at an edge
+# and stays clear of the full-length straps on either side.
+if {[info exists pdn_m8_inner]} {
+  set dbu    [$block getDbUnitsPerMicron]
+  set m8     [$tech findLayer M8]
+  set margin [expr {round($pdn_m8_inner_margin * $dbu)}]
+  set clear  [expr {round(0.1 * $dbu)}]
+  foreach strap $pdn_m8_inner {
+    set width [dict get $strap -width]
+    set pitch [dict get $strap -pitch]
+    set low   [expr {$core_inset_rows * $kit_row + [dict get $strap -offset] - $width / 2}]
+    for {} {$low + $width <= $die_top} {set low [expr {$low + $pitch}]} {
+      set bottom [expr {round($low * $dbu) - $clear}]
+      set top    [expr {round(($low + $width) * $dbu) + $clear}]
+      lappend keepouts [odb::dbObstruction_create $block $m8 [$die xMin] $bottom \
+        [expr {[$die xMin] + $margin}] $top]
+      lappend keepouts [odb::dbObstruction_create $block $m8 [expr {[$die xMax] - $margin}] $bottom \
+        [$die xMax] $top]
+    }
+  }
+  puts "pdn: inner M8 straps kept [format %.1f $pdn_m8_inner_margin] um off the die edges"
+}
 
 pdngen
 

@@ -105,6 +105,20 @@ set pdn_m7 {-width 0.544 -spacing 0.544 -pitch 10.800 -offset 2.000}
 set pdn_m8 {-width 2.000 -spacing 2.000 -pitch 10.800 -offset 4.000}
 set pdn_m9 {-width 2.000 -spacing 2.000 -pitch 10.800 -offset 8.000}
 
+# At the 1.6 GHz grade an extra VSS strap on M8 lies in the middle of the
+# 4.8 um between the pairs above, for the current that runs along M8 to
+# the outermost VSS bump column, 26 um inside the east edge. VSS alone,
+# since the grid builder drops inner straps 1.25 um from the 2 um straps
+# and keeps them at 1.95 um, which leaves room for one. The straps stop
+# 1 um short of the die edges (pdn.tcl), because the M8 straps that reach
+# an edge are part of the power pins, which stay those of the release.
+if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+  set pdn_m8_inner {
+    {-width 0.900 -pitch 10.800 -offset 11.400 -nets VSS}
+  }
+  set pdn_m8_inner_margin 1.0
+}
+
 # Drop estimate at the typical corner, each partition at its sign-off
 # power (run part-05)
 set power_corner  typical
