@@ -14,6 +14,21 @@ lgt_part,setup_slack_ns,0.010476
 lgt_part,synth_cells,12872
 lgt_part,timed_endpoints,15142
 lgt_part,wire_length_um,149906
+lgt_part_1g6,bench_latency_cycles,8
+lgt_part_1g6,bench_rebuild_cycles,80
+lgt_part_1g6,bench_rows_per_kcycle,1000
+lgt_part_1g6,cell_area_um2,2633.13
+lgt_part_1g6,core_area_um2,6576.75
+lgt_part_1g6,die_area_um2,6613.49
+lgt_part_1g6,excepted_endpoints,0
+lgt_part_1g6,exceptions,2
+lgt_part_1g6,hold_slack_ns,0.010491
+lgt_part_1g6,period_ns,0.625
+lgt_part_1g6,power_mw,27.859
+lgt_part_1g6,setup_slack_ns,0.010886
+lgt_part_1g6,synth_cells,13078
+lgt_part_1g6,timed_endpoints,15142
+lgt_part_1g6,wire_length_um,150465
 lgt_tile,bench_latency_cycles,8
 lgt_tile,bench_rebuild_cycles,80
 lgt_tile,bench_rows_per_kcycle,1000
