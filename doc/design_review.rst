@@ -218,7 +218,8 @@ and sum paths to the end partition segment by segment, the drop at the
 grade's power, hold at the fast corner with more SLVT cells and the new
 least input delay, scan shift and the fabric clock with its crossings.
 Findings G1 to G4 concern the grade's first plan, before its layouts;
-G5 to G16 came from the review. The findings are listed below.
+G5 to G16 came from the review, and G17 from the grade's first top
+sign-off. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -272,9 +273,20 @@ G5 to G16 came from the review. The findings are listed below.
        power is 0.994% in the partition (0.006 points under its share) and
        an estimated 2.04% at the top.
      - serious
-     - Section 13.6 gives the grid change of each level with its figures.
+     - Section 13.6: a VSS strap on M8 in each gap at the top (2.044% to
+       1.837%). Wider M5 stripes in the partition (0.634%) broke the
+       deck's rule M4.W.3 and were dropped, so the partition stays at
+       0.994%, listed open.
      - run grade-03 and the ``ir`` check of the grade's sign-off (run
        grade-04)
+   * - G17
+     - The partition with 0.216 um M5 stripes passed its own sign-off, whose
+       DRC draw held no window over the stacks on them, and the tile's
+       draw then found 4,821 markers of rule M4.W.3 in the partitions.
+     - serious
+     - The wider stripes were dropped. A grid change of a partition is
+       judged by the tile's sign-off as well before it is kept.
+     - the ``drc`` check of the tile's sign-off (runs grade-03, grade-04)
    * - G6
      - The least input delay was set in the functional mode only. In shift
        the data inputs kept 0 ps, which the layout never repairs against,

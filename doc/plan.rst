@@ -973,24 +973,27 @@ level that brings it back within its share is given in section 13.6.
 13.6 Power grid of the grade
 ----------------------------
 
-In the grade's first partition (run grade-02) the worst VDD node lies at
-the east edge of the logic band, at (67.39, 34.56) um. The M5 VDD stripe
-at x = 65.06 um draws 0.60 mA from the M6 VDD stripe at y = 40.6 um and
-carries 0.34 mA of it 6 um south to the band's bottom row, with no M6
-VDD stripe below. That run costs 5.4 mV of the 6.96 mV (0.994%). The
-grade's M5 core stripes are therefore 0.216 um wide, the next width of
-the kit's table, in place of 0.120 um, with their centres and pitch
-kept. The stripe's resistance falls to 0.56 times, and the drop to 4.44
-mV (0.63%) on VDD and 4.85 mV (0.69%) on VSS (``--only ir`` runs of the
-grade's partition, run grade-03).
+The partition keeps the grid of the 1.5 GHz grade. At the grade's power
+its drop is 0.994% on VDD and 0.832% on VSS (run grade-04), within its 1%
+share by 0.006 points. The worst VDD node lies at (67.39, 34.56) um, at
+the east edge of the logic band: the M5 VDD stripe at x = 65.06 um draws
+0.60 mA from the M6 VDD stripe at y = 40.6 um and carries 0.34 mA of it
+6 um south to the band's bottom row, with no M6 VDD stripe below, which
+costs 5.4 mV of the 6.96 mV. M5 stripes of 0.216 um, the next width of
+the kit's table, brought the drop to 0.63% (VDD) and 0.69% (VSS), but the
+grid builder's M2 to M5 stacks on them then carry M4 pads 0.096 um tall,
+an even multiple of the M4 minimum width, which the deck's rule M4.W.3
+forbids (4,821 markers in the tile's windows, run grade-03). The wider
+stripes were therefore dropped, and the partition's thin margin is listed
+open.
 
-At the top the drop peaks on VSS in the east end partition, where the
-outermost VSS bump column stands 26 um inside the die edge and the current
-runs along the M8 straps to it. M9 and the M8 straps that reach the die
-edges are the tile's power pins, which stay those of release 1.1, and M8
-may be at most 2 um wide. The grade therefore adds one 0.9 um VSS strap on
-M8 in the middle of each 4.8 um gap between the pairs, ending 1 um short
-of both die edges. That raises the VSS conductance of M8 by 1.45 times and
-leaves VDD, which stands lower (1.61% at 1.5 GHz), as it is. The measured
-figures of both levels are those of the grade's sign-off (run grade-04).
-
+At the top the drop peaks on VSS at the pins of the east end partition,
+where the outermost VSS bump column stands 26 um inside the die edge and
+the current runs along the M8 straps to it. M9 and the M8 straps that
+reach the die edges are the tile's power pins, which stay those of
+release 1.1, and M8 may be at most 2 um wide. The grade therefore adds
+one 0.9 um VSS strap on M8 in the middle of each 4.8 um gap between the
+pairs, ending 1 um short of both die edges. That raises the VSS
+conductance of M8 by 1.45 times and leaves VDD, which stands lower
+(1.61% at 1.5 GHz), as it is. The top's drop at the grade's power fell
+from 2.044% to 1.837% (runs grade-03 and grade-04).

@@ -61,3 +61,19 @@ lgt_tile-saturated,setup_slack_ns,0.012464
 lgt_tile-saturated,synth_cells,8985
 lgt_tile-saturated,timed_endpoints,19894
 lgt_tile-saturated,wire_length_um,128303
+lgt_tile_1g6,bench_latency_cycles,8
+lgt_tile_1g6,bench_rebuild_cycles,80
+lgt_tile_1g6,bench_rows_per_kcycle,1000
+lgt_tile_1g6,cell_area_um2,2526.76
+lgt_tile_1g6,core_area_um2,63160.1
+lgt_tile_1g6,die_area_um2,63493.4
+lgt_tile_1g6,excepted_endpoints,716
+lgt_tile_1g6,exceptions,18
+lgt_tile_1g6,hold_slack_ns,0.008696
+lgt_tile_1g6,max_delays_ns,6.625
+lgt_tile_1g6,period_ns,0.625
+lgt_tile_1g6,power_mw,235.666
+lgt_tile_1g6,setup_slack_ns,0.013712
+lgt_tile_1g6,synth_cells,9102
+lgt_tile_1g6,timed_endpoints,19894
+lgt_tile_1g6,wire_length_um,129626

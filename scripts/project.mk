@@ -9,7 +9,7 @@
         signoff-front-part-1g6 signoff-front-tile-1g6 early-part-1g6 early-tile-1g6 \
         signoff-part-1g6 signoff-tile-1g6 tile-pin-places tile-pin-places-check tile-lef-check-1g6 \
         tile-lef-check-1g6-fault ci-front-grade ci-grade-layout ci-grade-early \
-        own-checks-1g6 own-checks-1g6-fault
+        own-checks-1g6 own-checks-1g6-fault signoff-1g5 signoff-1g6
 
 SIGNOFF  ?= signoff
 SO_JOBS  ?= 4
@@ -215,13 +215,22 @@ own-checks: bench-tables xcheck gates-part gates-tile check-floorplan-part check
 
 # From a clean checkout: every level to GDS, then the command and the
 # project's own checks. Failures are listed and the run goes on.
+# The two grades run side by side, each a chain of steps. The checks that
+# compare the grade's tile with the release's come last in the 1.5 GHz
+# chain, which builds the release tile.
 signoff:
+	$(MAKE) --no-print-directory -j 2 signoff-1g5 signoff-1g6
+
+signoff-1g5:
 	bash scripts/ci_steps.sh part-finish part-abstract tile-finish tile-abstract eco-tile \
 	  signoff-part signoff-tile signoff-eco handoff handoff-check handoff-check-fault \
 	  own-checks eco-own-checks eco-own-checks-fault \
-	  grade-part-finish grade-part-abstract grade-tile-finish grade-tile-abstract \
-	  signoff-part-1g6 signoff-tile-1g6 grade-handoff grade-handoff-check grade-handoff-check-fault \
-	  own-checks-1g6 own-checks-1g6-fault tile-lef-check-1g6 tile-lef-check-1g6-fault tile-pin-places-check
+	  tile-lef-check-1g6 tile-lef-check-1g6-fault tile-pin-places-check
+
+signoff-1g6:
+	bash scripts/ci_steps.sh grade-views grade-eco-sources grade-part-finish grade-part-abstract \
+	  grade-tile-finish grade-tile-abstract signoff-part-1g6 signoff-tile-1g6 \
+	  grade-handoff grade-handoff-check grade-handoff-check-fault own-checks-1g6 own-checks-1g6-fault
 
 # The own checks on the 1.6 GHz grade, and their fault runs. The bench
 # with the SRAM and clock gate checkers and the proof of P93 read the RTL

@@ -75,15 +75,6 @@ set pdn_m5        {-width 0.120 -spacing 2.472 -pitch 5.184 -offset 0.264}
 set pdn_memory_m5 {-width 0.120 -spacing 1.080 -pitch 2.400 -offset 0.580}
 set pdn_m6        {-width 0.288 -spacing 4.032 -pitch 8.640 -offset 1.736}
 
-# At the 1.6 GHz grade the easternmost M5 VDD stripe of the logic band
-# takes 0.6 mA from the M6 stripe at y = 40.6 um and carries about half
-# of it 6 um down to the band's bottom rows, which costs 5.4 mV of the
-# 7.0 mV drop there. The next width of the M5 width table nearly halves
-# that. The stripe centres stay where they are.
-if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
-  set pdn_m5 {-width 0.216 -spacing 2.376 -pitch 5.184 -offset 0.264}
-}
-
 # Drop estimate at the typical corner. Each memory draws the 1.5 mW that
 # the specification adds to it, with its view's leakage and pin power.
 set power_corner  typical
