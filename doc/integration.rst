@@ -38,7 +38,11 @@ holds where a figure copied here differs from it.
 
 ``make handoff`` builds both levels where they are out of date and writes
 the set to ``build/handoff``, one folder a level and the documents beside
-them. It writes the constraints of section 4 from the final layout and
+them. ``make grade-handoff`` writes the set of the 1.6 GHz grade (Tile
+Specification, section 13) to ``build/grade-1g6/handoff`` in the same
+form. The grade's tile has the outline and every pin of the release 1.1
+tile, each on the same layer and in the same place, so the chip floorplan
+takes either set. It writes the constraints of section 4 from the final layout and
 collects the figures of the sign-off reports of both levels into
 FIGURES.txt. It stops when either sign-off report is missing. The chip
 needs only the tile's folder. The partition's folder is for flat timing
@@ -115,7 +119,8 @@ tile's own wires and take no connection.
 4.1 Clocks
 ----------
 
-``clk`` runs at 1.5 GHz (666.7 ps) and ``hclk`` at 1.0 GHz (1,000 ps).
+``clk`` runs at 1.5 GHz (666.7 ps), or at 1.6 GHz (625 ps) in the 1.6
+GHz grade, and ``hclk`` at 1.0 GHz (1,000 ps).
 They are asynchronous to each other, and the tile makes every crossing
 between them inside (Tile Specification, section 6.5). In scan shift
 both run at 200 MHz. Both clock pins are on the north edge (section 3).
@@ -184,7 +189,8 @@ the matching output delays.
 
 ``rst_n`` has no port budget. It reaches only the asynchronous clears of
 the reset synchronizer, so its path inside the tile is bounded by one
-period of its mode (666.7 ps in ``func``) and has no hold requirement.
+period of its mode (666.7 ps in ``func``, 625 ps in the 1.6 GHz grade) and
+has no hold requirement.
 ``scan_in`` and ``scan_out`` are bounded the same way in ``func``, where
 they are static.
 
@@ -270,6 +276,27 @@ the sum of the two worst figures, 2.55% on VDD and 2.71% on VSS, against
 the 3% of a rail. The drop peaks in the partition at the east end, where
 each supply's outermost bump column stands 11 um (VDD) and 26 um (VSS)
 inside the die edge (run tile-05).
+
+5.5 The 1.6 GHz grade
+---------------------
+
+The 1.6 GHz grade draws more current and keeps the power pins of release
+1.1. Its top adds a VSS strap on M8 between each pair, which ends 1 um
+inside the die edges and so is not part of the pins (Tile Specification,
+section 13.6). Its figures are given below (run grade-04).
+
+==========================  =====  ============  ============  ==========
+Item                        Limit  1.5 GHz       1.6 GHz       Run
+==========================  =====  ============  ============  ==========
+Tile power (mW)             -      220.7         235.6         grade-04
+Tile current (mA)           -      315           337           grade-04
+One partition (mW)          -      26.1          27.9          grade-04
+Partition drop, worst rail  1%     0.94%         0.994%        grade-04
+Tile drop, worst rail       2%     1.91%         1.839%        grade-04
+==========================  =====  ============  ============  ==========
+
+The drops of the two levels add to at most 2.83% in the grade, against
+the 3% of a rail.
 
 6. Resets
 =========

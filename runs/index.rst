@@ -33,6 +33,10 @@ release-1.0  both        release     +10.6     0         +7.8      0         0  
 handoff-02   both        hand-off    -         -         -         -         -    -           handoff-02-shift-clock-gates
 eco-01       lgt_tile    ECO         +12.5     0         +7.7      0         0    2,437       eco-01-saturated
 release-1.1  both        release     +12.5     0         +7.7      0         0    2,437       release-1.1 (4)
+grade-01     lgt_part    finish      -21.8     -1,410    +10.1     -         0    2,677       grade-01-trial (5)
+grade-02     both        finish      +6.4      0         +9.6      -         0    2,643       grade-02-closure (5)
+grade-03     both        ir          -         -         -         -         -    -           grade-03-grid (5)
+grade-04     both        sign-off    +33.9     0         +9.1      0         0    2,419       grade-04-signoff (5)
 ===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 
 (1) Gcell edges over the capacity after the 25% layer adjustment, none over
@@ -45,3 +49,8 @@ sign-off of that layout being run tile-05.
 
 (4) Figures of the ECO tile (``lgt_tile-saturated``); the partition's are
 those of part-07, which the release run repeated.
+
+(5) The 1.6 GHz grade (Tile Specification, section 13) at 625 ps, with
+the grade's limits. Flow figures of grade-01 and grade-02 are the
+partition's (WNS and area) and the tile's (hold); those of grade-04 the
+tile's, the partition's being in its record.

@@ -1,7 +1,9 @@
 # Pibgorn-LGT
 
 Pibgorn-LGT is the ternary-weight lookup-table GEMM tile of an LLM
-inference accelerator, in ASAP7 at 1.5 GHz (SS, 0.63 V, 100 C). Weights
+inference accelerator, in ASAP7 at 1.5 GHz (SS, 0.63 V, 100 C), with a
+1.6 GHz grade of the same function, outline and pins for the chip's
+faster bin. Weights
 are ternary and packed four to a 7-bit code. For every group of four INT8
 activations the tile builds a 41-entry table of signed sums for six tokens,
 and 64 lookup engines read their tables by code, negate by the sign and
@@ -33,31 +35,60 @@ table, the verification report and the integration notes for the chip
 
 ## Status
 
-Version 1.1 ([release note](doc/release-1.1.rst); that of release 1.0 is
-[doc/release-1.0.rst](doc/release-1.0.rst)) adds one register bit,
-ERROR.SATURATED, as an ECO on the routed top of release 1.0. The release
-run of commit `6070bb4` (run release-1.1), from a clean clone with an
-empty build folder, passed `make signoff` (14 steps) and gave SIGNOFF
-PASS with `--release` for `lgt_part` and `lgt_tile-saturated`.
-A clean clone of the same commit passed `make ci` (39 steps, 30 minutes
-on 15 cores with the release run beside it, empty HOME). The test command
-named below then ran its front-end sign-off and P93 steps side by side,
-and a clean clone of commit `fb2e978` passed it alone in 28.5 minutes (38
-steps, empty HOME, package installation included); later commits change
-documents only.
+Version 1.2 ([release note](doc/release-1.2.rst)) adds the 1.6 GHz grade
+of the tile: the function of release 1.1, ERROR.SATURATED included,
+synthesized and laid out afresh at 625 ps at both levels, with the
+outline of release 1.1 and every tile pin on its layer and at its place
+(Tile Specification, section 13). The release run is recorded in [run release-1.2](runs/release-1.2.rst).
 
-The frozen RTL (Tile Specification, section 12), the flow scripts and the
-release 1.0 sign-off configurations are unchanged, and `make` still
-rebuilds the release 1.0 databases byte for byte (tile GDS `ff8502b3`,
-partition GDS `1a138bae`). The change stands in `eco/saturated` as
-patches of the RTL, the model and the benches, which make applies to a
-copy. The ECO (`make eco-tile`, [run eco-01](runs/eco-01-saturated.rst))
-brings only the cones of the changed registers and of `hrdata[1]` into
-the routed top database: 195 cells added, 3 removed, none moved, 438 nets
-rerouted, and the tile's LEF is identical to release 1.0's. It has its
-own sign-off configuration, `signoff/lgt_tile_saturated.toml`, with the
-locked limits of the tile, a frozen table on the release 1.0 database and
-the ECO's own goals. `signoff/pending` is empty.
+Release 1.1 ([release note](doc/release-1.1.rst); release 1.0's is
+[doc/release-1.0.rst](doc/release-1.0.rst)) stays as it is. The frozen
+RTL and the release 1.0 and 1.1 flows are unchanged in effect, and `make`
+still rebuilds their layouts byte for byte: partition GDS `1a138bae`,
+release 1.0 tile GDS `ff8502b3` and the ECO tile of release 1.1
+`32b2121b`. Release 1.1 added ERROR.SATURATED as an ECO on the routed
+top of release 1.0 (`make eco-tile`, [run eco-01](runs/eco-01-saturated.rst)):
+195 cells added, 3 removed, none moved, 438 nets rerouted, with the LEF
+of release 1.0. 173 of the 195 cells copy the adders of the six tile sums
+into the pending flag's cone, instead of tapping the release's own
+overflow logic, whose internal nets have no names to find: a known cost
+of bringing in cones by register name. A later ECO would find the
+existing nets by structure or by an equivalence match in the routed
+netlist.
+
+The grade builds with `make GRADE=1g6 <target>` (or `make
+grade-<target>`) in `build/grade-1g6`, from the RTL of release 1.1 (the
+patches of `eco/saturated` applied to a copy). Both levels' constraints
+take the period and the partition budgets from one table,
+`constraints/grades.sdc`. The grade has its own sign-off configurations,
+`signoff/lgt_part_1g6.toml` and `signoff/lgt_tile_1g6.toml`, on the
+locked limits of the grade. `signoff/pending` is empty.
+
+### 1.6 GHz grade (release 1.2)
+
+The figures come from the grade's sign-off runs at commit `d653c94`
+(run grade-04, recorded in `runs/signoff.csv`) unless the run column
+names another. Short excerpts of the sign-off reports are in
+[runs/signoff/](runs/signoff).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.6 GHz (625 ps) | setup +33.9 ps tile, +12.1 ps partition; hold +9.1 ps tile, +10.8 ps partition | grade-04 |
+| Flat timing across both levels (own script) | no negative slack in any class | setup +5.4 ps and hold +9.2 ps at worst; every class, both modes, slow and fast, every register clocked | grade-04 (`make GRADE=1g6 flat-timing`) |
+| Rows per 1,000 cycles, sets of 96 | at least 1000 | 1000 on the RTL and both netlists | grade-04 |
+| Weight-code beat to partial-sum beat | at most 13 cycles | 8 | grade-04 |
+| Rebuild after its first activation beat | at most 96 cycles | 80 | grade-04 |
+| Tile pins and outline | those of release 1.1 | all 1,109 pins (1,107 signal, 2 supply) and the outline equal to release 1.1's LEF (`make tile-lef-check-1g6`, seen failing on a moved pin) | grade-04 |
+| Static IR drop, partition | at most 1% | 0.994% VDD, 0.832% VSS (thin margin, listed open) | grade-04 |
+| Static IR drop, top at the assumed bumps | at most 2% | VSS 1.839%, 12.87 mV (estimate: assumed bumps) | grade-04 |
+| Power, workload at the typical corner | - | 235.6 mW (27.9 mW a partition, SRAMs at 1.6 mW each; estimate: SRAM views) | grade-04 |
+| SLVT share of cells | at most 32% | 21.4% partition, 8.0% top | grade-04 (flow gates) |
+| Size, cells as placed | about 310,000 | 150,916: 17,017 in each of the eight partitions and 14,780 in the top, with 64 SRAMs; below the target for the reason given for release 1.1 | grade-04 |
+| Outline | 6,614 um2 partition, 63,494 um2 tile | 6,613.5 um2 and 63,493.4 um2, those of release 1.1 | grade-04 |
+| Line and branch coverage | at least 90% | 100% and 100% | grade-04 |
+| Mutants caught, all and control | at least 85% and 70% | 100% and 95.0% at each level with the extra bench | grade-04 |
+
+### 1.5 GHz grade (release 1.1)
 
 The figures below come from the release run (release-1.1) unless the run
 column names another. The partition is that of release 1.0, so its
@@ -88,10 +119,15 @@ by the release run). Those of the release 1.0 top (run tile-05: setup
 +10.6 ps, hold +7.8 ps, 220.7 mW, 14,711 cells) describe the tile that
 release 1.1 replaces.
 
-Closed and open:
+Closed and open, for both grades:
 
 | Item | State |
 |---|---|
+| 1.6 GHz grade, both levels | closed: SIGNOFF PASS of `lgt_part_1g6` (28 checks) and `lgt_tile_1g6` (29 checks), recorded (run grade-04) and again with `--release` (run release-1.2) |
+| 1.6 GHz grade, own checks | closed: flat timing (both modes, slow and fast, every register clocked), scan shift through all 40 chains, floorplan and bus-plan checks, four-state reset simulation, equivalence of both final netlists with the patched RTL, flow gates with the SLVT share; each with its fault run (`make own-checks-1g6 own-checks-1g6-fault`) |
+| 1.6 GHz grade, closure | closed without an RTL change: the grade's own synthesis and repair at 625 ps closed the builder lane, the weight-code input and the partitions' registers; the partition's data inputs take a least input delay of 15 ps so that hold repair leaves the 110-ps feedthrough windows alone; leaf clock buffers moved under the partitions' clk pins (runs grade-01, grade-02) |
+| 1.6 GHz grade, partition drop | open as a risk: 0.994% against the 1% share; wider M5 stripes gave 0.634% but broke the deck's rule M4.W.3 through the grid builder's via stacks (run grade-03, Design Review G17) |
+| 1.6 GHz grade, weight-code input | open as a risk: passes flat by +8.2 ps, but about 116 ps of the path are hold pads that the tile port's least input delay of 0 ps calls for (Design Review G9) |
 | RTL, model, testbench (twelve runs with the ECO's, and an extra bench) | closed; all runs pass on the patched RTL and on the synthesized and final netlists; RTL frozen at release 1.0, the change as patches |
 | ERROR.SATURATED | closed: specified (Interface Specification, sections 6.2 to 9), reviewed (Design Review, section 2, findings E1 to E4), patched, tested by the saturated run on the RTL and both ECO netlists (Verification Report, section 8) |
 | ECO on the routed release 1.0 top | closed: SIGNOFF PASS of `lgt_tile-saturated` with the frozen and goals checks judged (runs eco-01 and release-1.1) |
@@ -104,7 +140,7 @@ Closed and open:
 | Bus plan conformance | closed by the floorplan check at both levels and on the routed ECO top; scan nets in the clock strip not checked by a script |
 | DRC | closed at both levels for release 1.0 (run drc-01: every window drawn, no judged marker), and for the ECO's changed area: the sign-off of run eco-01 drew all 17 windows that its 195 cells touch, with no judged marker (`make drc-windows-eco`); the rerouted nets outside them were checked by the router alone. Markers of the rules that stock blocks also break are not judged |
 | Supply drop at the chip's bumps | open for the chip: judged only at the assumed bump plan of the Integration Notes, section 5 |
-| Hand-off set | closed: `make handoff` builds the 1.1 set from the ECO tile and the release 1.0 partition; `make handoff-check` reads it back within 2 ps of sign-off in both modes, with every register clocked (runs handoff-02, release-1.1) |
+| Hand-off set | closed: `make handoff` builds the 1.1 set from the ECO tile and the release 1.0 partition, and `make grade-handoff` the 1.2 set of the 1.6 GHz grade in `build/grade-1g6/handoff`; `make handoff-check` and `make grade-handoff-check` read each back within 2 ps of sign-off in both modes, with every register clocked (runs handoff-02, release-1.1, release-1.2) |
 | Open timer through clock gates in shift | open: the kit's Liberty gives the clock gate's rising CLK to GCLK edge only in an unconditional arc, beside two falling-only arcs with conditions, and OpenSTA 3.1.0 disables the unconditional arc once a sibling arc's condition holds under case analysis. With SE held at 1 no rising clock then reaches the gated registers. The hand-off shift constraints and flat timing therefore hold `scan_en` at its loads, not at the gates' SE pins; `make handoff-timer-case` keeps the one-gate case and fails while the two rules meet so (run handoff-02) |
 
 ## Building
@@ -118,7 +154,7 @@ GNU make, patch, tclsh and the ASAP7 kit under
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, benches, the sign-off command's RTL, bench, coverage and mutant checks at both levels and on the ECO, both levels to GDS and the ECO through detailed routing, flow gates, floorplan, scan shift, equivalence and flat-timing checks with their fault runs, the proof of P93, and the hand-off views |
+| `make ci` | the test command: model tests, benches, the sign-off command's RTL, bench, coverage and mutant checks at both levels and on the ECO, both levels to GDS and the ECO through detailed routing, flow gates, floorplan, scan shift, equivalence and flat-timing checks with their fault runs, the proof of P93, the hand-off views, and the 1.6 GHz grade's two levels through detailed routing with their early sign-off runs, equivalence proofs and the pin comparison with the release tile; a clean clone of `f5b637d`, which had every grade step but the final grid, passed it in 25.8 minutes alone (44 steps, empty HOME, packages installed) |
 | `make part-finish part-abstract` | the partition to GDS and its views |
 | `make tile-finish tile-power` | the release 1.0 top to GDS and its drop estimate |
 | `make eco-tile` | the ECO of release 1.1 on the routed release 1.0 top: patched sources, synthesis, changed cones, placement and routing, fill, GDS and views |
@@ -128,6 +164,10 @@ GNU make, patch, tclsh and the ASAP7 kit under
 | `make floorplan-pictures` | the floorplan pictures of both levels in `doc/images` |
 | `make drc-seeds-part drc-windows-part` (and `-tile`) | further draws of the DRC deck's windows, and the windows covered |
 | `make formal-p93` | the proof that mutant P93 changes no SRAM write |
-| `make signoff` | every level from a clean build to GDS, the ECO included, then the sign-off command on `lgt_part`, `lgt_tile` and `lgt_tile-saturated`, the hand-off set with its read-back, and the own checks of both tops |
+| `make signoff` | both grades side by side from a clean build: every level to GDS, the ECO included, the sign-off command on `lgt_part`, `lgt_tile`, `lgt_tile-saturated`, `lgt_part_1g6` and `lgt_tile_1g6`, both hand-off sets with their read-back, and the own checks of every top |
+| `make GRADE=1g6 part-finish tile-finish` | the 1.6 GHz grade's levels to GDS in `build/grade-1g6` (any target of the flow takes `GRADE=1g6`, or the prefix `grade-`) |
+| `make signoff-part-1g6 signoff-tile-1g6` | the sign-off command on the grade's levels |
+| `make own-checks-1g6 own-checks-1g6-fault` | the project's own checks on the grade, and their fault runs |
+| `make tile-lef-check-1g6 tile-lef-check-1g6-fault` | the grade's tile LEF against release 1.1's: outline and every pin; the fault run moves one pin |
 
 `build/` holds every generated file and is never committed.
