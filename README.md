@@ -24,7 +24,9 @@ with the top's cells coloured by unit. The cells that the ECO of release
 drive take their colour too, and the three new registers that of their
 unit). The power grid and the fillers are left out; the routed die with
 its supply mesh is in [doc/images/layout.png](doc/images/layout.png)
-(`make eco-picture`).
+(`make eco-picture`), and that of the 1.6 GHz grade, with the same
+outline and pins, in [doc/images/layout-1g6.png](doc/images/layout-1g6.png)
+(`make GRADE=1g6 tile-picture`, run grade-04).
 
 The documents are in [doc/](doc): the specification with floorplan,
 clocking and RTL freeze (`plan.rst`), the ports and registers
