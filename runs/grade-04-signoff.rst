@@ -41,17 +41,32 @@ Latency, rebuild (cycles)         8, 80             8, 80
 
 Flat timing across both levels (``make GRADE=1g6 flat-timing``) passed
 in both modes at the slow and fast corners with all 28,811 register
-clock pins clocked. The worst figures were::
+clock pins clocked. Its constraints are the hand-off set's, whose port
+references are measured on the sign-off command's parasitics (below).
+The worst figures were::
 
-  setup  registers      5.4  u_part_w3/g_lane[2].u_lane.digit_neg_q[2] -> u_part_w3/g_lane[2].u_lane.wdata_q[29]
-  setup  from_ports     8.2  wc_data[404] -> u_code_input.codes_q[401]
-  hold   registers      9.2  u_out_queue.g_store[12].entry_q[23] -> u_out_queue.g_store[14].entry_q[23] (SI)
-  hold   top_to_part   34.7  u_act_input.west_q[3] -> u_part_w0/act_q[3]
+  setup  registers      8.3  u_part_e2/g_engine[5].u_engine.lookup_q[34] -> u_part_e2/u_tree.sum_q[54]
+  setup  from_ports    34.8  hresetn -> u_fabric_reset_sync.meta_q
+  hold   registers      9.3  u_out_queue.g_store[2].entry_q[1] -> u_out_queue.g_store[0].entry_q[1] (SI)
+  hold   top_to_part   27.4  u_act_input.west_q[4] -> u_part_w0/act_q[4]
 
-The builder lane and the weight-code input, which miss on the release
-1.1 layouts at 625 ps, are the two worst setup classes and pass. Hold
-between the levels keeps 34.7 ps and more, with the least input delay of
-15 ps in the partition (Design Review G7).
+The weight-code input into ``codes_q`` keeps +35.2 ps. With the
+references measured on the flow's own parasitics, as before, the worst
+figures were +5.4 ps (a builder lane, ``digit_neg_q`` into ``wdata_q``)
+and +8.2 ps (the weight-code input), the tile's clock arrival in the
+flow's extraction being later than in sign-off's.
+
+Hand-off read-back
+==================
+
+The grade's hand-off set read back 2.5 ps under sign-off on the
+partition's worst setup path (9.6 against 12.1 ps, and 2.4 ps in shift),
+over the 2-ps tolerance. The set carries the sign-off command's
+parasitics, but its port references had been measured on the flow's.
+The grade's references are now measured on the sign-off parasitics
+(``REFERENCE_SPEF_<level>``), and all 48 slacks agree within 2 ps (the
+partition's worst setup 12.4 against 12.1 ps). The fault run failed as it
+must. The hand-off constraints of release 1.1 are written as before.
 
 Notes
 =====

@@ -38,6 +38,15 @@ HANDOFF_TILE        := tile-abstract
 handoff_finish   = $(BUILD)/$(1)/finish
 handoff_abstract = $(BUILD)/$(1)/abstract
 handoff_sdc      = $(HANDOFF_SDC)
+
+# The port references are measured on the sign-off command's parasitics,
+# which the set carries: on the flow's own, the partition's reference
+# stood 2.5 ps off, over the read-back's tolerance. The hand-off
+# constraints of the grade, and the flat timing that reads them, follow
+# the grade's sign-off runs.
+export REFERENCE_SPEF_lgt_part := $(dir $(SIGNOFF_REPORT_PART))parasitics/SS.spef
+export REFERENCE_SPEF_lgt_tile := $(dir $(SIGNOFF_REPORT_TILE))parasitics/SS.spef
+HANDOFF_REFERENCE_SPEFS := $(REFERENCE_SPEF_lgt_part) $(REFERENCE_SPEF_lgt_tile)
 endif
 
 # ----------------------------------------------------------------------
@@ -51,7 +60,7 @@ endif
 HANDOFF_SDC_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/finish/$(level).v \
                        $(BUILD)/$(level)/finish/$(level).spef constraints/$(level).sdc constraints/$(level)_shift.sdc) \
                      $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/lgt_part/abstract/lgt_part_$(corner).lib) \
-                     scripts/handoff_sdc.tcl flow/common/kit.tcl
+                     $(HANDOFF_REFERENCE_SPEFS) scripts/handoff_sdc.tcl flow/common/kit.tcl
 
 handoff-sdc: $(HANDOFF_SDC)/done
 

@@ -17,6 +17,12 @@ set sdc    [expr {$mode eq "func" ? "constraints/$level.sdc" : "constraints/${le
 set func_sdc constraints/$level.sdc
 set netlist $build/$level/finish/$level.v
 set spef    $build/$level/finish/$level.spef
+# A set whose parasitics are the sign-off command's takes its reference
+# on them too (REFERENCE_SPEF_<level>), so that the read-back of the set
+# meets sign-off's own arrivals
+if {[info exists ::env(REFERENCE_SPEF_$level)]} {
+  set spef $::env(REFERENCE_SPEF_$level)
+}
 set part_lib $build/lgt_part/abstract/lgt_part_$corner.lib
 
 set inputs [list $sdc $func_sdc $netlist $spef]

@@ -76,7 +76,7 @@ names another. Short excerpts of the sign-off reports are in
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 1.6 GHz (625 ps) | setup +33.9 ps tile, +12.1 ps partition; hold +9.1 ps tile, +10.8 ps partition | grade-04 |
-| Flat timing across both levels (own script) | no negative slack in any class | setup +5.4 ps and hold +9.2 ps at worst; every class, both modes, slow and fast, every register clocked | grade-04 (`make GRADE=1g6 flat-timing`) |
+| Flat timing across both levels (own script) | no negative slack in any class | setup +8.3 ps and hold +9.3 ps at worst; every class, both modes, slow and fast, every register clocked | grade-04 (`make GRADE=1g6 flat-timing`) |
 | Rows per 1,000 cycles, sets of 96 | at least 1000 | 1000 on the RTL and both netlists | grade-04 |
 | Weight-code beat to partial-sum beat | at most 13 cycles | 8 | grade-04 |
 | Rebuild after its first activation beat | at most 96 cycles | 80 | grade-04 |
@@ -129,7 +129,7 @@ Closed and open, for both grades:
 | 1.6 GHz grade, own checks | closed: flat timing (both modes, slow and fast, every register clocked), scan shift through all 40 chains, floorplan and bus-plan checks, four-state reset simulation, equivalence of both final netlists with the patched RTL, flow gates with the SLVT share; each with its fault run (`make own-checks-1g6 own-checks-1g6-fault`) |
 | 1.6 GHz grade, closure | closed without an RTL change: the grade's own synthesis and repair at 625 ps closed the builder lane, the weight-code input and the partitions' registers; the partition's data inputs take a least input delay of 15 ps so that hold repair leaves the 110-ps feedthrough windows alone; leaf clock buffers moved under the partitions' clk pins (runs grade-01, grade-02) |
 | 1.6 GHz grade, partition drop | open as a risk: 0.994% against the 1% share; wider M5 stripes gave 0.634% but broke the deck's rule M4.W.3 through the grid builder's via stacks (run grade-03, Design Review G17) |
-| 1.6 GHz grade, weight-code input | open as a risk: passes flat by +8.2 ps, but about 116 ps of the path are hold pads that the tile port's least input delay of 0 ps calls for (Design Review G9) |
+| 1.6 GHz grade, weight-code input | open as a risk: passes flat by +35.2 ps against sign-off's clock reference (+8.2 ps against the flow's), and about 116 ps of the path are hold pads that the tile port's least input delay of 0 ps calls for (Design Review G9) |
 | RTL, model, testbench (twelve runs with the ECO's, and an extra bench) | closed; all runs pass on the patched RTL and on the synthesized and final netlists; RTL frozen at release 1.0, the change as patches |
 | ERROR.SATURATED | closed: specified (Interface Specification, sections 6.2 to 9), reviewed (Design Review, section 2, findings E1 to E4), patched, tested by the saturated run on the RTL and both ECO netlists (Verification Report, section 8) |
 | ECO on the routed release 1.0 top | closed: SIGNOFF PASS of `lgt_tile-saturated` with the frozen and goals checks judged (runs eco-01 and release-1.1) |
