@@ -37,6 +37,7 @@ grade-01     lgt_part    finish      -21.8     -1,410    +10.1     -         0  
 grade-02     both        finish      +6.4      0         +9.6      -         0    2,643       grade-02-closure (5)
 grade-03     both        ir          -         -         -         -         -    -           grade-03-grid (5)
 grade-04     both        sign-off    +33.9     0         +9.1      0         0    2,419       grade-04-signoff (5)
+release-1.2  both        release     +33.9     0         +9.1      0         0    2,419       release-1.2 (5)
 ===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 
 (1) Gcell edges over the capacity after the 25% layer adjustment, none over

@@ -41,7 +41,12 @@ Version 1.2 ([release note](doc/release-1.2.rst)) adds the 1.6 GHz grade
 of the tile: the function of release 1.1, ERROR.SATURATED included,
 synthesized and laid out afresh at 625 ps at both levels, with the
 outline of release 1.1 and every tile pin on its layer and at its place
-(Tile Specification, section 13). The release run is recorded in [run release-1.2](runs/release-1.2.rst).
+(Tile Specification, section 13). The release run of commit `4a98ecd`
+(run release-1.2), from a clean clone with an empty build folder, passed
+`make signoff` (30 steps, both grades side by side, 92 minutes) and gave
+SIGNOFF PASS with `--release` for `lgt_part_1g6` and `lgt_tile_1g6`. Its
+figures agree with those of run grade-04 quoted below, and the grade's
+tile LEF is byte for byte that of release 1.1 (`badae56c`).
 
 Release 1.1 ([release note](doc/release-1.1.rst); release 1.0's is
 [doc/release-1.0.rst](doc/release-1.0.rst)) stays as it is. The frozen
@@ -125,7 +130,7 @@ Closed and open, for both grades:
 
 | Item | State |
 |---|---|
-| 1.6 GHz grade, both levels | closed: SIGNOFF PASS of `lgt_part_1g6` (28 checks) and `lgt_tile_1g6` (29 checks), recorded (run grade-04) and again with `--release` (run release-1.2) |
+| 1.6 GHz grade, both levels | closed: SIGNOFF PASS of `lgt_part_1g6` (28 checks) and `lgt_tile_1g6` (29 checks), recorded (run grade-04) and again with `--release` (run release-1.2); no violation was left after routing, so no ECO stage was needed |
 | 1.6 GHz grade, own checks | closed: flat timing (both modes, slow and fast, every register clocked), scan shift through all 40 chains, floorplan and bus-plan checks, four-state reset simulation, equivalence of both final netlists with the patched RTL, flow gates with the SLVT share; each with its fault run (`make own-checks-1g6 own-checks-1g6-fault`) |
 | 1.6 GHz grade, closure | closed without an RTL change: the grade's own synthesis and repair at 625 ps closed the builder lane, the weight-code input and the partitions' registers; the partition's data inputs take a least input delay of 15 ps so that hold repair leaves the 110-ps feedthrough windows alone; leaf clock buffers moved under the partitions' clk pins (runs grade-01, grade-02) |
 | 1.6 GHz grade, partition drop | open as a risk: 0.994% against the 1% share; wider M5 stripes gave 0.634% but broke the deck's rule M4.W.3 through the grid builder's via stacks (run grade-03, Design Review G17) |
@@ -156,7 +161,7 @@ GNU make, patch, tclsh and the ASAP7 kit under
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, benches, the sign-off command's RTL, bench, coverage and mutant checks at both levels and on the ECO, both levels to GDS and the ECO through detailed routing, flow gates, floorplan, scan shift, equivalence and flat-timing checks with their fault runs, the proof of P93, the hand-off views, and the 1.6 GHz grade's two levels through detailed routing with their early sign-off runs, equivalence proofs and the pin comparison with the release tile; a clean clone of `f5b637d`, which had every grade step but the final grid, passed it in 25.8 minutes alone (44 steps, empty HOME, packages installed) |
+| `make ci` | the test command: model tests, benches, the sign-off command's RTL, bench, coverage and mutant checks at both levels and on the ECO, both levels to GDS and the ECO through detailed routing, flow gates, floorplan, scan shift, equivalence and flat-timing checks with their fault runs, the proof of P93, the hand-off views, and the 1.6 GHz grade's two levels through detailed routing with their early sign-off runs, equivalence proofs and the pin comparison with the release tile; a clean clone of `4a98ecd`, the release commit, passed it in 30.3 minutes (44 steps, empty HOME, packages installed) on the 15 cores with the release run beside it; the longest step, 12 minutes, runs the front-end sign-off of the three 1.5 GHz designs beside the grade's layouts. A clean clone of `f5b637d`, with every CI step of the grade, took 25.8 minutes with a partition sign-off and flat timing beside it |
 | `make part-finish part-abstract` | the partition to GDS and its views |
 | `make tile-finish tile-power` | the release 1.0 top to GDS and its drop estimate |
 | `make eco-tile` | the ECO of release 1.1 on the routed release 1.0 top: patched sources, synthesis, changed cones, placement and routing, fill, GDS and views |
