@@ -230,19 +230,27 @@ The slave follows AHB-Lite with the rules below.
 * An unmapped word address (0x020 to 0xFFC) gives a two-cycle ERROR
   response, ``hresp`` high with ``hreadyout`` low, then ``hresp`` high with
   ``hreadyout`` high. A write to it changes nothing.
+* From metal revision 2 (release 1.3), a write to a read-only register
+  (STATUS, ROWS, SETS, CHUNKS, ILLEGAL, ID) is refused: it gets the same
+  two-cycle ERROR response, sets ERROR.RO_WRITE, and changes nothing else.
+  Reads, and writes to CTRL and ERROR, are unchanged.
 * ``hreadyout`` is high in every cycle except the first cycle of an ERROR
   response. ``hreadyout`` and ``hresp`` come from registers only. After
   power-up they are unknown until the first ``hclk`` edge that samples
   ``hresetn`` low, and a testbench judges them only from then on.
 * ``hsize``, ``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:2]`` are
   ignored. Every access is a whole-word access. A write to CTRL uses only
-  bit 0 of ``hwdata``, and a write to ERROR only bits 0 and 1.
-* A write to a read-only register is ignored with an OKAY response.
+  bit 0 of ``hwdata``, and a write to ERROR only bits 0 to 2 (bits 0 and
+  1 before revision 2). From revision 2 ``hwdata[2]`` is read.
+* Before revision 2, a write to a read-only register is ignored with an
+  OKAY response.
 * Bits that no field uses read as zero.
 * ``hrdata`` shows the register selected by the address of the last
   transfer taken, so outside the data phase of a read it shows the last
   addressed register. After an unmapped address it shows the register
-  with the same ``haddr[4:2]``. The address register resets to CTRL.
+  with the same ``haddr[4:2]``, and after a refused write the refused
+  register. Read data during an ERROR response carries no meaning for
+  the master. The address register resets to CTRL.
 * Reset behaviour is given in section 8.
 
 6.2 Register map
@@ -257,17 +265,20 @@ Offset  Name     Access  Reset       Contents
 0x000   CTRL     RW      0           [0] ENABLE
 0x004   STATUS   RO      see below   [0] ENABLE_SEEN, [1] CORE_RESET, [2] IDLE,
                                      [3] SNAPSHOT_VALID
-0x008   ERROR    W1C     0           [0] ILLEGAL_CODE, [1] SATURATED
+0x008   ERROR    W1C     0           [0] ILLEGAL_CODE, [1] SATURATED, [2] RO_WRITE
 0x00C   ROWS     RO      0           rows accepted since core reset
 0x010   SETS     RO      0           rows with ``wc_last`` accepted since core reset
 0x014   CHUNKS   RO      0           chunks fully received since core reset
 0x018   ILLEGAL  RO      0           illegal codes accepted since core reset
-0x01C   ID       RO      0x4C475401  constant
+0x01C   ID       RO      0x4C475402  constant; the last byte is the metal
+                                     revision (0x01 in releases 1.0 to 1.2)
 ======  =======  ======  ==========  =================================================
 
 ERROR.SATURATED was added in release 1.1 as a change to the routed
 release 1.0 tile. In release 1.0, bit 1 of ERROR reads zero and a write to
-it has no effect.
+it has no effect. ERROR.RO_WRITE and the refused write were added in
+release 1.3 as metal revision 2 of the 1.6 GHz base. Before it, bit 2 of
+ERROR reads zero and ID reads 0x4C475401.
 
 The fields are specified below.
 
@@ -290,8 +301,14 @@ SATURATED           Set when a snapshot reports that, since the previous
                     snapshot, a row with at least one saturated token was
                     written into the output queue. Writing 1 to bit 1 clears
                     it, writing 0 has no effect. A set in the same cycle as the
-                    clearing write wins. The two bits of ERROR are set and
-                    cleared independently.
+                    clearing write wins.
+RO_WRITE            Set at the end of the address phase of a refused write (a
+                    write to a read-only register), the edge that starts its
+                    ERROR response. Writing 1 to bit 2 clears it at the end of
+                    that write's data phase, writing 0 has no effect. A set on
+                    the same edge as the clearing write wins. ``hresetn``
+                    clears it. The three bits of ERROR are set and cleared
+                    independently.
 ROWS to ILLEGAL     Values of the latest completed snapshot (section 7). Reset
                     value 0 until the first snapshot after ``hresetn``.
 ==================  ==================================================================

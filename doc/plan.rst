@@ -997,3 +997,174 @@ pairs, ending 1 um short of both die edges. That raises the VSS
 conductance of M8 by 1.45 times and leaves VDD, which stands lower
 (1.61% at 1.5 GHz), as it is. The top's drop at the grade's power fell
 from 2.044% to 1.837% (runs grade-03 and grade-04).
+
+14. Spare cells and metal revisions
+===================================
+
+The 1.6 GHz grade is the tape-out base. Both of its levels carry spare
+cells, so that a change found after the base masks are made can be done
+in metal alone. A metal revision keeps every cell of the base in its
+place, with its size and flavour and the fill around it, and changes only
+wires and vias.
+
+14.1 Spare sets
+---------------
+
+Spare cells come in sets of 21. A set holds the cells listed below, with
+one tie-low cell that holds every spare input of the set low. The gates
+are LVT. A set among ``clk`` logic takes its first two-input NAND and its
+first inverter in SLVT, for a fix on a short ``clk`` path. The flops are
+LVT scan flops with only ``QN``, as every register of the design is.
+
+=============  ======================  =====  ==============================
+Kind           Cell                    Count  Use
+=============  ======================  =====  ==============================
+nand2          NAND2x1                 4      any logic, with nor2 and inv
+nor2           NOR2x1                  4
+inv            INVx1                   4      also a second inversion of QN
+aoi21          AOI21x1                 2      set and clear terms, mux legs
+oai21          OAI21x1                 2
+xor2           XOR2x2                  1      compare, parity
+buf            BUFx6f                  1      a strong driver for a long net
+flop           SDFHx1                  2      a new register bit
+tie            TIELOx1                 1      holds the set's inputs low
+=============  ======================  =====  ==============================
+
+The x1 sizes are the smallest that the flow allows (the xp sizes crowd
+pins). A set takes 8.96 um of row, about 2.42 um2, laid out over two rows
+of at most 4.5 um.
+
+14.2 Sets by level
+------------------
+
+The sets stand on a regular grid over the rows that hold logic. The
+partition takes eight, about 1% of its cells, which its area allows: the
+placed cells of release 1.2 used 74.5% of the core against the floorplan
+check's 75%, and eight sets add 0.3 points. The top takes fourteen, about
+2% of its cells, and eight spare buffers beside its north-edge pin groups,
+where a metal revision cannot add the buffer that an unread input needs.
+
+=========  ====  ======================================================  =====
+Level      Sets  Points (um from the origin)                             Cells
+=========  ====  ======================================================  =====
+lgt_part   8     x 16.5 and 50.5 (the logic columns beside the           168
+                 memories), y 12, 40, 57 and 85 (the bands and the
+                 middle)
+lgt_tile   12    x 292.2, 308.6 and 325.0, y 10, 34, 58 and 82 (both     310
+                 halves of the slab), clocked by ``clk``
+lgt_tile   2     (315.0, 96.5) and (322.5, 96.5), over the register
+                 file, clocked by ``hclk``
+lgt_tile   8     buffers with a tie each at y 101.5, x 290, 297, 304,
+                 311 and 318 (activations, weight codes, partial sums,
+                 control) and 323.5, 325.7 and 328.5 (AHB-Lite, 325.7
+                 at ``hwdata[2]``)
+=========  ====  ======================================================  =====
+
+A set's cells are placed on the free sites nearest to its point. A set
+without a named clock takes the clock of most registers within 8 um of its
+point, which is ``clk`` for every such set of both levels.
+
+14.3 Hook-up and protection
+---------------------------
+
+Spare gates have their inputs on the set's tie-low cell and their outputs
+open. A spare flop has ``D`` on the tie, ``CLK`` on its region's clock
+(``clk``, or ``hclk`` for the sets over the register file), ``SE`` on the
+scan enable of the nearest scan flop, and ``SI`` and ``QN`` in a scan
+chain of its clock: the partition's four chains, the top's ``clk`` chains
+32 to 38 and its ``hclk`` chain 39. A spare flop is therefore clocked by
+the tree, timed, and flushed by scan shift like any register, and a
+revision that uses it changes neither the tree nor a chain.
+
+The sets are created after global placement and before any repair, with
+a fixed status, so that legalization moves other cells around them. The
+spare gates, ties and tie nets are marked dont_touch at once, so that
+repair, buffering and hold fixing leave them as they are. The flops are
+marked once the clock tree is built, since the tree builder stops on a
+dont_touch sink. Every spare cell is named ``spare_<set>_<kind>_<n>``
+(``spare_p03_nand2_1``, ``spare_t12_flop_0``, ``spare_tpin06_buffer_0``),
+and the sign-off configurations list them by that pattern in their
+structure allowances.
+
+14.4 Scan chains by clock leaf
+------------------------------
+
+In the partition, a shift hop between flops of two leaf buffers sees the
+skew between them at the fast corner, and with chains stitched by
+location alone most hops needed a hold buffer (about 650 to 1,000 in a
+partition). The base's partition therefore regroups each chain by clock
+leaf once the tree is built: the flops of one leaf follow each other in
+their own order, and the leaves follow in the order of their flops' mean
+position. A chain keeps its flops and its ends. The effect is recorded
+in run base-01.
+
+14.5 Figures to measure
+-----------------------
+
+A script measures the spares on each level's final DEF: their count by
+kind and level, their share of the level's cells and cell area, the
+largest distance from any register to the nearest set, and their leakage
+at the slow corner. It fails when a level's share lies outside 0.5 to
+1.5% (partition) or 1.5 to 2.5% (top), when a register lies more than
+35 um from a set, or when a spare is moved, resized, given another
+flavour or connected other than as section 14.3 says. The SLVT share
+stays within 32% at each level, the partition within the floorplan
+check's 75% placed.
+
+14.6 First metal revision: ERROR.RO_WRITE
+-----------------------------------------
+
+The first metal revision changes the register file (Interface
+Specification, section 6): a write to a read-only register gets the
+two-cycle ERROR response and sets ERROR.RO_WRITE (bit 2, write 1 to
+clear), and ID reads 0x4C475402. The RTL, bench and model change by the
+patch set ``eco/ro_write``, applied over ``eco/saturated``.
+
+The change is mapped as a difference on the base's routed top. The
+address phase already forms the write of a mapped transfer
+(``write_q``'s input) and the read multiplexer already forms ``hrdata``.
+The revision adds:
+
+=====================  ==========================================================
+Net                    Function
+=====================  ==========================================================
+read-only address      ``haddr[2]`` or ``haddr[4]`` (every word but CTRL and ERROR)
+refused                the mapped write of the address phase and the read-only
+                       address
+``error_first_q`` in   its old input or refused
+``ro_write_q`` in      refused, or ``ro_write_q`` held while ``hresetn`` is high
+                       and no write of 1 to ERROR bit 2 ends
+``hrdata[2]``          the old bit, or ``ro_write_q`` when ERROR is addressed
+``hrdata[1]``          the old bit, or 1 when ID is addressed
+``hrdata[0]``          the old bit, and 0 when ID is addressed
+=====================  ==========================================================
+
+The nets that the difference taps (the mapped write, the ERROR write of
+the data phase, the decodes of ERROR and ID, the old ``hrdata`` bits and
+the buffered ports) are found in the base's netlist by an equivalence
+match: every net's value under random words at the registers and ports is
+compared with the function wanted, and a match is then proved by the
+sign-off equivalence check of the whole revision. The difference is
+mapped by synthesis onto the spare kinds alone, and each new cell takes
+the nearest free spare of its kind (``ro_write_q`` a flop of an ``hclk``
+set). ``hwdata[2]``, which the base leaves unread and unbuffered, enters
+through the spare buffer beside its pin.
+
+The router then routes the changed nets alone. Every other net keeps its
+wires, so the nets rerouted are exactly those whose pins changed, which
+the stage lists before routing. Fill, the GDS and the views follow as for
+the base.
+
+14.7 Revision checks
+--------------------
+
+The revision signs off on the locked 1.6 GHz limits with the base's
+final, filled layout frozen: ports, pins, pin order, outline, placement,
+the layers below the first metal with every cell and fill in place, and
+the clock tree. No cell is added, removed, moved or resized, and no more
+nets are rerouted than the stage listed. Fault runs of the configuration
+must fail on a moved cell, on a cell of another flavour, and on each of
+the three items of the change undone. The project's own checks of the
+revision are flat timing with the base partition in both modes, scan
+shift, equivalence with the patched RTL, and a DRC draw of every window
+that a rerouted net crosses.
