@@ -66,7 +66,7 @@ PART_RTL := rtl/lgt_pkg.sv rtl/lgt_part.sv rtl/lgt_builder_lane.sv \
             rtl/lgt_lookup_engine.sv rtl/lgt_part_tree.sv rtl/lgt_table_ram.sv \
             rtl/lgt_clock_gate.sv
 
-PART_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl \
+PART_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl flow/common/spares.tcl flow/common/scan_reorder.tcl \
                flow/$(PART)/settings.tcl $(PNR_HOOKS) $(GRADE_SDC)
 PART_LAYOUT_WORDS := $(PNR_VERSION) THREADS=$(THREADS) $(GRADE_WORDS)
 KIT_MACRO_LEF     := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef/fakeregfile_128x64.lef
@@ -219,6 +219,7 @@ part-clean:
 
 -include flow/tile.mk
 include flow/eco.mk
+include flow/metal.mk
 include scripts/checks.mk
 
 # ----------------------------------------------------------------------
