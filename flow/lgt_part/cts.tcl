@@ -141,6 +141,15 @@ foreach inst [lsort -unique [lmap iterm $memory_clock_pins {$iterm getInst}]] {
 }
 
 # ----------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------
+
+if {[info exists scan_reorder] && $scan_reorder} {
+  source $::env(FLOW_DIR)/common/scan_reorder.tcl
+  reorder_chains $level_dir/reports/scan_chains.tsv $level_dir/reports/scan_chains_cts.tsv
+}
+
+# ----------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------
 
@@ -156,6 +165,11 @@ report_stage cts_tree $level_dir/reports/cts_tree
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
+
+if {[info exists spare_points]} {
+  source $::env(FLOW_DIR)/common/spares.tcl
+  puts "cts: [hold_spare_flops] spare flops held"
+}
 
 repair_design -max_wire_length $place_max_wire
 repair_timing -setup -setup_margin $cts_setup_margin

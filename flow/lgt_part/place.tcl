@@ -38,6 +38,15 @@ estimate_parasitics -placement
 report_stage place_global $level_dir/reports/place_global
 
 # ----------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------
+
+if {[info exists spare_points]} {
+  source $::env(FLOW_DIR)/common/spares.tcl
+  insert_spares
+}
+
+# ----------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------
 

@@ -95,6 +95,12 @@ set scan_chains      4
 set scan_chain_limit 1000
 set scan_lane_width  4.0
 
+# The 1.6 GHz base regroups each chain by clock leaf once the tree is
+# built (cts.tcl): a hop between leaves needs a hold buffer in shift.
+if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+  set scan_reorder 1
+}
+
 # ----------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------
@@ -112,6 +118,22 @@ set clock_wire_layer    M5
 set place_density  0.62
 set place_max_wire 60
 set place_seed     1
+
+# Spare sets of the 1.6 GHz base (Tile Specification, section 14): two
+# columns over the logic columns beside the memories, four rows over the
+# bands and the middle, about 1 % of the cells
+if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+  set spare_prefix        p
+  set spare_clocks        {clk}
+  set spare_fast_clocks   {clk}
+  set spare_cluster_width 4.5
+  set spare_region_radius 8.0
+  set spare_points {
+    {16.5 12.0} {50.5 12.0} {16.5 40.0} {50.5 40.0}
+    {16.5 57.0} {50.5 57.0} {16.5 85.0} {50.5 85.0}
+  }
+  set spare_pin_points {}
+}
 
 # ----------------------------------------------------------------------
 # Clock tree

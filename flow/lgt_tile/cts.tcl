@@ -131,6 +131,11 @@ report_balance $reports/cts_tree/balance.txt
 
 # The wire limit also gives scan_en and the chains along the strip their
 # repeaters.
+if {[info exists spare_points]} {
+  source $::env(FLOW_DIR)/common/spares.tcl
+  puts "cts: [hold_spare_flops] spare flops held"
+}
+
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent

@@ -41,6 +41,15 @@ estimate_parasitics -placement
 report_tile_stage place_global $reports/place_global
 
 # ----------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------
+
+if {[info exists spare_points]} {
+  source $::env(FLOW_DIR)/common/spares.tcl
+  insert_spares
+}
+
+# ----------------------------------------------------------------------
 # Partition ties
 # ----------------------------------------------------------------------
 

@@ -163,6 +163,32 @@ set place_seed       1
 set tie_group        32
 set setup_margin     0.0
 
+# Spare sets of the 1.6 GHz base (Tile Specification, section 14): three
+# columns by four rows over the slab, two hclk sets over the register
+# file, and buffers in the strip beside the north-edge pin groups
+# (act_data, wc_data, ps_data, control, AHB-Lite, one at hwdata[2]). A
+# third value names a set's clock; the others take the clock of most
+# registers around them.
+if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+  set spare_prefix        t
+  set spare_clocks        {clk hclk}
+  set spare_fast_clocks   {clk}
+  set spare_cluster_width 4.5
+  set spare_region_radius 8.0
+  set spare_points {
+    {292.2 10.0} {308.6 10.0} {325.0 10.0}
+    {292.2 34.0} {308.6 34.0} {325.0 34.0}
+    {292.2 58.0} {308.6 58.0} {325.0 58.0}
+    {292.2 82.0} {308.6 82.0} {325.0 82.0}
+    {315.0 96.5 hclk} {322.5 96.5 hclk}
+  }
+  set spare_pin_buffer BUFx6f_ASAP7_75t_L
+  set spare_pin_points {
+    {290.0 101.5} {297.0 101.5} {304.0 101.5} {311.0 101.5}
+    {318.0 101.5} {323.5 101.5} {325.7 101.5} {328.5 101.5}
+  }
+}
+
 # ----------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------
