@@ -28,3 +28,7 @@ EQUIV_RUN     = $(EQUIV) --config
 # Versions go into the stage stamps, so that a new tool redoes its stages
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1)
 PNR_VERSION   := $(shell $(PNR) -version 2>&1)
+
+# A small module mapped onto the cells of the libraries that no --dont-use
+# names: $(call synth_map,TOP,LIBS,DONT_USE,OUT,FILES)
+synth_map = $(SYNTH) --top $(1) $(addprefix --lib ,$(2)) $(addprefix --dont-use ,$(3)) --same-polarity -o $(4) $(5)
