@@ -29,7 +29,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .DEFAULT_GOAL := part-place
 .DELETE_ON_ERROR:
-.PHONY: FORCE part part-synth part-floorplan part-pdn part-scan part-place part-cts part-groute part-route \
+.PHONY: FORCE part part-synth part-floorplan part-pdn part-scan part-place part-cts part-groute part-route part-trim \
         part-finish part-power part-abstract part-picture part-congestion part-clean
 
 # ----------------------------------------------------------------------
@@ -66,7 +66,7 @@ PART_RTL := rtl/lgt_pkg.sv rtl/lgt_part.sv rtl/lgt_builder_lane.sv \
             rtl/lgt_lookup_engine.sv rtl/lgt_part_tree.sv rtl/lgt_table_ram.sv \
             rtl/lgt_clock_gate.sv
 
-PART_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl flow/common/spares.tcl flow/common/scan_reorder.tcl \
+PART_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl flow/common/spares.tcl flow/common/scan_reorder.tcl flow/common/pads.tcl \
                flow/$(PART)/settings.tcl $(PNR_HOOKS) $(GRADE_SDC)
 PART_LAYOUT_WORDS := $(PNR_VERSION) THREADS=$(THREADS) $(GRADE_WORDS)
 KIT_MACRO_LEF     := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef/fakeregfile_128x64.lef
@@ -152,11 +152,25 @@ $(PART_DIR)/route/stamp: FORCE | $(PART_DIR)/groute/$(PART).odb
 $(PART_DIR)/route/$(PART).odb: $(PART_DIR)/route/stamp
 	$(call layout,route)
 
+# Hold pads trimmed on the routed wires (the 1.6 GHz grade's finish
+# starts from here)
+PART_ROUTED := $(if $(GRADE),trim,route)
+
+part-trim: $(PART_DIR)/trim/$(PART).odb
+
+$(PART_DIR)/trim/stamp: FORCE | $(PART_DIR)/route/$(PART).odb
+	$(call stamp,$(PART_DIR)/route/$(PART).odb $(PART_DIR)/route/$(PART).spef $(PART_COMMON) \
+	  flow/$(PART)/trim.tcl,$(PART_LAYOUT_WORDS))
+
+$(PART_DIR)/trim/$(PART).odb: $(PART_DIR)/trim/stamp
+	$(call layout,trim)
+	@cat $(PART_DIR)/reports/trim/pads_summary.txt
+
 # Fill, final database and GDS
 part-finish: $(PART_DIR)/finish/$(PART).gds
 
-$(PART_DIR)/finish/stamp: FORCE | $(PART_DIR)/route/$(PART).odb
-	$(call stamp,$(PART_DIR)/route/$(PART).odb $(PART_COMMON) flow/$(PART)/finish.tcl \
+$(PART_DIR)/finish/stamp: FORCE | $(PART_DIR)/$(PART_ROUTED)/$(PART).odb
+	$(call stamp,$(PART_DIR)/$(PART_ROUTED)/$(PART).odb $(PART_COMMON) flow/$(PART)/finish.tcl \
 	  flow/common/gds.py,$(PART_LAYOUT_WORDS))
 
 $(PART_DIR)/finish/$(PART).odb: $(PART_DIR)/finish/stamp

@@ -39,7 +39,7 @@ TILE_PART_VIEWS := $(TILE_PART_LEF) $(PART_ABSTRACT)/$(PART)_slow.lib $(PART_ABS
 # its outline.
 TILE_LAYOUT_LEF := $(TILE_PART_LEF)
 
-TILE_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl flow/common/spares.tcl flow/common/scan_reorder.tcl \
+TILE_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl flow/common/spares.tcl flow/common/scan_reorder.tcl flow/common/pads.tcl \
                flow/$(TILE)/settings.tcl flow/$(TILE)/figures.tcl $(PNR_HOOKS) $(GRADE_SDC)
 TILE_LAYOUT_WORDS := $(PNR_VERSION) THREADS=$(THREADS) $(GRADE_WORDS)
 

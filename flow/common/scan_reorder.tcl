@@ -49,6 +49,70 @@ proc chain_tail {port_name flops} {
   error "scan reorder: $port_name is more than 20 buffers from its chain"
 }
 
+proc flop_centre {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The leaves in a nearest-neighbour tour from the chain's first flop, the
+# leaf of its last flop kept for the end, so that the chain still starts
+# and ends near its ports; the flops of a leaf in a nearest-neighbour walk
+proc leaf_tour {flops leaves} {
+  set points [dict create]
+  foreach name $flops {
+    dict set points $name [flop_centre $name]
+  }
+  set last_leaf [chain_leaf [[ord::get_db_block] findInst [lindex $flops end]]]
+  lassign [dict get $points [lindex $flops 0]] x y
+  set pending [dict keys $leaves]
+  set order {}
+  while {[llength $pending]} {
+    set best ""
+    set best_distance 0
+    foreach leaf $pending {
+      if {$leaf eq $last_leaf && [llength $pending] > 1} continue
+      foreach member [dict get $leaves $leaf] {
+        lassign [dict get $points [lindex $member 1]] mx my
+        set d [expr {abs($mx - $x) + abs($my - $y)}]
+        if {$best eq "" || $d < $best_distance} {
+          set best $leaf
+          set best_distance $d
+        }
+      }
+    }
+    set pending [lsearch -all -inline -not -exact $pending $best]
+    set members [lmap member [dict get $leaves $best] {lindex $member 1}]
+    while {[llength $members]} {
+      set next ""
+      foreach name $members {
+        lassign [dict get $points $name] mx my
+        set d [expr {abs($mx - $x) + abs($my - $y)}]
+        if {$next eq "" || $d < $next_distance} {
+          set next $name
+          set next_distance $d
+        }
+      }
+      lappend order $next
+      lassign [dict get $points $next] x y
+      set members [lsearch -all -inline -not -exact $members $next]
+    }
+  }
+  return $order
+}
+
+proc chain_length {names} {
+  set length 0
+  set longest 0
+  for {set i 1} {$i < [llength $names]} {incr i} {
+    lassign [flop_centre [lindex $names [expr {$i - 1}]]] ax ay
+    lassign [flop_centre [lindex $names $i]] bx by
+    set hop [expr {abs($ax - $bx) + abs($ay - $by)}]
+    incr length $hop
+    set longest [expr {max($longest, $hop)}]
+  }
+  list $length $longest
+}
+
 proc reorder_chains {record_in record_out} {
   set block [ord::get_db_block]
   set chains [dict create]
@@ -70,12 +134,7 @@ proc reorder_chains {record_in record_out} {
       dict lappend leaves [chain_leaf [$block findInst $name]] [list $position $name]
       incr position
     }
-    set ranked {}
-    dict for {leaf members} $leaves {
-      set mean [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 0}]] / double([llength $members])}]
-      lappend ranked [list $mean [lmap m $members {lindex $m 1}]]
-    }
-    set order [concat {*}[lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]]
+    set order [leaf_tour $flops $leaves]
 
     set before 0
     set after 0
@@ -126,8 +185,13 @@ proc reorder_chains {record_in record_out} {
       lappend lines "$chain\t$position\t$name"
       incr position
     }
-    lappend summary [format "chain %s  %4d flops  %4d leaves  leaf changes %4d -> %4d" \
-      $chain [llength $order] [dict size $leaves] $before $after]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [chain_length $flops] length_before hop_before
+    lassign [chain_length $order] length_after hop_after
+    lappend summary [format "chain %s  %4d flops  %4d leaves  leaf changes %4d -> %4d  length %6.0f -> %6.0f um  longest hop %5.1f -> %5.1f um" \
+      $chain [llength $order] [dict size $leaves] $before $after \
+      [expr {$length_before / double($dbu)}] [expr {$length_after / double($dbu)}] \
+      [expr {$hop_before / double($dbu)}] [expr {$hop_after / double($dbu)}]]
   }
 
   # Buffers left driving nothing, back along their inputs

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
 set ::clock_tree_built 1
-open_stage $level_dir/route/$design.odb $level_dir/synth/$design.sdc
+open_stage $level_dir/$finish_from/$design.odb $level_dir/synth/$design.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------

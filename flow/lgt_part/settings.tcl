@@ -163,11 +163,31 @@ set cts_hold_margin   12
 
 set groute_setup_margin 0
 
+# The 1.6 GHz base repairs setup to 8 ps at global route: sign-off's
+# reference arrival of the port budgets lay 7 ps later than the flow's on
+# the weight-code inputs, which carry hold pads (run base-01).
+if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+  set groute_setup_margin 8
+}
+
 # ----------------------------------------------------------------------
 # Detailed route and finish
 # ----------------------------------------------------------------------
 
 set route_iterations 64
+
+# The routed design that the finish takes: route, or trim where the
+# hold pads are trimmed on the routed wires. The 1.6 GHz base trims the
+# pads of ends whose setup lies under the global-route margin, down to the
+# hold margin itself, which already allows for sign-off's extraction and
+# for flat timing.
+set finish_from route
+if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+  set finish_from      trim
+  set trim_ends        {*/D}
+  set trim_setup_below $groute_setup_margin
+  set trim_guard       0
+}
 
 # Fill only, in every flavour, since a gap takes the implant of its
 # neighbours. Decap cells placed after routing can break spacing to the

@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------
+# pads.tcl    Hold pads trimmed to the routed hold
+# ----------------------------------------------------------------------
+
+# Hold repair pads a path at the tree's estimates, in whole buffers of 12
+# to 17 ps at the fast corner, so on the routed wires some paths hold far
+# more than the margin while their setup is tight. A pad is taken out
+# where the path's hold at the fast corner, less the pad's own delay,
+# still keeps the margin and a guard, one pad a path in a round.
+
+# Delay of a pad at the fast corner: the later of its output's earliest
+# arrivals less the earlier of its input's
+proc pad_delay {name} {
+  set in  [get_pins $name/A]
+  set out [get_pins $name/Y]
+  expr {min([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise],
+            [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}
+}
+
+# The register pin or port at the end of a pad's chain of buffers
+proc pad_end {inst} {
+  for {set hop 0} {$hop < 20} {incr hop} {
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      return ""
+    }
+    set next [[lindex $loads 0] getInst]
+    if {![string match hold* [$next getName]]} {
+      return "[$next getName]/[[[lindex $loads 0] getMTerm] getName]"
+    }
+    set inst $next
+  }
+  return ""
+}
+
+# Pads whose end matches ENDS (glob patterns of inst/pin), whose setup
+# slack lies under SETUP_BELOW and whose hold at the fast corner keeps
+# MARGIN plus GUARD without them. Returns the list chosen, with a record
+# of each.
+proc trim_candidates {ends setup_below margin guard record} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name] || [$inst isDoNotTouch]} continue
+    set end [pad_end $inst]
+    if {$end eq ""} continue
+    set wanted 0
+    foreach pattern $ends {
+      if {[string match $pattern $end]} { set wanted 1 }
+    }
+    if {!$wanted} continue
+    set pin [get_pins $name/Y]
+    set setup [get_property $pin slack_max]
+    set hold  [get_property $pin slack_min]
+    set delay [pad_delay $name]
+    if {$setup < $setup_below && $hold - $delay >= $margin + $guard} {
+      lappend candidates [list $setup $hold $delay $name $end]
+    }
+  }
+
+  # One pad an end, the one that gives most
+  set chosen {}
+  set taken [dict create]
+  set out [open $record w]
+  puts $out "pad\tend\tsetup_ps\thold_ps\tdelay_ps\thold_after_ps"
+  foreach entry [lsort -real -decreasing -index 2 $candidates] {
+    lassign $entry setup hold delay name end
+    if {[dict exists $taken $end]} continue
+    dict set taken $end 1
+    lappend chosen $name
+    puts $out [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $name $end $setup $hold $delay [expr {$hold - $delay}]]
+  }
+  close $out
+  return $chosen
+}
+
+# Takes the chosen pads out of the routed design and routes the nets
+# that they joined again
+proc trim_pads {chosen route_signal_layers route_iterations violations} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $chosen {
+    set inst [$block findInst $name]
+    lappend nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+  }
+  global_route -start_incremental
+  if {[llength $chosen]} {
+    remove_buffers {*}$chosen
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  lassign [split $route_signal_layers -] bottom top
+  detailed_route -output_drc $violations -bottom_routing_layer $bottom -top_routing_layer $top \
+    -droute_end_iter $route_iterations -verbose 1
+  detailed_route_num_drvs
+}
+
+# Pads that end at ENDS, and the worst setup and hold slack at those ends
+proc pad_figures {ends} {
+  set pads 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set end [pad_end $inst]
+    foreach pattern $ends {
+      if {$end ne "" && [string match $pattern $end]} {
+        incr pads
+        break
+      }
+    }
+  }
+  set pins [get_pins $ends]
+  set setup [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
+  set hold  [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]
+  list $pads $setup $hold
+}
