@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------
-# checks.mk    Floorplan, four-state and scan shift checks
+# checks.mk    Floorplan, four-state, scan shift and spare checks
 # ----------------------------------------------------------------------
 
 .PHONY: check-floorplan-part check-floorplan-tile check-floorplan-fault \
         check-floorplan-part-fault check-floorplan-tile-fault \
         xcheck xcheck-fault \
         scan-netlist-part scan-netlist-tile \
-        scan-shift-part scan-shift-tile scan-shift-part-fault scan-shift-tile-fault
+        scan-shift-part scan-shift-tile scan-shift-part-fault scan-shift-tile-fault \
+        spares spares-part spares-tile spares-fault
 
 CHECKS_DIR    = $(BUILD)/checks
 CHECK_KIT     = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -226,3 +227,55 @@ endef
 
 scan-shift-tile-fault: scan-netlist-part scan-netlist-tile
 	$(call scan_tile_fault,$(CHECKS_DIR)/netlist/lgt_tile.v,$(CHECKS_DIR)/scan_tile_fault)
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+SPARES_LIB_DIR  = $(CHECK_KIT)/lib/NLDM
+SPARES_LIBS     = $(foreach vt,LVT RVT SLVT,$(addprefix --lib $(SPARES_LIB_DIR)/asap7sc7p5t_, \
+                    AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                    SEQ_$(vt)_SS_nldm_220123.lib))
+SPARES_VIEWS    = $(CHECK_LEFS) $(SPARES_LIBS)
+SPARES_PART_DEF = $(BUILD)/lgt_part/finish/lgt_part.def
+SPARES_TILE_DEF = $(BUILD)/lgt_tile/finish/lgt_tile.def
+
+# Spares of a level's final DEF into LOG: $(call spares_run,LEVEL,DEF,LOG,OPTIONS)
+define spares_run
+	$(call check_exists,$(2),final DEF of $(1))
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/spares.py $(2) $(SPARES_VIEWS) $(4) > $(3); status=$$?; cat $(3); exit $$status
+endef
+
+spares: spares-part spares-tile
+
+spares-part:
+	$(call spares_run,lgt_part,$(SPARES_PART_DEF),$(CHECKS_DIR)/spares_lgt_part.log)
+
+spares-tile:
+	$(call check_exists,$(CHECK_PART_LEF),partition LEF)
+	$(call spares_run,lgt_tile,$(SPARES_TILE_DEF),$(CHECKS_DIR)/spares_lgt_tile.log,--lef $(CHECK_PART_LEF))
+
+# Each copy of the partition's DEF holds one fault, and the limits are
+# tightened on the DEF itself. Every case must end in its exit code and
+# a FAIL line that names the fault.
+SPARES_FAULT_DIR = $(CHECKS_DIR)/spares_fault
+
+spares-fault:
+	$(call check_exists,$(SPARES_PART_DEF),final DEF of lgt_part)
+	@rm -rf $(SPARES_FAULT_DIR) && mkdir -p $(SPARES_FAULT_DIR)
+	@python3 tests/faults/break_spares.py $(SPARES_PART_DEF) $(SPARES_FAULT_DIR)
+	@test -s $(SPARES_FAULT_DIR)/expect.txt || { echo "$@: no fault cases"; exit 1; }
+	@missed=0; \
+	while IFS='|' read -r name def options code text; do \
+	  python3 scripts/spares.py $$def $(SPARES_VIEWS) $$options > $(SPARES_FAULT_DIR)/$$name.log; status=$$?; \
+	  line=$$(grep '^FAIL' $(SPARES_FAULT_DIR)/$$name.log | grep -F -m 1 -- "$$text"); \
+	  if [ $$status -eq $$code ] && [ -n "$$line" ]; then \
+	    printf '%-12s exit %d  %s\n' $$name $$status "$$line"; \
+	  else \
+	    echo "$@: $$name ended in exit $$status without a FAIL line with '$$text'"; missed=1; \
+	  fi; \
+	done < $(SPARES_FAULT_DIR)/expect.txt; \
+	test $$missed -eq 0 || exit 1
+	@echo "$@: the script failed on every fault as expected"
