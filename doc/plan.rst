@@ -1082,9 +1082,11 @@ spare gates, ties and tie nets are marked dont_touch at once, so that
 repair, buffering and hold fixing leave them as they are. The flops are
 marked once the clock tree is built, since the tree builder stops on a
 dont_touch sink. Every spare cell is named ``spare_<set>_<kind>_<n>``
-(``spare_p03_nand2_1``, ``spare_t12_flop_0``, ``spare_tpin06_buffer_0``),
-and the sign-off configurations list them by that pattern in their
-structure allowances.
+(``spare_p03_nand2_1``, ``spare_t12_flop_0``, ``spare_tpin06_buffer_0``).
+Sign-off's structure check finds nothing to allow on them (a gate with an
+open output and tied inputs is none of its kinds), and it refuses an
+allowance that matches no finding (run base-01), so the configurations
+name the pattern in a comment only.
 
 14.4 Scan chains by clock leaf
 ------------------------------
