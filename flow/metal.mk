@@ -128,7 +128,7 @@ $(METAL_DIR)/route/$(TILE).odb: $(METAL_DIR)/route/stamp
 define metal_layout
 	@mkdir -p $(METAL_DIR)/$(1)
 	@start=$$(date +%s); \
-	LEVEL_DIR=$(METAL_DIR) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) \
+	LEVEL_DIR=$(METAL_DIR) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) FINISH_FROM=route \
 	  $(PNR_RUN) $(METAL_DIR)/$(1)/$(1).log flow/$(TILE)/$(1).tcl > /dev/null 2>&1 \
 	  || { tail -20 $(METAL_DIR)/$(1)/$(1).log; exit 1; }; \
 	echo "$(TILE) metal $(1) $$(( $$(date +%s) - start )) s" | tee -a $(METAL_DIR)/runtimes.txt

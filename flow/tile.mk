@@ -2,7 +2,7 @@
 # tile.mk    Top-level build of lgt_tile
 # ----------------------------------------------------------------------
 
-.PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-groute tile-route \
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-groute tile-route tile-trim \
         tile-finish tile-power tile-picture tile-abstract flat-timing flat-timing-fault tile-clean
 
 TILE           := lgt_tile
@@ -167,10 +167,24 @@ $(TILE_DIR)/route/$(TILE).odb: $(TILE_DIR)/route/stamp
 PART_FINISH ?= $(PART_DIR)/finish
 TILE_PART_GDS := $(PART_FINISH)/$(PART).gds
 
+# Hold pads trimmed on the routed wires (the 1.6 GHz grade's finish
+# starts from here)
+TILE_ROUTED := $(if $(GRADE),trim,route)
+
+tile-trim: $(TILE_DIR)/trim/$(TILE).odb
+
+$(TILE_DIR)/trim/stamp: FORCE | $(TILE_DIR)/route/$(TILE).odb
+	$(call stamp,$(TILE_DIR)/route/$(TILE).odb $(TILE_DIR)/route/$(TILE).spef $(TILE_PART_VIEWS) $(TILE_COMMON) \
+	  flow/$(TILE)/trim.tcl,$(TILE_LAYOUT_WORDS))
+
+$(TILE_DIR)/trim/$(TILE).odb: $(TILE_DIR)/trim/stamp
+	$(call tile_layout,trim)
+	@cat $(TILE_DIR)/reports/trim/pads_summary.txt
+
 tile-finish: $(TILE_DIR)/finish/$(TILE).gds
 
-$(TILE_DIR)/finish/stamp: FORCE | $(TILE_DIR)/route/$(TILE).odb
-	$(call stamp,$(TILE_DIR)/route/$(TILE).odb $(TILE_PART_VIEWS) $(TILE_COMMON) flow/$(TILE)/finish.tcl,$(TILE_LAYOUT_WORDS))
+$(TILE_DIR)/finish/stamp: FORCE | $(TILE_DIR)/$(TILE_ROUTED)/$(TILE).odb
+	$(call stamp,$(TILE_DIR)/$(TILE_ROUTED)/$(TILE).odb $(TILE_PART_VIEWS) $(TILE_COMMON) flow/$(TILE)/finish.tcl,$(TILE_LAYOUT_WORDS))
 
 $(TILE_DIR)/finish/$(TILE).odb: $(TILE_DIR)/finish/stamp
 	$(call tile_layout,finish)

@@ -37,10 +37,13 @@ proc pad_end {inst} {
   return ""
 }
 
-# Pads whose end matches ENDS (glob patterns of inst/pin), whose setup
-# slack lies under SETUP_BELOW and whose hold at the fast corner keeps
-# MARGIN plus GUARD without them. Returns the list chosen, with a record
-# of each.
+# Pads whose end matches ENDS (glob patterns of inst/pin) and whose setup
+# slack lies under SETUP_BELOW. A pad is taken out where the hold at the
+# fast corner keeps MARGIN plus GUARD without it; else a BUFx4 pad becomes
+# a BUFx2 where the hold keeps them with 30 % less pad delay, an estimate
+# of the smaller buffer at these loads (12 against 16.5 ps at the fast
+# corner, 29 against 41 ps at the slow one). One change an end, the one
+# that gives most. Returns {remove resize}, and writes a record of each.
 proc trim_candidates {ends setup_below margin guard record} {
   set block [ord::get_db_block]
   set candidates {}
@@ -58,39 +61,47 @@ proc trim_candidates {ends setup_below margin guard record} {
     set setup [get_property $pin slack_max]
     set hold  [get_property $pin slack_min]
     set delay [pad_delay $name]
-    if {$setup < $setup_below && $hold - $delay >= $margin + $guard} {
-      lappend candidates [list $setup $hold $delay $name $end]
+    if {$setup >= $setup_below} continue
+    if {$hold - $delay >= $margin + $guard} {
+      lappend candidates [list $delay remove $setup $hold $name $end]
+    } elseif {[string match BUFx4_* [[$inst getMaster] getName]] && $hold - 0.3 * $delay >= $margin + $guard} {
+      lappend candidates [list [expr {0.3 * $delay}] resize $setup $hold $name $end]
     }
   }
 
-  # One pad an end, the one that gives most
-  set chosen {}
+  set remove {}
+  set resize {}
   set taken [dict create]
   set out [open $record w]
-  puts $out "pad\tend\tsetup_ps\thold_ps\tdelay_ps\thold_after_ps"
-  foreach entry [lsort -real -decreasing -index 2 $candidates] {
-    lassign $entry setup hold delay name end
+  puts $out "pad\tchange\tend\tsetup_ps\thold_ps\tfast_delay_saved_ps\thold_after_ps"
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    lassign $entry saved change setup hold name end
     if {[dict exists $taken $end]} continue
     dict set taken $end 1
-    lappend chosen $name
-    puts $out [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $name $end $setup $hold $delay [expr {$hold - $delay}]]
+    lappend $change $name
+    puts $out [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $name $change $end $setup $hold $saved [expr {$hold - $saved}]]
   }
   close $out
-  return $chosen
+  list $remove $resize
 }
 
-# Takes the chosen pads out of the routed design and routes the nets
-# that they joined again
-proc trim_pads {chosen route_signal_layers route_iterations violations} {
+# Takes the chosen pads out, or makes them BUFx2, and routes the nets on
+# their pins again
+proc trim_pads {remove resize route_signal_layers route_iterations violations} {
   set block [ord::get_db_block]
   set nets {}
-  foreach name $chosen {
+  foreach name [concat $remove $resize] {
     set inst [$block findInst $name]
     lappend nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
   }
   global_route -start_incremental
-  if {[llength $chosen]} {
-    remove_buffers {*}$chosen
+  if {[llength $remove]} {
+    remove_buffers {*}$remove
+  }
+  foreach name $resize {
+    set inst [$block findInst $name]
+    regsub {^BUFx4_} [[$inst getMaster] getName] BUFx2_ smaller
+    replace_cell $name $smaller
   }
   foreach name $nets {
     set net [$block findNet $name]

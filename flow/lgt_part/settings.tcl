@@ -178,14 +178,15 @@ set route_iterations 64
 
 # The routed design that the finish takes: route, or trim where the
 # hold pads are trimmed on the routed wires. The 1.6 GHz base trims the
-# pads of ends whose setup lies under the global-route margin, down to the
-# hold margin itself, which already allows for sign-off's extraction and
-# for flat timing.
+# pads of ends whose setup lies under 16 ps, twice the 8 ps by which
+# sign-off read the weight-code inputs' setup under the flow's, down to
+# the hold margin itself, which already allows for sign-off's extraction
+# and for flat timing.
 set finish_from route
 if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
   set finish_from      trim
   set trim_ends        {*/D}
-  set trim_setup_below $groute_setup_margin
+  set trim_setup_below 16
   set trim_guard       0
 }
 

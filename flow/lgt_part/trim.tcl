@@ -24,9 +24,9 @@ file mkdir $reports
 # ----------------------------------------------------------------------
 
 set before [pad_figures $trim_ends]
-set chosen [trim_candidates $trim_ends $trim_setup_below $cts_hold_margin $trim_guard $reports/pads.tsv]
-puts "trim: [llength $chosen] hold pads taken out"
-set router_drc [trim_pads $chosen $route_signal_layers $route_iterations $level_dir/reports/trim_drc.rpt]
+lassign [trim_candidates $trim_ends $trim_setup_below $cts_hold_margin $trim_guard $reports/pads.tsv] remove resize
+puts "trim: [llength $remove] hold pads taken out, [llength $resize] made BUFx2"
+set router_drc [trim_pads $remove $resize $route_signal_layers $route_iterations $level_dir/reports/trim_drc.rpt]
 
 # ----------------------------------------------------------------------
 # Save
@@ -42,5 +42,5 @@ foreach label {before after} figures [list $before $after] {
   puts $out [format "%-8s %6d %10.1f %10.1f" $label $pads $setup $hold]
 }
 close $out
-report_stage trim $level_dir/reports/trim [list router_drc $router_drc pads_removed [llength $chosen]]
+report_stage trim $level_dir/reports/trim [list router_drc $router_drc pads_removed [llength $remove] pads_resized [llength $resize]]
 stage_table $level_dir/reports

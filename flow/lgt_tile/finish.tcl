@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/lgt_tile/figures.tcl
 
 set ::clock_tree_built 1
-open_tile $level_dir/route/$design.odb $level_dir/synth/$design.sdc
+open_tile $level_dir/$finish_from/$design.odb $level_dir/synth/$design.sdc
 set_propagated_clock [all_clocks]
 
 set reports $level_dir/reports

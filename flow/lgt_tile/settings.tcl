@@ -252,6 +252,23 @@ set route_iterations 64
 # Rounds of tearing up and rerouting the nets of leftover violations
 set reroute_rounds 3
 
+# The routed design that the finish takes: route, or trim where hold pads
+# are trimmed on the routed wires. The 1.6 GHz base trims the pads of the
+# weight-code input (into codes_q) to the flow's hold margin and a guard
+# of 2 ps, since the flow's extraction reads fast hold about 1 ps over
+# sign-off's there (run base-02). The metal revision starts from the
+# finish, so it is not trimmed again.
+set finish_from route
+if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+  set finish_from      trim
+  set trim_ends        {u_code_input.codes_q*/D}
+  set trim_setup_below 1000
+  set trim_guard       2
+}
+if {[info exists ::env(FINISH_FROM)]} {
+  set finish_from $::env(FINISH_FROM)
+}
+
 # Fill only, in every flavour, since a gap takes the implant of its
 # neighbours. Decap cells placed after routing can break spacing to the
 # wires already there.

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------
+# trim.tcl    Hold pads trimmed on the routed top
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/lgt_tile/settings.tcl
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/pads.tcl
+source $::env(FLOW_DIR)/lgt_tile/figures.tcl
+
+set ::clock_tree_built 1
+open_tile $level_dir/route/$design.odb $level_dir/synth/$design.sdc
+set_propagated_clock [all_clocks]
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $level_dir/route/$design.spef
+}
+
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
+set reports $level_dir/reports
+file mkdir $reports/trim
+
+# ----------------------------------------------------------------------
+# Trim
+# ----------------------------------------------------------------------
+
+set before [pad_figures $trim_ends]
+lassign [trim_candidates $trim_ends $trim_setup_below $cts_hold_margin $trim_guard $reports/trim/pads.tsv] remove resize
+puts "trim: [llength $remove] hold pads taken out, [llength $resize] made BUFx2"
+set router_drc [trim_pads $remove $resize $route_signal_layers $route_iterations $reports/trim_drc.rpt]
+
+# ----------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------
+
+save_stage $level_dir/trim $design
+time_routed_wires $level_dir/trim/$design.spef
+set after [pad_figures $trim_ends]
+set out [open $reports/trim/pads_summary.txt w]
+puts $out [format "%-8s %6s %10s %10s" "" pads setup_ps hold_ps]
+foreach label {before after} figures [list $before $after] {
+  lassign $figures pads setup hold
+  puts $out [format "%-8s %6d %10.1f %10.1f" $label $pads $setup $hold]
+}
+close $out
+report_tile_stage trim $reports/trim [list router_drc $router_drc pads_removed [llength $remove] pads_resized [llength $resize]]
+report_balance $reports/trim/balance.txt
+stage_table $reports
