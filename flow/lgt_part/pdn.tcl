@@ -29,6 +29,11 @@ define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 {*}$pdn_m5
+if {[info exists pdn_m5_band]} {
+  foreach stripes $pdn_m5_band {
+    add_pdn_stripe -grid core -layer M5 {*}[dict merge $pdn_m5 $stripes]
+  }
+}
 add_pdn_stripe -grid core -layer M6 {*}[dict replace $pdn_m6 -offset \
   [expr {[dict get $pdn_m6 -offset] - $core_inset_rows * $kit_row}]]
 add_pdn_connect -grid core -layers {M1 M2}

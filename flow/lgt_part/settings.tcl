@@ -75,6 +75,23 @@ set pdn_m5        {-width 0.120 -spacing 2.472 -pitch 5.184 -offset 0.264}
 set pdn_memory_m5 {-width 0.120 -spacing 1.080 -pitch 2.400 -offset 0.580}
 set pdn_m6        {-width 0.288 -spacing 4.032 -pitch 8.640 -offset 1.736}
 
+# At the 1.6 GHz grade the logic band over the three memory columns has
+# its M5 stripes at half the core pitch, one added stripe between each
+# two core stripes. There the core stripes stop at the memory halos and
+# draw only on the M6 stripes inside the band, the nearest VDD one 6 um
+# above the band's lowest VDD row, and a via onto M6 holds only two cuts
+# on a 0.120 um stripe. Each entry gives a column's first added stripe
+# and its number of pairs. The logic columns keep the release pitch.
+# Their stripes run on over the memory bands to more M6 stripes, and the
+# north-edge M5 pins over one of them are placed clear of pdn_m5 only.
+if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+  set pdn_m5_band {
+    {-offset  1.560 -number_of_straps 2 -starts_with GROUND}
+    {-offset 24.888 -number_of_straps 4 -starts_with POWER}
+    {-offset 61.176 -number_of_straps 2 -starts_with POWER}
+  }
+}
+
 # Drop estimate at the typical corner. Each memory draws the 1.5 mW that
 # the specification adds to it, with its view's leakage and pin power.
 set power_corner  typical
