@@ -101,8 +101,8 @@ $(METAL_DIR)/route/stamp: FORCE | $(METAL_START) $(METAL_DIR)/map/cells.tcl $(ME
 	  flow/$(TILE)/metal_load.tcl scripts/def_hold.py,$(TILE_LAYOUT_WORDS))
 
 # The spares are connected on the base's database; the changed nets are
-# routed alone, in a session on a copy whose other wires are fixed; the
-# result is read back as the route stage.
+# routed alone, in a session on a copy whose other wires are fixed; their
+# wiring then goes into the edited database, which is the route stage.
 $(METAL_DIR)/route/$(TILE).odb: $(METAL_DIR)/route/stamp
 	@mkdir -p $(METAL_DIR)/route $(METAL_DIR)/edit
 	@start=$$(date +%s); \
@@ -116,12 +116,11 @@ $(METAL_DIR)/route/$(TILE).odb: $(METAL_DIR)/route/stamp
 	METAL_HELD=$(METAL_DIR)/edit/held.def METAL_ROUTED=$(METAL_DIR)/edit/routed_held.def \
 	  $(PNR_RUN) $(METAL_DIR)/edit/metal_route.log flow/$(TILE)/metal_route.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(METAL_DIR)/edit/metal_route.log; exit 1; }; \
-	python3 scripts/def_hold.py $(METAL_DIR)/edit/routed_held.def $(METAL_DIR)/edit/routed.def --free || exit 1; \
-	LEVEL_DIR=$(METAL_DIR) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) METAL_ROUTED=$(METAL_DIR)/edit/routed.def \
+	LEVEL_DIR=$(METAL_DIR) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) METAL_ROUTED=$(METAL_DIR)/edit/routed_held.def \
 	  $(PNR_RUN) $(METAL_DIR)/route/metal_load.log flow/$(TILE)/metal_load.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(METAL_DIR)/route/metal_load.log; exit 1; }; \
 	echo "$(TILE) metal route $$(( $$(date +%s) - start )) s" | tee -a $(METAL_DIR)/runtimes.txt
-	@grep -h "^metal" $(METAL_DIR)/edit/metal.log $(METAL_DIR)/edit/metal_route.log
+	@grep -h "^metal" $(METAL_DIR)/edit/metal.log $(METAL_DIR)/edit/metal_route.log $(METAL_DIR)/route/metal_load.log
 
 # Fill, final files and GDS, by the base's own stages on the revision's
 # folder

@@ -193,6 +193,17 @@ def port_buffer(sim, port):
     return port
 
 
+def ahead_of_buffers(sim, net):
+    """The net ahead of the buffers that drive NET (hold pads among them),
+    which carries the same function earlier."""
+    for _ in range(20):
+        driver = sim.driver.get(net)
+        if driver is None or not sim.instances[driver[0]][0].startswith("BUF"):
+            return net
+        net = sim.pin_net(driver[0], "A")
+    sys.exit(f"metal_taps: more than 20 buffers ahead of {net}")
+
+
 def output_driver(sim, port):
     """The buffer that drives an output port, and the net on its input."""
     driver = sim.driver.get(port)
@@ -235,7 +246,7 @@ def main():
 
     # By structure
     registers = {key: sim.register(name) for key, name in REGISTERS.items()}
-    taps["write_mapped"] = sim.pin_net(registers["write_q"], "D")
+    taps["write_mapped"] = ahead_of_buffers(sim, sim.pin_net(registers["write_q"], "D"))
     taps["error_first_in"] = sim.pin_net(registers["error_first_q"], "D")
     taps["error_first_flop"] = registers["error_first_q"]
     for port in ("haddr[2]", "haddr[4]", "hresetn"):
@@ -252,6 +263,13 @@ def main():
         taps[f"index_qn[{bit}]"] = sim.pin_net(registers[f"index_q[{bit}]"], "QN")
     for key, value in taps.items():
         lines.append(f"structure  {key:22s} {value}")
+
+    # The mapped write must be low whenever hresetn is, as write_q's input
+    reset = sim.words["hresetn"]
+    if sim.words[taps["write_mapped"]] & (reset ^ mask):
+        sys.exit(f"metal_taps: {taps['write_mapped']} can be high while hresetn is low")
+    if sim.words[taps["write_mapped"]] != sim.words[sim.pin_net(registers["write_q"], "D")]:
+        sys.exit(f"metal_taps: {taps['write_mapped']} differs from write_q's input")
 
     # By equivalence
     index = [sim.words[taps[f"index_qn[{bit}]"]] ^ mask for bit in range(3)]

@@ -9,7 +9,7 @@
 // base already forms that decode.
 
 module ro_write_difference (
-  input  logic       write_mapped,     // write_q's input: a mapped write, hresetn high
+  input  logic       write_mapped,     // write_q's input: a mapped write with hresetn high
   input  logic       haddr2,
   input  logic       haddr4,
   input  logic       hresetn,
@@ -66,8 +66,9 @@ module ro_write_difference (
   assign write_error_edge = ~write_q_qn & index_error;
 `endif
 
-  // Refused write: every word but CTRL (0) and ERROR (2)
-  assign refused       = write_mapped & (haddr2 | haddr4) & hresetn;
+  // Refused write: every word but CTRL (0) and ERROR (2). write_mapped
+  // is low while hresetn is, as write_q's input.
+  assign refused       = write_mapped & (haddr2 | haddr4);
   assign error_first_d = error_first_in | refused;
 
   // RO_WRITE: a set wins over a clearing write on the same edge

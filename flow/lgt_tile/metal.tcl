@@ -337,4 +337,5 @@ foreach name $predicted {
   }
 }
 file mkdir $level_dir/edit
+write_db $level_dir/edit/$design.odb
 write_def $level_dir/edit/$design.def
