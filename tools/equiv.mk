@@ -2,7 +2,7 @@
 # equiv.mk    Equivalence of the final netlists with the RTL
 # ----------------------------------------------------------------------
 
-.PHONY: equiv-part equiv-tile equiv-fault equiv-eco
+.PHONY: equiv-part equiv-tile equiv-fault equiv-eco equiv-metal
 
 EQUIV_DIR         = $(BUILD)/equiv
 EQUIV_THREADS    := 4
@@ -137,6 +137,22 @@ equiv-eco:
 	$(call equiv_job,$(EQUIV_ECO_DIR),lgt_tile,clk hclk,$(ECO_DIR)/synth/stages,control_rule: off)
 	$(call equiv_run,$(EQUIV_ECO_DIR))
 	$(call equiv_pass,$(EQUIV_ECO_DIR))
+
+# The metal revision's final netlist against the RTL with the patches of
+# eco/saturated and eco/ro_write. RO_WRITE lives in a spare flop, which
+# the proof pairs with ro_write_q by its function, as the other renamed
+# registers.
+EQUIV_METAL_DIR = $(METAL_DIR)/equiv
+EQUIV_METAL_RTL = $(METAL_RTL) $(filter-out $(TILE_RTL_BASE),$(PART_RTL))
+
+equiv-metal:
+	$(call equiv_need,$(METAL_SRC)/applied,patched sources (make metal-sources))
+	$(call equiv_inputs,$(EQUIV_METAL_DIR),lgt_tile,$(METAL_DIR))
+	$(call equiv_reference,$(EQUIV_METAL_DIR),lgt_tile,$(EQUIV_METAL_RTL),--blackbox lgt_part)
+	$(call equiv_netlist,$(EQUIV_METAL_DIR),lgt_tile,$(METAL_DIR))
+	$(call equiv_job,$(EQUIV_METAL_DIR),lgt_tile,clk hclk,$(METAL_DIR)/synth/stages,control_rule: off)
+	$(call equiv_run,$(EQUIV_METAL_DIR))
+	$(call equiv_pass,$(EQUIV_METAL_DIR))
 
 # ----------------------------------------------------------------------
 # Fault
