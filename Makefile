@@ -256,3 +256,4 @@ include scripts/formal.mk
 include scripts/gates.mk
 include tools/equiv.mk
 include scripts/eco_checks.mk
+include scripts/metal_checks.mk

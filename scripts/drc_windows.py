@@ -89,6 +89,45 @@ def cell_windows(def_file, pattern, pitch_x, pitch_y):
     return count, found
 
 
+# Windows that the wiring of the listed nets of a DEF crosses: every point
+# of a path and every 0.5 um along its segments
+def net_windows(def_file, names, pitch_x, pitch_y):
+    text = open(def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nNETS ")
+    body = text[start:text.index("\nEND NETS", start)]
+    wanted = set(names)
+    found = set()
+    seen = set()
+    for block in body.split(";"):
+        match = re.match(r"\s*- (\S+)", block)
+        if not match or match.group(1).replace("\\", "") not in wanted:
+            continue
+        seen.add(match.group(1).replace("\\", ""))
+        at = block.find("+ ROUTED")
+        if at < 0:
+            continue
+        for path in re.split(r"\bNEW\b|\+ ROUTED", block[at:]):
+            x = y = None
+            points = []
+            for px, py in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", path.split("RECT")[0]):
+                x = x if px == "*" else int(px) / units
+                y = y if py == "*" else int(py) / units
+                points.append((x, y))
+            for (ax, ay), (bx, by) in zip(points, points[1:] or points):
+                steps = max(1, int(max(abs(bx - ax), abs(by - ay)) / 0.5))
+                for step in range(steps + 1):
+                    fx = ax + (bx - ax) * step / steps
+                    fy = ay + (by - ay) * step / steps
+                    found.add((int(fx // pitch_x), int(fy // pitch_y)))
+    missing = wanted - seen
+    if missing:
+        sys.exit(f"drc_windows: {len(missing)} listed nets are not in {def_file}, such as {sorted(missing)[0]}")
+    if not found:
+        sys.exit(f"drc_windows: the listed nets of {def_file} have no wiring")
+    return len(seen), found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="sign-off output folders of drc runs")
@@ -96,7 +135,10 @@ def main():
                         help="also list the K windows drawn the fewest times, with their counts")
     parser.add_argument("--def", dest="def_file", help="judge only the windows of these cells of a DEF")
     parser.add_argument("--cells", help="pattern of the cell names, with --def")
+    parser.add_argument("--nets", help="file of net names, one a line: judge the windows their wires cross, with --def")
     args = parser.parse_args()
+    if args.def_file and bool(args.cells) == bool(args.nets):
+        parser.error("--def needs either --cells or --nets")
 
     covered = {}
     total = None
@@ -135,11 +177,17 @@ def main():
     for name, ran, new, union, status, markers in rows_out:
         print(f"{name:24} {ran:6d} {new:5d} {union:8d}  {status}, {markers} markers")
     everywhere = [(c, r) for c in range(grid[0]) for r in range(grid[1])]
-    if args.def_file:
+    if args.def_file and args.cells:
         cells, touched = cell_windows(args.def_file, args.cells, grid[2], grid[3])
         everywhere = sorted(touched)
         total = len(everywhere)
         print(f"judged: the {total} windows of the {cells} cells that match {args.cells}")
+    elif args.def_file:
+        names = open(args.nets).read().split()
+        nets, touched = net_windows(args.def_file, names, grid[2], grid[3])
+        everywhere = sorted(touched)
+        total = len(everywhere)
+        print(f"judged: the {total} windows that the wires of {nets} listed nets cross")
     missing = sorted(set(everywhere) - set(covered))
     if args.fewest:
         counts = sorted(everywhere, key=lambda w: (len(covered.get(w, [])), w))[:args.fewest]
