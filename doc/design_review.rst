@@ -372,3 +372,203 @@ sign-off. The findings are listed below.
      - minor
      - None. The measured crossings are faster than their budgets.
      - flat timing (run grade-04)
+
+4. Release 1.3: spares and the first metal revision
+===================================================
+
+The spare cells of the 1.6 GHz base and metal revision 2 (Tile
+Specification, section 14, and the Interface Specification, section 6)
+were reviewed from the requirements, the plan, the changed sections, the
+RTL and bench patches of ``eco/ro_write``, the flow scripts of the spares
+and the first layouts with spares. The cases worked through were a
+refused write to ROWS followed at once by a read of ERROR, a write to
+ERROR whose data phase meets the address phase of a refused write,
+``hresetn`` during the ERROR response, ``hready`` held low by another
+slave across a refused write, scan shift through chains that hold spare
+flops, and the wire lengths and ``hclk`` slack of the mapped cone from
+the AHB-Lite pins through the spares. Findings S1 to S5 (of this section,
+not those of section 1) concern the plan's first draft; R1 to R19 came
+from the review. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Tied-off spare flops off the chains fail the floorplan check and
+       flat timing and stop the stitcher, and a revision that hand-joins
+       one to an ``hclk`` leaf changes a frozen tree and a port register's
+       arrival.
+     - major
+     - Spare flops are clocked by the tree from their region's clock and
+       stitched into that clock's chains (section 14.3). The revision
+       moves only the flop's ``D``.
+     - floorplan check (scan chains and chain clocks), flat timing and scan
+       shift on the base (run base-04); ``frozen`` clock tree of the
+       revision (run metal-01)
+   * - S2
+     - A home-made compare of the layers under the first metal passes a
+       Vt swap or another filler flavour, and copies a sign-off check.
+     - major
+     - The revision's configuration keeps ``base_layers`` in ``[frozen]``.
+     - fault ``other_vt`` of the revision's configuration (run metal-01)
+   * - S3
+     - 2% of the partition's cells as spares takes it over the floorplan
+       check's 75% placed.
+     - major
+     - Eight sets (1.0%), and the chains regrouped by clock leaf, which
+       cut the shift hold pads (section 14.4).
+     - floorplan check, utilization (run base-04)
+   * - S4
+     - Sign-off draws a sample of DRC windows (137 of the tile's 682), so a
+       metal revision's rerouted wires and a partition grid change go
+       undrawn.
+     - major
+     - Seeds are drawn until every window of the partition and every
+       window that a rerouted net crosses has been drawn.
+     - ``make drc-windows-part`` (run base-03), ``make GRADE=1g6
+       drc-windows-metal`` (run metal-01)
+   * - S5
+     - ``hwdata[2]`` is unread and unbuffered in the base, and a metal
+       revision can add no buffer.
+     - major
+     - A spare buffer stands beside the AHB-Lite pins, one at
+       ``hwdata[2]``, and takes it in the revision.
+     - ``structure`` with ``hwdata[2]`` off the unread inputs, ``equiv``
+       (run metal-01)
+   * - R1
+     - The router moves neighbouring wires while it routes the changed
+       nets, so the revision rerouted 43 nets against 37 listed, with
+       ``dont_touch`` on the others as well.
+     - major
+     - The changed nets are routed alone, in a session on a copy whose
+       other wiring is fixed, and their wiring is written into the edited
+       database (section 14.6).
+     - ``frozen`` and the goal ``nets_rerouted`` (run metal-01)
+   * - R2
+     - The partition with spares missed setup (-1.0 ps in the flow, -10.8
+       ps at sign-off), and the own checks had not run on the spare
+       layouts.
+     - major
+     - Setup repaired to 8 ps at global route, and hold pads trimmed or
+       made smaller after routing where the hold keeps the margin. All own
+       checks rerun on the base.
+     - sign-off and own checks of both levels (run base-04)
+   * - R3
+     - Ordering the leaves of a chain by the mean position of their flops
+       doubled the chains (2,241 to 2,954 um, hops up to 93 um).
+     - moderate
+     - Leaves are toured nearest first from the chain's head, the last
+       flop's leaf kept for the end.
+     - the stage's chain report and the floorplan check (run base-01)
+   * - R4
+     - Section 14.4 cited a run that was not recorded, and the plan, the
+       flow's table and the floorplan check gave different utilizations.
+     - minor
+     - Runs recorded. The floorplan check's figure (cells, taps and macros
+       over the core) is the one cited.
+     - none needed
+   * - R5
+     - The plan listed the spares in sign-off's structure allowances, which
+       name no finding on them.
+     - minor
+     - Sign-off refuses an allowance that matches nothing, so none is
+       listed (section 14.3).
+     - ``structure`` (runs base-01 and base-04)
+   * - R6
+     - Hold on the new AHB-Lite paths (``hwdata[2]`` and ``hresetn`` to
+       RO_WRITE) may fall under the flow's margin, and a metal revision
+       can add no hold buffer.
+     - moderate
+     - The stage reports hold through the spares before sign-off. The
+       reset term keeps 9.7 ps in the flow; a spare buffer or inverter
+       pair of the ``hclk`` sets is the reserve.
+     - ``slack`` of the revision and flat timing (run metal-01)
+   * - R7
+     - The plan gave no timing estimate of the mapped cone.
+     - minor
+     - The stage reports setup and hold through the used spares.
+     - run metal-01
+   * - R8
+     - The tapped mapped write must be low while ``hresetn`` is, or a
+       refused write in reset would start an ERROR response.
+     - moderate
+     - The tap is ``write_q``'s input, and the tap script checks on its
+       simulation words that it is low whenever ``hresetn`` is.
+     - ``equiv`` and the fault ``no_refusal`` (run metal-01)
+   * - R9
+     - RO_WRITE lives in a spare flop with another name and only ``QN``.
+     - moderate
+     - None needed: both proofs pair registers by function.
+     - ``equiv`` and ``rtl`` of the revision, ``make GRADE=1g6
+       equiv-metal`` (run metal-01)
+   * - R10
+     - The figure script's share had no stated denominator, and its
+       hook-up rule would fail a revision's used spares.
+     - moderate
+     - Cells are counted as the flow's tables count them (fill, taps and
+       macros aside). The revision mode lists used and free spares and
+       checks each spare's place against the base.
+     - ``make GRADE=1g6 spares spares-fault spares-metal``
+   * - R11
+     - The new base changes every partition window and the slab, which
+       earlier draws no longer cover.
+     - moderate
+     - Windows drawn again on the base (S4).
+     - runs base-03 and metal-01
+   * - R12
+     - Fill and antenna repair must not add or move a cell in the
+       revision.
+     - minor
+     - The revision starts from the filled base, whose fill finds no gap,
+       and the kit has no antenna rules.
+     - ``frozen`` base layers (run metal-01)
+   * - R13
+     - Spare flops are dont_touch only from the tree on, so placement's
+       repair could size them.
+     - minor
+     - None needed: none was sized, which the figure script's cell check
+       confirms on every build.
+     - ``make GRADE=1g6 spares``
+   * - R14
+     - Flops of the ``hclk`` sets sit on two leaves, and the gates of the
+       two sets may not suffice.
+     - minor
+     - The stage takes the nearest free flop on ``hclk`` (a flop of set
+       t13, on the register file's leaf) and the nearest gates of any set.
+     - run metal-01
+   * - R15
+     - The Interface Specification, section 9, lacked the cases of
+       RO_WRITE that meet another request.
+     - minor
+     - Rows added.
+     - bench ``+test=ro_write``
+   * - R16
+     - The Design Review and the Verification Report had no section for
+       the revision.
+     - minor
+     - This section, and section 10 of the Verification Report.
+     - none needed
+   * - R17
+     - The 1.6 GHz configurations now sign off the base, so release 1.2
+       no longer rebuilds from the tree.
+     - minor
+     - The README says how to rebuild it from its own commit.
+     - none needed
+   * - R18
+     - The plan did not say where the faults of the revision are planted.
+     - minor
+     - In the revision's final DEF, so that they test the layout.
+     - the revision's ``faults`` (run metal-01)
+   * - R19
+     - Wording: the row counts of section 14.2, the pin buffers' kind
+       name, "first metal revision" against "metal revision 2", the
+       cluster width.
+     - minor
+     - Corrected.
+     - none needed

@@ -490,6 +490,20 @@ memory or handshake is given below, or the order is stated to be free.
    * - Saturated sums in an empty pipeline slot
      - Never noted. The E6 registers keep the sums of the last row that
        passed, and only a queue write takes the saturation into the flag.
+   * - Refused write (revision 2) whose address phase ends on the edge
+       that ends the data phase of a write of 1 to ERROR bit 2
+     - The refusal wins, and RO_WRITE is set after that edge. Bits 0 and
+       1 follow the write, or their own reports on that edge.
+   * - Refused write followed at once by a read of ERROR
+     - The read waits through the two-cycle ERROR response (``hreadyout``
+       low in its first cycle), and its data phase shows RO_WRITE set.
+   * - ``hresetn`` sampled low during an ERROR response
+     - The response ends at that edge: a second cycle that has not begun
+       reads ``hresp`` low with ``hreadyout`` high. RO_WRITE and the other
+       bits read zero afterwards.
+   * - Refused write held by ``hready`` low from another slave
+     - It is not taken, and sets nothing, until an edge with ``hready``
+       high.
    * - Snapshot copy and a register read in the same cycle
      - The order is free. The read returns the complete old or the
        complete new value.

@@ -1032,7 +1032,7 @@ tie            TIELOx1                 1      holds the set's inputs low
 
 The x1 sizes are the smallest that the flow allows (the xp sizes crowd
 pins). A set takes 8.96 um of row, about 2.42 um2, laid out over two rows
-of at most 4.5 um.
+of about 4.5 um (a row ends with the cell that passes 4.5 um).
 
 14.2 Sets by level
 ------------------
@@ -1050,11 +1050,11 @@ Level      Sets  Points (um from the origin)                             Cells
 lgt_part   8     x 16.5 and 50.5 (the logic columns beside the           168
                  memories), y 12, 40, 57 and 85 (the bands and the
                  middle)
-lgt_tile   12    x 292.2, 308.6 and 325.0, y 10, 34, 58 and 82 (both     310
+lgt_tile   12    x 292.2, 308.6 and 325.0, y 10, 34, 58 and 82 (both     252
                  halves of the slab), clocked by ``clk``
-lgt_tile   2     (315.0, 96.5) and (322.5, 96.5), over the register
+lgt_tile   2     (315.0, 96.5) and (322.5, 96.5), over the register      42
                  file, clocked by ``hclk``
-lgt_tile   8     buffers with a tie each at y 101.5, x 290, 297, 304,
+lgt_tile   8     buffers with a tie each at y 101.5, x 290, 297, 304,    16
                  311 and 318 (activations, weight codes, partial sums,
                  control) and 323.5, 325.7 and 328.5 (AHB-Lite, 325.7
                  at ``hwdata[2]``)
@@ -1113,10 +1113,11 @@ flavour or connected other than as section 14.3 says. The SLVT share
 stays within 32% at each level, the partition within the floorplan
 check's 75% placed.
 
-14.6 First metal revision: ERROR.RO_WRITE
------------------------------------------
+14.6 Metal revision 2: ERROR.RO_WRITE
+-------------------------------------
 
-The first metal revision changes the register file (Interface
+The base is metal revision 1, and its ID reads 0x4C475401 as before. The
+first metal-only revision, revision 2, changes the register file (Interface
 Specification, section 6): a write to a read-only register gets the
 two-cycle ERROR response and sets ERROR.RO_WRITE (bit 2, write 1 to
 clear), and ID reads 0x4C475402. The RTL, bench and model change by the
@@ -1152,10 +1153,17 @@ the nearest free spare of its kind (``ro_write_q`` a flop of an ``hclk``
 set). ``hwdata[2]``, which the base leaves unread and unbuffered, enters
 through the spare buffer beside its pin.
 
-The router then routes the changed nets alone. Every other net keeps its
-wires, so the nets rerouted are exactly those whose pins changed, which
-the stage lists before routing. Fill, the GDS and the views follow as for
-the base.
+The nets whose pins change are listed before routing. The router, which
+moves neighbouring wires to make way even where they are dont_touch, runs
+in a session of its own on a copy of the edited layout in which every
+other net's wiring is fixed, and the wiring of the changed nets is then
+written into the edited database. The nets rerouted are therefore
+exactly those listed. The revision starts from the filled base, so the
+fill step finds no gap, and the GDS and the views follow as for the
+base. The faults of the revision's configuration are planted in its
+final DEF: a used spare moved by a site, the same spare in RVT, and each
+item undone (``error_first_q`` back on its old input, the RO_WRITE flop's
+input back on its tie, ``hrdata[1:0]`` back on the old multiplexer).
 
 14.7 Revision checks
 --------------------
