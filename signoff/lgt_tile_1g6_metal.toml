@@ -48,7 +48,7 @@ max    = 0
 # (build/grade-1g6/eco/ro_write/reports/metal/predicted_nets.txt)
 [[goal]]
 figure = "nets_rerouted"
-max    = 37
+max    = 35
 
 [files]
 synth = "build/grade-1g6/eco/ro_write/synth/lgt_tile.v"
