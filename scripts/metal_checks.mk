@@ -4,7 +4,7 @@
 
 .PHONY: metal-own-checks metal-own-checks-fault handoff-sdc-metal flat-timing-metal flat-timing-metal-fault \
         scan-netlist-metal scan-shift-metal scan-shift-metal-fault check-floorplan-metal \
-        check-floorplan-metal-fault spares-metal drc-seeds-metal drc-windows-metal signoff-metal-1g6
+        check-floorplan-metal-fault spares-metal drc-seeds-metal drc-windows-metal signoff-metal-1g6 bench-metal
 
 METAL_FINISH = $(METAL_DIR)/finish
 METAL_CHECKS = $(METAL_DIR)/checks
@@ -124,3 +124,24 @@ drc-windows-metal:
 
 signoff-metal-1g6: grade-views grade-metal-sources
 	$(SIGNOFF) run signoff/lgt_tile_1g6_metal.toml -j $(SO_JOBS)
+
+# ----------------------------------------------------------------------
+# Bench of the revision
+# ----------------------------------------------------------------------
+
+# The runs of the register file on the patched RTL, for CI; sign-off runs
+# the whole bench
+METAL_BENCH_TESTS := ro_write ahb saturated resets
+
+bench-metal: $(METAL_SRC)/applied
+	@mkdir -p $(METAL_CHECKS)/bench
+	@python3 -c "import json; d = json.load(open('designs/lgt_tile_1g6_metal.json')); \
+	  print('\n'.join(d['files'] + ['sim/fakeregfile_128x64.sv', 'sim/asap7_cells.sv'] + d['bench']['files']))" \
+	  > $(METAL_CHECKS)/bench/files.f
+	@for test in $(METAL_BENCH_TESTS); do \
+	  $(SIM_RUN) -f $(METAL_CHECKS)/bench/files.f --top lgt_tile_tb --seed 1 +test=$$test \
+	    > $(METAL_CHECKS)/bench/$$test.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! tail -1 $(METAL_CHECKS)/bench/$$test.log | grep -qx 'BENCH PASS'; then \
+	    tail -20 $(METAL_CHECKS)/bench/$$test.log; echo "$@: $$test failed"; exit 1; fi; \
+	  echo "bench-metal: $$test passed"; \
+	done

@@ -9,7 +9,7 @@
         signoff-front-part-1g6 signoff-front-tile-1g6 early-part-1g6 early-tile-1g6 \
         signoff-part-1g6 signoff-tile-1g6 tile-pin-places tile-pin-places-check tile-lef-check-1g6 \
         tile-lef-check-1g6-fault ci-front-grade ci-grade-layout ci-grade-early \
-        own-checks-1g6 own-checks-1g6-fault signoff-1g5 signoff-1g6
+        own-checks-1g6 own-checks-1g6-fault signoff-1g5 signoff-1g6 signoff-tops-1g6
 
 SIGNOFF  ?= signoff
 SO_JOBS  ?= 4
@@ -217,7 +217,9 @@ own-checks: bench-tables xcheck gates-part gates-tile check-floorplan-part check
 # project's own checks. Failures are listed and the run goes on.
 # The two grades run side by side, each a chain of steps. The checks that
 # compare the grade's tile with the release's come last in the 1.5 GHz
-# chain, which builds the release tile.
+# chain, which builds the release tile. The 1.6 GHz chain is the base of
+# release 1.3 and its metal revision, whose two top sign-offs run side by
+# side once the partition has passed.
 signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-1g5 signoff-1g6
 
@@ -228,20 +230,24 @@ signoff-1g5:
 	  tile-lef-check-1g6 tile-lef-check-1g6-fault tile-pin-places-check
 
 signoff-1g6:
-	bash scripts/ci_steps.sh grade-views grade-eco-sources grade-part-finish grade-part-abstract \
-	  grade-tile-finish grade-tile-abstract signoff-part-1g6 signoff-tile-1g6 \
-	  grade-handoff grade-handoff-check grade-handoff-check-fault own-checks-1g6 own-checks-1g6-fault
+	bash scripts/ci_steps.sh grade-views grade-eco-sources grade-metal-sources grade-part-finish grade-part-abstract \
+	  grade-tile-finish grade-tile-abstract grade-metal signoff-part-1g6 signoff-tops-1g6 \
+	  grade-handoff grade-handoff-check grade-handoff-check-fault own-checks-1g6 own-checks-1g6-fault \
+	  grade-metal-own-checks grade-metal-own-checks-fault grade-drc-windows-metal
+
+signoff-tops-1g6:
+	$(MAKE) --no-print-directory -j 2 signoff-tile-1g6 signoff-metal-1g6
 
 # The own checks on the 1.6 GHz grade, and their fault runs. The bench
 # with the SRAM and clock gate checkers and the proof of P93 read the RTL
 # alone, which the grade shares with release 1.1, so they run once above.
 own-checks-1g6:
 	$(GRADE_MAKE) xcheck gates-part gates-tile check-floorplan-part check-floorplan-tile \
-	  scan-shift-part scan-shift-tile equiv-part equiv-tile flat-timing
+	  scan-shift-part scan-shift-tile equiv-part equiv-tile flat-timing spares
 
 own-checks-1g6-fault:
 	$(GRADE_MAKE) xcheck-fault gates-fault check-floorplan-part-fault check-floorplan-tile-fault \
-	  scan-shift-part-fault scan-shift-tile-fault equiv-fault flat-timing-fault
+	  scan-shift-part-fault scan-shift-tile-fault equiv-fault flat-timing-fault spares-fault
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -257,16 +263,17 @@ CI_STEPS := model-test eco-model-test cases-check bench-tables xcheck xcheck-fau
             flat-timing flat-timing-fault eco-tile early-eco eco-own-checks eco-own-checks-fault \
             handoff-views formal-p93 formal-p93-fault \
             ci-grade-early grade-equiv-part grade-equiv-tile tile-lef-check-1g6 tile-lef-check-1g6-fault \
-            tile-pin-places-check
+            tile-pin-places-check grade-bench-metal grade-metal-abstract grade-equiv-metal \
+            grade-spares grade-spares-fault grade-spares-metal
 
 # The front-end sign-off of the 1.5 GHz designs runs beside the 1.6 GHz
-# grade's layout of both levels through detailed routing, and the grade's
-# two early runs side by side
+# base's layout of both levels and the metal revision on it, and the
+# base's two early runs side by side
 ci-front-grade: views eco-sources
 	$(MAKE) --no-print-directory -j 2 signoff-front ci-grade-layout
 
 ci-grade-layout:
-	$(GRADE_MAKE) part-finish part-abstract tile-finish
+	$(GRADE_MAKE) part-finish part-abstract tile-finish metal-sources metal-finish
 
 ci-grade-early:
 	$(MAKE) --no-print-directory -j 2 early-part-1g6 early-tile-1g6
