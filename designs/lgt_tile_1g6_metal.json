@@ -58,7 +58,6 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls",
-      "+test=stalls +seed=2",
       "+test=short_sets",
       "+test=back_to_back",
       "+test=illegal",

@@ -26,6 +26,13 @@ partitions, the pins and the outline as they were, so the tile's LEF is
 identical to release 1.0's and the chip's floorplan stands. Its timing
 views, netlist, parasitics and constraints are new.
 
+Release 1.3 is the 1.6 GHz grade laid out again as the tape-out base,
+with spare cells at both levels, and metal revision 2 of its tile: a
+change of the register file made on the routed, filled base with spare
+cells and wires alone (section 12). Its hand-off set holds the base's
+partition and the revision's tile. The tile's LEF, outline and pins are
+those of releases 1.0 to 1.2.
+
 The function, ports and registers are given in the Interface
 Specification. This document gives what the chip needs to place, route,
 time, power and test the tile. Each figure names the run or the build
@@ -291,12 +298,13 @@ Item                        Limit  1.5 GHz       1.6 GHz       Run
 Tile power (mW)             -      220.7         235.6         grade-04
 Tile current (mA)           -      315           337           grade-04
 One partition (mW)          -      26.1          27.9          grade-04
-Partition drop, worst rail  1%     0.94%         0.994%        grade-04
+Partition drop, worst rail  1%     0.94%         0.614% (1)    base-03
 Tile drop, worst rail       2%     1.91%         1.839%        grade-04
 ==========================  =====  ============  ============  ==========
 
-The drops of the two levels add to at most 2.83% in the grade, against
-the 3% of a rail.
+The drops of the two levels add to at most 2.45% in the grade, against
+the 3% of a rail. (1) The base of release 1.3, whose partition adds M5
+stripes over its logic band; release 1.2 read 0.994%.
 
 6. Resets
 =========
@@ -507,12 +515,13 @@ Offset  Name     Access  Reset       Contents
 0x000   CTRL     RW      0           [0] ENABLE
 0x004   STATUS   RO      see spec.   [0] ENABLE_SEEN, [1] CORE_RESET, [2] IDLE,
                                      [3] SNAPSHOT_VALID
-0x008   ERROR    W1C     0           [0] ILLEGAL_CODE, [1] SATURATED (release 1.1)
+0x008   ERROR    W1C     0           [0] ILLEGAL_CODE, [1] SATURATED (release 1.1),
+                                     [2] RO_WRITE (release 1.3)
 0x00C   ROWS     RO      0           rows accepted since core reset
 0x010   SETS     RO      0           rows with ``wc_last`` accepted since core reset
 0x014   CHUNKS   RO      0           chunks fully received since core reset
 0x018   ILLEGAL  RO      0           illegal codes accepted since core reset
-0x01C   ID       RO      0x4C475401  constant
+0x01C   ID       RO      0x4C475402  constant (0x4C475401 in releases 1.0 to 1.2)
 ======  =======  ======  ==========  =================================================
 
 ROWS to ILLEGAL and both ERROR bits reach the register file through the
@@ -521,3 +530,42 @@ old, and an illegal code or a saturated row sets its bit at most 40
 ``hclk`` cycles after it. SATURATED is set by a row whose partial sum of
 some token was +32,768 and was sent as 32,767. In release 1.0, bit 1 of
 ERROR reads zero.
+
+From release 1.3 (metal revision 2) a write to a read-only register
+(STATUS, ROWS, SETS, CHUNKS, ILLEGAL, ID) gets the two-cycle ERROR
+response of an unmapped address, changes nothing, and sets
+ERROR.RO_WRITE, which a write of 1 to bit 2 clears; a refusal on the
+clearing edge wins. Before it, such a write got OKAY, bit 2 read zero and
+ID read 0x4C475401. Software that writes the read-only registers must
+expect the ERROR response from release 1.3 on.
+
+12. Spare cells and later metal revisions
+=========================================
+
+Both levels of the base carry spare sets of 21 cells: four NAND2x1, four
+NOR2x1, four INVx1, two AOI21x1, two OAI21x1, one XOR2x2, one BUFx6f and
+two SDFHx1, with a tie-low cell that holds every spare input low (Tile
+Specification, section 14). Gates are LVT, but for the first NAND2 and
+inverter of a set among ``clk`` logic, which are SLVT. The spare flops are
+clocked by their region's tree and sit in its scan chains. Cells are
+named ``spare_<set>_<kind>_<n>``. A later revision can use them with
+wires alone, so the base masks stay, and the tile's LEF and pins stay as
+they are.
+
+The free spares after revision 2 are listed below (``make GRADE=1g6
+spares-metal``, run metal-01). Every partition set is free, and so is every
+``clk`` set of the top.
+
+=============  ===============================  ======  =========================
+Sets           Place (um, from the origin)      Clock   Free after revision 2
+=============  ===============================  ======  =========================
+spare_p00-p07  each partition, x 16.5 and 50.5,  clk     all 8 sets, each instance
+               y 12, 40, 57 and 85
+spare_t00-t11  top slab, x 292.2, 308.6 and     clk     all 12 sets
+               325.0, y 10, 34, 58 and 82
+spare_t12      top, (315.0, 96.5)               hclk    see run metal-01
+spare_t13      top, (322.5, 96.5)               hclk    see run metal-01
+spare_tpin00   beside the north-edge pin         -       7 of 8 buffers
+to tpin07      groups, y 101.5 (``tpin06`` at
+               ``hwdata[2]``)
+=============  ===============================  ======  =========================

@@ -28,24 +28,25 @@ handoff_finish   = $(if $(filter lgt_tile,$(1)),$(ECO_DIR)/finish,$(BUILD)/$(1)/
 handoff_abstract = $(if $(filter lgt_tile,$(1)),$(ECO_DIR)/abstract,$(BUILD)/$(1)/abstract)
 handoff_sdc      = $(if $(filter lgt_tile,$(1)),$(ECO_DIR)/handoff-sdc,$(HANDOFF_SDC))
 else
-# Release 1.2, the 1.6 GHz grade: both levels are the grade's own, in its
-# build folder, with the grade's sign-off reports.
+# Release 1.3, the 1.6 GHz base: the base's partition and the tile of
+# metal revision 2, with their sign-off reports. The revision's tile has
+# its own constraints (handoff-sdc-metal).
 SIGNOFF_REPORT_PART ?= build/signoff/lgt_part_$(GRADE)/report.json
-SIGNOFF_REPORT_TILE ?= build/signoff/lgt_tile_$(GRADE)/report.json
-HANDOFF_RELEASE     := 1.2
-HANDOFF_TILE        := tile-abstract
+SIGNOFF_REPORT_TILE ?= build/signoff/lgt_tile_$(GRADE)-metal/report.json
+HANDOFF_RELEASE     := 1.3
+HANDOFF_TILE        := metal-abstract handoff-sdc-metal
 
-handoff_finish   = $(BUILD)/$(1)/finish
-handoff_abstract = $(BUILD)/$(1)/abstract
-handoff_sdc      = $(HANDOFF_SDC)
+handoff_finish   = $(if $(filter lgt_tile,$(1)),$(METAL_DIR)/finish,$(BUILD)/$(1)/finish)
+handoff_abstract = $(if $(filter lgt_tile,$(1)),$(METAL_DIR)/abstract,$(BUILD)/$(1)/abstract)
+handoff_sdc      = $(if $(filter lgt_tile,$(1)),$(METAL_HANDOFF_SDC),$(HANDOFF_SDC))
 
 # The port references are measured on the sign-off command's parasitics,
 # which the set carries: on the flow's own, the partition's reference
-# stood 2.5 ps off, over the read-back's tolerance. The hand-off
-# constraints of the grade, and the flat timing that reads them, follow
-# the grade's sign-off runs.
+# stood 2.5 ps off, over the read-back's tolerance. The base's own
+# constraints, and the flat timing that reads them, follow the base's
+# sign-off runs; the revision's follow its own (metal_checks.mk).
 export REFERENCE_SPEF_lgt_part := $(dir $(SIGNOFF_REPORT_PART))parasitics/SS.spef
-export REFERENCE_SPEF_lgt_tile := $(dir $(SIGNOFF_REPORT_TILE))parasitics/SS.spef
+export REFERENCE_SPEF_lgt_tile := build/signoff/lgt_tile_$(GRADE)/parasitics/SS.spef
 HANDOFF_REFERENCE_SPEFS := $(REFERENCE_SPEF_lgt_part) $(REFERENCE_SPEF_lgt_tile)
 endif
 

@@ -241,14 +241,17 @@ reason = "the smallest tile sum is 64 x -512 = -32,768, the 16-bit minimum, so n
 
 # The main bench stays at the ports. This one adds the SRAM, clock gate
 # and ROWS checkers of the Verification Report, section 2, so that the
-# mutant runs see the SRAM pins and the gated clocks.
+# mutant runs see the SRAM pins and the gated clocks. The main bench
+# holds at most 12 runs, so the revision's run ro_write takes the place of
+# the second seed of stalls there, which runs here, and the gate-level
+# runs take ro_write too.
 [[extra_bench]]
 top      = "lgt_tile_tb"
 files    = ["build/grade-1g6/eco/ro_write/src/tb/lgt_tb_pkg.sv", "build/grade-1g6/eco/ro_write/src/tb/lgt_table_check.sv",
             "build/grade-1g6/eco/ro_write/src/tb/lgt_gate_check.sv", "build/grade-1g6/eco/ro_write/src/tb/lgt_rows_preset.sv",
             "build/grade-1g6/eco/ro_write/src/tb/lgt_tile_tb.sv"]
 plusargs = ["+test=workload +table_check", "+test=resets +table_check", "+test=scan_enable +table_check",
-            "+test=rows_carry"]
+            "+test=rows_carry", "+test=stalls +seed=2"]
 
 # ----------------------------------------------------------------------
 # Faults
