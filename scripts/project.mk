@@ -9,7 +9,8 @@
         signoff-front-part-1g6 signoff-front-tile-1g6 early-part-1g6 early-tile-1g6 \
         signoff-part-1g6 signoff-tile-1g6 tile-pin-places tile-pin-places-check tile-lef-check-1g6 \
         tile-lef-check-1g6-fault ci-front-grade ci-grade-layout ci-grade-early \
-        own-checks-1g6 own-checks-1g6-fault signoff-1g5 signoff-1g6 signoff-tops-1g6
+        own-checks-1g6 own-checks-1g6-fault signoff-1g5 signoff-1g6 signoff-tops-1g6 \
+        drc-seeds-part-1g6 drc-seeds-tile-1g6 drc-windows-part-1g6 drc-part-in-tile-1g6
 
 SIGNOFF  ?= signoff
 SO_JOBS  ?= 4
@@ -203,6 +204,28 @@ drc-windows-eco:
 	$(PYTHON) scripts/drc_windows.py $(BUILD)/signoff/lgt_tile-saturated \
 	  $$(ls -dv $(BUILD)/signoff/drc-eco-s* 2>/dev/null) \
 	  --def $(ECO_DIR)/finish/lgt_tile.def --cells '$(ECO_CELLS)'
+
+# The same for the 1.6 GHz base, whose partition grid is its own
+drc-seeds-part-1g6: grade-views
+	@for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/lgt_part_1g6.toml --only drc --seed $$seed -j $(SO_JOBS) \
+	    --out $(BUILD)/signoff/drc-part-1g6-s$$seed | tail -1 || exit 1; \
+	done
+
+drc-seeds-tile-1g6: grade-views grade-eco-sources
+	@for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/lgt_tile_1g6.toml --only drc --seed $$seed -j $(SO_JOBS) \
+	    --out $(BUILD)/signoff/drc-tile-1g6-s$$seed | tail -1 || exit 1; \
+	done
+
+drc-windows-part-1g6:
+	$(PYTHON) scripts/drc_windows.py --fewest $(DRC_FEWEST) $(BUILD)/signoff/lgt_part_1g6 \
+	  $$(ls -dv $(BUILD)/signoff/drc-part-1g6-s* 2>/dev/null)
+
+drc-part-in-tile-1g6:
+	$(PYTHON) scripts/drc_part_in_tile.py --part $(BUILD)/signoff/lgt_part_1g6 $(sort $(wildcard $(BUILD)/signoff/drc-part-1g6-s*)) \
+	  --tile $(BUILD)/signoff/lgt_tile_1g6 $(sort $(wildcard $(BUILD)/signoff/drc-tile-1g6-s*)) \
+	  --tile-def build/grade-1g6/lgt_tile/finish/lgt_tile.def
 
 # Partition windows that only the tile's draws cover, through its instances
 drc-part-in-tile:
