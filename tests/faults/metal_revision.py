@@ -52,7 +52,8 @@ def move_pin(text, inst, pin, to_net):
     if text.count(term) != 1:
         sys.exit(f"metal_revision: {term} appears {text.count(term)} times")
     text = text.replace(" " + term, "", 1)
-    match = re.search(rf"^(\s*- {escape(to_net)}\b[^\n]*)$", text, re.M)
+    start = text.index("\nNETS ")
+    match = re.compile(rf"^\s*- {escape(to_net)}(?= )", re.M).search(text, start)
     if not match:
         sys.exit(f"metal_revision: no net {to_net}")
     return text[:match.end()] + " " + term + text[match.end():]
