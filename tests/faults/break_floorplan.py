@@ -304,7 +304,9 @@ def main():
             return int(match.group(2)) if match else None
 
         parts = [origin_x(i) for i, w in components if w[2] == fault["macro"]]
-        ties = [origin_x(i) for i, w in components if w[2].startswith("TIELO")]
+        # The partition-edge ties, which stand over the channels; spare
+        # sets have ties of their own in the slab
+        ties = [origin_x(i) for i, w in components if w[2].startswith("TIELO") and w[1].startswith("tie_")]
         tie_x = next((x for x in ties if x is not None and min(parts) < x < max(parts)), None)
         # A filler of a finished layout, or a tap cell of a placed one
         filler = next(((i, w) for i, w in components if w[2].startswith("FILLER_")), None)
