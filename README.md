@@ -24,9 +24,12 @@ with the top's cells coloured by unit. The cells that the ECO of release
 drive take their colour too, and the three new registers that of their
 unit). The power grid and the fillers are left out; the routed die with
 its supply mesh is in [doc/images/layout.png](doc/images/layout.png)
-(`make eco-picture`), and that of the 1.6 GHz grade, with the same
-outline and pins, in [doc/images/layout-1g6.png](doc/images/layout-1g6.png)
-(`make GRADE=1g6 tile-picture`, run grade-04).
+(`make eco-picture`), that of the 1.6 GHz grade of release 1.2, with the
+same outline and pins, in [doc/images/layout-1g6.png](doc/images/layout-1g6.png)
+(`make GRADE=1g6 tile-picture`, run grade-04), and the tile of release
+1.3, metal revision 2 on the base with spares, in
+[doc/images/layout-1.3.png](doc/images/layout-1.3.png) (`make GRADE=1g6
+metal-picture`, run metal-01).
 
 The documents are in [doc/](doc): the specification with floorplan,
 clocking and RTL freeze (`plan.rst`), the ports and registers
@@ -37,16 +40,22 @@ table, the verification report and the integration notes for the chip
 
 ## Status
 
-Version 1.2 ([release note](doc/release-1.2.rst)) adds the 1.6 GHz grade
-of the tile: the function of release 1.1, ERROR.SATURATED included,
-synthesized and laid out afresh at 625 ps at both levels, with the
-outline of release 1.1 and every tile pin on its layer and at its place
-(Tile Specification, section 13). The release run of commit `4a98ecd`
-(run release-1.2), from a clean clone with an empty build folder, passed
-`make signoff` (30 steps, both grades side by side, 92 minutes) and gave
-SIGNOFF PASS with `--release` for `lgt_part_1g6` and `lgt_tile_1g6`. Its
-figures agree with those of run grade-04 quoted below, and the grade's
-tile LEF is byte for byte that of release 1.1 (`badae56c`).
+Version 1.3 ([release note](doc/release-1.3.rst)) makes the 1.6 GHz
+grade the tape-out base and adds its first metal-only revision. Both
+levels of the grade are laid out again with spare cells (1.0% of the
+partition's cells, 2.0% of the top's) and signed off (the base), and
+metal revision 2 changes the AHB-Lite register file on the base's routed,
+filled top with spare cells and wires alone: a write to a read-only
+register is refused with the two-cycle ERROR response and sets the new
+ERROR.RO_WRITE, and ID reads 0x4C475402 (Tile Specification, section 14;
+Interface Specification, section 6). Release 1.3 is the base's partition
+with the revision's tile, whose LEF is byte for byte that of releases 1.0
+to 1.2. RELEASE_RUN_SENTENCE
+
+Release 1.2 (the grade without spares) is superseded by the base. The
+1.6 GHz configurations now sign off the base, so release 1.2 rebuilds
+from its own commit: `git checkout 4a98ecd` in a clean clone, then `make
+signoff-1g6` ([release note](doc/release-1.2.rst), run release-1.2).
 
 Release 1.1 ([release note](doc/release-1.1.rst); release 1.0's is
 [doc/release-1.0.rst](doc/release-1.0.rst)) stays as it is. The frozen
@@ -57,43 +66,49 @@ release 1.0 tile GDS `ff8502b3` and the ECO tile of release 1.1
 top of release 1.0 (`make eco-tile`, [run eco-01](runs/eco-01-saturated.rst)):
 195 cells added, 3 removed, none moved, 438 nets rerouted, with the LEF
 of release 1.0. 173 of the 195 cells copy the adders of the six tile sums
-into the pending flag's cone, instead of tapping the release's own
-overflow logic, whose internal nets have no names to find: a known cost
-of bringing in cones by register name. A later ECO would find the
-existing nets by structure or by an equivalence match in the routed
-netlist.
+into the pending flag's cone instead of tapping the release's own
+overflow logic, a known cost of bringing in cones by register name; the
+metal revision of release 1.3 taps existing nets, found by structure and
+by an equivalence match.
 
 The grade builds with `make GRADE=1g6 <target>` (or `make
 grade-<target>`) in `build/grade-1g6`, from the RTL of release 1.1 (the
-patches of `eco/saturated` applied to a copy). Both levels' constraints
-take the period and the partition budgets from one table,
-`constraints/grades.sdc`. The grade has its own sign-off configurations,
-`signoff/lgt_part_1g6.toml` and `signoff/lgt_tile_1g6.toml`, on the
+patches of `eco/saturated` applied to a copy), and the revision from the
+patches of `eco/ro_write` applied over those (`make GRADE=1g6 metal`).
+Both levels' constraints take the period and the partition budgets from
+one table, `constraints/grades.sdc`. The base has its own sign-off
+configurations, `signoff/lgt_part_1g6.toml` and
+`signoff/lgt_tile_1g6.toml`, and the revision
+`signoff/lgt_tile_1g6_metal.toml` (`lgt_tile_1g6-metal`), all on the
 locked limits of the grade. `signoff/pending` is empty.
 
-### 1.6 GHz grade (release 1.2)
+### 1.6 GHz base and metal revision 2 (release 1.3)
 
-The figures come from the grade's sign-off runs at commit `d653c94`
-(run grade-04, recorded in `runs/signoff.csv`) unless the run column
-names another. Short excerpts of the sign-off reports are in
+The figures come from the sign-off runs of the base (run base-04, layouts
+of commit `6fa1b3d`) and of the revision (run metal-01, layout of commit
+`d27cedc`), recorded in `runs/signoff.csv`, unless the run column names
+another. Short excerpts of the sign-off reports are in
 [runs/signoff/](runs/signoff).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.6 GHz (625 ps) | setup +33.9 ps tile, +12.1 ps partition; hold +9.1 ps tile, +10.8 ps partition | grade-04 |
-| Flat timing across both levels (own script) | no negative slack in any class | setup +8.3 ps and hold +9.3 ps at worst; every class, both modes, slow and fast, every register clocked | grade-04 (`make GRADE=1g6 flat-timing`) |
-| Rows per 1,000 cycles, sets of 96 | at least 1000 | 1000 on the RTL and both netlists | grade-04 |
-| Weight-code beat to partial-sum beat | at most 13 cycles | 8 | grade-04 |
-| Rebuild after its first activation beat | at most 96 cycles | 80 | grade-04 |
-| Tile pins and outline | those of release 1.1 | all 1,109 pins (1,107 signal, 2 supply) and the outline equal to release 1.1's LEF (`make tile-lef-check-1g6`, seen failing on a moved pin) | grade-04 |
-| Static IR drop, partition | at most 1% | 0.994% VDD, 0.832% VSS (thin margin, listed open) | grade-04 |
-| Static IR drop, top at the assumed bumps | at most 2% | VSS 1.839%, 12.87 mV (estimate: assumed bumps) | grade-04 |
-| Power, workload at the typical corner | - | 235.6 mW (27.9 mW a partition, SRAMs at 1.6 mW each; estimate: SRAM views) | grade-04 |
-| SLVT share of cells | at most 32% | 21.4% partition, 8.0% top | grade-04 (flow gates) |
-| Size, cells as placed | about 310,000 | 150,916: 17,017 in each of the eight partitions and 14,780 in the top, with 64 SRAMs; below the target for the reason given for release 1.1 | grade-04 |
-| Outline | 6,614 um2 partition, 63,494 um2 tile | 6,613.5 um2 and 63,493.4 um2, those of release 1.1 | grade-04 |
-| Line and branch coverage | at least 90% | 100% and 100% | grade-04 |
-| Mutants caught, all and control | at least 85% and 70% | 100% and 95.0% at each level with the extra bench | grade-04 |
+| Core clock | 1.6 GHz (625 ps) | setup +24.4 ps top (base and revision), +16.9 ps partition; hold +8.1 ps top, +10.2 ps partition | base-04, metal-01 |
+| Flat timing across both levels (own script) | no negative slack in any class | base: setup +11.7 ps and hold +8.1 ps at worst; every class, both modes, slow and fast, every register clocked; revision: METAL_FLAT | base-04, metal-01 |
+| Rows per 1,000 cycles, sets of 96 | at least 1000 | 1000 on the RTL and both netlists | base-04, metal-01 |
+| Weight-code beat to partial-sum beat | at most 13 cycles | 8 | base-04 |
+| Rebuild after its first activation beat | at most 96 cycles | 80 | base-04, metal-01 |
+| Spares, share of cells | about 1% partition, about 2% top | 168 (1.00%) a partition, 310 (1.96%) in the top, every register within 23.8 um of a set | base-04 (`make GRADE=1g6 spares`) |
+| Metal revision: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most the 35 that the stage lists | 0, 0, 0, 0; 35 | metal-01 |
+| Metal revision: layers below the first metal, clock tree, pins, outline | unchanged from the base | unchanged (`frozen`: ports, pins, pin order, outline, placement, base layers, clock tree) | metal-01 |
+| Tile pins and outline | those of release 1.1 | the base's and the revision's LEF equal release 1.1's (`make tile-lef-check-1g6`, seen failing on a moved pin) | base-04, metal-01 |
+| Static IR drop, partition | at most 1% | 0.595% VDD, 0.518% VSS | base-04 |
+| Static IR drop, top at the assumed bumps | at most 2% | 1.715% VDD, 1.832% VSS (estimate: assumed bumps) | base-04 |
+| Power, workload at the typical corner | - | 235.0 mW (27.8 mW a partition, SRAMs at 1.6 mW each; estimate: SRAM views) | base-04 |
+| SLVT share of cells | at most 32% | 22.0% partition, 7.2% top | base-04 (flow gates) |
+| Size, cells as placed | about 310,000 | 149,561: 16,723 in each of the eight partitions and 15,777 in the top, with 64 SRAMs; below the target for the reason given for release 1.1 | base-04 |
+| Outline | 6,614 um2 partition, 63,494 um2 tile | 6,613.5 um2 and 63,493.4 um2, those of release 1.1 | base-04 |
+| Line and branch coverage | at least 90% | 100% and 100% | base-04, metal-01 |
+| Mutants caught, all and control | at least 85% and 70% | 100% and 95% at each level with the extra bench | base-04, metal-01 |
 
 ### 1.5 GHz grade (release 1.1)
 
@@ -130,11 +145,14 @@ Closed and open, for both grades:
 
 | Item | State |
 |---|---|
-| 1.6 GHz grade, both levels | closed: SIGNOFF PASS of `lgt_part_1g6` (28 checks) and `lgt_tile_1g6` (29 checks), recorded (run grade-04) and again with `--release` (run release-1.2); no violation was left after routing, so no ECO stage was needed |
-| 1.6 GHz grade, own checks | closed: flat timing (both modes, slow and fast, every register clocked), scan shift through all 40 chains, floorplan and bus-plan checks, four-state reset simulation, equivalence of both final netlists with the patched RTL, flow gates with the SLVT share; each with its fault run (`make own-checks-1g6 own-checks-1g6-fault`) |
-| 1.6 GHz grade, closure | closed without an RTL change: the grade's own synthesis and repair at 625 ps closed the builder lane, the weight-code input and the partitions' registers; the partition's data inputs take a least input delay of 15 ps so that hold repair leaves the 110-ps feedthrough windows alone; leaf clock buffers moved under the partitions' clk pins (runs grade-01, grade-02) |
-| 1.6 GHz grade, partition drop | open as a risk: 0.994% against the 1% share; wider M5 stripes gave 0.634% but broke the deck's rule M4.W.3 through the grid builder's via stacks (run grade-03, Design Review G17) |
-| 1.6 GHz grade, weight-code input | open as a risk: passes flat by +35.2 ps against sign-off's clock reference (+8.2 ps against the flow's), and about 116 ps of the path are hold pads that the tile port's least input delay of 0 ps calls for (Design Review G9) |
+| 1.6 GHz base, both levels | closed: SIGNOFF PASS of `lgt_part_1g6` (28 checks) and `lgt_tile_1g6` (29 checks) with spares, recorded (run base-04) |
+| 1.6 GHz base, own checks | closed: flat timing (both modes, slow and fast, every register clocked), scan shift through all 40 chains with the spare flops, floorplan and bus-plan checks, four-state reset simulation, equivalence of both final netlists with the patched RTL, flow gates with the SLVT share, and the spare figures; each with its fault run (`make own-checks-1g6 own-checks-1g6-fault`) |
+| Spares | closed: sets of 21 cells on a grid at both levels, fixed and held from repair, the flops clocked by their region's tree and in its chains; 1.00% of the partition's cells and 1.96% of the top's, measured and checked by `make GRADE=1g6 spares` (seen failing on 13 damaged copies). Sign-off's structure check raises nothing on them and refuses an allowance that matches nothing, so the configurations list none (run base-01) |
+| Metal revision 2 (ERROR.RO_WRITE) | METAL_ROW |
+| Revision's own checks | METAL_OWN_ROW |
+| 1.6 GHz base, partition drop | closed: 0.595% against the 1% share with M5 stripes at half pitch over the logic band, at the release width (run base-03); the DRC draws of the partition's windows are listed in run base-03 |
+| Flow against sign-off | stated: the router's extractor gives the clock's leaf nets 16.6% more capacitance than sign-off's, 1.65 ps at ``codes_q`` at slow (run base-02); the +8.2 ps of release 1.2's record came from older layouts. The partition's port references read 7 ps later at sign-off, which its flow covers with 8 ps of setup margin and the pad trim |
+| Weight-code input hold pads | closed: trimmed after routing to the flow's 10-ps margin and a 2-ps guard, 868 to 753 pads (115 out, 303 made BUFx2); flat hold +10.7 ps at the fast corner on sign-off's parasitics (runs base-02, base-04) |
 | RTL, model, testbench (twelve runs with the ECO's, and an extra bench) | closed; all runs pass on the patched RTL and on the synthesized and final netlists; RTL frozen at release 1.0, the change as patches |
 | ERROR.SATURATED | closed: specified (Interface Specification, sections 6.2 to 9), reviewed (Design Review, section 2, findings E1 to E4), patched, tested by the saturated run on the RTL and both ECO netlists (Verification Report, section 8) |
 | ECO on the routed release 1.0 top | closed: SIGNOFF PASS of `lgt_tile-saturated` with the frozen and goals checks judged (runs eco-01 and release-1.1) |
@@ -147,7 +165,7 @@ Closed and open, for both grades:
 | Bus plan conformance | closed by the floorplan check at both levels and on the routed ECO top; scan nets in the clock strip not checked by a script |
 | DRC | closed at both levels for release 1.0 (run drc-01: every window drawn, no judged marker), and for the ECO's changed area: the sign-off of run eco-01 drew all 17 windows that its 195 cells touch, with no judged marker (`make drc-windows-eco`); the rerouted nets outside them were checked by the router alone. Markers of the rules that stock blocks also break are not judged |
 | Supply drop at the chip's bumps | open for the chip: judged only at the assumed bump plan of the Integration Notes, section 5 |
-| Hand-off set | closed: `make handoff` builds the 1.1 set from the ECO tile and the release 1.0 partition, and `make grade-handoff` the 1.2 set of the 1.6 GHz grade in `build/grade-1g6/handoff`; `make handoff-check` and `make grade-handoff-check` read each back within 2 ps of sign-off in both modes, with every register clocked (runs handoff-02, release-1.1, release-1.2) |
+| Hand-off set | closed: `make handoff` builds the 1.1 set from the ECO tile and the release 1.0 partition, and `make grade-handoff` the 1.3 set, the base's partition and the revision's tile, in `build/grade-1g6/handoff`; `make handoff-check` and `make grade-handoff-check` read each back within 2 ps of sign-off in both modes, with every register clocked (runs handoff-02, release-1.1, release-1.3) |
 | Open timer through clock gates in shift | open: the kit's Liberty gives the clock gate's rising CLK to GCLK edge only in an unconditional arc, beside two falling-only arcs with conditions, and OpenSTA 3.1.0 disables the unconditional arc once a sibling arc's condition holds under case analysis. With SE held at 1 no rising clock then reaches the gated registers. The hand-off shift constraints and flat timing therefore hold `scan_en` at its loads, not at the gates' SE pins; `make handoff-timer-case` keeps the one-gate case and fails while the two rules meet so (run handoff-02) |
 
 ## Building
@@ -161,7 +179,7 @@ GNU make, patch, tclsh and the ASAP7 kit under
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, benches, the sign-off command's RTL, bench, coverage and mutant checks at both levels and on the ECO, both levels to GDS and the ECO through detailed routing, flow gates, floorplan, scan shift, equivalence and flat-timing checks with their fault runs, the proof of P93, the hand-off views, and the 1.6 GHz grade's two levels through detailed routing with their early sign-off runs, equivalence proofs and the pin comparison with the release tile; a clean clone of `4a98ecd`, the release commit, passed it in 30.3 minutes (44 steps, empty HOME, packages installed) on the 15 cores with the release run beside it; the longest step, 12 minutes, runs the front-end sign-off of the three 1.5 GHz designs beside the grade's layouts. A clean clone of `f5b637d`, with every CI step of the grade, took 25.8 minutes with a partition sign-off and flat timing beside it |
+| `make ci` | the test command: model tests, benches, the sign-off command's RTL, bench, coverage and mutant checks at both levels and on the ECO, both levels to GDS and the ECO through detailed routing, flow gates, floorplan, scan shift, equivalence and flat-timing checks with their fault runs, the proof of P93, the hand-off views, the 1.6 GHz base's two levels and its metal revision to GDS with their early sign-off runs, equivalence proofs (the revision's against its patched RTL), the pin comparison with the release tile, the revision's LEF against the base's, the spare figures with their fault run and the revision's register-file runs of the bench. It leaves to `make signoff` the whole sign-off runs, the hand-off sets and the own checks that read sign-off's parasitics (flat timing and the hand-off read-back). CI_SENTENCE |
 | `make part-finish part-abstract` | the partition to GDS and its views |
 | `make tile-finish tile-power` | the release 1.0 top to GDS and its drop estimate |
 | `make eco-tile` | the ECO of release 1.1 on the routed release 1.0 top: patched sources, synthesis, changed cones, placement and routing, fill, GDS and views |
@@ -171,8 +189,13 @@ GNU make, patch, tclsh and the ASAP7 kit under
 | `make floorplan-pictures` | the floorplan pictures of both levels in `doc/images` |
 | `make drc-seeds-part drc-windows-part` (and `-tile`) | further draws of the DRC deck's windows, and the windows covered |
 | `make formal-p93` | the proof that mutant P93 changes no SRAM write |
-| `make signoff` | both grades side by side from a clean build: every level to GDS, the ECO included, the sign-off command on `lgt_part`, `lgt_tile`, `lgt_tile-saturated`, `lgt_part_1g6` and `lgt_tile_1g6`, both hand-off sets with their read-back, and the own checks of every top |
-| `make GRADE=1g6 part-finish tile-finish` | the 1.6 GHz grade's levels to GDS in `build/grade-1g6` (any target of the flow takes `GRADE=1g6`, or the prefix `grade-`) |
+| `make signoff` | both grades side by side from a clean build: every level to GDS, the ECO and the metal revision included, the sign-off command on `lgt_part`, `lgt_tile`, `lgt_tile-saturated`, `lgt_part_1g6`, `lgt_tile_1g6` and `lgt_tile_1g6-metal`, both hand-off sets with their read-back, and the own checks of every top with their fault runs |
+| `make GRADE=1g6 part-finish tile-finish` | the 1.6 GHz base's levels to GDS in `build/grade-1g6`, with spares (any target of the flow takes `GRADE=1g6`, or the prefix `grade-`) |
+| `make GRADE=1g6 metal` | metal revision 2 on the base's final top: patched sources, taps, the difference mapped onto spare gates, spares connected, the changed nets routed alone, fill, GDS and views (LEF compared with the base's) |
+| `make signoff-metal-1g6` | the sign-off command on the revision |
+| `make GRADE=1g6 metal-own-checks metal-own-checks-fault` | the revision's own checks (after its sign-off), and their fault runs |
+| `make GRADE=1g6 spares spares-fault spares-metal` | the spare figures of both levels, their fault run, and the used and free spares of the revision |
+| `make drc-seeds-part-1g6 drc-windows-part-1g6`, `make GRADE=1g6 drc-seeds-metal drc-windows-metal` | further DRC draws of the base partition's windows, and of the windows that the revision's rerouted nets cross |
 | `make signoff-part-1g6 signoff-tile-1g6` | the sign-off command on the grade's levels |
 | `make own-checks-1g6 own-checks-1g6-fault` | the project's own checks on the grade, and their fault runs |
 | `make tile-lef-check-1g6 tile-lef-check-1g6-fault` | the grade's tile LEF against release 1.1's: outline and every pin; the fault run moves one pin |
