@@ -66,7 +66,7 @@ METAL_SPARE_GATES = $(shell echo 'source flow/common/spares.tcl; puts [join [lma
 
 metal-taps: $(METAL_DIR)/taps/taps.tcl
 
-$(METAL_DIR)/taps/stamp: FORCE | $(METAL_BASE_V)
+$(METAL_DIR)/taps/stamp: FORCE | $(METAL_START)
 	$(call stamp,$(METAL_BASE_V) $(PART_ABSTRACT)/$(PART)_slow.lib scripts/metal_taps.py scripts/eco_cones.py flow/common/kit.tcl,$(METAL))
 
 $(METAL_DIR)/taps/taps.tcl: $(METAL_DIR)/taps/stamp
