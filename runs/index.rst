@@ -38,6 +38,11 @@ grade-02     both        finish      +6.4      0         +9.6      -         0  
 grade-03     both        ir          -         -         -         -         -    -           grade-03-grid (5)
 grade-04     both        sign-off    +33.9     0         +9.1      0         0    2,419       grade-04-signoff (5)
 release-1.2  both        release     +33.9     0         +9.1      0         0    2,419       release-1.2 (5)
+base-01      both        finish      +7.2      0         +11.5     -         0    2,642       base-01-spares (6)
+base-02      lgt_tile    flat        +27.3     0         +11.0     -         0    -           base-02-correlation (6)
+base-03      lgt_part    ir, drc     -         -         -         -         0    -           base-03-grid (6)
+base-04      both        sign-off    +24.4     0         +8.1      0         0    2,510       base-04-signoff (6)
+metal-01     lgt_tile    sign-off    +24.4     0         +8.1      0         0    2,510       metal-01-ro-write (6)
 ===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 
 (1) Gcell edges over the capacity after the 25% layer adjustment, none over
@@ -55,3 +60,9 @@ those of part-07, which the release run repeated.
 the grade's limits. Flow figures of grade-01 and grade-02 are the
 partition's (WNS and area) and the tile's (hold); those of grade-04 the
 tile's, the partition's being in its record.
+
+(6) The 1.6 GHz base with spares (Tile Specification, section 14) and its
+metal revision 2. Flow figures of base-01 are the trial partition's (with
+the pad trim), those of base-02 the weight-code input's after the trim;
+sign-off figures of base-04 are the tile's, the partition's (+16.9 ps,
++10.2 ps, 2,621 um2) being in its record.

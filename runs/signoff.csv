@@ -17,18 +17,18 @@ lgt_part,wire_length_um,149906
 lgt_part_1g6,bench_latency_cycles,8
 lgt_part_1g6,bench_rebuild_cycles,80
 lgt_part_1g6,bench_rows_per_kcycle,1000
-lgt_part_1g6,cell_area_um2,2642.54
+lgt_part_1g6,cell_area_um2,2621.31
 lgt_part_1g6,core_area_um2,6576.75
 lgt_part_1g6,die_area_um2,6613.49
 lgt_part_1g6,excepted_endpoints,0
 lgt_part_1g6,exceptions,2
-lgt_part_1g6,hold_slack_ns,0.010763
+lgt_part_1g6,hold_slack_ns,0.010175
 lgt_part_1g6,period_ns,0.625
-lgt_part_1g6,power_mw,27.8783
-lgt_part_1g6,setup_slack_ns,0.012082
+lgt_part_1g6,power_mw,27.7649
+lgt_part_1g6,setup_slack_ns,0.016904
 lgt_part_1g6,synth_cells,13078
-lgt_part_1g6,timed_endpoints,15142
-lgt_part_1g6,wire_length_um,150021
+lgt_part_1g6,timed_endpoints,15174
+lgt_part_1g6,wire_length_um,151663
 lgt_tile,bench_latency_cycles,8
 lgt_tile,bench_rebuild_cycles,80
 lgt_tile,bench_rows_per_kcycle,1000
@@ -64,16 +64,32 @@ lgt_tile-saturated,wire_length_um,128303
 lgt_tile_1g6,bench_latency_cycles,8
 lgt_tile_1g6,bench_rebuild_cycles,80
 lgt_tile_1g6,bench_rows_per_kcycle,1000
-lgt_tile_1g6,cell_area_um2,2419.14
+lgt_tile_1g6,cell_area_um2,2510.01
 lgt_tile_1g6,core_area_um2,63160.1
 lgt_tile_1g6,die_area_um2,63493.4
 lgt_tile_1g6,excepted_endpoints,716
 lgt_tile_1g6,exceptions,18
-lgt_tile_1g6,hold_slack_ns,0.009132
+lgt_tile_1g6,hold_slack_ns,0.008098
 lgt_tile_1g6,max_delays_ns,6.625
 lgt_tile_1g6,period_ns,0.625
-lgt_tile_1g6,power_mw,235.558
-lgt_tile_1g6,setup_slack_ns,0.033857
-lgt_tile_1g6,synth_cells,9109
-lgt_tile_1g6,timed_endpoints,19894
-lgt_tile_1g6,wire_length_um,128466
+lgt_tile_1g6,power_mw,234.984
+lgt_tile_1g6,setup_slack_ns,0.024432
+lgt_tile_1g6,synth_cells,9095
+lgt_tile_1g6,timed_endpoints,19950
+lgt_tile_1g6,wire_length_um,128706
+lgt_tile_1g6-metal,bench_latency_cycles,8
+lgt_tile_1g6-metal,bench_rebuild_cycles,80
+lgt_tile_1g6-metal,bench_rows_per_kcycle,1000
+lgt_tile_1g6-metal,cell_area_um2,2510.01
+lgt_tile_1g6-metal,core_area_um2,63160.1
+lgt_tile_1g6-metal,die_area_um2,63493.4
+lgt_tile_1g6-metal,excepted_endpoints,716
+lgt_tile_1g6-metal,exceptions,18
+lgt_tile_1g6-metal,hold_slack_ns,0.008098
+lgt_tile_1g6-metal,max_delays_ns,6.625
+lgt_tile_1g6-metal,period_ns,0.625
+lgt_tile_1g6-metal,power_mw,234.984
+lgt_tile_1g6-metal,setup_slack_ns,0.024433
+lgt_tile_1g6-metal,synth_cells,9081
+lgt_tile_1g6-metal,timed_endpoints,19952
+lgt_tile_1g6-metal,wire_length_um,128845
