@@ -64,7 +64,7 @@ with the base's final layout frozen. A first run failed two of its five
 faults, whose damaged DEF the reader refused (the moved pin was written
 after ``+ USE SIGNAL``); with the fault script mended::
 
-  SIGNOFF_LINE
+  SIGNOFF PASS lgt_tile_1g6-metal: 31 passed; not applicable: antenna, rebuilt, record
 
 ==================================  =================================
 Figure                              Revision
@@ -75,7 +75,9 @@ Frozen                              ports, pins, pin order, outline,
                                     placement, base layers, clock tree:
                                     0 changes
 Setup / hold slack                  +24.4 ps / +8.1 ps
-Faults                              FAULTS_LINE
+Faults                              5 of 5 fail as they must: a moved
+                                    spare and an RVT one (``frozen``),
+                                    each item undone (``equiv``)
 DRC windows of the rerouted nets    2 of 682, both drawn by the run,
                                     0 markers (``make GRADE=1g6
                                     drc-windows-metal``)
@@ -84,4 +86,33 @@ DRC windows of the rerouted nets    2 of 682, both drawn by the run,
 Own checks
 ==========
 
-OWN_CHECKS
+The revision's own checks (``make GRADE=1g6 metal-own-checks``) passed,
+and each fault run failed as it must (``make GRADE=1g6
+metal-own-checks-fault``).
+
+* Flat timing on the revision's own hand-off constraints, whose port
+  references are measured on its sign-off parasitics, with the base
+  partition, both modes, slow and fast, every register clocked: setup
+  +11.7 ps (a partition's builder lane), hold +8.1 ps (an output queue
+  shift hop); ``hresetn`` into the RO_WRITE flop +9.4 ps at the fast
+  corner. A first run read the weight-code hold at -14.6 ps, because the
+  grade exported the base's sign-off parasitics of an older top as every
+  hand-off reference (run base-02); the revision's set now names its
+  own.
+* Scan shift through all 40 chains, 28,885 scan flops; chain 39 keeps
+  143 flops, RO_WRITE's among them, and the fault run that ties the
+  flop's scan input low fails.
+* The floorplan and bus-plan checks on the revision's DEF against the
+  patched RTL.
+* Equivalence with the patched RTL (``make GRADE=1g6 equiv-metal``):
+  equivalent, the spare flop paired with ``ro_write_q`` by its function.
+* The spare figures in revision mode against the base: every spare in
+  the base's place, 19 used, 1.96% of the cells.
+* ``make GRADE=1g6 drc-windows-metal``: the 2 windows that the 35
+  rerouted nets cross were both drawn by the sign-off run, with no
+  marker.
+
+The revision's hand-off set (``make grade-handoff``, the base partition
+and the revision's tile) read back within 2 ps of sign-off in both modes
+and at every corner, with every register clocked, and its fault run
+failed on all 48 slacks.
