@@ -1111,7 +1111,21 @@ at the slow corner. It fails when a level's share lies outside 0.5 to
 35 um from a set, or when a spare is moved, resized, given another
 flavour or connected other than as section 14.3 says. The SLVT share
 stays within 32% at each level, the partition within the floorplan
-check's 75% placed.
+check's 75% placed. The base measured the figures below (run base-04).
+
+=================================  ==============  ==============
+Figure                             lgt_part        lgt_tile
+=================================  ==============  ==============
+Spares, share of cells             168, 1.00%      310, 1.96%
+Share of cell area                 0.73%           1.42%
+Farthest register from a set       23.8 um         19.9 um
+Spares' leakage, slow corner       2.49 uW         4.54 uW
+SLVT share of the level            22.0%           7.2%
+Placed, floorplan check            74.2%           87.8%
+=================================  ==============  ==============
+
+The leakage is an estimate: the kit's Liberty has no cell leakage, so
+each cell takes the mean of its state leakages.
 
 14.6 Metal revision 2: ERROR.RO_WRITE
 -------------------------------------
