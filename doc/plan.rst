@@ -1117,10 +1117,10 @@ check's 75% placed. The base measured the figures below (run base-04).
 Figure                             lgt_part        lgt_tile
 =================================  ==============  ==============
 Spares, share of cells             168, 1.00%      310, 1.96%
-Share of cell area                 0.73%           1.42%
+Share of cell area                 0.74%           1.41%
 Farthest register from a set       23.8 um         19.9 um
 Spares' leakage, slow corner       2.49 uW         4.54 uW
-SLVT share of the level            22.0%           7.2%
+SLVT share of the level            20.9%           7.2%
 Placed, floorplan check            74.2%           87.8%
 =================================  ==============  ==============
 

@@ -36,8 +36,8 @@ Power, workload, typical          27.8 mW           235.0 mW
 Cells as placed                   16,723            15,777
 Spares (``make spares``)          168, 1.00%        310, 1.96%
 Farthest register from a set      23.8 um           19.9 um
-Spares' leakage, slow corner      2.49 uW, 0.31%    4.54 uW, 1.56%
-SLVT share (flow gates)           22.0%             7.2%
+Spares' leakage, slow corner      2.49 uW, 0.32%    4.54 uW, 1.56%
+SLVT share (flow gates)           20.9%             7.2%
 Placed, floorplan check           74.2%             87.8%
 Clock latency, slow               164.5 ps          286.2 ps
 Rows per 1,000 cycles             1000              1000

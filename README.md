@@ -104,7 +104,7 @@ another. Short excerpts of the sign-off reports are in
 | Static IR drop, partition | at most 1% | 0.595% VDD, 0.518% VSS | base-04 |
 | Static IR drop, top at the assumed bumps | at most 2% | 1.715% VDD, 1.832% VSS (estimate: assumed bumps) | base-04 |
 | Power, workload at the typical corner | - | 235.0 mW (27.8 mW a partition, SRAMs at 1.6 mW each; estimate: SRAM views) | base-04 |
-| SLVT share of cells | at most 32% | 22.0% partition, 7.2% top | base-04 (flow gates) |
+| SLVT share of cells | at most 32% | 20.9% partition, 7.2% top | base-04 (flow gates) |
 | Size, cells as placed | about 310,000 | 149,561: 16,723 in each of the eight partitions and 15,777 in the top, with 64 SRAMs; below the target for the reason given for release 1.1 | base-04 |
 | Outline | 6,614 um2 partition, 63,494 um2 tile | 6,613.5 um2 and 63,493.4 um2, those of release 1.1 | base-04 |
 | Line and branch coverage | at least 90% | 100% and 100% | base-04, metal-01 |
