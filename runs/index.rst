@@ -43,6 +43,7 @@ base-02      lgt_tile    flat        +27.3     0         +11.0     -         0  
 base-03      lgt_part    ir, drc     -         -         -         -         0    -           base-03-grid (6)
 base-04      both        sign-off    +24.4     0         +8.1      0         0    2,510       base-04-signoff (6)
 metal-01     lgt_tile    sign-off    +24.4     0         +8.1      0         0    2,510       metal-01-ro-write (6)
+release-1.3  both        release     +24.4     0         +8.1      0         0    2,510       release-1.3 (6)
 ===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 
 (1) Gcell edges over the capacity after the 25% layer adjustment, none over
@@ -64,5 +65,5 @@ tile's, the partition's being in its record.
 (6) The 1.6 GHz base with spares (Tile Specification, section 14) and its
 metal revision 2. Flow figures of base-01 are the trial partition's (with
 the pad trim), those of base-02 the weight-code input's after the trim;
-sign-off figures of base-04 are the tile's, the partition's (+16.9 ps,
-+10.2 ps, 2,621 um2) being in its record.
+sign-off figures of base-04 and release-1.3 are the tile's, the
+partition's (+16.9 ps, +10.2 ps, 2,621 um2) being in their records.

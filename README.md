@@ -50,7 +50,12 @@ register is refused with the two-cycle ERROR response and sets the new
 ERROR.RO_WRITE, and ID reads 0x4C475402 (Tile Specification, section 14;
 Interface Specification, section 6). Release 1.3 is the base's partition
 with the revision's tile, whose LEF is byte for byte that of releases 1.0
-to 1.2. RELEASE_RUN_SENTENCE
+to 1.2. Release 1.3 was built and signed off from a clean clone of
+`b958794` with an empty build folder ([run release-1.3](runs/release-1.3.rst)):
+`make signoff` passed its 35 steps in 90 minutes, and `signoff run
+--release` gave SIGNOFF PASS on `lgt_part_1g6` (28 checks) and
+`lgt_tile_1g6-metal` (31 checks); its figures equal those below in every
+row, and its layouts those of runs base-04 and metal-01 byte for byte.
 
 Release 1.2 (the grade without spares) is superseded by the base. The
 1.6 GHz configurations now sign off the base, so release 1.2 rebuilds
@@ -84,11 +89,15 @@ locked limits of the grade. `signoff/pending` is empty.
 
 ### 1.6 GHz base and metal revision 2 (release 1.3)
 
-The figures come from the sign-off runs of the base (run base-04, layouts
-of commit `6fa1b3d`) and of the revision (run metal-01, layout of commit
-`d27cedc`), recorded in `runs/signoff.csv`, unless the run column names
-another. Short excerpts of the sign-off reports are in
-[runs/signoff/](runs/signoff).
+The figures come from the release run of commit `b958794` (run
+release-1.3: `make signoff`, then `--release` on the base partition and
+the revision's tile), which repeated in every row those of the sign-off
+runs recorded in `runs/signoff.csv`: the base's (run base-04, layouts of
+commit `6fa1b3d`) and the revision's (run metal-01, layout of commit
+`d27cedc`, byte for byte the release's). The run column names the run
+that first gave each figure. Short excerpts of the sign-off reports are in
+[runs/signoff/](runs/signoff), those of the release in
+[runs/signoff/release-1.3/](runs/signoff/release-1.3).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -108,7 +117,7 @@ another. Short excerpts of the sign-off reports are in
 | Size, cells as placed | about 310,000 | 149,561: 16,723 in each of the eight partitions and 15,777 in the top, with 64 SRAMs; below the target for the reason given for release 1.1 | base-04 |
 | Outline | 6,614 um2 partition, 63,494 um2 tile | 6,613.5 um2 and 63,493.4 um2, those of release 1.1 | base-04 |
 | Line and branch coverage | at least 90% | 100% and 100% | base-04, metal-01 |
-| Mutants caught, all and control | at least 85% and 70% | 100% and 95% at each level with the extra bench | base-04, metal-01 |
+| Mutants caught, all and control | at least 85% and 70% | 100% and 95% at each level with the extra bench; at the release, main bench alone, 96.7% and 85.0% at each level | base-04, metal-01, release-1.3 |
 
 ### 1.5 GHz grade (release 1.1)
 
@@ -180,7 +189,7 @@ GNU make, patch, tclsh and the ASAP7 kit under
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, benches, the sign-off command's RTL, bench, coverage and mutant checks at both levels and on the ECO, both levels to GDS and the ECO through detailed routing, flow gates, floorplan, scan shift, equivalence and flat-timing checks with their fault runs, the proof of P93, the hand-off views, the 1.6 GHz base's two levels and its metal revision to GDS with their early sign-off runs, equivalence proofs (the revision's against its patched RTL), the pin comparison with the release tile, the revision's LEF against the base's, the spare figures with their fault run and the revision's register-file runs of the bench. It leaves to `make signoff` the whole sign-off runs, the hand-off sets and the own checks that read sign-off's parasitics (flat timing and the hand-off read-back). CI_SENTENCE |
+| `make ci` | the test command: model tests, benches, the sign-off command's RTL, bench, coverage and mutant checks at both levels and on the ECO, both levels to GDS and the ECO through detailed routing, flow gates, floorplan, scan shift, equivalence and flat-timing checks with their fault runs, the proof of P93, the hand-off views, the 1.6 GHz base's two levels and its metal revision to GDS with their early sign-off runs, equivalence proofs (the revision's against its patched RTL), the pin comparison with the release tile, the revision's LEF against the base's, the spare figures with their fault run and the revision's register-file runs of the bench. It leaves to `make signoff` the whole sign-off runs, the hand-off sets and the own checks that read sign-off's parasitics (flat timing and the hand-off read-back). A clean clone of `b958794` passed it in 29.6 minutes (50 steps, empty HOME, packages installed), beside the release run of the same commit, within the aim of 30 minutes. |
 | `make part-finish part-abstract` | the partition to GDS and its views |
 | `make tile-finish tile-power` | the release 1.0 top to GDS and its drop estimate |
 | `make eco-tile` | the ECO of release 1.1 on the routed release 1.0 top: patched sources, synthesis, changed cones, placement and routing, fill, GDS and views |
