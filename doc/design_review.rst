@@ -431,8 +431,10 @@ from the review. The findings are listed below.
      - major
      - Seeds are drawn until every window of the partition and every
        window that a rerouted net crosses has been drawn.
-     - ``make drc-windows-part`` (run base-03), ``make GRADE=1g6
-       drc-windows-metal`` (run metal-01)
+     - ``make drc-seeds-part-1g6 drc-seeds-tile-1g6
+       drc-part-in-tile-1g6`` (runs base-03 and base-05: every
+       partition window drawn), ``make GRADE=1g6 drc-windows-metal``
+       (run metal-01)
    * - S5
      - ``hwdata[2]`` is unread and unbuffered in the base, and a metal
        revision can add no buffer.
@@ -520,7 +522,7 @@ from the review. The findings are listed below.
        earlier draws no longer cover.
      - moderate
      - Windows drawn again on the base (S4).
-     - runs base-03 and metal-01
+     - runs base-03, base-05 and metal-01
    * - R12
      - Fill and antenna repair must not add or move a cell in the
        revision.

@@ -141,15 +141,19 @@ Closed: the base partition and the revision's tile signed off with
 checks of the base and of the revision (flat timing, scan shift,
 floorplan and bus plan, four-state reset simulation, equivalence, flow
 gates with the SLVT share, the spare figures, the DRC windows of the
-rerouted nets) with their fault runs; the hand-off set with its
+rerouted nets) with their fault runs; every DRC window of the base
+partition drawn with no judged marker (68 by its own runs, the other 2
+through the tile's runs over the instances, run base-05); the hand-off
+set with its
 read-back; release 1.1 rebuilt and signed off again. ``signoff/pending``
 is empty.
 
 Open, each with its cause in the README and the run records:
 
-* The base partition's DRC: 58 of its 70 windows were drawn, none with a
-  judged marker; the 12 never drawn lie over the memory columns, whose
-  grid is release 1.1's (run base-03).
+* The base tile's DRC: its own draws cover 417 of its 682 windows (six
+  runs of the deck, run base-05), none with a judged marker; the other
+  265 are undrawn. Both windows that the revision's rerouted nets cross
+  were drawn (run metal-01).
 * ``hresetn`` into the RO_WRITE flop keeps +9.4 ps of hold at the fast
   corner in flat timing, under the flow's 10-ps margin (run metal-01).
 * The revision's router kept the clock root's double spacing at all but

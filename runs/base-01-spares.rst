@@ -21,17 +21,17 @@ place of 1,056, and 997 of them sat on scan inputs: a shift hop between
 flops of two leaf buffers sees the skew between them at the fast corner.
 The partition reached 76.0% in the flow's table and -3.3 ps of setup.
 
-==========================================  ==========  ==========  ==========  ==========
-Partition, flow figures                     release     spares      by mean     by tour
-                                            1.2                     position
-==========================================  ==========  ==========  ==========  ==========
-Cells at the finish                         17,017      17,751      16,837      16,853
-Hold buffers / on scan inputs               1,352 / 653 1,820 / 997 927 / 84    927 / 132
-Leaf changes along the chains               -           1,318       184         184
-Chain length, um                            -           1,096-1,304 2,241-2,954 1,132-1,555
-Longest hop, um                             -           10-36       73-93       31-83
-Utilization, flow's table                   74.9%       76.0%       74.9%       74.9%
-==========================================  ==========  ==========  ==========  ==========
+==========================================  ===========  ===========  ===========  ===========
+Partition, flow figures                     release 1.2  spares       by mean      by tour
+                                                                      position
+==========================================  ===========  ===========  ===========  ===========
+Cells at the finish                         17,017       17,751       16,837       16,853
+Hold buffers / on scan inputs               1,352 / 653  1,820 / 997  927 / 84     927 / 132
+Leaf changes along the chains               -            1,318        184          184
+Chain length, um                            -            1,096-1,304  2,241-2,954  1,132-1,555
+Longest hop, um                             -            10-36        73-93        31-83
+Utilization, flow's table                   74.9%        76.0%        74.9%        74.9%
+==========================================  ===========  ===========  ===========  ===========
 
 The chains are therefore regrouped by clock leaf once the tree is built
 (flow/common/scan_reorder.tcl). Ordering the leaves by the mean position

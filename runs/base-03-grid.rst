@@ -2,9 +2,9 @@
 .. base-03-grid.rst    Partition grid of the base
 .. ----------------------------------------------------------------------
 
-=====================================
+=======================================
 Run base-03: partition grid of the base
-=====================================
+=======================================
 
 Release 1.2's partition dropped 0.994% of its 1% share (VDD), worst at the
 east edge of the logic band (67.39, 34.56 um). In the band over the three
@@ -50,5 +50,6 @@ their stacks, was drawn with no marker. The twelve windows never drawn
 lie over the memory columns of the two memory bands (x 0 to 9.7, 29.2 to
 38.9 and 58.3 to 68.0 um, y 0 to 29.2 and 68.0 to 97.2 um), where the
 memories are black boxes and the grid is the memory grid of release 1.1,
-unchanged. They stay open: more seeds draw these windows rarely, and no
-run of the deck was made outside the sign-off command.
+unchanged. They were left open here: more seeds draw these windows
+rarely, and no run of the deck was made outside the sign-off command.
+Run base-05 drew them all with further seeds, with no judged marker.

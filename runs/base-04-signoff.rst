@@ -2,9 +2,9 @@
 .. base-04-signoff.rst    Sign-off of the 1.6 GHz base
 .. ----------------------------------------------------------------------
 
-=======================================
+=========================================
 Run base-04: sign-off of the 1.6 GHz base
-=======================================
+=========================================
 
 Both levels of the base, with their spares, the partition on the grid
 of run base-03 and the trimmed hold pads, built by commit 6fa1b3d, were

@@ -2,9 +2,9 @@
 .. eco-01-saturated.rst    ERROR.SATURATED as an ECO on release 1.0
 .. ----------------------------------------------------------------------
 
-===================================================
+====================================================
 Run eco-01: ERROR.SATURATED on the routed top of 1.0
-===================================================
+====================================================
 
 Release 1.1 adds ERROR.SATURATED (Interface Specification, sections 6.2
 and 7). The change was made as an ECO on the routed top database of

@@ -44,6 +44,7 @@ base-03      lgt_part    ir, drc     -         -         -         -         0  
 base-04      both        sign-off    +24.4     0         +8.1      0         0    2,510       base-04-signoff (6)
 metal-01     lgt_tile    sign-off    +24.4     0         +8.1      0         0    2,510       metal-01-ro-write (6)
 release-1.3  both        release     +24.4     0         +8.1      0         0    2,510       release-1.3 (6)
+base-05      lgt_part    drc         -         -         -         -         0    -           base-05-drc-windows (6)
 ===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 
 (1) Gcell edges over the capacity after the 25% layer adjustment, none over

@@ -159,8 +159,8 @@ Closed and open, for both grades:
 | Spares | closed: sets of 21 cells on a grid at both levels, fixed and held from repair, the flops clocked by their region's tree and in its chains; 1.00% of the partition's cells and 1.96% of the top's, measured and checked by `make GRADE=1g6 spares` (seen failing on 13 damaged copies). Sign-off's structure check raises nothing on them and refuses an allowance that matches nothing, so the configurations list none (run base-01) |
 | Metal revision 2 (ERROR.RO_WRITE) | closed: specified (Interface Specification, sections 6 and 9), reviewed (Design Review, section 4), patched (`eco/ro_write`), tested by the new `ro_write` run and the changed `ahb` and `saturated` runs on the RTL and both netlists; mapped onto 17 spare gates, a spare flop and a spare buffer with wires alone; SIGNOFF PASS of `lgt_tile_1g6-metal` (31 checks) with the base frozen, 0 cells added, removed, moved or resized and the 35 listed nets rerouted, five faults failing (run metal-01) |
 | Revision's own checks | closed: flat timing with the base partition (both modes, slow and fast, every register clocked), scan shift through all 40 chains, floorplan and bus-plan checks, equivalence with the patched RTL, the spares against the base, and the DRC windows of the rerouted nets (2, both drawn); each check with its fault run where it has one (`make GRADE=1g6 metal-own-checks metal-own-checks-fault drc-windows-metal`) |
-| Open in release 1.3 | the base partition's DRC: 58 of its 70 windows drawn, none with a judged marker; the 12 never drawn lie over the memory columns of the memory bands, whose grid is release 1.1's (run base-03). The revision's router kept the clock root's double spacing at all but one place beside the fixed wires (its warning DRT-9933; sign-off's rules pass). `hresetn` into the RO_WRITE flop keeps +9.4 ps of hold at the fast corner flat, under the flow's 10-ps margin; a spare buffer or inverter pair of the `hclk` sets is the reserve. The scan chains by clock leaf keep one hop of up to 83 um a chain, which repair buffers. Spare flops are dont_touch only from the clock tree on (none was sized) |
-| 1.6 GHz base, partition drop | closed: 0.595% against the 1% share with M5 stripes at half pitch over the logic band, at the release width (run base-03); the DRC draws of the partition's windows are listed in run base-03 |
+| Open in release 1.3 | The revision's router kept the clock root's double spacing at all but one place beside the fixed wires (its warning DRT-9933; sign-off's rules pass). `hresetn` into the RO_WRITE flop keeps +9.4 ps of hold at the fast corner flat, under the flow's 10-ps margin; a spare buffer or inverter pair of the `hclk` sets is the reserve. The scan chains by clock leaf keep one hop of up to 83 um a chain, which repair buffers. Spare flops are dont_touch only from the clock tree on (none was sized) |
+| 1.6 GHz base, partition drop | closed: 0.595% against the 1% share with M5 stripes at half pitch over the logic band, at the release width (run base-03); the DRC draws of the partition's windows are listed in runs base-03 and base-05 |
 | Flow against sign-off | stated: the router's extractor gives the clock's leaf nets 16.6% more capacitance than sign-off's, 1.65 ps at ``codes_q`` at slow (run base-02); the +8.2 ps of release 1.2's record came from older layouts. The partition's port references read 7 ps later at sign-off, which its flow covers with 8 ps of setup margin and the pad trim |
 | Weight-code input hold pads | closed: trimmed after routing to the flow's 10-ps margin and a 2-ps guard, 868 to 753 pads (115 out, 303 made BUFx2); flat hold +10.7 ps at the fast corner on sign-off's parasitics (runs base-02, base-04) |
 | RTL, model, testbench (twelve runs with the ECO's, and an extra bench) | closed; all runs pass on the patched RTL and on the synthesized and final netlists; RTL frozen at release 1.0, the change as patches |
@@ -173,7 +173,7 @@ Closed and open, for both grades:
 | Rebuild time | closed: measured in the back_to_back run on the RTL and, through the sign-off's gate simulation, on both netlists; fails above 96 |
 | Surviving mutants | T107 open: the ROWS carry into bit 25 is caught by a bench deposit on the RTL, which the flattened mutant build of the sign-off command cannot hold; P93 proven to change no SRAM write (`make formal-p93`, smtbmc with z3); the mutant draw of the patched design placed no mutant in the new logic, which two hand-made faults stand in for (Verification Report, section 8) |
 | Bus plan conformance | closed by the floorplan check at both levels and on the routed ECO top; scan nets in the clock strip not checked by a script |
-| DRC | closed at both levels for release 1.0 (run drc-01: every window drawn, no judged marker), and for the ECO's changed area: the sign-off of run eco-01 drew all 17 windows that its 195 cells touch, with no judged marker (`make drc-windows-eco`); the rerouted nets outside them were checked by the router alone. Markers of the rules that stock blocks also break are not judged |
+| DRC | closed for the base partition: all 70 windows drawn with no judged marker, 68 by 31 partition runs and the other 2 by the base tile's runs over the instances (`make drc-seeds-part-1g6 drc-seeds-tile-1g6 drc-part-in-tile-1g6`, run base-05); for the revision's rerouted nets: both windows that they cross drawn (run metal-01); the base tile's own draws cover 417 of its 682 windows (six runs, run base-05), the rest of the base's top being undrawn. Closed at both levels for release 1.0 (run drc-01: every window drawn, no judged marker), and for the ECO's changed area: the sign-off of run eco-01 drew all 17 windows that its 195 cells touch, with no judged marker (`make drc-windows-eco`); the rerouted nets outside them were checked by the router alone. Markers of the rules that stock blocks also break are not judged |
 | Supply drop at the chip's bumps | open for the chip: judged only at the assumed bump plan of the Integration Notes, section 5 |
 | Hand-off set | closed: `make handoff` builds the 1.1 set from the ECO tile and the release 1.0 partition, and `make grade-handoff` the 1.3 set, the base's partition and the revision's tile, in `build/grade-1g6/handoff`; `make handoff-check` and `make grade-handoff-check` read each back within 2 ps of sign-off in both modes, with every register clocked (runs handoff-02, release-1.1, release-1.3) |
 | Open timer through clock gates in shift | open: the kit's Liberty gives the clock gate's rising CLK to GCLK edge only in an unconditional arc, beside two falling-only arcs with conditions, and OpenSTA 3.1.0 disables the unconditional arc once a sibling arc's condition holds under case analysis. With SE held at 1 no rising clock then reaches the gated registers. The hand-off shift constraints and flat timing therefore hold `scan_en` at its loads, not at the gates' SE pins; `make handoff-timer-case` keeps the one-gate case and fails while the two rules meet so (run handoff-02) |
