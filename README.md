@@ -205,7 +205,7 @@ GNU make, patch, tclsh and the ASAP7 kit under
 | `make signoff-metal-1g6` | the sign-off command on the revision |
 | `make GRADE=1g6 metal-own-checks metal-own-checks-fault` | the revision's own checks (after its sign-off), and their fault runs |
 | `make GRADE=1g6 spares spares-fault spares-metal` | the spare figures of both levels, their fault run, and the used and free spares of the revision |
-| `make drc-seeds-part-1g6 drc-windows-part-1g6`, `make GRADE=1g6 drc-seeds-metal drc-windows-metal` | further DRC draws of the base partition's windows, and of the windows that the revision's rerouted nets cross |
+| `make drc-seeds-part-1g6 drc-windows-part-1g6`, `make drc-seeds-tile-1g6 drc-part-in-tile-1g6`, `make GRADE=1g6 drc-seeds-metal drc-windows-metal` | further DRC draws of the base partition's windows, the partition's windows covered by its own and the base tile's draws (run base-05), and the windows that the revision's rerouted nets cross |
 | `make signoff-part-1g6 signoff-tile-1g6` | the sign-off command on the grade's levels |
 | `make own-checks-1g6 own-checks-1g6-fault` | the project's own checks on the grade, and their fault runs |
 | `make tile-lef-check-1g6 tile-lef-check-1g6-fault` | the grade's tile LEF against release 1.1's: outline and every pin; the fault run moves one pin |
