@@ -150,9 +150,9 @@ is empty.
 
 Open, each with its cause in the README and the run records:
 
-* The base tile's DRC: its own draws cover 417 of its 682 windows (six
+* The base tile's DRC: its own draws cover 618 of its 682 windows (18
   runs of the deck, run base-05), none with a judged marker; the other
-  265 are undrawn. Both windows that the revision's rerouted nets cross
+  64 are undrawn. Both windows that the revision's rerouted nets cross
   were drawn (run metal-01).
 * ``hresetn`` into the RO_WRITE flop keeps +9.4 ps of hold at the fast
   corner in flat timing, under the flow's 10-ps margin (run metal-01).

@@ -14,7 +14,7 @@ run again with 30 seeds on the partition (``make drc-seeds-part-1g6
 DRC_SEEDS='1 2 ... 30'``, three or two runs side by side at 4 jobs,
 about 6 minutes each) and with 5 seeds on the base tile (``make
 drc-seeds-tile-1g6 DRC_SEEDS='1 2 3 4 5'``, at 5 jobs, about 25 minutes
-each), each with its own output folder. Two further runs (partition seed
+each beside the partition's runs), each with its own output folder. Two further runs (partition seed
 31, tile seed 6) were stopped once every window was drawn, and their
 folders removed; they count nowhere below.
 
@@ -53,6 +53,40 @@ drc-part-in-tile-1g6`` maps back into the partition::
 
 Every window of the base partition has now been drawn by the deck at
 least once, none with a judged marker; the memory columns, whose grid is
-release 1.1's, hold no marker either. The base tile's own windows are not
-all drawn (417 of 682 in these six runs); the metal revision's rerouted
-nets cross 2 windows, both drawn (run metal-01).
+release 1.1's, hold no marker either.
+
+Base tile
+=========
+
+The base tile's own windows were then drawn with 12 further seeds (6 to
+17, two runs side by side at 7 jobs, about 10 minutes each), again each
+with its own output folder. Every run passed with no judged marker, and
+the die is not yet covered (``make drc-windows-tile-1g6``, which fails
+while a window is left)::
+
+  die cut into 62 x 11 windows of 9.955 x 9.352 um (682)
+  run                       drawn   new  covered  result
+  lgt_tile_1g6                137   137      137  pass, 0 markers
+  drc-tile-1g6-s1             137    72      209  pass, 0 markers
+  drc-tile-1g6-s2             137    56      265  pass, 0 markers
+  drc-tile-1g6-s3             137    63      328  pass, 0 markers
+  drc-tile-1g6-s4             137    51      379  pass, 0 markers
+  drc-tile-1g6-s5             137    38      417  pass, 0 markers
+  drc-tile-1g6-s6             137    30      447  pass, 0 markers
+  drc-tile-1g6-s7             137    30      477  pass, 0 markers
+  drc-tile-1g6-s8             137    23      500  pass, 0 markers
+  drc-tile-1g6-s9             137    28      528  pass, 0 markers
+  drc-tile-1g6-s10            137    19      547  pass, 0 markers
+  drc-tile-1g6-s11            137    20      567  pass, 0 markers
+  drc-tile-1g6-s12            137    10      577  pass, 0 markers
+  drc-tile-1g6-s13            137    15      592  pass, 0 markers
+  drc-tile-1g6-s14            137    10      602  pass, 0 markers
+  drc-tile-1g6-s15            137     6      608  pass, 0 markers
+  drc-tile-1g6-s16            137     4      612  pass, 0 markers
+  drc-tile-1g6-s17            137     6      618  pass, 0 markers
+  NOT COVERED: 64 of 682 windows
+
+618 of the base tile's 682 windows are drawn, none with a judged marker;
+64 stay undrawn, and the last runs drew 4 to 6 new windows each. Release
+1.0's tile needed 74 runs to draw every window (run drc-01). The metal
+revision's rerouted nets cross 2 windows, both drawn (run metal-01).

@@ -10,7 +10,7 @@
         signoff-part-1g6 signoff-tile-1g6 tile-pin-places tile-pin-places-check tile-lef-check-1g6 \
         tile-lef-check-1g6-fault ci-front-grade ci-grade-layout ci-grade-early \
         own-checks-1g6 own-checks-1g6-fault signoff-1g5 signoff-1g6 signoff-tops-1g6 \
-        drc-seeds-part-1g6 drc-seeds-tile-1g6 drc-windows-part-1g6 drc-part-in-tile-1g6
+        drc-seeds-part-1g6 drc-seeds-tile-1g6 drc-windows-part-1g6 drc-windows-tile-1g6 drc-part-in-tile-1g6
 
 SIGNOFF  ?= signoff
 SO_JOBS  ?= 4
@@ -221,6 +221,10 @@ drc-seeds-tile-1g6: grade-views grade-eco-sources
 drc-windows-part-1g6:
 	$(PYTHON) scripts/drc_windows.py --fewest $(DRC_FEWEST) $(BUILD)/signoff/lgt_part_1g6 \
 	  $$(ls -dv $(BUILD)/signoff/drc-part-1g6-s* 2>/dev/null)
+
+drc-windows-tile-1g6:
+	$(PYTHON) scripts/drc_windows.py --fewest $(DRC_FEWEST) $(BUILD)/signoff/lgt_tile_1g6 \
+	  $$(ls -dv $(BUILD)/signoff/drc-tile-1g6-s* 2>/dev/null)
 
 drc-part-in-tile-1g6:
 	$(PYTHON) scripts/drc_part_in_tile.py --part $(BUILD)/signoff/lgt_part_1g6 $(sort $(wildcard $(BUILD)/signoff/drc-part-1g6-s*)) \

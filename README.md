@@ -173,7 +173,7 @@ Closed and open, for both grades:
 | Rebuild time | closed: measured in the back_to_back run on the RTL and, through the sign-off's gate simulation, on both netlists; fails above 96 |
 | Surviving mutants | T107 open: the ROWS carry into bit 25 is caught by a bench deposit on the RTL, which the flattened mutant build of the sign-off command cannot hold; P93 proven to change no SRAM write (`make formal-p93`, smtbmc with z3); the mutant draw of the patched design placed no mutant in the new logic, which two hand-made faults stand in for (Verification Report, section 8) |
 | Bus plan conformance | closed by the floorplan check at both levels and on the routed ECO top; scan nets in the clock strip not checked by a script |
-| DRC | closed for the base partition: all 70 windows drawn with no judged marker, 68 by 31 partition runs and the other 2 by the base tile's runs over the instances (`make drc-seeds-part-1g6 drc-seeds-tile-1g6 drc-part-in-tile-1g6`, run base-05); for the revision's rerouted nets: both windows that they cross drawn (run metal-01); the base tile's own draws cover 417 of its 682 windows (six runs, run base-05), the rest of the base's top being undrawn. Closed at both levels for release 1.0 (run drc-01: every window drawn, no judged marker), and for the ECO's changed area: the sign-off of run eco-01 drew all 17 windows that its 195 cells touch, with no judged marker (`make drc-windows-eco`); the rerouted nets outside them were checked by the router alone. Markers of the rules that stock blocks also break are not judged |
+| DRC | closed for the base partition: all 70 windows drawn with no judged marker, 68 by 31 partition runs and the other 2 by the base tile's runs over the instances (`make drc-seeds-part-1g6 drc-seeds-tile-1g6 drc-part-in-tile-1g6`, run base-05); for the revision's rerouted nets: both windows that they cross drawn (run metal-01); the base tile's own draws cover 618 of its 682 windows (18 runs, run base-05), none with a judged marker, and 64 stay undrawn. Closed at both levels for release 1.0 (run drc-01: every window drawn, no judged marker), and for the ECO's changed area: the sign-off of run eco-01 drew all 17 windows that its 195 cells touch, with no judged marker (`make drc-windows-eco`); the rerouted nets outside them were checked by the router alone. Markers of the rules that stock blocks also break are not judged |
 | Supply drop at the chip's bumps | open for the chip: judged only at the assumed bump plan of the Integration Notes, section 5 |
 | Hand-off set | closed: `make handoff` builds the 1.1 set from the ECO tile and the release 1.0 partition, and `make grade-handoff` the 1.3 set, the base's partition and the revision's tile, in `build/grade-1g6/handoff`; `make handoff-check` and `make grade-handoff-check` read each back within 2 ps of sign-off in both modes, with every register clocked (runs handoff-02, release-1.1, release-1.3) |
 | Open timer through clock gates in shift | open: the kit's Liberty gives the clock gate's rising CLK to GCLK edge only in an unconditional arc, beside two falling-only arcs with conditions, and OpenSTA 3.1.0 disables the unconditional arc once a sibling arc's condition holds under case analysis. With SE held at 1 no rising clock then reaches the gated registers. The hand-off shift constraints and flat timing therefore hold `scan_en` at its loads, not at the gates' SE pins; `make handoff-timer-case` keeps the one-gate case and fails while the two rules meet so (run handoff-02) |
@@ -205,7 +205,7 @@ GNU make, patch, tclsh and the ASAP7 kit under
 | `make signoff-metal-1g6` | the sign-off command on the revision |
 | `make GRADE=1g6 metal-own-checks metal-own-checks-fault` | the revision's own checks (after its sign-off), and their fault runs |
 | `make GRADE=1g6 spares spares-fault spares-metal` | the spare figures of both levels, their fault run, and the used and free spares of the revision |
-| `make drc-seeds-part-1g6 drc-windows-part-1g6`, `make drc-seeds-tile-1g6 drc-part-in-tile-1g6`, `make GRADE=1g6 drc-seeds-metal drc-windows-metal` | further DRC draws of the base partition's windows, the partition's windows covered by its own and the base tile's draws (run base-05), and the windows that the revision's rerouted nets cross |
+| `make drc-seeds-part-1g6 drc-windows-part-1g6`, `make drc-seeds-tile-1g6 drc-windows-tile-1g6 drc-part-in-tile-1g6`, `make GRADE=1g6 drc-seeds-metal drc-windows-metal` | further DRC draws of the base partition's and base tile's windows, the windows covered, the partition's windows covered by its own and the base tile's draws (run base-05), and the windows that the revision's rerouted nets cross |
 | `make signoff-part-1g6 signoff-tile-1g6` | the sign-off command on the grade's levels |
 | `make own-checks-1g6 own-checks-1g6-fault` | the project's own checks on the grade, and their fault runs |
 | `make tile-lef-check-1g6 tile-lef-check-1g6-fault` | the grade's tile LEF against release 1.1's: outline and every pin; the fault run moves one pin |
