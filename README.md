@@ -154,12 +154,13 @@ Closed and open, for both grades:
 
 | Item | State |
 |---|---|
-| 1.6 GHz base, both levels | closed: SIGNOFF PASS of `lgt_part_1g6` (28 checks) and `lgt_tile_1g6` (29 checks) with spares, recorded (run base-04) |
+| 1.6 GHz base, both levels | closed: SIGNOFF PASS of `lgt_part_1g6` (28 checks) and `lgt_tile_1g6` (29 checks) with spares, recorded (run base-04), and again from a clean clone (run release-1.3) |
+| Release 1.3 | closed: `make signoff` from a clean clone of `b958794` (35 steps, 90 minutes), then `--release` SIGNOFF PASS of `lgt_part_1g6` (28 checks) and `lgt_tile_1g6-metal` (31 checks); layouts byte for byte those of runs base-04 and metal-01 (run release-1.3, [release note](doc/release-1.3.rst)) |
 | 1.6 GHz base, own checks | closed: flat timing (both modes, slow and fast, every register clocked), scan shift through all 40 chains with the spare flops, floorplan and bus-plan checks, four-state reset simulation, equivalence of both final netlists with the patched RTL, flow gates with the SLVT share, and the spare figures; each with its fault run (`make own-checks-1g6 own-checks-1g6-fault`) |
 | Spares | closed: sets of 21 cells on a grid at both levels, fixed and held from repair, the flops clocked by their region's tree and in its chains; 1.00% of the partition's cells and 1.96% of the top's, measured and checked by `make GRADE=1g6 spares` (seen failing on 13 damaged copies). Sign-off's structure check raises nothing on them and refuses an allowance that matches nothing, so the configurations list none (run base-01) |
 | Metal revision 2 (ERROR.RO_WRITE) | closed: specified (Interface Specification, sections 6 and 9), reviewed (Design Review, section 4), patched (`eco/ro_write`), tested by the new `ro_write` run and the changed `ahb` and `saturated` runs on the RTL and both netlists; mapped onto 17 spare gates, a spare flop and a spare buffer with wires alone; SIGNOFF PASS of `lgt_tile_1g6-metal` (31 checks) with the base frozen, 0 cells added, removed, moved or resized and the 35 listed nets rerouted, five faults failing (run metal-01) |
 | Revision's own checks | closed: flat timing with the base partition (both modes, slow and fast, every register clocked), scan shift through all 40 chains, floorplan and bus-plan checks, equivalence with the patched RTL, the spares against the base, and the DRC windows of the rerouted nets (2, both drawn); each check with its fault run where it has one (`make GRADE=1g6 metal-own-checks metal-own-checks-fault drc-windows-metal`) |
-| Open in release 1.3 | The revision's router kept the clock root's double spacing at all but one place beside the fixed wires (its warning DRT-9933; sign-off's rules pass). `hresetn` into the RO_WRITE flop keeps +9.4 ps of hold at the fast corner flat, under the flow's 10-ps margin; a spare buffer or inverter pair of the `hclk` sets is the reserve. The scan chains by clock leaf keep one hop of up to 83 um a chain, which repair buffers. Spare flops are dont_touch only from the clock tree on (none was sized) |
+| Open in release 1.3 | The base tile's own DRC draws cover 618 of its 682 windows, none with a judged marker; 64 stay undrawn (run base-05). The revision's router kept the clock root's double spacing at all but one place beside the fixed wires (its warning DRT-9933; sign-off's rules pass). `hresetn` into the RO_WRITE flop keeps +9.4 ps of hold at the fast corner flat, under the flow's 10-ps margin; a spare buffer or inverter pair of the `hclk` sets is the reserve. The scan chains by clock leaf keep one hop of up to 83 um a chain, which repair buffers. Spare flops are dont_touch only from the clock tree on (none was sized) |
 | 1.6 GHz base, partition drop | closed: 0.595% against the 1% share with M5 stripes at half pitch over the logic band, at the release width (run base-03); the DRC draws of the partition's windows are listed in runs base-03 and base-05 |
 | Flow against sign-off | stated: the router's extractor gives the clock's leaf nets 16.6% more capacitance than sign-off's, 1.65 ps at ``codes_q`` at slow (run base-02); the +8.2 ps of release 1.2's record came from older layouts. The partition's port references read 7 ps later at sign-off, which its flow covers with 8 ps of setup margin and the pad trim |
 | Weight-code input hold pads | closed: trimmed after routing to the flow's 10-ps margin and a 2-ps guard, 868 to 753 pads (115 out, 303 made BUFx2); flat hold +10.7 ps at the fast corner on sign-off's parasitics (runs base-02, base-04) |
