@@ -24,3 +24,22 @@ proc trial_route {report} {
 proc drop_fed_at_ports {net corner file} {
   analyze_power_grid -net $net -corner $corner -fed_at_ports -voltage_file $file
 }
+
+# Workload activity for the steps that follow: a VCD of the block's ports
+# as the testbench drove them, under SCOPE, which placement and repairs
+# then price
+proc power_test_start {vcd scope} {
+  set_power_test -input_vcd $vcd -scope $scope
+}
+
+# Power of that workload on the present wires, played on the netlist from
+# the ports' VCD, into FILE
+proc power_on_workload {vcd scope file} {
+  sta::redirect_string_begin
+  report_power_profile -input_vcd $vcd -scope $scope
+  report_power
+  set text [sta::redirect_string_end]
+  set out [open $file w]
+  puts -nonewline $out $text
+  close $out
+}
