@@ -257,3 +257,5 @@ include scripts/gates.mk
 include tools/equiv.mk
 include scripts/eco_checks.mk
 include scripts/metal_checks.mk
+include scripts/breakdown.mk
+include scripts/workload.mk

@@ -55,7 +55,7 @@ set_case_analysis 0 [get_ports scan_en]
 # top's test logic.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_in* scan_en}]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_SL -pin Y [get_ports {code_in* psum_in* act_in* bld_in*}]
+set_driving_cell -lib_cell $lgt(port_driver) -pin Y [get_ports {code_in* psum_in* act_in* bld_in*}]
 set_load 5 [all_outputs]
 
 set outside [at_mean_arrival clk]

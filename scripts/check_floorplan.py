@@ -1642,9 +1642,11 @@ class BusPlan:
             counts[len(repeaters)] += 1
             for master in repeaters:
                 masters[master] += 1
-            if end is not None and (len(repeaters) != 2 or not all(m.startswith("BUFx8") for m in repeaters)):
+            expected_buffers = self.args.through_buffers
+            if end is not None and (len(repeaters) != 2 or
+                                    any(m != e for m, e in zip(repeaters, expected_buffers))):
                 violations.append(f"{port} passes {len(repeaters)} repeaters ({', '.join(repeaters)}), "
-                                  "not two BUFx8 port buffers")
+                                  f"not the port buffers {' and '.join(expected_buffers)}")
             for hop in hops:
                 worst = max(worst, hop)
                 if hop[0] > BUS_HOP_LIMIT:
@@ -2228,6 +2230,9 @@ def main():
     parser.add_argument("--rtl", required=True, help="RTL folder, for the synchronizer instances")
     parser.add_argument("--floorplan", help="the partition's floorplan DEF, for its starting utilization")
     parser.add_argument("--part-def", help="the partition's placed or routed DEF, for whole bus paths at the top")
+    parser.add_argument("--through-buffers", nargs=2, metavar=("INPUT", "OUTPUT"),
+                        default=["BUFx8_ASAP7_75t_SL", "BUFx8_ASAP7_75t_SL"],
+                        help="cells of a through bit's input and output port buffers, in that order")
     parser.add_argument("--routed", action="store_true",
                         help="the DEF is routed: the top's wire checks must run, or the check fails")
     args = parser.parse_args()

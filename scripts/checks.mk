@@ -10,6 +10,13 @@
         spares spares-part spares-tile spares-fault
 
 CHECKS_DIR    = $(BUILD)/checks
+
+# Cells of a through bit's input and output port buffers (Bus Plan,
+# section 6)
+THROUGH_BUFFERS = BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+ifeq ($(GRADE),1g6_lp)
+THROUGH_BUFFERS = BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+endif
 CHECK_KIT     = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 CHECK_STAGES  = finish route groute cts place
 CHECK_LEFS    = $(addprefix --lef $(CHECK_KIT)/lef/,asap7_tech_1x_201209.lef \
@@ -38,7 +45,7 @@ check-floorplan-part:
 	$(call check_exists,$(call check_latest,lgt_part,def),placed DEF of lgt_part)
 	$(call check_exists,$(BUILD)/lgt_part/floorplan/lgt_part.def,floorplan DEF of lgt_part)
 	@mkdir -p $(CHECKS_DIR)
-	@python3 scripts/check_floorplan.py $(call check_latest,lgt_part,def) --settings flow/lgt_part/settings.tcl \
+	@python3 scripts/check_floorplan.py $(call check_latest,lgt_part,def) --settings flow/lgt_part/settings.tcl --through-buffers $(THROUGH_BUFFERS) \
 	  $(CHECK_LEFS) --rtl rtl --floorplan $(BUILD)/lgt_part/floorplan/lgt_part.def \
 	  > $(CHECKS_DIR)/floorplan_part.log; status=$$?; cat $(CHECKS_DIR)/floorplan_part.log; exit $$status
 
@@ -49,7 +56,7 @@ define check_floorplan_top
 	$(call check_exists,$(CHECK_PART_LEF),partition LEF)
 	$(call check_exists,$(CHECK_PART_DEF),placed DEF of lgt_part)
 	@mkdir -p $(dir $(3))
-	@python3 scripts/check_floorplan.py $(1) --settings flow/lgt_tile/settings.tcl \
+	@python3 scripts/check_floorplan.py $(1) --settings flow/lgt_tile/settings.tcl --through-buffers $(THROUGH_BUFFERS) \
 	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl $(2) --part-def $(CHECK_PART_DEF) $(call check_routed,$(1)) \
 	  > $(3); status=$$?; cat $(3); exit $$status
 endef
@@ -69,7 +76,7 @@ check-floorplan-part-fault:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 tests/faults/break_floorplan.py $(call check_latest,lgt_part,def) $(CHECKS_DIR)/fault_part.def \
 	  --expect $(CHECKS_DIR)/fault_part.expect
-	@if python3 scripts/check_floorplan.py $(CHECKS_DIR)/fault_part.def --settings flow/lgt_part/settings.tcl \
+	@if python3 scripts/check_floorplan.py $(CHECKS_DIR)/fault_part.def --settings flow/lgt_part/settings.tcl --through-buffers $(THROUGH_BUFFERS) \
 	  $(CHECK_LEFS) --rtl rtl --floorplan $(BUILD)/lgt_part/floorplan/lgt_part.def > $(CHECKS_DIR)/fault_part.log; \
 	  then echo "$@: the check passed a DEF with faults"; exit 1; fi
 	@while read -r line; do \
@@ -86,7 +93,7 @@ define check_floorplan_top_fault
 	@mkdir -p $(dir $(3))
 	@python3 tests/faults/break_floorplan.py $(1) $(3).def \
 	  --expect $(3).expect $(call check_routed,$(1))
-	@if python3 scripts/check_floorplan.py $(3).def --settings flow/lgt_tile/settings.tcl \
+	@if python3 scripts/check_floorplan.py $(3).def --settings flow/lgt_tile/settings.tcl --through-buffers $(THROUGH_BUFFERS) \
 	  $(CHECK_LEFS) --lef $(CHECK_PART_LEF) --rtl $(2) --part-def $(CHECK_PART_DEF) $(call check_routed,$(1)) \
 	  > $(3).log; \
 	  then echo "$@: the check passed a DEF with faults"; exit 1; fi

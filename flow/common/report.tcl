@@ -152,3 +152,19 @@ proc stage_table {dir} {
   }
   close $table
 }
+
+# ----------------------------------------------------------------------
+# Workload power
+# ----------------------------------------------------------------------
+
+# With a workload VCD from make, the steps price its power where the
+# level's settings give it a weight
+proc power_workload_start {} {
+  if {![info exists ::power_vcd] || $::power_vcd eq ""} {
+    return
+  }
+  power_test_start $::power_vcd $::power_scope
+  if {$::power_area_per_power > 0} {
+    set_opt_config -area_per_power $::power_area_per_power -spend_slack 1
+  }
+}

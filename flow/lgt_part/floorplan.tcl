@@ -161,8 +161,8 @@ proc snap_site {x low step} {
   expr {int($low + ($step > 0 ? ceil($sites) : floor($sites)) * $::site_width)}
 }
 
-set buffer_master [[ord::get_db] findMaster $port_buffer]
-set buffer_width  [$buffer_master getWidth]
+set input_master  [[ord::get_db] findMaster $port_buffer]
+set output_master [[ord::get_db] findMaster $port_buffer_out]
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -175,13 +175,15 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
     error "floorplan: port $name has no buffer of its own"
   }
+  set input [expr {$net eq [[$buffer findITerm A] getNet]}]
+  set buffer_master [expr {$input ? $input_master : $output_master}]
+  set buffer_width  [$buffer_master getWidth]
   $buffer swapMaster $buffer_master
 
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set east  [expr {$pin_x > $die_right / 2}]
-  set input [expr {$net eq [[$buffer findITerm A] getNet]}]
   set depth [expr {round(($input ? $port_buffer_depth_in : $port_buffer_depth_out) * $dbu)}]
 
   # Rows within 10 um of the pin. Height costs four times as much as

@@ -4,6 +4,12 @@
 
 set design lgt_part
 
+# Speed grade of the build (LGT_GRADE). The low-power base 1g6_lp is the
+# 1.6 GHz base laid out again for power, so it takes every setting of
+# 1g6 and the power settings marked for it.
+set grade      [expr {[info exists ::env(LGT_GRADE)] ? $::env(LGT_GRADE) : ""}]
+set grade_base [expr {$grade eq "1g6_lp" ? "1g6" : $grade}]
+
 # scan_en switches in layout only, so that the shift paths get hold repair
 set layout_free_ports {scan_en}
 
@@ -51,8 +57,16 @@ set pin_middle_gap        0.200
 # wire of about 50 um across the partition, on which a BUFx4 is some
 # 10 ps slower, more than the 110-ps window has to spare.
 set port_buffer           BUFx8_ASAP7_75t_SL
+set port_buffer_out       BUFx8_ASAP7_75t_SL
 set port_buffer_depth_in  0.300
 set port_buffer_depth_out 8.500
+
+# The low-power base drives its outputs with BUFx4f. An output buffer
+# drives some 8.5 um and the channel to the neighbour's input buffer, and
+# the BUFx8 spent twice the internal energy of a BUFx4f on that load.
+if {$grade eq "1g6_lp"} {
+  set port_buffer_out BUFx4f_ASAP7_75t_SL
+}
 
 # North edge: clock and scan, over the eastern logic column of the
 # northern band
@@ -84,7 +98,7 @@ set pdn_m6        {-width 0.288 -spacing 4.032 -pitch 8.640 -offset 1.736}
 # and its number of pairs. The logic columns keep the release pitch.
 # Their stripes run on over the memory bands to more M6 stripes, and the
 # north-edge M5 pins over one of them are placed clear of pdn_m5 only.
-if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+if {$grade_base eq "1g6"} {
   set pdn_m5_band {
     {-offset  1.560 -number_of_straps 2 -starts_with GROUND}
     {-offset 24.888 -number_of_straps 4 -starts_with POWER}
@@ -96,6 +110,19 @@ if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
 # the specification adds to it, with its view's leakage and pin power.
 set power_corner  typical
 set power_sram_mw 1.7
+
+# Workload activity (Tile Specification, section 15): the ports of the
+# partition that sign-off measures, as the testbench's workload drives
+# them. The low-power base has placement and repair price its power, at
+# about 3 % of area for 1 % of power, and spend setup slack beyond the
+# target on it.
+set power_vcd   [expr {[info exists ::env(POWER_VCD)] ? $::env(POWER_VCD) : ""}]
+set power_scope lgt_tile_tb/dut/u_part_w0
+set power_sram_assumed_mw 1.6
+set power_area_per_power 0
+if {$grade eq "1g6_lp"} {
+  set power_area_per_power 3
+}
 
 # ----------------------------------------------------------------------
 # Taps
@@ -114,7 +141,7 @@ set scan_lane_width  4.0
 
 # The 1.6 GHz base regroups each chain by clock leaf once the tree is
 # built (cts.tcl): a hop between leaves needs a hold buffer in shift.
-if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+if {$grade_base eq "1g6"} {
   set scan_reorder 1
 }
 
@@ -139,7 +166,7 @@ set place_seed     1
 # Spare sets of the 1.6 GHz base (Tile Specification, section 14): two
 # columns over the logic columns beside the memories, four rows over the
 # bands and the middle, about 1 % of the cells
-if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+if {$grade_base eq "1g6"} {
   set spare_prefix        p
   set spare_clocks        {clk}
   set spare_fast_clocks   {clk}
@@ -168,6 +195,7 @@ set cts_memory_buffer BUFx12f_ASAP7_75t_SL
 set cts_max_skew      25
 set cts_ndr           root_only
 
+
 # Repair after the tree, in ps. Hold is repaired at both corners with a
 # margin, since sign-off's own extraction reads fast hold 1 to 2 ps under
 # the flow's and flat timing of the tile a few ps worse again.
@@ -183,7 +211,7 @@ set groute_setup_margin 0
 # The 1.6 GHz base repairs setup to 8 ps at global route: sign-off's
 # reference arrival of the port budgets lay 7 ps later than the flow's on
 # the weight-code inputs, which carry hold pads (run base-01).
-if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+if {$grade_base eq "1g6"} {
   set groute_setup_margin 8
 }
 
@@ -200,7 +228,7 @@ set route_iterations 64
 # the hold margin itself, which already allows for sign-off's extraction
 # and for flat timing.
 set finish_from route
-if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+if {$grade_base eq "1g6"} {
   set finish_from      trim
   set trim_ends        {*/D}
   set trim_setup_below 16

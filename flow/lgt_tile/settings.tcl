@@ -4,6 +4,12 @@
 
 set design lgt_tile
 
+# Speed grade of the build (LGT_GRADE). The low-power base 1g6_lp is the
+# 1.6 GHz base laid out again for power, so it takes every setting of
+# 1g6 and the power settings marked for it.
+set grade      [expr {[info exists ::env(LGT_GRADE)] ? $::env(LGT_GRADE) : ""}]
+set grade_base [expr {$grade eq "1g6_lp" ? "1g6" : $grade}]
+
 # scan_en is held by case analysis in every sign-off mode. The layout
 # lets it switch, so that repair sees the paths of shift and capture.
 set layout_free_ports {scan_en}
@@ -73,7 +79,7 @@ set tap_distance  25
 
 # A speed grade other than the release's places each signal pin where the
 # release tile has it, from the generated list of its LEF's pins
-if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) ne ""} {
+if {$grade ne ""} {
   set tile_pin_places $::env(FLOW_DIR)/lgt_tile/release_pins.tcl
 }
 
@@ -112,7 +118,7 @@ set pdn_m9 {-width 2.000 -spacing 2.000 -pitch 10.800 -offset 8.000}
 # and keeps them at 1.95 um, which leaves room for one. The straps stop
 # 1 um short of the die edges (pdn.tcl), because the M8 straps that reach
 # an edge are part of the power pins, which stay those of the release.
-if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+if {$grade_base eq "1g6"} {
   set pdn_m8_inner {
     {-width 0.900 -pitch 10.800 -offset 11.400 -nets VSS}
   }
@@ -169,7 +175,7 @@ set setup_margin     0.0
 # (act_data, wc_data, ps_data, control, AHB-Lite, one at hwdata[2]). A
 # third value names a set's clock; the others take the clock of most
 # registers around them.
-if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+if {$grade_base eq "1g6"} {
   set spare_prefix        t
   set spare_clocks        {clk hclk}
   set spare_fast_clocks   {clk}
@@ -222,7 +228,7 @@ set cts_buffer_distance 60
 
 # The 1.6 GHz grade's tree put leaf buffers some um from the partitions'
 # clk pins, whose wires were then routed along the strip on M4
-if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) ne ""} {
+if {$grade ne ""} {
   set cts_drops_under_pins 1
 }
 
@@ -259,7 +265,7 @@ set reroute_rounds 3
 # sign-off's there (run base-02). The metal revision starts from the
 # finish, so it is not trimmed again.
 set finish_from route
-if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) eq "1g6"} {
+if {$grade_base eq "1g6"} {
   set finish_from      trim
   set trim_ends        {u_code_input.codes_q*/D}
   set trim_setup_below 1000
