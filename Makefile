@@ -259,3 +259,4 @@ include scripts/eco_checks.mk
 include scripts/metal_checks.mk
 include scripts/breakdown.mk
 include scripts/workload.mk
+include scripts/power.mk
