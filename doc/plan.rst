@@ -1192,3 +1192,165 @@ the three items of the change undone. The project's own checks of the
 revision are flat timing with the base partition in both modes, scan
 shift, equivalence with the patched RTL, and a DRC draw of every window
 that a rerouted net crosses.
+
+15. Power recovery of the tape-out base
+=======================================
+
+At 234.98 mW a tile (run base-04, typical corner, the locked workload),
+the chip's 64 tiles take about 15 W. Release 1.4 lays the 1.6 GHz base
+out again for power, as the low-power base ``1g6_lp``, with the
+function, period, budgets, outline, pins, drop shares and spare sets of
+release 1.3, and makes metal revision 2 again on it. The assumed SRAM
+power stays 1.6 mW an instance.
+
+15.1 Target
+-----------
+
+The target is a cut of 10% of the power beyond the assumed SRAM figure
+at each level, taken from the unrounded base-04 figures and rounded
+down. A partition's 27.765 mW holds 12.8 mW of assumed SRAM power and
+14.965 mW besides, which includes the SRAM view's own leakage
+(0.129 mW an instance) and the power of its pins and output nets as well
+as the logic. The tile counts each partition at its own run's figure.
+
+==========  ==========================  ==============================  ==========
+Level       Base-04                     Bound                           Limit
+==========  ==========================  ==============================  ==========
+Partition   27.765 mW (12.8 + 14.965)   12.8 + 0.9 x 14.965 = 26.2685   26.26 mW
+Tile        234.98 mW (102.4 + 132.58)  102.4 + 0.9 x 132.58 = 221.722  221.7 mW
+==========  ==========================  ==============================  ==========
+
+With partitions at 26.26 mW the top's own cells may take 11.62 mW,
+against 12.865 mW in base-04; every 0.1 mW saved in a partition leaves
+0.8 mW more to the top. The figure leaves out glitch power, since
+sign-off's activity comes from a simulation without delays, and the
+SRAMs' real power, for which the assumed figure stands. No change aimed
+at glitches is counted.
+
+The partition's figure is that of ``u_part_w0``, which carries three
+code and three sum slots through, and the tile counts it eight times,
+although the tile has twelve through slots a direction, not 24. A saving
+on the through buses therefore counts about twice at the tile. The
+release note gives the tile's figure with the through slots counted by
+instance beside sign-off's.
+
+15.2 Breakdown of the 1.3 base
+------------------------------
+
+A script of the project's own takes sign-off's per-instance power
+report, its class figures and the level's pin table, and sums the power
+by class and by unit (``make power-breakdown``). Named instances take
+their unit from their name. Synthesized and repair cells take the unit
+of the registers, memories and ports that their outputs reach, and cells
+that reach only output ports are port buffers. The script fails if an
+instance finds no unit or if its sums differ from sign-off's figures by
+more than 0.5%. The partition of base-04 (run lp-01) is given below in
+mW.
+
+==============================  =======  =====  ======  =======  =====
+Unit                            Clock    Regs   Comb    Macro    Total
+==============================  =======  =====  ======  =======  =====
+Port buffers                    0        0      3.731   0        3.731
+Builder lanes                   0.025    1.179  1.607   0        2.812
+Lookup engines                  0.031    1.800  0.890   0        2.721
+Clock tree                      2.003    0      0       0        2.003
+SRAMs (view) and their drivers  0        0      0.348   1.431    1.778
+Partition adder tree            0.004    0.283  0.837   0        1.124
+Activation and build staging    0        0.469  0.051   0        0.520
+Code and row staging            0        0.203  0.035   0        0.238
+Spares, scan ports              0        0.032  0.007   0        0.039
+Total                           2.063    3.966  7.505   1.431    14.965
+==============================  =======  =====  ======  =======  =====
+
+By kind, internal power is 7.646 mW, switching 6.219 mW and leakage
+1.100 mW, of which 1.031 mW is the SRAM view's. The 1,400 port buffers
+are SLVT BUFx8 and take 1.994 mW internal and 1.623 mW switching. The
+83 leaf buffers of the tree are BUFx12f and take 1.125 mW. Repair cells
+take 0.90 mW, hold pads 0.173 mW of it.
+
+The top's own 12.865 mW divides into the top reduction (3.793 mW), the
+clock tree (2.332 mW), the code input and distribution (2.316 mW), the
+output queue (1.898 mW), the top's port buffers (0.756 mW), the
+activation input and distribution (0.722 mW), the sequencer
+(0.372 mW), the cells that drive the partitions' pins (0.358 mW), the
+register file (0.238 mW) and the spares (0.057 mW). Registers take
+6.630 mW of it, and the 4,491 hold pads 1.075 mW.
+
+15.3 Levers
+-----------
+
+The levers are taken in the order of the breakdown. Each estimate comes
+from the breakdown and the kit's Liberty energies at the typical corner.
+
+==  =====================================  ==================  =================================
+No  Lever                                  Estimate            Taken
+==  =====================================  ==================  =================================
+1   Port buffers: BUFx4f on the outputs    0.55 to 0.7 mW      yes, with the bus plan, its
+    and on the registered inputs, BUFx8                        check and the drivers
+    kept on the through bits' inputs
+2   Sizing recovered on the workload's     0.3 to 0.6 mW       yes, at placement, the tree
+    power: steps price 1% of power at 3%                       and global route
+    of area and spend setup slack beyond
+    the target on it
+3   Clock tree built for power: leaf       0.2 to 0.3 mW       yes
+    buffers BUFx4f to BUFx8 (BUFx12f at
+    the root and the memories), registers
+    lined up by their leaves
+4   SRAM pin activity: address and write   at most 0.2 mW      no: the RTL is release 1.1's,
+    data held while unused                                     which must rebuild unchanged
+5   Clock gates at the top on ``clk``      about 0.3 mW        no: the tile meets its bound
+                                           (87% of the         through the partitions
+                                           workload's edges
+                                           carry a row)
+6   Gate of ``act_q`` and ``bld_q`` in     about 0.3 mW        no: the locked gate checker
+    the partition                                              fixes the partition's gates
+==  =====================================  ==================  =================================
+
+Lever 1 keeps the through bits' input buffers, which drive a wire of
+about 50 um across the partition, and the 60-um repeater spacing. An
+output buffer drives some 8.5 um inside the partition and the channel
+to the neighbour's input buffer, on which a BUFx4f has half a BUFx8's
+internal energy. The Bus Plan, section 6, its check, the drivers of the
+partition's inputs (``port_driver`` of the grade) and sign-off's port
+drivers change together. The budgets and the crossing windows stay
+those of the grade, since the through paths keep their setup slack in
+the partition's sign-off and in flat timing.
+
+Lever 2 replaces a recovery pass between setup and hold repair at
+global route: the router's power recovery changed no cell on the base
+(run lp-03), because it refuses while any end misses the stage's
+margin, and the through sums read a few ps under it at global route.
+Setup repair aims at the grade's 8 ps at global route, above the 6 ps
+that flat timing needs, and gives only slack beyond that to power.
+
+15.4 Power in the flow
+----------------------
+
+The flow's power runs on the workload's activity, not on the timer's
+default. The testbench's workload is simulated on the RTL with the
+ports of ``u_part_w0`` written as VCD (``make workload-vcd``), and the
+router plays it on each stage's netlist, at the stage's own wire
+estimate, at the typical corner with the SRAMs' run-time view
+(``make part-workload-power``). Run lp-02 correlates that figure and a
+second one, from the testbench run on the stage's netlist, with
+sign-off's on base-04, and the wire estimates layer by layer. Ideas are
+judged at global route, where the flow reads base-04 within 0.4% of
+sign-off.
+
+15.5 Hold and the clock trees
+-----------------------------
+
+A tree rebuilt for power moves the partition's leaves. Scan chains are
+regrouped by leaf after the tree (section 14.4), so shift hold is
+repaired on the new leaves, and scan shift is simulated through every
+chain. The weight-code input into ``codes_q`` and ``hresetn`` into the
+revision's RO_WRITE flop (9.4 ps of flat hold in release 1.3) are read
+again by flat timing at the fast corner. The top keeps its tree settings
+of release 1.3, and the ``hclk`` spare flops' leaves are reported
+against the other ``hclk`` registers.
+
+15.6 Open
+---------
+
+Levers 4 to 6 are open with their estimates. Lever 6 would need a bench
+that places the new gate, and waits for a locked bench.

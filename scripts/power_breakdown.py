@@ -297,6 +297,12 @@ def main():
         if cell in added:
             macro_added += added[cell]
     total = sum(v[3] for v in by_class.values())
+    note = ""
+    if macro_added and abs(total - figures["power_mw"]) <= 0.005 * total:
+        # A run whose report found no figure for the hardened blocks
+        note = (f"the report's {figures['power_mw']:.3f} mW leaves the assumed macro power out; "
+                f"it is added here")
+        figures["power_mw"] += macro_added
     checks = [
         ("power_mw", total + macro_added),
         ("internal_power_mw", sum(v[0] for v in by_class.values())),
@@ -310,8 +316,10 @@ def main():
 
     lines = []
     lines.append(f"level {args.level}: {figures['power_mw']:.3f} mW in all, "
-                 f"{macro_added:.3f} mW of it assumed for the macros, "
+                 f"{macro_added:.3f} mW of it the assumed figures of macros and blocks, "
                  f"{figures['power_mw'] - macro_added:.3f} mW beyond")
+    if note:
+        lines.append(note)
     lines.append("")
     lines.append(f"{'class':<22}{'internal':>10}{'switching':>11}{'leakage':>10}{'total':>10}   mW")
     for kind in CLASS_NAMES + ["physical cells"]:
@@ -332,6 +340,16 @@ def main():
         lines.append(f"{unit:<36}{unit_cells[unit]:>7}{v['clock network']:>9.3f}{v['registers']:>9.3f}"
                      f"{v['combinational']:>9.3f}{v['macros']:>9.3f}{v['leakage']:>9.3f}{v['total']:>9.3f}"
                      f"{100.0 * v['total'] / beyond:>7.1f}%")
+    lines.append("")
+    lines.append("cells that repair added, across the units above:")
+    kinds = collections.defaultdict(lambda: [0, 0.0])
+    for inst, (cell, values) in rows.items():
+        match = re.match(r"^(hold|rebuffer|max_length|remap|load_slew|split)\d+$", inst)
+        if match:
+            kinds[match.group(1)][0] += 1
+            kinds[match.group(1)][1] += values[3] * 1e3
+    for kind in sorted(kinds):
+        lines.append(f"  {kind:<12}{kinds[kind][0]:>7} cells {kinds[kind][1]:>9.3f} mW")
     with open(args.out, "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -163,7 +163,19 @@ proc snap_site {x low step} {
 
 set input_master  [[ord::get_db] findMaster $port_buffer]
 set output_master [[ord::get_db] findMaster $port_buffer_out]
+set local_master  [[ord::get_db] findMaster $port_buffer_local]
 set port_buffers {}
+
+# An input buffer that drives an output port's buffer alone is the first
+# repeater of a through bit
+proc drives_output_buffer {buffer} {
+  set loads [lsearch -all -inline -not -exact [[[$buffer findITerm Y] getNet] getITerms] [$buffer findITerm Y]]
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set next [[lindex $loads 0] getInst]
+  expr {[string match BUF* [[$next getMaster] getName]] && [llength [[[$next findITerm Y] getNet] getBTerms]] > 0}
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set name [$bterm getName]
@@ -176,7 +188,13 @@ foreach bterm [$block getBTerms] {
     error "floorplan: port $name has no buffer of its own"
   }
   set input [expr {$net eq [[$buffer findITerm A] getNet]}]
-  set buffer_master [expr {$input ? $input_master : $output_master}]
+  if {!$input} {
+    set buffer_master $output_master
+  } elseif {[drives_output_buffer $buffer]} {
+    set buffer_master $input_master
+  } else {
+    set buffer_master $local_master
+  }
   set buffer_width  [$buffer_master getWidth]
   $buffer swapMaster $buffer_master
 

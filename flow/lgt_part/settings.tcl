@@ -58,14 +58,18 @@ set pin_middle_gap        0.200
 # 10 ps slower, more than the 110-ps window has to spare.
 set port_buffer           BUFx8_ASAP7_75t_SL
 set port_buffer_out       BUFx8_ASAP7_75t_SL
+set port_buffer_local     BUFx8_ASAP7_75t_SL
 set port_buffer_depth_in  0.300
 set port_buffer_depth_out 8.500
 
-# The low-power base drives its outputs with BUFx4f. An output buffer
-# drives some 8.5 um and the channel to the neighbour's input buffer, and
-# the BUFx8 spent twice the internal energy of a BUFx4f on that load.
+# The low-power base drives its outputs with BUFx4f, and the inputs of
+# its registered buses and own code slot too. An output buffer drives
+# some 8.5 um and the channel to the neighbour's input buffer, and the
+# BUFx8 spent twice the internal energy of a BUFx4f on that load. The
+# input buffer of a through bit keeps the BUFx8 for its 50-um wire.
 if {$grade eq "1g6_lp"} {
-  set port_buffer_out BUFx4f_ASAP7_75t_SL
+  set port_buffer_out   BUFx4f_ASAP7_75t_SL
+  set port_buffer_local BUFx4f_ASAP7_75t_SL
 }
 
 # North edge: clock and scan, over the eastern logic column of the
@@ -194,6 +198,13 @@ set cts_root_buffer   BUFx12f_ASAP7_75t_SL
 set cts_memory_buffer BUFx12f_ASAP7_75t_SL
 set cts_max_skew      25
 set cts_ndr           root_only
+
+# The low-power base leaves BUFx12f to the root and the memories. A leaf
+# BUFx12f spent twice the internal energy of a BUFx6f, and the leaf
+# buffers took over half of the tree's power in release 1.3.
+if {$grade eq "1g6_lp"} {
+  set cts_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+}
 
 
 # Repair after the tree, in ps. Hold is repaired at both corners with a
