@@ -574,3 +574,76 @@ from the review. The findings are listed below.
      - minor
      - Corrected.
      - none needed
+
+5. Release 1.4: power recovery of the tape-out base
+===================================================
+
+The power recovery of the 1.6 GHz base (Tile Specification, section 15)
+was reviewed from the requirements, the plan, the changed sections of
+the Bus Plan and the flow, the breakdown of run lp-01 and the first
+low-power layouts. Findings P1 to P5 concern the plan's first draft; the
+Q findings came from the review of the changed sections. The findings
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The draft called 15.0 mW of a partition logic, but the SRAM view
+       keeps 0.129 mW of leakage an instance and the power of its pins
+       and read data, about 1.6 mW a partition. Its rounded bounds
+       (26.3 and 222.0 mW) also passed a cut of 9.8%.
+     - serious
+     - The target is 10% of the power beyond the assumed SRAM figure,
+       from the unrounded base-04 figures, rounded down: 26.26 and
+       221.7 mW. The SRAM view's power is reported apart.
+     - sign-off of both levels of the new base with the power goals;
+       the breakdowns of runs lp-01 and lp-04
+   * - P2
+     - The flow reported power only on the finished layout and at the
+       timer's default activity, while the workload's codes and sums
+       change every row, so ideas could not be judged at placement or
+       global route on the workload's terms. The draft correlated only
+       the router's extraction.
+     - serious
+     - The flow's power at placement and global route runs on the
+       workload, played from the ports' VCD on each stage's netlist and
+       from the testbench run on it, calibrated against base-04, with
+       the wire estimates correlated layer by layer.
+     - run lp-02, before and after
+   * - P3
+     - An enable mux on a register whose input is steady saves nothing,
+       since its clock still toggles. A new partition gate, or a gate on
+       ``hclk`` at the top, fails the locked gate checker.
+     - serious
+     - New gates only at the top on ``clk``; the gate of ``act_q`` and
+       ``bld_q`` is listed open with its estimate.
+     - the locked bench on the new base; section 15.6 of the
+       specification
+   * - P4
+     - Every through bit had exactly two BUFx8 port buffers, which the
+       floorplan check enforced, so the bus lever could not move. The
+       tile counts ``u_part_w0``'s three through slots in all eight
+       partitions, so a bus saving counts about twice at the tile.
+     - serious
+     - The port buffers' cells change with the Bus Plan, its check and
+       the partition's input drivers; the release note gives the tile
+       figure with the through slots counted by instance.
+     - floorplan and bus-plan checks and flat timing of the new base;
+       the release note of 1.4
+   * - P5
+     - The lane path reads +16.9 ps in the partition's sign-off and
+       +11.7 ps flat (base-04), so a path recovered to +5 ps in the
+       partition fails flat. Setup and hold repair ran back to back, so
+       the flow had no place for recovery between them.
+     - serious
+     - Recovery by setup repair that spends only the slack beyond the
+       global route's 8-ps target on power, priced on the workload;
+       every run judged by flat timing at both corners.
+     - flat timing of the new base in both modes; run lp-03

@@ -15,21 +15,32 @@ WORKLOAD_FILES = rtl/lgt_pkg.sv rtl/lgt_clock_gate.sv rtl/lgt_table_ram.sv rtl/l
                  tb/lgt_tile_tb.sv sim/lgt_port_dump.sv
 
 ifeq ($(GRADE),1g6_lp)
-export POWER_VCD := $(CURDIR)/$(WORKLOAD_DIR)/part_ports.vcd
+export POWER_VCD      := $(CURDIR)/$(WORKLOAD_DIR)/part_ports.vcd
+export TILE_POWER_VCD := $(CURDIR)/$(WORKLOAD_DIR)/tile_ports.vcd
 PART_COMMON += $(POWER_VCD)
+TILE_COMMON += $(TILE_POWER_VCD)
 $(PART_DIR)/floorplan/stamp: | $(WORKLOAD_DIR)/part_ports.vcd
+$(TILE_DIR)/floorplan/stamp: | $(WORKLOAD_DIR)/tile_ports.vcd
 endif
 
 .PHONY: workload-vcd
-workload-vcd: $(WORKLOAD_DIR)/part_ports.vcd
+workload-vcd: $(WORKLOAD_DIR)/part_ports.vcd $(WORKLOAD_DIR)/tile_ports.vcd
+
+# The workload with its ports written: $(call workload_run,VCD,PLUSARGS)
+define workload_run
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' $(WORKLOAD_FILES) > $(1).f
+	@$(SIM_RUN) -f $(1).f --top lgt_tile_tb --seed 1 +test=workload +port_vcd=$(1) $(2) > $(1).log 2>&1 \
+	  || { tail -20 $(1).log; rm -f $(1); exit 1; }
+	@grep -q '^BENCH PASS' $(1).log || { tail -20 $(1).log; rm -f $(1); exit 1; }
+	@grep 'rows accepted' $(1).log
+endef
 
 $(WORKLOAD_DIR)/part_ports.vcd: $(WORKLOAD_FILES) tests/cases/*
-	@mkdir -p $(@D)
-	@printf '%s\n' $(WORKLOAD_FILES) > $(@D)/files.f
-	@$(SIM_RUN) -f $(@D)/files.f --top lgt_tile_tb --seed 1 +test=workload +port_vcd=$@ > $(@D)/sim.log 2>&1 \
-	  || { tail -20 $(@D)/sim.log; rm -f $@; exit 1; }
-	@grep -q '^BENCH PASS' $(@D)/sim.log || { tail -20 $(@D)/sim.log; rm -f $@; exit 1; }
-	@grep 'rows accepted' $(@D)/sim.log
+	$(call workload_run,$@,)
+
+$(WORKLOAD_DIR)/tile_ports.vcd: $(WORKLOAD_FILES) tests/cases/*
+	$(call workload_run,$@,+port_tile)
 
 # Workload power of the partition's saved stages, each in a session of
 # its own at the typical corner

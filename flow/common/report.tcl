@@ -159,8 +159,8 @@ proc stage_table {dir} {
 
 # With a workload VCD from make, the steps price its power where the
 # level's settings give it a weight
-proc power_workload_start {} {
-  if {![info exists ::power_vcd] || $::power_vcd eq ""} {
+proc power_workload_start {stage} {
+  if {![info exists ::power_vcd] || $::power_vcd eq "" || $stage ni $::power_stages} {
     return
   }
   power_test_start $::power_vcd $::power_scope

@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/common/report.tcl
 
 set sdc $level_dir/synth/$design.sdc
 open_stage $level_dir/place/$design.odb $sdc
-power_workload_start
+power_workload_start cts
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

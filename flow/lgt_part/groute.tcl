@@ -10,7 +10,7 @@ source $::env(FLOW_DIR)/common/report.tcl
 set ::clock_tree_built 1
 open_stage $level_dir/cts/$design.odb $level_dir/synth/$design.sdc
 set_propagated_clock [all_clocks]
-power_workload_start
+power_workload_start groute
 
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_global_routing_layer_adjustment $route_signal_layers $route_adjustment

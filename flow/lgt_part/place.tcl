@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
 open_stage $level_dir/scan/$design.odb $level_dir/synth/$design.sdc
-power_workload_start
+power_workload_start place
 
 # ----------------------------------------------------------------------
 # Layers and wires

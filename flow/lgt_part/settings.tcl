@@ -66,8 +66,10 @@ set port_buffer_depth_out 8.500
 # its registered buses and own code slot too. An output buffer drives
 # some 8.5 um and the channel to the neighbour's input buffer, and the
 # BUFx8 spent twice the internal energy of a BUFx4f on that load. The
-# input buffer of a through bit keeps the BUFx8 for its 50-um wire.
+# input buffer of a through bit drives its 50-um wire with a BUFx6f,
+# which costs the through paths about 3 ps against the BUFx8.
 if {$grade eq "1g6_lp"} {
+  set port_buffer       BUFx6f_ASAP7_75t_SL
   set port_buffer_out   BUFx4f_ASAP7_75t_SL
   set port_buffer_local BUFx4f_ASAP7_75t_SL
 }
@@ -124,8 +126,10 @@ set power_vcd   [expr {[info exists ::env(POWER_VCD)] ? $::env(POWER_VCD) : ""}]
 set power_scope lgt_tile_tb/dut/u_part_w0
 set power_sram_assumed_mw 1.6
 set power_area_per_power 0
+set power_stages {}
 if {$grade eq "1g6_lp"} {
   set power_area_per_power 3
+  set power_stages {place cts groute}
 }
 
 # ----------------------------------------------------------------------
