@@ -4,7 +4,7 @@
 
 .PHONY: metal-own-checks metal-own-checks-fault handoff-sdc-metal flat-timing-metal flat-timing-metal-fault \
         scan-netlist-metal scan-shift-metal scan-shift-metal-fault check-floorplan-metal \
-        check-floorplan-metal-fault spares-metal drc-seeds-metal drc-windows-metal signoff-metal-1g6 bench-metal
+        check-floorplan-metal-fault spares-metal drc-seeds-metal drc-windows-metal signoff-metal-1g6 signoff-metal-1g6_lp bench-metal
 
 METAL_FINISH = $(METAL_DIR)/finish
 METAL_CHECKS = $(METAL_DIR)/checks
@@ -23,7 +23,11 @@ metal-own-checks-fault: flat-timing-metal-fault scan-shift-metal-fault check-flo
 # measured on the parasitics of its own sign-off run, as the grade's are.
 METAL_HANDOFF_SDC    = $(METAL_DIR)/handoff-sdc
 METAL_HANDOFF_TREE   = $(METAL_HANDOFF_SDC)/tree
-METAL_SIGNOFF_SPEF   = build/signoff/lgt_tile_1g6-metal/parasitics/SS.spef
+METAL_SIGNOFF_SPEF   = build/signoff/lgt_tile_$(GRADE)-metal/parasitics/SS.spef
+
+# The revision's sign-off configuration of the grade
+METAL_CONFIG = signoff/lgt_tile_$(GRADE)_metal.toml
+METAL_DESIGN = designs/lgt_tile_$(GRADE)_metal.json
 METAL_HANDOFF_INPUTS = $(METAL_FINISH)/lgt_tile.v $(METAL_FINISH)/lgt_tile.spef $(METAL_SIGNOFF_SPEF) \
                        constraints/lgt_tile.sdc constraints/lgt_tile_shift.sdc constraints/grades.sdc \
                        $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/lgt_part/abstract/lgt_part_$(corner).lib) \
@@ -106,17 +110,17 @@ spares-metal:
 # more, until every window that a rerouted net crosses has been drawn.
 METAL_NETS = $(METAL_DIR)/reports/metal/predicted_nets.txt
 
-# Run with GRADE=1g6; sign-off's folders stay in build/signoff.
-drc-seeds-metal: grade-views grade-metal-sources
+# Run with the grade; sign-off's folders stay in build/signoff.
+drc-seeds-metal: views metal-sources
 	@for seed in $(DRC_SEEDS); do \
-	  $(SIGNOFF) run signoff/lgt_tile_1g6_metal.toml --only drc --seed $$seed -j $(SO_JOBS) \
-	    --out build/signoff/drc-metal-s$$seed | tail -1 || exit 1; \
+	  $(SIGNOFF) run $(METAL_CONFIG) --only drc --seed $$seed -j $(SO_JOBS) \
+	    --out build/signoff/drc-metal-$(GRADE)-s$$seed | tail -1 || exit 1; \
 	done
 
 drc-windows-metal:
 	$(call check_exists,$(METAL_NETS),list of the rerouted nets)
-	$(PYTHON) scripts/drc_windows.py build/signoff/lgt_tile_1g6-metal \
-	  $$(ls -dv build/signoff/drc-metal-s* 2>/dev/null) --def $(METAL_DEF) --nets $(METAL_NETS)
+	$(PYTHON) scripts/drc_windows.py build/signoff/lgt_tile_$(GRADE)-metal \
+	  $$(ls -dv build/signoff/drc-metal-$(GRADE)-s* 2>/dev/null) --def $(METAL_DEF) --nets $(METAL_NETS)
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -124,6 +128,9 @@ drc-windows-metal:
 
 signoff-metal-1g6: grade-views grade-metal-sources
 	$(SIGNOFF) run signoff/lgt_tile_1g6_metal.toml -j $(SO_JOBS)
+
+signoff-metal-1g6_lp: lp-views lp-metal-sources
+	$(SIGNOFF) run signoff/lgt_tile_1g6_lp_metal.toml -j $(SO_JOBS)
 
 # ----------------------------------------------------------------------
 # Bench of the revision
@@ -135,7 +142,7 @@ METAL_BENCH_TESTS := ro_write ahb saturated resets
 
 bench-metal: $(METAL_SRC)/applied
 	@mkdir -p $(METAL_CHECKS)/bench
-	@python3 -c "import json; d = json.load(open('designs/lgt_tile_1g6_metal.json')); \
+	@python3 -c "import json; d = json.load(open('$(METAL_DESIGN)')); \
 	  print('\n'.join(d['files'] + ['sim/fakeregfile_128x64.sv', 'sim/asap7_cells.sv'] + d['bench']['files']))" \
 	  > $(METAL_CHECKS)/bench/files.f
 	@for test in $(METAL_BENCH_TESTS); do \

@@ -10,6 +10,9 @@
         signoff-part-1g6 signoff-tile-1g6 tile-pin-places tile-pin-places-check tile-lef-check-1g6 \
         tile-lef-check-1g6-fault ci-front-grade ci-grade-layout ci-grade-early \
         own-checks-1g6 own-checks-1g6-fault signoff-1g5 signoff-1g6 signoff-tops-1g6 \
+        signoff-1g6_lp signoff-tops-1g6_lp own-checks-1g6_lp own-checks-1g6_lp-fault \
+        signoff-part-1g6_lp signoff-tile-1g6_lp tile-lef-check-1g6_lp tile-lef-check-1g6_lp-fault \
+        early-part-1g6_lp early-tile-1g6_lp \
         drc-seeds-part-1g6 drc-seeds-tile-1g6 drc-windows-part-1g6 drc-windows-tile-1g6 drc-part-in-tile-1g6
 
 SIGNOFF  ?= signoff
@@ -112,6 +115,13 @@ GRADE_MAKE := $(MAKE) --no-print-directory GRADE=1g6
 grade-%:
 	$(GRADE_MAKE) $*
 
+# The low-power base of release 1.4 builds in build/grade-1g6_lp: make
+# lp-TARGET runs make GRADE=1g6_lp TARGET.
+LP_MAKE := $(MAKE) --no-print-directory GRADE=1g6_lp
+
+lp-%:
+	$(LP_MAKE) $*
+
 signoff-front-part-1g6: grade-views
 	$(SIGNOFF) run signoff/lgt_part_1g6.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) \
 	  --out $(BUILD)/signoff/front-part-1g6
@@ -127,6 +137,14 @@ early-part-1g6: grade-views
 early-tile-1g6: grade-views grade-eco-sources
 	$(SIGNOFF) run signoff/lgt_tile_1g6.toml --early build/grade-1g6/lgt_tile/place/lgt_tile.def -j $(SO_JOBS) \
 	  --out $(BUILD)/signoff/early-tile-1g6
+
+early-part-1g6_lp: lp-views
+	$(SIGNOFF) run signoff/lgt_part_1g6_lp.toml --early build/grade-1g6_lp/lgt_part/place/lgt_part.def -j $(SO_JOBS) \
+	  --out $(BUILD)/signoff/early-part-1g6_lp
+
+early-tile-1g6_lp: lp-views lp-eco-sources
+	$(SIGNOFF) run signoff/lgt_tile_1g6_lp.toml --early build/grade-1g6_lp/lgt_tile/place/lgt_tile.def -j $(SO_JOBS) \
+	  --out $(BUILD)/signoff/early-tile-1g6_lp
 
 # The grade's tile places its pins from a list of the release tile's
 # (flow/lgt_tile/release_pins.tcl), generated from release 1.0's LEF, which
@@ -157,12 +175,33 @@ tile-lef-check-1g6-fault: tile-abstract grade-tile-abstract
 	  echo "$@: a moved pin passed"; exit 1; fi
 	@echo "$@: the comparison failed as expected"
 
+# The low-power base keeps the release tile's outline and pins too
+LP_TILE_LEF := build/grade-1g6_lp/lgt_tile/abstract/lgt_tile.lef
+
+tile-lef-check-1g6_lp: tile-abstract lp-tile-abstract
+	python3 scripts/lef_pins.py compare $(RELEASE_TILE_LEF) $(LP_TILE_LEF)
+
+tile-lef-check-1g6_lp-fault: tile-abstract lp-tile-abstract
+	@mkdir -p $(BUILD)/pins
+	@awk '/^  PIN act_data\[0\]$$/ { pin = 1 } pin && /^ *RECT / { $$2 += 0.064; $$4 += 0.064; pin = 0 } { print }' \
+	  $(LP_TILE_LEF) > $(BUILD)/pins/moved_pin_lp.lef
+	@if python3 scripts/lef_pins.py compare $(RELEASE_TILE_LEF) $(BUILD)/pins/moved_pin_lp.lef; then \
+	  echo "$@: a moved pin passed"; exit 1; fi
+	@echo "$@: the comparison failed as expected"
+
 # Whole runs, partition first
 signoff-part-1g6: grade-views
 	$(SIGNOFF) run signoff/lgt_part_1g6.toml -j $(SO_JOBS)
 
 signoff-tile-1g6: grade-views grade-eco-sources
 	$(SIGNOFF) run signoff/lgt_tile_1g6.toml -j $(SO_JOBS)
+
+# The low-power base of release 1.4
+signoff-part-1g6_lp: lp-views
+	$(SIGNOFF) run signoff/lgt_part_1g6_lp.toml -j $(SO_JOBS)
+
+signoff-tile-1g6_lp: lp-views lp-eco-sources
+	$(SIGNOFF) run signoff/lgt_tile_1g6_lp.toml -j $(SO_JOBS)
 
 # ----------------------------------------------------------------------
 # Further draws of the DRC deck's windows
@@ -248,7 +287,7 @@ own-checks: bench-tables xcheck gates-part gates-tile check-floorplan-part check
 # release 1.3 and its metal revision, whose two top sign-offs run side by
 # side once the partition has passed.
 signoff:
-	$(MAKE) --no-print-directory -j 2 signoff-1g5 signoff-1g6
+	$(MAKE) --no-print-directory -j 2 signoff-1g5 signoff-1g6_lp
 
 signoff-1g5:
 	bash scripts/ci_steps.sh part-finish part-abstract tile-finish tile-abstract eco-tile \
@@ -265,6 +304,18 @@ signoff-1g6:
 signoff-tops-1g6:
 	$(MAKE) --no-print-directory -j 2 signoff-tile-1g6 signoff-metal-1g6
 
+# Release 1.4: the low-power base and its metal revision, which supersede
+# release 1.3's (that rebuilds from its own commit)
+signoff-1g6_lp:
+	bash scripts/ci_steps.sh lp-views lp-eco-sources lp-metal-sources lp-part-finish lp-part-abstract \
+	  lp-tile-finish lp-tile-abstract lp-metal signoff-part-1g6_lp signoff-tops-1g6_lp \
+	  lp-handoff lp-handoff-check lp-handoff-check-fault own-checks-1g6_lp own-checks-1g6_lp-fault \
+	  lp-metal-own-checks lp-metal-own-checks-fault lp-drc-windows-metal \
+	  tile-lef-check-1g6_lp tile-lef-check-1g6_lp-fault lp-power-breakdown lp-power-breakdown-fault
+
+signoff-tops-1g6_lp:
+	$(MAKE) --no-print-directory -j 2 signoff-tile-1g6_lp signoff-metal-1g6_lp
+
 # The own checks on the 1.6 GHz grade, and their fault runs. The bench
 # with the SRAM and clock gate checkers and the proof of P93 read the RTL
 # alone, which the grade shares with release 1.1, so they run once above.
@@ -274,6 +325,14 @@ own-checks-1g6:
 
 own-checks-1g6-fault:
 	$(GRADE_MAKE) xcheck-fault gates-fault check-floorplan-part-fault check-floorplan-tile-fault \
+	  scan-shift-part-fault scan-shift-tile-fault equiv-fault flat-timing-fault spares-fault
+
+own-checks-1g6_lp:
+	$(LP_MAKE) xcheck gates-part gates-tile check-floorplan-part check-floorplan-tile \
+	  scan-shift-part scan-shift-tile equiv-part equiv-tile flat-timing spares
+
+own-checks-1g6_lp-fault:
+	$(LP_MAKE) xcheck-fault gates-fault check-floorplan-part-fault check-floorplan-tile-fault \
 	  scan-shift-part-fault scan-shift-tile-fault equiv-fault flat-timing-fault spares-fault
 
 # ----------------------------------------------------------------------
@@ -289,21 +348,22 @@ CI_STEPS := model-test eco-model-test cases-check bench-tables xcheck xcheck-fau
             tile-finish check-floorplan-tile check-floorplan-tile-fault gates-tile scan-shift-tile scan-shift-tile-fault equiv-tile \
             flat-timing flat-timing-fault eco-tile early-eco eco-own-checks eco-own-checks-fault \
             handoff-views formal-p93 formal-p93-fault \
-            ci-grade-early grade-equiv-part grade-equiv-tile tile-lef-check-1g6 tile-lef-check-1g6-fault \
-            tile-pin-places-check grade-bench-metal grade-metal-abstract grade-equiv-metal \
-            grade-spares grade-spares-fault grade-spares-metal
+            ci-grade-early lp-equiv-part lp-equiv-tile tile-lef-check-1g6_lp tile-lef-check-1g6_lp-fault \
+            lp-check-floorplan-part lp-check-floorplan-part-fault \
+            tile-pin-places-check lp-bench-metal lp-metal-abstract lp-equiv-metal \
+            lp-spares lp-spares-fault lp-spares-metal
 
-# The front-end sign-off of the 1.5 GHz designs runs beside the 1.6 GHz
+# The front-end sign-off of the 1.5 GHz designs runs beside the low-power
 # base's layout of both levels and the metal revision on it, and the
 # base's two early runs side by side
 ci-front-grade: views eco-sources
 	$(MAKE) --no-print-directory -j 2 signoff-front ci-grade-layout
 
 ci-grade-layout:
-	$(GRADE_MAKE) part-finish part-abstract tile-finish metal-sources metal-finish
+	$(LP_MAKE) part-finish part-abstract tile-finish metal-sources metal-finish
 
 ci-grade-early:
-	$(MAKE) --no-print-directory -j 2 early-part-1g6 early-tile-1g6
+	$(MAKE) --no-print-directory -j 2 early-part-1g6_lp early-tile-1g6_lp
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)

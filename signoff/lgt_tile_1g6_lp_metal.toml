@@ -260,25 +260,25 @@ plusargs = ["+test=workload +table_check", "+test=resets +table_check", "+test=s
 # Each damages the revision's final DEF (tests/faults/metal_revision.py)
 [[fault]]
 name  = "moved_cell"
-build = "python3 tests/faults/metal_revision.py moved"
+build = "python3 tests/faults/metal_revision.py moved build/grade-1g6_lp"
 fails = "frozen"
 
 [[fault]]
 name  = "other_vt"
-build = "python3 tests/faults/metal_revision.py vt"
+build = "python3 tests/faults/metal_revision.py vt build/grade-1g6_lp"
 fails = "frozen"
 
 [[fault]]
 name  = "no_refusal"
-build = "python3 tests/faults/metal_revision.py refusal"
+build = "python3 tests/faults/metal_revision.py refusal build/grade-1g6_lp"
 fails = "equiv"
 
 [[fault]]
 name  = "no_ro_write"
-build = "python3 tests/faults/metal_revision.py ro_write"
+build = "python3 tests/faults/metal_revision.py ro_write build/grade-1g6_lp"
 fails = "equiv"
 
 [[fault]]
 name  = "old_id"
-build = "python3 tests/faults/metal_revision.py id"
+build = "python3 tests/faults/metal_revision.py id build/grade-1g6_lp"
 fails = "equiv"

@@ -3,10 +3,10 @@
 # metal_revision.py    Damaged copies of the metal revision's layout
 # ----------------------------------------------------------------------
 
-# deliberate test bug: each mode breaks the revision's final DEF in a copy
-# of the project, for the [[fault]] entries of
-# signoff/lgt_tile_1g6_metal.toml. Paths are relative, so that the copy's
-# build is changed, not the real one.
+# Each mode breaks the revision's final DEF in a copy of the project, for
+# the [[fault]] entries of the revisions' sign-off configurations. Paths
+# are relative, so that the copy's build is changed, not the real one. A
+# second argument names the grade's build folder (default grade-1g6).
 #   moved     a spare that the revision uses, one site to the east
 #   vt        that spare in RVT
 #   refusal   error_first_q's input back on its base net (no refused write)
@@ -16,7 +16,8 @@
 import re
 import sys
 
-REVISION = "build/grade-1g6/eco/ro_write"
+GRADE_DIR = sys.argv[2] if len(sys.argv) > 2 else "build/grade-1g6"
+REVISION = f"{GRADE_DIR}/eco/ro_write"
 DEF = f"{REVISION}/finish/lgt_tile.def"
 SITE = 54
 
