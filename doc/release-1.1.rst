@@ -47,13 +47,35 @@ Flat timing, both levels          setup +5.3 ps, hold +7.9 ps, every
                                   register clocked in both modes
 Rows per 1,000 cycles, latency    1000, 8 cycles
 Rebuild, first beat to first row  80 cycles (limit 96)
-Power, typical, workload          220.9 mW (estimate, SRAM views)
+ERROR.SATURATED after a           3 to 11 hclk cycles (limit 40)
+saturated row
+Power, typical, workload          220.9 mW, 26.1 mW a partition, SRAMs at
+                                  1.5 mW each (estimate, SRAM views)
 Static drop, top                  1.61% VDD, 1.91% VSS at the assumed bumps
                                   (estimate)
+SLVT share                        16.9% partition (run part-04), 5.8%
+                                  top (run eco-01), by the flow gates
+Cells as placed                   152,071: 17,146 a partition, 14,903 at
+                                  the top, with 64 SRAMs
 Scan                              40 chains, 28,729 flops (chain 37 526,
                                   chain 39 139)
+Coverage, line and branch         100%, 100%
+Mutants, extra bench              100% and 95% (run eco-01)
 Mutants, release bars             96.7% and 85.0% at each level
 ================================  ==========================================
+
+The cell count stays below the target of about 310,000 because
+``ENGINES`` is at its largest value and no logic is added to reach a size
+(Tile Specification, section 10).
+
+The routed tile by unit, with the ECO's cells marked, is drawn by ``make
+floorplan-pictures`` into ``doc/images/lgt_tile_floorplan.png`` (runs
+part-07 and eco-01), and the routed die with its supply mesh by ``make
+eco-picture`` into ``doc/images/layout.png``. The release builds with
+``make part-finish part-abstract tile-finish eco-tile``. Its own checks
+run with ``make eco-own-checks eco-own-checks-fault`` and ``make
+flat-timing-eco``, the DRC windows over the ECO's cells with ``make
+drc-windows-eco``, and the proof of P93 with ``make formal-p93``.
 
 3. Closed and open
 ==================
@@ -83,6 +105,8 @@ Open, each with its cause in the README and the run records:
   timing rest on the kit's abstract views.
 * Markers of the rules that stock blocks also break are not judged by
   the DRC deck.
+* The equivalence proofs hold ``scan_en`` low, so scan paths and the
+  clock-domain crossings are outside them.
 
 4. Hand-off set
 ===============

@@ -86,6 +86,9 @@ Hand-off read-back                48 slacks within 2 ps, every register
                                   clocked
 ================================  ==========================================
 
+The routed die with its supply mesh is drawn by ``make GRADE=1g6
+tile-picture`` into ``doc/images/layout-1g6.png`` (run grade-04).
+
 4. Closed and open
 ==================
 

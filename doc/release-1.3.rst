@@ -48,7 +48,8 @@ release 1.1, synthesized at 625 ps as in release 1.2, with spare cells
   flops have D tied low, are clocked by their region's tree (``hclk``
   over the register file, ``clk`` elsewhere) and are stitched into that
   clock's scan chains, which run by clock leaf.
-* Measured by ``make GRADE=1g6 spares``: 168 spares a partition (1.00%
+* Measured by ``make GRADE=1g6 spares``, whose fault run fails on each
+  of its 13 damaged copies: 168 spares a partition (1.00%
   of its cells) and 310 at the top (1.96%), every register within
   23.8 um of a set in a partition and 19.9 um at the top, the spares'
   leakage 0.32% and 1.56% of each level's (estimate from the Liberty's
@@ -111,13 +112,15 @@ Flat timing, both levels          setup +11.7 ps, hold +8.1 ps, every
 Rows per 1,000 cycles, latency    1000, 8 cycles, on the RTL and both
                                   netlists
 Rebuild, first beat to first row  80 cycles (limit 96)
-Power, typical, workload          235.0 mW, 27.8 mW a partition (estimate,
-                                  SRAM views)
+Power, typical, workload          235.0 mW, 27.8 mW a partition, SRAMs at
+                                  1.6 mW each (estimate, SRAM views)
 Static drop, partition            0.595% VDD, 0.518% VSS (limit 1%)
 Static drop, top                  1.715% VDD, 1.832% VSS at the assumed
                                   bumps (estimate, limit 2%)
-SLVT share                        20.9% partition, 7.2% top (limit 32%)
-Cells as placed                   16,723 a partition, 15,777 at the top
+SLVT share                        20.9% partition, 7.2% top, by the flow
+                                  gates (limit 32%)
+Cells as placed                   149,561: 16,723 a partition, 15,777 at
+                                  the top, with 64 SRAMs
 Spares                            168 a partition (1.00%), 310 at the top
                                   (1.96%); 19 used by revision 2
 Revision: cells added, removed,   0, 0, 0, 0; 35 nets rerouted (at most 35)
@@ -127,11 +130,25 @@ Revision: frozen                  ports, pins, pin order, outline,
                                   0 changes
 Tile LEF                          byte for byte the base's and release 1.1's
                                   (``badae56c``)
+Coverage, line and branch         100%, 100%
+Mutants, extra bench              100% and 95% at each level (runs base-04,
+                                  metal-01)
 Mutants, release bars             96.7% and 85.0% at each level, main bench
                                   alone
 Hand-off read-back                48 slacks within 2 ps, every register
                                   clocked
 ================================  ==========================================
+
+The grade builds with ``make GRADE=1g6 TARGET`` (or ``make
+grade-TARGET``) in ``build/grade-1g6``, and the revision with ``make
+GRADE=1g6 metal``. ``make signoff-part-1g6 signoff-tile-1g6
+signoff-metal-1g6`` run the sign-off command on the base and the
+revision. The own checks run with ``make own-checks-1g6
+own-checks-1g6-fault`` on the base and ``make GRADE=1g6 metal-own-checks
+metal-own-checks-fault drc-windows-metal`` on the revision, and the spare
+figures with ``make GRADE=1g6 spares spares-fault spares-metal``. The
+revision's tile is drawn by ``make GRADE=1g6 metal-picture`` into
+``doc/images/layout-1.3.png`` (run metal-01).
 
 5. Closed and open
 ==================
@@ -164,6 +181,10 @@ Open, each with its cause in the README and the run records:
   allowance with its reason; the spares' reasons stand in the Tile
   Specification, section 14.
 * The flow's extraction differs from sign-off's as stated in section 2.
+* The scan chains, toured by clock leaf, keep one hop of up to 83 um a
+  chain, which repair buffers (run base-01).
+* The spare flops are held from sizing only once the clock tree is built
+  (Design Review, section 4, R13); none was sized.
 * Those of release 1.1 stand: the clock-gate case of the open timer in
   shift (``make handoff-timer-case``), mutant T107 caught only on the
   RTL, the drop judged at an assumed bump plan, SRAM views that are
