@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# pictures.mk    Floorplan pictures of the partition and the tile
+# pictures.mk    Floorplan and release pictures of the tile
 # ----------------------------------------------------------------------
 
 .PHONY: floorplan-pictures
@@ -38,3 +38,31 @@ floorplan-pictures:
 	@$(FLOORPLAN_PYTHON) scripts/floorplan_picture.py $(FLOORPLAN_TILE_DEF) \
 	  $(FLOORPLAN_IMAGES)/lgt_tile_floorplan.png $(addprefix --lef ,$(FLOORPLAN_LEFS) $(FLOORPLAN_PART_LEF)) \
 	  --part-def $(FLOORPLAN_PART_DEF) --layout "$(FLOORPLAN_LAYOUT)"
+
+# ----------------------------------------------------------------------
+# Release picture
+# ----------------------------------------------------------------------
+
+.PHONY: release-picture
+
+# The routed tile of a grade's metal revision with the spare sets and the
+# spares that the revision used: make GRADE=1g6_lp release-picture
+RELEASE_OF_1g6    := 1.3
+RELEASE_OF_1g6_lp := 1.4
+RELEASE_NAME       = $(RELEASE_OF_$(GRADE))
+RELEASE_PICTURE    = $(FLOORPLAN_IMAGES)/release-$(RELEASE_NAME).png
+RELEASE_INPUTS     = $(METAL_DIR)/finish/$(TILE).def $(TILE_DIR)/finish/$(TILE).def \
+                     $(PART_DIR)/finish/$(PART).def $(TILE_PART_LEF) $(FLOORPLAN_LEFS)
+
+# Run or commit that built the layouts, for the caption
+RELEASE_LAYOUT ?=
+
+release-picture:
+	@test -n "$(RELEASE_NAME)" || { echo "$@: grade '$(GRADE)' has no released metal revision"; exit 1; }
+	@for file in $(RELEASE_INPUTS); do \
+	  test -f "$$file" || { echo "$@: missing input $$file"; exit 1; }; \
+	done
+	$(FLOORPLAN_PYTHON) scripts/release_picture.py $(METAL_DIR)/finish/$(TILE).def $(RELEASE_PICTURE) \
+	  --base $(TILE_DIR)/finish/$(TILE).def --part-def $(PART_DIR)/finish/$(PART).def \
+	  $(addprefix --lef ,$(FLOORPLAN_LEFS) $(TILE_PART_LEF)) \
+	  --release $(RELEASE_NAME) --grade $(GRADE) --layout "$(RELEASE_LAYOUT)"
