@@ -42,7 +42,7 @@ set lgt_grades {
        data_in_min 15 port_driver BUFx8_ASAP7_75t_SL}
   1g6_lp {period 625.0 code_own_in 430 code_pass_in 320 code_out 175
        psum_own_out 430 psum_in 395 psum_pass_out 100 bus_in 347 bus_out 258
-       data_in_min 15 port_driver BUFx4f_ASAP7_75t_SL}
+       data_in_min 15 port_driver BUFx4f_ASAP7_75t_L}
 }
 
 if {![dict exists $lgt_grades $lgt_grade]} {

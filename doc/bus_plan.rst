@@ -163,10 +163,25 @@ Bus                 Bits at the centre  Route                       Layers
 
 Repeaters are placed at most 60 um apart, with at least one for each
 partition crossing. The repeaters of a through bit of the code and sum
-buses are the partition's port buffers (BUFx8): the input pin's buffer
-stands about 0.3 um inside its edge and the output pin's about 8.5 um
-inside the other edge, so the two are about 59 um apart inside a
-partition and about 12 um apart across a channel. The activation and
+buses are the partition's port buffers: the input pin's buffer stands
+about 0.3 um inside its edge and the output pin's about 8.5 um inside the
+other edge, so the two are about 59 um apart inside a partition and
+about 12 um apart across a channel. Their cells depend on the build, as
+below. The low-power base of release 1.4 takes BUFx4f in LVT, whose
+internal energy is under half that of an SLVT BUFx8, and which at the
+through inputs' 7 to 15 fF is within 2 ps of it at the slow corner
+(Tile Specification, section 15.3). Its other port buffers, on the
+outputs and on the inputs of the registered buses and the own code slot,
+take the same cell, and the partition's input drivers follow.
+
+===========================  =======================  =======================
+Build                        Through input buffer     Through output buffer
+===========================  =======================  =======================
+1.5 GHz and 1.6 GHz grades   BUFx8 (SLVT)             BUFx8 (SLVT)
+Low-power base (1g6_lp)      BUFx4f (LVT)             BUFx4f (LVT)
+===========================  =======================  =======================
+
+The activation and
 build-control buses are registered at every inner edge. In the centre slab the
 E0, E5 and activation registers of each side are placed towards that side's
 edge, so that their wires to position 0 stay below 60 um without a
@@ -249,8 +264,9 @@ Bus pins                width, edge and layer of every bus of section 2
 Slots                   pin positions of sections 3 and 4, outer pins
                         level with inner ones, a through bit one position
                         down (codes) or up (sums)
-Through repeaters       each through bit passes exactly two BUFx8 repeaters
-                        and no other load, every hop at most 60 um
+Through repeaters       each through bit passes exactly two repeaters, the
+                        build's cells of section 6, and no other load,
+                        every hop at most 60 um
 Top connections         facing pairs, the inserted bit of ``bld_in``, tied
                         inputs and open outputs of section 3
 Hops in the top         slab registers to position 0 and pin to pin across

@@ -647,3 +647,79 @@ are listed below.
        global route's 8-ps target on power, priced on the workload;
        every run judged by flat timing at both corners.
      - flat timing of the new base in both modes; run lp-03
+   * - Q1
+     - The tile's power goal was read as untested: the tile's power
+       runs of run lp-01, made with ``--only power``, found no whole
+       partition run beside them and reported the top's own
+       12.865 mW.
+     - minor
+     - No fault: a whole tile run counts each partition at its own
+       whole run's figure (234.98 mW in base-04), and the levels check
+       needs that run. Run lp-01 says which figure is which.
+     - sign-off of ``lgt_tile_1g6_lp`` after ``lgt_part_1g6_lp``
+   * - Q2
+     - With the top unchanged (12.865 mW), the tile bound of 221.7 mW
+       needs every partition at 26.104 mW or less, a cut of 11.1%, and
+       the levers first taken were estimated at 1.05 to 1.60 mW.
+     - serious
+     - The partition's working target is 26.10 mW. The port buffers and
+       the clock tree move to LVT, whose internal energy is about a
+       fifth under SLVT's, and the through inputs to BUFx4f (Q4).
+     - run lp-03; sign-off of both levels with the power goals
+   * - Q3
+     - Only 49 of the 83 BUFx12f were leaves (0.405 mW); the others are
+       the root, the memories' buffers and 25 roots of gated branches,
+       so the tree lever was over-estimated.
+     - minor
+     - The estimate corrected; the gated branches' roots take the root
+       buffer, which the low-power base makes LVT.
+     - run lp-03 (clock power by run)
+   * - Q4
+     - BUFx8 was kept on the through inputs for a wire of about 50 um,
+       but at their 7 to 15 fF a BUFx4f is within 2 ps of a BUFx8 at
+       the slow corner, and flat timing of the base with every port
+       buffer BUFx4f keeps the end sum path at +220.5 ps and the code
+       path to w3 at +125.1 ps.
+     - minor
+     - BUFx4f on the through inputs as well.
+     - run lp-03; flat timing of the new base at both corners
+   * - Q5
+     - At w0 and e0 the code and activation inputs are driven by the
+       top's cells (INVx1 in RVT, up to 11.2 fF), not by a partition's
+       output buffer, which the partition's driver models.
+     - minor
+     - Stated in the grade's constraints; flat timing times the real
+       driver (top to partitions +82.9 ps setup, +45 ps hold in base).
+     - flat timing, top-to-partition class
+   * - Q6
+     - The Bus Plan, sections 6 and 9, still named BUFx8 and "exactly
+       two BUFx8 repeaters", and the check's new cell comparison had no
+       fault case.
+     - minor
+     - The Bus Plan gives the cells by grade; the check's fault run
+       puts a BUFx8 on one through output of the low-power partition.
+     - ``make GRADE=1g6_lp check-floorplan-part-fault``
+   * - Q7
+     - Runs lp-01 and lp-03 were cited but not recorded, and the 0.4%
+       at global route was not in run lp-02.
+     - minor
+     - Recorded; lp-02 gives both methods with the read data's rate.
+     - runs lp-01, lp-02, lp-03
+   * - Q8
+     - The top's units in section 15.2 summed to 12.842 mW against
+       12.865 mW.
+     - minor
+     - The resets, synchronizers and ties (0.023 mW) added.
+     - ``make power-breakdown-tile``
+   * - Q9
+     - Section 15.3 gave the wrong reason for the 8-ps setup target at
+       global route; flat timing reads the flow's parasitics.
+     - minor
+     - Restated: the target allows for the port references that
+       sign-off puts 7 ps later on the weight-code inputs (run base-01).
+     - none needed
+   * - Q10
+     - The hand-off set of any grade was labelled release 1.3.
+     - minor
+     - The release is set by grade.
+     - hand-off read-back of release 1.4

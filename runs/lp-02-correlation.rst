@@ -147,6 +147,34 @@ The worst endpoint of finish is ``psum_out[152]`` at +6.1 ps (+4.8 ps at
 global route). Routing and the hold trim lie between the two stages,
 so the change is not the estimate's error alone.
 
+The router's play of the workload
+=================================
+
+The layout steps of the low-power base price power with a second
+method, which the router has: the testbench's workload on the RTL writes
+the ports of ``u_part_w0`` as VCD (``make workload-vcd``), and the
+router plays it on the stage's netlist from 64 starts of the registers
+(``make part-workload-power``, with ``flow/lgt_part/workload_power.tcl``
+at the typical corner, the SRAMs' run-time view and 1.6 mW an SRAM).
+The SRAMs' read data have no function in their view, and the play first
+moved them at random a tenth of the cycles, which gave their switching
+as 0.101 mW against sign-off's 0.396 mW. At 0.4 transitions a cycle it
+gives 0.405 mW, and that rate is set on those pins wherever the flow
+prices or reports the workload. The figures of base-04, in mW:
+
+===============  ==============  ==============  ==============  ========
+Class            Placement       Global route    Finish          Sign-off
+===============  ==============  ==============  ==============  ========
+Registers        3.934           4.016           4.004           3.966
+Combinational    7.254           7.809           7.658           7.508
+Clock network    0.346           2.174           2.095           2.060
+Macros           14.190          14.234          14.240          14.231
+Total            25.724 (-7.4)   28.233 (+1.7)   27.997 (+0.8)   27.765
+===============  ==============  ==============  ==============  ========
+
+The two methods agree within 0.03 mW at every stage. Before the read
+data's rate was set, the play read 25.197, 27.655 and 27.418 mW.
+
 Checks and run times
 ====================
 

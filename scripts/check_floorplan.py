@@ -1642,7 +1642,7 @@ class BusPlan:
             counts[len(repeaters)] += 1
             for master in repeaters:
                 masters[master] += 1
-            expected_buffers = self.args.through_buffers
+            expected_buffers = self.checker.args.through_buffers
             if end is not None and (len(repeaters) != 2 or
                                     any(m != e for m, e in zip(repeaters, expected_buffers))):
                 violations.append(f"{port} passes {len(repeaters)} repeaters ({', '.join(repeaters)}), "

@@ -15,7 +15,7 @@ CHECKS_DIR    = $(BUILD)/checks
 # section 6)
 THROUGH_BUFFERS = BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 ifeq ($(GRADE),1g6_lp)
-THROUGH_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+THROUGH_BUFFERS = BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 endif
 CHECK_KIT     = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 CHECK_STAGES  = finish route groute cts place

@@ -28,12 +28,13 @@ handoff_finish   = $(if $(filter lgt_tile,$(1)),$(ECO_DIR)/finish,$(BUILD)/$(1)/
 handoff_abstract = $(if $(filter lgt_tile,$(1)),$(ECO_DIR)/abstract,$(BUILD)/$(1)/abstract)
 handoff_sdc      = $(if $(filter lgt_tile,$(1)),$(ECO_DIR)/handoff-sdc,$(HANDOFF_SDC))
 else
-# Release 1.3, the 1.6 GHz base: the base's partition and the tile of
-# metal revision 2, with their sign-off reports. The revision's tile has
-# its own constraints (handoff-sdc-metal).
+# A 1.6 GHz base (release 1.3, or the low-power base of release 1.4):
+# the base's partition and the tile of metal revision 2, with their
+# sign-off reports. The revision's tile has its own constraints
+# (handoff-sdc-metal).
 SIGNOFF_REPORT_PART ?= build/signoff/lgt_part_$(GRADE)/report.json
 SIGNOFF_REPORT_TILE ?= build/signoff/lgt_tile_$(GRADE)-metal/report.json
-HANDOFF_RELEASE     := 1.3
+HANDOFF_RELEASE     := $(if $(filter 1g6_lp,$(GRADE)),1.4,1.3)
 HANDOFF_TILE        := metal-abstract handoff-sdc-metal
 
 handoff_finish   = $(if $(filter lgt_tile,$(1)),$(METAL_DIR)/finish,$(BUILD)/$(1)/finish)

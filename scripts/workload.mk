@@ -16,11 +16,8 @@ WORKLOAD_FILES = rtl/lgt_pkg.sv rtl/lgt_clock_gate.sv rtl/lgt_table_ram.sv rtl/l
 
 ifeq ($(GRADE),1g6_lp)
 export POWER_VCD      := $(CURDIR)/$(WORKLOAD_DIR)/part_ports.vcd
-export TILE_POWER_VCD := $(CURDIR)/$(WORKLOAD_DIR)/tile_ports.vcd
 PART_COMMON += $(POWER_VCD)
-TILE_COMMON += $(TILE_POWER_VCD)
 $(PART_DIR)/floorplan/stamp: | $(WORKLOAD_DIR)/part_ports.vcd
-$(TILE_DIR)/floorplan/stamp: | $(WORKLOAD_DIR)/tile_ports.vcd
 endif
 
 .PHONY: workload-vcd

@@ -68,7 +68,7 @@ name = [
 ]
 modes     = ["func"]
 input_ns  = [0.015, 0.430]
-driver    = "BUFx4f_ASAP7_75t_SL"
+driver    = "BUFx4f_ASAP7_75t_L"
 
 # Own sum, from the sum register
 [[timing.port]]
@@ -100,7 +100,7 @@ load_ff   = 5
 name      = ["code_in*"]
 modes     = ["func"]
 input_ns  = [0.015, 0.320]
-driver    = "BUFx4f_ASAP7_75t_SL"
+driver    = "BUFx4f_ASAP7_75t_L"
 
 [[timing.port]]
 name      = ["code_out*"]
@@ -112,7 +112,7 @@ load_ff   = 5
 name      = ["psum_in*"]
 modes     = ["func"]
 input_ns  = [0.015, 0.395]
-driver    = "BUFx4f_ASAP7_75t_SL"
+driver    = "BUFx4f_ASAP7_75t_L"
 
 [[timing.port]]
 name      = ["psum_out*"]
@@ -126,7 +126,7 @@ load_ff   = 5
 name      = ["act_in*", "bld_in*"]
 modes     = ["func"]
 input_ns  = [0.015, 0.347]
-driver    = "BUFx4f_ASAP7_75t_SL"
+driver    = "BUFx4f_ASAP7_75t_L"
 
 [[timing.port]]
 name      = ["scan_in*", "scan_en"]

@@ -164,6 +164,13 @@ proc power_workload_start {stage} {
     return
   }
   power_test_start $::power_vcd $::power_scope
+
+  # Outputs of the memories have no function in their views, so the play
+  # would have them move at random a tenth of the cycles. Their measured
+  # rate keeps placement from stretching the read data's wires.
+  if {[info exists ::power_macro_outputs]} {
+    set_power_activity -pins [get_pins -hierarchical $::power_macro_outputs] -activity $::power_macro_activity
+  }
   if {$::power_area_per_power > 0} {
     set_opt_config -area_per_power $::power_area_per_power -spend_slack 1
   }

@@ -62,16 +62,13 @@ set port_buffer_local     BUFx8_ASAP7_75t_SL
 set port_buffer_depth_in  0.300
 set port_buffer_depth_out 8.500
 
-# The low-power base drives its outputs with BUFx4f, and the inputs of
-# its registered buses and own code slot too. An output buffer drives
-# some 8.5 um and the channel to the neighbour's input buffer, and the
-# BUFx8 spent twice the internal energy of a BUFx4f on that load. The
-# input buffer of a through bit drives its 50-um wire with a BUFx6f,
-# which costs the through paths about 3 ps against the BUFx8.
+# The low-power base's port buffers are BUFx4f in LVT (Bus Plan, section
+# 6). An SLVT BUFx8 spent over twice their internal energy, and at the
+# through inputs' 7 to 15 fF a BUFx4f is within 2 ps of it.
 if {$grade eq "1g6_lp"} {
-  set port_buffer       BUFx6f_ASAP7_75t_SL
-  set port_buffer_out   BUFx4f_ASAP7_75t_SL
-  set port_buffer_local BUFx4f_ASAP7_75t_SL
+  set port_buffer       BUFx4f_ASAP7_75t_L
+  set port_buffer_out   BUFx4f_ASAP7_75t_L
+  set port_buffer_local BUFx4f_ASAP7_75t_L
 }
 
 # North edge: clock and scan, over the eastern logic column of the
@@ -125,6 +122,11 @@ set power_sram_mw 1.7
 set power_vcd   [expr {[info exists ::env(POWER_VCD)] ? $::env(POWER_VCD) : ""}]
 set power_scope lgt_tile_tb/dut/u_part_w0
 set power_sram_assumed_mw 1.6
+
+# Read data of the memories: 0.4 transitions a cycle gives base-04's
+# sign-off figure for their switching power (0.405 against 0.396 mW)
+set power_macro_outputs  */rdata_out*
+set power_macro_activity 0.4
 set power_area_per_power 0
 set power_stages {}
 if {$grade eq "1g6_lp"} {
@@ -203,11 +205,13 @@ set cts_memory_buffer BUFx12f_ASAP7_75t_SL
 set cts_max_skew      25
 set cts_ndr           root_only
 
-# The low-power base leaves BUFx12f to the root and the memories. A leaf
-# BUFx12f spent twice the internal energy of a BUFx6f, and the leaf
-# buffers took over half of the tree's power in release 1.3.
+# The low-power base builds its tree in LVT, whose internal energy is
+# about a fifth under SLVT's, and leaves BUFx12f to the root, the gated
+# branches' roots and the memories. The tree comes out some 20 ps
+# longer, which the derates take from the port windows twice.
 if {$grade eq "1g6_lp"} {
-  set cts_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+  set cts_buffers     {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  set cts_root_buffer BUFx12f_ASAP7_75t_L
 }
 
 

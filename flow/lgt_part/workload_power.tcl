@@ -48,6 +48,7 @@ switch $stage {
 # ----------------------------------------------------------------------
 
 set report $level_dir/reports/${stage}_power.txt
+set_power_activity -pins [get_pins -hierarchical $power_macro_outputs] -activity $power_macro_activity
 power_on_workload $power_vcd $power_scope $report
 
 set block [ord::get_db_block]

@@ -9,7 +9,6 @@ source $::env(FLOW_DIR)/lgt_tile/figures.tcl
 
 set sdc $level_dir/synth/$design.sdc
 open_tile $level_dir/place/$design.odb $sdc
-power_workload_start cts
 
 set block   [ord::get_db_block]
 set reports $level_dir/reports

@@ -10,7 +10,6 @@ source $::env(FLOW_DIR)/lgt_tile/figures.tcl
 # The tree is built, so port delays count from the mean clock arrival
 set ::clock_tree_built 1
 open_tile $level_dir/cts/$design.odb $level_dir/synth/$design.sdc
-power_workload_start groute
 set_propagated_clock [all_clocks]
 
 set reports $level_dir/reports

@@ -223,24 +223,6 @@ set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_max_skew    30
 set cts_ndr         root_only
 
-# Workload activity (Tile Specification, section 15): the tile's ports as
-# the testbench's workload drives them. The low-power base has the tree
-# and the repairs price its power, as in the partition; placement does
-# not, since the partitions' outputs have no function in their views and
-# would be taken to move at random.
-set power_vcd   [expr {[info exists ::env(TILE_POWER_VCD)] ? $::env(TILE_POWER_VCD) : ""}]
-set power_scope lgt_tile_tb/dut
-set power_area_per_power 0
-set power_stages {}
-if {$grade eq "1g6_lp"} {
-  set power_area_per_power 3
-  set power_stages {cts groute}
-}
-
-# The low-power base leaves BUFx12f to the root, as in the partition
-if {$grade eq "1g6_lp"} {
-  set cts_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
-}
 
 # Clock buffers at most 60 um apart along the strip (Bus Plan, section 7)
 set cts_buffer_distance 60

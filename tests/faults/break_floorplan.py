@@ -236,6 +236,24 @@ def main():
         f" + ROUTED {fault['layer']} ( 1000 1000 ) ( 2000 * ) ;\n"
     expect.append(f"routing layers: net {net_name} is routed on {fault['layer']}")
 
+    # Through bit: the output buffer of code_out[0] takes another cell
+    if design == "lgt_part":
+        term = "( PIN code_out[0] )"
+        first, last = next(((f, l) for f, l in nets if term in text[f]), (None, None))
+        if first is None:
+            sys.exit("break_floorplan: no net on code_out[0]")
+        owner = next((o for o, _ in re.findall(r"\( (\S+) (\S+) \)", text[first]) if o != "PIN"), None)
+        start, end = section(lines, "COMPONENTS")
+        for index in range(start + 1, end):
+            words = lines[index].split()
+            if len(words) > 2 and words[0] == "-" and words[1] == owner:
+                other = "BUFx4f_ASAP7_75t_SL" if words[2] == "BUFx8_ASAP7_75t_SL" else "BUFx8_ASAP7_75t_SL"
+                lines[index] = lines[index].replace(f" {words[2]} ", f" {other} ", 1)
+                break
+        else:
+            sys.exit(f"break_floorplan: no component {owner}")
+        expect.append(f"{other}), not the port buffers")
+
     # Bus plan: the cell that drives a bus pin moves 70 um, inside the die
     # and away from the far end of the net's wire (the pin, whose shape a
     # macro pin has only in its LEF)
