@@ -1265,7 +1265,8 @@ Total                           2.063    3.966  7.505   1.431    14.965
 By kind, internal power is 7.646 mW, switching 6.219 mW and leakage
 1.100 mW, of which 1.031 mW is the SRAM view's. The 1,400 port buffers
 are SLVT BUFx8 and take 1.994 mW internal and 1.623 mW switching. The
-83 leaf buffers of the tree are BUFx12f and take 1.125 mW. Repair cells
+83 BUFx12f of the tree take 1.125 mW: 49 leaves (0.405 mW), the root,
+the eight memories' buffers and the roots of 25 gated branches. Repair cells
 take 0.90 mW, hold pads 0.173 mW of it.
 
 The top's own 12.865 mW divides into the top reduction (3.793 mW), the
@@ -1273,55 +1274,74 @@ clock tree (2.332 mW), the code input and distribution (2.316 mW), the
 output queue (1.898 mW), the top's port buffers (0.756 mW), the
 activation input and distribution (0.722 mW), the sequencer
 (0.372 mW), the cells that drive the partitions' pins (0.358 mW), the
-register file (0.238 mW) and the spares (0.057 mW). Registers take
+register file (0.238 mW), the spares (0.057 mW) and the resets,
+synchronizers and ties (0.023 mW). Registers take
 6.630 mW of it, and the 4,491 hold pads 1.075 mW.
 
 15.3 Levers
 -----------
 
 The levers are taken in the order of the breakdown. Each estimate comes
-from the breakdown and the kit's Liberty energies at the typical corner.
+from the breakdown and the kit's Liberty energies at the typical corner,
+and what each gave is measured by sign-off's power check on the runs of
+run lp-03. Those runs scatter by about 0.2 mW from placement alone, so a
+lever's figure is the difference of runs that differ in it.
 
-==  =====================================  ==================  =================================
-No  Lever                                  Estimate            Taken
-==  =====================================  ==================  =================================
-1   Port buffers: BUFx4f on the outputs    0.55 to 0.7 mW      yes, with the bus plan, its
-    and on the registered inputs, BUFx8                        check and the drivers
-    kept on the through bits' inputs
-2   Sizing recovered on the workload's     0.3 to 0.6 mW       yes, at placement, the tree
-    power: steps price 1% of power at 3%                       and global route
-    of area and spend setup slack beyond
-    the target on it
-3   Clock tree built for power: leaf       0.2 to 0.3 mW       yes
-    buffers BUFx4f to BUFx8 (BUFx12f at
-    the root and the memories), registers
-    lined up by their leaves
-4   SRAM pin activity: address and write   at most 0.2 mW      no: the RTL is release 1.1's,
-    data held while unused                                     which must rebuild unchanged
-5   Clock gates at the top on ``clk``      about 0.3 mW        no: the tile meets its bound
-                                           (87% of the         through the partitions
-                                           workload's edges
-                                           carry a row)
-6   Gate of ``act_q`` and ``bld_q`` in     about 0.3 mW        no: the locked gate checker
-    the partition                                              fixes the partition's gates
-==  =====================================  ==================  =================================
+==  =====================================  ==============  ==============  ==================
+No  Lever                                  Estimate        Gave            Taken
+==  =====================================  ==============  ==============  ==================
+1   Port buffers: BUFx4f in LVT on every   0.7 to 1.0 mW   about 1.1 mW    yes, with the Bus
+    port of the partition, through bits                    (runs a, b, f,  Plan, its check
+    included (SLVT BUFx8 before)                           l, k, o)        and the drivers
+2   Sizing on the workload's power:        0.3 to 0.6 mW   0.40 mW         yes, at placement,
+    placement and repair price 1% of                       (runs h, f)     the tree and global
+    power at 3% of area and spend setup                                    route
+    slack beyond the target on it
+3   Clock tree: LVT cells, BUFx8 at the    0.2 to 0.3 mW   about 0.3 mW    yes
+    root and the gated branches' roots,                    (runs l, k, o,
+    no BUFx12f leaves                                      n)
+4   SRAM pin activity: address and write   at most 0.2 mW  \-              no: the RTL is
+    data held while unused                                                 release 1.1's,
+                                                                           which must rebuild
+                                                                           unchanged
+5   Clock gates at the top on ``clk``      about 0.3 mW    \-              no: a new gate
+                                                                           needs an RTL patch
+                                                                           of the top
+6   Gate of ``act_q`` and ``bld_q`` in     about 0.3 mW    \-              no: the locked gate
+    the partition                                                          checker fixes the
+                                                                           partition's gates
+==  =====================================  ==============  ==============  ==================
 
-Lever 1 keeps the through bits' input buffers, which drive a wire of
-about 50 um across the partition, and the 60-um repeater spacing. An
-output buffer drives some 8.5 um inside the partition and the channel
-to the neighbour's input buffer, on which a BUFx4f has half a BUFx8's
-internal energy. The Bus Plan, section 6, its check, the drivers of the
-partition's inputs (``port_driver`` of the grade) and sign-off's port
-drivers change together. The budgets and the crossing windows stay
-those of the grade, since the through paths keep their setup slack in
-the partition's sign-off and in flat timing.
+Lever 1 keeps the 60-um repeater spacing. An SLVT BUFx8 spends over
+twice the internal energy of an LVT BUFx4f, and at the through inputs'
+7 to 15 fF of wire the BUFx4f is within 2 ps of it at the slow corner.
+The Bus Plan, section 6, its check, the drivers of the partition's
+inputs (``port_driver`` of the grade, and sign-off's port drivers)
+change together. The budgets and the crossing windows stay those of the
+grade, since the through paths keep their setup slack in the partition's
+sign-off and in flat timing. At w0 and e0 the code and activation inputs
+are driven by the top's cells, not by a partition's output buffer, and
+only flat timing sees that driver.
 
 Lever 2 replaces a recovery pass between setup and hold repair at
 global route: the router's power recovery changed no cell on the base
-(run lp-03), because it refuses while any end misses the stage's
+(run lp-03, run a), because it refuses while any end misses the stage's
 margin, and the through sums read a few ps under it at global route.
-Setup repair aims at the grade's 8 ps at global route, above the 6 ps
-that flat timing needs, and gives only slack beyond that to power.
+Setup repair keeps the grade's 8-ps target at global route, which allows
+for the port references that sign-off puts 7 ps later on the weight-code
+inputs (run base-01), and gives only slack beyond it to power. The lane
+path keeps about 17 ps in the partition's sign-off, against the 5 ps by
+which flat timing reads it worse.
+
+Lever 3 makes the partition's tree about 50 ps longer, and the top's
+tree balances its registers against the partitions' insertion delay
+from the partition's Liberty view.
+
+The top keeps the settings of release 1.3. Pricing the workload's power
+at the top's tree and global route, with no BUFx12f leaves in its tree,
+gave 12.912 mW against 12.865 mW (run lp-03), so no lever is taken
+there, and the tile meets its bound through the partitions: it needs
+each partition at 26.104 mW or less with the top at 12.865 mW.
 
 15.4 Power in the flow
 ----------------------

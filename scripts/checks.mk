@@ -286,3 +286,14 @@ spares-fault:
 	done < $(SPARES_FAULT_DIR)/expect.txt; \
 	test $$missed -eq 0 || exit 1
 	@echo "$@: the script failed on every fault as expected"
+
+# Clock arrival at the hclk spare flops against the other hclk registers
+# (Tile Specification, section 15.5)
+.PHONY: hclk-spares
+hclk-spares:
+	$(call check_exists,$(BUILD)/lgt_tile/finish/lgt_tile.odb,finished top)
+	@mkdir -p $(CHECKS_DIR)
+	@PART_ABSTRACT=$(CURDIR)/$(BUILD)/lgt_part/abstract LEVEL_DIR=$(BUILD)/lgt_tile HCLK_OUT=$(CHECKS_DIR)/hclk_spares.txt \
+	  $(PNR_RUN) $(CHECKS_DIR)/hclk_spares.log scripts/hclk_spares.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/hclk_spares.log; exit 1; }
+	@cat $(CHECKS_DIR)/hclk_spares.txt
