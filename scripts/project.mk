@@ -12,7 +12,8 @@
         own-checks-1g6 own-checks-1g6-fault signoff-1g5 signoff-1g6 signoff-tops-1g6 \
         signoff-1g6_lp signoff-tops-1g6_lp own-checks-1g6_lp own-checks-1g6_lp-fault \
         signoff-part-1g6_lp signoff-tile-1g6_lp tile-lef-check-1g6_lp tile-lef-check-1g6_lp-fault \
-        early-part-1g6_lp early-tile-1g6_lp \
+        early-part-1g6_lp early-tile-1g6_lp drc-seeds-part-1g6_lp drc-seeds-tile-1g6_lp \
+        drc-windows-part-1g6_lp drc-windows-tile-1g6_lp drc-part-in-tile-1g6_lp \
         drc-seeds-part-1g6 drc-seeds-tile-1g6 drc-windows-part-1g6 drc-windows-tile-1g6 drc-part-in-tile-1g6
 
 SIGNOFF  ?= signoff
@@ -269,6 +270,32 @@ drc-part-in-tile-1g6:
 	$(PYTHON) scripts/drc_part_in_tile.py --part $(BUILD)/signoff/lgt_part_1g6 $(sort $(wildcard $(BUILD)/signoff/drc-part-1g6-s*)) \
 	  --tile $(BUILD)/signoff/lgt_tile_1g6 $(sort $(wildcard $(BUILD)/signoff/drc-tile-1g6-s*)) \
 	  --tile-def build/grade-1g6/lgt_tile/finish/lgt_tile.def
+
+# The same for the low-power base of release 1.4
+drc-seeds-part-1g6_lp: lp-views
+	@for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/lgt_part_1g6_lp.toml --only drc --seed $$seed -j $(SO_JOBS) \
+	    --out $(BUILD)/signoff/drc-part-1g6_lp-s$$seed | tail -1 || exit 1; \
+	done
+
+drc-seeds-tile-1g6_lp: lp-views lp-eco-sources
+	@for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/lgt_tile_1g6_lp.toml --only drc --seed $$seed -j $(SO_JOBS) \
+	    --out $(BUILD)/signoff/drc-tile-1g6_lp-s$$seed | tail -1 || exit 1; \
+	done
+
+drc-windows-part-1g6_lp:
+	$(PYTHON) scripts/drc_windows.py --fewest $(DRC_FEWEST) $(BUILD)/signoff/lgt_part_1g6_lp \
+	  $$(ls -dv $(BUILD)/signoff/drc-part-1g6_lp-s* 2>/dev/null)
+
+drc-windows-tile-1g6_lp:
+	$(PYTHON) scripts/drc_windows.py --fewest $(DRC_FEWEST) $(BUILD)/signoff/lgt_tile_1g6_lp \
+	  $$(ls -dv $(BUILD)/signoff/drc-tile-1g6_lp-s* 2>/dev/null)
+
+drc-part-in-tile-1g6_lp:
+	$(PYTHON) scripts/drc_part_in_tile.py --part $(BUILD)/signoff/lgt_part_1g6_lp $(sort $(wildcard $(BUILD)/signoff/drc-part-1g6_lp-s*)) \
+	  --tile $(BUILD)/signoff/lgt_tile_1g6_lp $(sort $(wildcard $(BUILD)/signoff/drc-tile-1g6_lp-s*)) \
+	  --tile-def build/grade-1g6_lp/lgt_tile/finish/lgt_tile.def
 
 # Partition windows that only the tile's draws cover, through its instances
 drc-part-in-tile:
