@@ -85,11 +85,31 @@ proc trim_candidates {ends setup_below margin guard record} {
   list $remove $resize
 }
 
-# Takes the chosen pads out, or makes them BUFx2, and routes the nets on
-# their pins again
-proc trim_pads {remove resize route_signal_layers route_iterations violations} {
-  set block [ord::get_db_block]
+# Nets that a router's violation report names
+proc violation_nets {report} {
   set nets {}
+  if {[file exists $report]} {
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+      if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        foreach source $sources {
+          if {[regexp {^net:(.+)$} $source -> name]} {
+            lappend nets $name
+          }
+        }
+      }
+    }
+    close $in
+  }
+  lsort -unique $nets
+}
+
+# Takes the chosen pads out, or makes them BUFx2, and routes the nets on
+# their pins again, with the nets that the detailed route left a
+# violation on (REROUTE)
+proc trim_pads {remove resize route_signal_layers route_iterations violations {reroute {}}} {
+  set block [ord::get_db_block]
+  set nets $reroute
   foreach name [concat $remove $resize] {
     set inst [$block findInst $name]
     lappend nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]

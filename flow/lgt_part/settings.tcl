@@ -206,12 +206,12 @@ set cts_max_skew      25
 set cts_ndr           root_only
 
 # The low-power base builds its tree in LVT, whose internal energy is
-# about a fifth under SLVT's, and leaves BUFx12f to the root, the gated
-# branches' roots and the memories. The tree comes out some 20 ps
-# longer, which the derates take from the port windows twice.
+# about a fifth under SLVT's, from BUFx8 down, and leaves BUFx12f to the
+# memories. The gated branches' roots take the root's BUFx8. The tree
+# comes out some 50 ps longer, which the top's tree follows.
 if {$grade eq "1g6_lp"} {
   set cts_buffers     {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-  set cts_root_buffer BUFx12f_ASAP7_75t_L
+  set cts_root_buffer BUFx8_ASAP7_75t_L
 }
 
 

@@ -26,7 +26,9 @@ file mkdir $reports
 set before [pad_figures $trim_ends]
 lassign [trim_candidates $trim_ends $trim_setup_below $cts_hold_margin $trim_guard $reports/pads.tsv] remove resize
 puts "trim: [llength $remove] hold pads taken out, [llength $resize] made BUFx2"
-set router_drc [trim_pads $remove $resize $route_signal_layers $route_iterations $level_dir/reports/trim_drc.rpt]
+set reroute [violation_nets $level_dir/reports/route_drc.rpt]
+puts "trim: [llength $reroute] nets with a violation of the detailed route routed again: $reroute"
+set router_drc [trim_pads $remove $resize $route_signal_layers $route_iterations $level_dir/reports/trim_drc.rpt $reroute]
 
 # ----------------------------------------------------------------------
 # Save
