@@ -29,6 +29,21 @@ lgt_part_1g6,setup_slack_ns,0.016904
 lgt_part_1g6,synth_cells,13078
 lgt_part_1g6,timed_endpoints,15174
 lgt_part_1g6,wire_length_um,151663
+lgt_part_1g6_lp,bench_latency_cycles,8
+lgt_part_1g6_lp,bench_rebuild_cycles,80
+lgt_part_1g6_lp,bench_rows_per_kcycle,1000
+lgt_part_1g6_lp,cell_area_um2,2524.41
+lgt_part_1g6_lp,core_area_um2,6576.75
+lgt_part_1g6_lp,die_area_um2,6613.49
+lgt_part_1g6_lp,excepted_endpoints,0
+lgt_part_1g6_lp,exceptions,2
+lgt_part_1g6_lp,hold_slack_ns,0.011402
+lgt_part_1g6_lp,period_ns,0.625
+lgt_part_1g6_lp,power_mw,26.0195
+lgt_part_1g6_lp,setup_slack_ns,0.016111
+lgt_part_1g6_lp,synth_cells,13081
+lgt_part_1g6_lp,timed_endpoints,15174
+lgt_part_1g6_lp,wire_length_um,148869
 lgt_tile,bench_latency_cycles,8
 lgt_tile,bench_rebuild_cycles,80
 lgt_tile,bench_rows_per_kcycle,1000
