@@ -136,6 +136,9 @@ if {[info exists spare_points]} {
   puts "cts: [hold_spare_flops] spare flops held"
 }
 
+if {[info exists keep_channels] && $keep_channels} {
+  puts "cts: [keep_channel_nets] channel nets kept from repair"
+}
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent

@@ -91,3 +91,29 @@ proc report_balance {file} {
   puts [read $in]
   close $in
 }
+
+# Nets that join partition pins alone, the straight connections of the
+# channels, kept from repair so that hold pads go into the slab instead
+proc keep_channel_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set outside 0
+    foreach iterm $iterms {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        set outside 1
+        break
+      }
+    }
+    if {!$outside} {
+      lappend names [$net getName]
+    }
+  }
+  if {[llength $names]} {
+    set_dont_touch [get_nets $names]
+  }
+  return [llength $names]
+}

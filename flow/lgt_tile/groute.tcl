@@ -32,6 +32,9 @@ report_tile_stage groute_first $reports/groute_first [list overflow [route_overf
 # Repair
 # ----------------------------------------------------------------------
 
+if {[info exists keep_channels] && $keep_channels} {
+  puts "groute: [keep_channel_nets] channel nets kept from repair"
+}
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $groute_setup_margin

@@ -233,6 +233,14 @@ if {$grade ne ""} {
   set cts_drops_under_pins 1
 }
 
+# The low-power base's partitions launch and pass their sums with less
+# hold in hand, and repair padded the channel nets between partitions,
+# which the Bus Plan keeps straight. Those nets are kept from repair, so
+# that the pads stand in the slab ahead of the top's registers.
+if {$grade eq "1g6_lp"} {
+  set keep_channels 1
+}
+
 # Repair after the tree, in ps. Hold is repaired at both corners with a
 # margin for the few ps that flat timing across the levels reads worse.
 set cts_setup_margin 0
