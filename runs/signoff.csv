@@ -108,3 +108,35 @@ lgt_tile_1g6-metal,setup_slack_ns,0.024433
 lgt_tile_1g6-metal,synth_cells,9081
 lgt_tile_1g6-metal,timed_endpoints,19952
 lgt_tile_1g6-metal,wire_length_um,128845
+lgt_tile_1g6_lp,bench_latency_cycles,8
+lgt_tile_1g6_lp,bench_rebuild_cycles,80
+lgt_tile_1g6_lp,bench_rows_per_kcycle,1000
+lgt_tile_1g6_lp,cell_area_um2,2577.47
+lgt_tile_1g6_lp,core_area_um2,63160.1
+lgt_tile_1g6_lp,die_area_um2,63493.4
+lgt_tile_1g6_lp,excepted_endpoints,716
+lgt_tile_1g6_lp,exceptions,18
+lgt_tile_1g6_lp,hold_slack_ns,0.00965
+lgt_tile_1g6_lp,max_delays_ns,6.625
+lgt_tile_1g6_lp,period_ns,0.625
+lgt_tile_1g6_lp,power_mw,221.595
+lgt_tile_1g6_lp,setup_slack_ns,0.020732
+lgt_tile_1g6_lp,synth_cells,9088
+lgt_tile_1g6_lp,timed_endpoints,19950
+lgt_tile_1g6_lp,wire_length_um,131281
+lgt_tile_1g6_lp-metal,bench_latency_cycles,8
+lgt_tile_1g6_lp-metal,bench_rebuild_cycles,80
+lgt_tile_1g6_lp-metal,bench_rows_per_kcycle,1000
+lgt_tile_1g6_lp-metal,cell_area_um2,2577.47
+lgt_tile_1g6_lp-metal,core_area_um2,63160.1
+lgt_tile_1g6_lp-metal,die_area_um2,63493.4
+lgt_tile_1g6_lp-metal,excepted_endpoints,716
+lgt_tile_1g6_lp-metal,exceptions,18
+lgt_tile_1g6_lp-metal,hold_slack_ns,0.00943
+lgt_tile_1g6_lp-metal,max_delays_ns,6.625
+lgt_tile_1g6_lp-metal,period_ns,0.625
+lgt_tile_1g6_lp-metal,power_mw,221.595
+lgt_tile_1g6_lp-metal,setup_slack_ns,0.020399
+lgt_tile_1g6_lp-metal,synth_cells,9057
+lgt_tile_1g6_lp-metal,timed_endpoints,19952
+lgt_tile_1g6_lp-metal,wire_length_um,131412

@@ -40,3 +40,19 @@ power-breakdown-fault: power-breakdown-part
 	  $(BREAKDOWN_DIR)/part_pins.tsv $(BREAKDOWN_DIR)/short.txt --macro-mw fakeregfile_128x64=1.6; then \
 	  echo "$@: a report short of 200 instances added up"; exit 1; fi
 	@echo "$@: the short report failed as expected"
+
+# Power of the through bits, and the tile's figure with the through slots
+# counted by instance (Tile Specification, section 15.1)
+.PHONY: through-power through-power-fault
+tile_power_mw = $$(python3 -c "import json; print(json.load(open('$(1)/report.json'))['figures']['power_mw'])")
+
+through-power: power-breakdown-part
+	python3 scripts/through_power.py $(POWER_RUN_PART)/power/instances.tsv $(BREAKDOWN_DIR)/part_pins.tsv \
+	  $(call tile_power_mw,$(POWER_RUN_PART)) $(call tile_power_mw,$(POWER_RUN_TILE))
+
+# A pin table short of its last lines must not find every through bit
+through-power-fault: power-breakdown-part
+	@head -n -3000 $(BREAKDOWN_DIR)/part_pins.tsv > $(BREAKDOWN_DIR)/short_pins.tsv
+	@if python3 scripts/through_power.py $(POWER_RUN_PART)/power/instances.tsv $(BREAKDOWN_DIR)/short_pins.tsv 1 1; then \
+	  echo "$@: a short pin table found every through bit"; exit 1; fi
+	@echo "$@: the short pin table failed as expected"

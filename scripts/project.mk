@@ -338,7 +338,8 @@ signoff-1g6_lp:
 	  lp-tile-finish lp-tile-abstract lp-metal signoff-part-1g6_lp signoff-tops-1g6_lp \
 	  lp-handoff lp-handoff-check lp-handoff-check-fault own-checks-1g6_lp own-checks-1g6_lp-fault \
 	  lp-metal-own-checks lp-metal-own-checks-fault lp-drc-windows-metal \
-	  tile-lef-check-1g6_lp tile-lef-check-1g6_lp-fault lp-power-breakdown lp-power-breakdown-fault
+	  tile-lef-check-1g6_lp tile-lef-check-1g6_lp-fault lp-power-breakdown lp-power-breakdown-fault \
+	  lp-through-power lp-through-power-fault
 
 signoff-tops-1g6_lp:
 	$(MAKE) --no-print-directory -j 2 signoff-tile-1g6_lp signoff-metal-1g6_lp

@@ -2,7 +2,7 @@
 # lgt_tile_1g6_lp_metal.toml    Metal revision ERROR.RO_WRITE on the low-power base
 # ----------------------------------------------------------------------
 
-# The 1.6 GHz grade's locked limits, on the RTL and bench with the
+# The low-power base's locked limits, on the RTL and bench with the
 # patches of eco/saturated and eco/ro_write, the base's partition and the
 # revision's top, made from the base's final, filled top by the stage
 # flow/lgt_tile/metal.tcl. The spare cells are named spare_* (Tile
@@ -44,8 +44,9 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The nets that the stage lists before routing
-# (build/grade-1g6_lp/eco/ro_write/reports/metal/predicted_nets.txt)
+# The nets that the stage lists before routing on the low-power base
+# (build/grade-1g6_lp/eco/ro_write/reports/metal/predicted_nets.txt),
+# 35 as on release 1.3's base
 [[goal]]
 figure = "nets_rerouted"
 max    = 35
