@@ -1365,12 +1365,27 @@ regrouped by leaf after the tree (section 14.4), so shift hold is
 repaired on the new leaves, and scan shift is simulated through every
 chain. The weight-code input into ``codes_q`` and ``hresetn`` into the
 revision's RO_WRITE flop (9.4 ps of flat hold in release 1.3) are read
-again by flat timing at the fast corner. The top keeps its tree settings
-of release 1.3, and the ``hclk`` spare flops' leaves are reported
-against the other ``hclk`` registers.
+again by flat timing at the fast corner.
+
+The top keeps its tree settings of release 1.3 and balances its
+registers against the partitions' longer insertion delay. The
+partitions' sums then pass with less hold in hand at the top's
+registers, and the first low-power top padded 66 of the channel nets
+between partitions, which the Bus Plan keeps straight. The low-power
+top therefore keeps those nets from repair, and its hold pads stand in
+the slab ahead of its registers. The ``hclk`` spare flops' clock
+arrival is reported against that of the other ``hclk`` registers
+(``make hclk-spares``), since the revision's RO_WRITE flop is one of
+them.
 
 15.6 Open
 ---------
 
-Levers 4 to 6 are open with their estimates. Lever 6 would need a bench
-that places the new gate, and waits for a locked bench.
+Levers 4 to 6 are open with their estimates. The ``act_q`` and ``bld_q``
+registers (203 flops) take 0.473 mW in the low-power partition (run
+lp-04), about 2.3 uW a flop, against 0.43 uW a flop in the lanes, whose
+registers stand behind gates. Their inputs change only when a beat
+passes, so a gate that opens on a beat would save up to about 0.38 mW a
+partition, 3 mW a tile. It would need a new partition gate, which the
+locked gate checker refuses, and it waits for a locked bench that places
+it.

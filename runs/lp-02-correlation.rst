@@ -175,6 +175,30 @@ Total            25.724 (-7.4)   28.233 (+1.7)   27.997 (+0.8)   27.765
 The two methods agree within 0.03 mW at every stage. Before the read
 data's rate was set, the play read 25.197, 27.655 and 27.418 mW.
 
+After: the low-power base
+=========================
+
+The same play on the low-power partition (run lp-04, sign-off
+26.020 mW) gave 24.437 mW at placement, 26.591 mW at global route
+(+2.2%) and 26.261 mW at finish (+0.9%), with its read data at 0.4
+transitions a cycle. The flow thus reads the new base as it read
+base-04, a little high at global route and within 1% at finish, and
+its cut of 1.64 mW at global route (28.233 to 26.591 mW) is within
+0.1 mW of sign-off's 1.745 mW.
+
+The worst setup ends disagree more than before. Base-04's partition
+read +6.1 ps in the flow's own timer at finish and +16.9 ps at
+sign-off; the low-power partition reads -6.2 ps in the flow
+(``psum_out[259]``, a through sum) and +16.1 ps at sign-off. The
+flow's timer takes the port budgets from the clock arrival at the
+reference register that the constraints name, derated late at the
+launch and early at the capture over the whole tree, with no common-path
+credit, so the gap grows with the insertion delay: the low-power tree
+reaches its registers up to 243 ps after the port, against 193 ps. The
+same session on sign-off's own slow-corner parasitics read -6.6 ps, so
+the gap is not the extraction. Flat timing of both levels, which times
+the real clock paths, is the judge of these paths.
+
 Checks and run times
 ====================
 
