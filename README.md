@@ -14,7 +14,7 @@ for about 310,000 placed cells.
 
 ![Routed tile of release 1.4](doc/images/release-1.4.png)
 
-Release 1.4 with its spare sets and the spares that metal revision 2 uses (`make GRADE=1g6_lp release-picture`, run {{RUN}}).
+Release 1.4 with its spare sets and the spares that metal revision 2 uses (`make GRADE=1g6_lp release-picture`, run release-1.4).
 
 The specifications, bus plan, budgets, design review, verification report,
 integration notes and release notes are in [doc/](doc), and the runs that
@@ -28,23 +28,23 @@ supersedes release 1.3. Release 1.1 is the 1.5 GHz grade with the
 ERROR.SATURATED ECO and stays in force.
 
 The targets are listed below against the measured figures. Those of
-release 1.4 come from run {{RUN}} at commit {{COMMIT}}. Those of release
+release 1.4 come from run release-1.4 at commit 39b6cb4. Those of release
 1.1 come from run release-1.1 at commit 6070bb4 unless a cell names
 another run, and its partition's repeat those of run part-07. Slacks are
 taken with 5% OCV.
 
 | Target | Limit | Release 1.4 | Release 1.1 |
 |---|---|---|---|
-| Setup slack, slow corner | at least 0 at 625 ps (1.4) and 666.7 ps (1.1) | {{PART_SETUP}} partition, {{TOP_SETUP}} top | +10.5 ps partition, +12.5 ps top |
-| Hold slack, fast corner | at least 0 | {{HOLD}} | +7.5 ps partition, +7.7 ps top |
-| Power, typical corner, locked workload | at most 26.26 mW a partition and 221.7 mW a tile, 1.6 mW assumed a SRAM | {{PART_POWER}} a partition, {{TILE_POWER}} a tile | no limit, 26.1 mW and 220.9 mW at 1.5 mW a SRAM |
-| Static IR drop, worst rail | at most 1% partition, 2% top | {{DROP_PART}}, {{DROP_TOP}} | 0.94%, 1.91% (top at the assumed bumps) |
-| SLVT share of cells | at most 32% | {{SLVT}} | 16.9% partition (part-04), 5.8% top (eco-01) |
-| Weight-code beat to partial-sum beat | at most 13 cycles | {{LATENCY}} | 8 |
-| Rows a 1,000 cycles, sets of 96 | at least 1000 | {{ROWS}} | 1000 |
-| Rebuild after its first activation beat | at most 96 cycles | {{REBUILD}} | 80 |
-| Spares, share of cells | about 1% partition, 2% top | {{SPARES}} | none |
-| Cells as placed | about 310,000 | {{CELLS}} | 152,071 |
+| Setup slack, slow corner | at least 0 at 625 ps (1.4) and 666.7 ps (1.1) | +16.1 ps partition, +20.7 ps (revision +20.4 ps) top | +10.5 ps partition, +12.5 ps top |
+| Hold slack, fast corner | at least 0 | +11.4 ps partition, +9.7 ps top (revision +9.4 ps) | +7.5 ps partition, +7.7 ps top |
+| Power, typical corner, locked workload | at most 26.26 mW a partition and 221.7 mW a tile, 1.6 mW assumed a SRAM | 26.02 mW a partition, 221.6 mW a tile | no limit, 26.1 mW and 220.9 mW at 1.5 mW a SRAM |
+| Static IR drop, worst rail | at most 1% partition, 2% top | 0.593%, 1.716% | 0.94%, 1.91% (top at the assumed bumps) |
+| SLVT share of cells | at most 32% | 12.0% partition, 7.0% top | 16.9% partition (part-04), 5.8% top (eco-01) |
+| Weight-code beat to partial-sum beat | at most 13 cycles | 8 | 8 |
+| Rows a 1,000 cycles, sets of 96 | at least 1000 | 1000 | 1000 |
+| Rebuild after its first activation beat | at most 96 cycles | 80 | 80 |
+| Spares, share of cells | about 1% partition, 2% top | 168 a partition (1.01%), 310 top (1.88%); 19 used by revision 2 | none |
+| Cells as placed | about 310,000 | 149,283 (16,599 a partition, 16,491 top) | 152,071 |
 
 The cell count stays below the target because `ENGINES` is at its largest
 value and no logic is added to reach a size (Tile Specification, section
@@ -55,16 +55,16 @@ value and no logic is added to reach a size (Tile Specification, section
 The state of release 1.4 is listed first.
 
 * Sign-off of `lgt_part_1g6_lp`, `lgt_tile_1g6_lp` and
-  `lgt_tile_1g6_lp-metal`: {{SIGNOFF}}.
+  `lgt_tile_1g6_lp-metal`: SIGNOFF PASS of all three with `--record` (28, 29 and 31 checks, runs lp-04 and lp-05), and {{RELEASE_VERDICTS}}.
 * Own checks of the base and the revision, with their fault runs:
   {{OWN_CHECKS}}.
-* `signoff/pending`: {{PENDING}}.
+* `signoff/pending`: empty.
 * Open in release 1.4: {{OPEN_1_4}}.
 * The base tile's DRC windows: {{DRC_TILE}} (release 1.3 left 64 of 682
   undrawn, none of the others with a judged marker).
 * Hold of `hresetn` into the RO_WRITE flop against the flow's 10-ps
-  margin: {{RO_WRITE_HOLD}} (+9.4 ps at the fast corner in release 1.3).
-* Release 1.3's layout notes, whether they still apply: {{LAYOUT_NOTES}}
+  margin: +9.9 ps at the fast corner (run lp-05), still under the margin; sign-off passes (+9.4 ps at the fast corner in release 1.3).
+* Release 1.3's layout notes, whether they still apply: the revision's router kept the clock root's double spacing at all but three places beside held wires (DRT-9933), where sign-off's rules pass; the scan hops and the spare flops' hold from sizing follow release 1.3's flow and were not measured again
   (the revision's router kept the clock root's double spacing at all but
   one place, each scan chain kept one hop of up to 83 um, and the spare
   flops were held from sizing only once the clock tree was built).
