@@ -45,6 +45,11 @@ base-04      both        sign-off    +24.4     0         +8.1      0         0  
 metal-01     lgt_tile    sign-off    +24.4     0         +8.1      0         0    2,510       metal-01-ro-write (6)
 release-1.3  both        release     +24.4     0         +8.1      0         0    2,510       release-1.3 (6)
 base-05      lgt_part    drc         -         -         -         -         0    -           base-05-drc-windows (6)
+lp-01        both        power       -         -         -         -         -    -           lp-01-breakdown (7)
+lp-02        lgt_part    power       -         -         -         -         -    -           lp-02-correlation (7)
+lp-03        lgt_part    power       +16.1     0         +11.4     -         0    2,524       lp-03-recovery (7)
+lp-04        both        sign-off    +20.7     0         +9.7      0         0    2,577       lp-04-signoff (7)
+lp-05        lgt_tile    sign-off    +20.4     0         +9.4      0         0    2,577       lp-05-ro-write (7)
 ===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 
 (1) Gcell edges over the capacity after the 25% layer adjustment, none over
@@ -68,3 +73,8 @@ metal revision 2. Flow figures of base-01 are the trial partition's (with
 the pad trim), those of base-02 the weight-code input's after the trim;
 sign-off figures of base-04 and release-1.3 are the tile's, the
 partition's (+16.9 ps, +10.2 ps, 2,621 um2) being in their records.
+
+(7) The low-power base of release 1.4 (Tile Specification, section 15),
+with the grade's limits and a power goal. Figures of lp-03 are those of
+its chosen run n, sign-off's power and slack checks alone; those of lp-04
+and lp-05 the tile's, the partition's being in lp-03's row.

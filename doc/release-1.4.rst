@@ -1,0 +1,177 @@
+.. ----------------------------------------------------------------------
+.. release-1.4.rst    Release 1.4 of the tile, the low-power base
+.. ----------------------------------------------------------------------
+
+=======================
+Pibgorn-LGT Release 1.4
+=======================
+
+1. Release
+==========
+
+Release 1.4 is the 1.6 GHz tape-out base laid out again for power, the
+low-power base (``1g6_lp``), with metal revision 2 (ERROR.RO_WRITE) made
+again on it. It keeps the function, period, budgets, outline, pins,
+drop shares and spare sets of release 1.3, and cuts the power beyond the
+assumed SRAM figure by more than 10% at each level (Tile Specification,
+section 15). Its figures come from the release run of commit {{COMMIT}}
+(run release-1.4): a clean clone with an empty build folder, ``make
+signoff`` and the sign-off command with ``--release`` on
+``lgt_part_1g6_lp`` and ``lgt_tile_1g6_lp-metal``, each with its own
+output folder.
+
+Release 1.4 supersedes release 1.3 in ``make signoff`` and CI. Release
+1.3 rebuilds from its own commit (``git checkout b958794`` in a clean
+clone, then ``make signoff-1g6``). Release 1.1 stays as it is, and the
+same ``make signoff`` rebuilt its layouts byte for byte ({{REL11}}).
+
+2. Power
+========
+
+The breakdown of the partition by unit, before (run lp-01, base-04) and
+after (run lp-04), is listed below in mW at the typical corner on the
+locked workload. Sign-off adds 1.6 mW to each of the eight SRAMs.
+
+============================  =========  ============  ========
+Unit                          Base-04    Release 1.4   Change
+============================  =========  ============  ========
+Port buffers                  3.731      2.342         -1.389
+Builder lanes                 2.812      2.844         +0.032
+Lookup engines                2.721      2.596         -0.125
+Clock tree                    2.003      1.676         -0.327
+SRAMs (view) and drivers      1.778      1.712         -0.066
+Partition adder tree          1.124      1.260         +0.136
+Activation and build staging  0.520      0.524         +0.004
+Code and row staging          0.238      0.231         -0.007
+Spares and scan ports         0.039      0.034         -0.005
+Beyond the SRAMs              14.965     13.220        -1.745
+With the SRAMs' 12.8 mW       27.765     26.020        -1.745
+============================  =========  ============  ========
+
+By class the partition's clock network fell from 2.060 to 1.731 mW, its
+combinational logic from 7.508 to 6.025 mW, and its registers rose from
+3.966 to 4.056 mW. The top's own cells rose from 12.865 to 13.439 mW:
+their hold pads from 1.075 to 1.446 mW and their tree from 2.332 to
+2.561 mW, since the top balances its registers against the partitions'
+tree, which arrives about 50 ps later. The tile fell from 234.98 to
+221.59 mW. Beyond the assumed SRAM figure that is a cut of 11.7% in the
+partition (limit 26.26 mW) and 10.1% in the tile (limit 221.7 mW).
+
+Each lever and what it gave is listed below, as sign-off's power check
+measured it on the recovery runs of run lp-03.
+
+==============================================  ========  ===================
+Lever                                           Gave      Runs
+==============================================  ========  ===================
+Port buffers BUFx4f in LVT, through bits too     1.1 mW   a, b, f, l, k, o
+Sizing on the workload's power                   0.40 mW  h, f
+Clock tree in LVT, BUFx8 at the roots            0.3 mW   l, k, o, n
+SRAM pin activity                                open     needs an RTL change
+Clock gates at the top on ``clk``                open     needs an RTL patch
+Gate of ``act_q`` and ``bld_q``                  open     locked gate checker
+==============================================  ========  ===================
+
+The tile's figure counts each partition at ``u_part_w0``'s, which passes
+three code and three sum slots through. The tile's partitions pass
+three, two, one and none a side, twelve slot pairs in all against
+sign-off's 24. ``make GRADE=1g6_lp through-power`` gives the through
+bits' share from the partition's per-instance report.
+
+======================================  =========  ============
+Figure                                  Base-04    Release 1.4
+======================================  =========  ============
+Through bits' buffers and wires         2.836 mW   1.810 mW
+A pair of one code and one sum slot     0.945 mW   0.603 mW
+Tile, sign-off (24 pairs)               234.985    221.595 mW
+Tile, through slots by instance (12)    223.642    214.356 mW
+======================================  =========  ============
+
+3. Figures
+==========
+
+The figures of the release run are listed below.
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+Setup slack, func, slow           +20.7 ps tile (+20.4 ps revision),
+                                  +16.1 ps partition
+Hold slack, fast, both modes      +9.7 ps tile (+9.4 ps revision),
+                                  +11.4 ps partition
+Flat timing, both levels          setup +13.1 ps, hold +9.8 ps, every
+                                  register clocked in both modes;
+                                  weight-code input +21.1 ps setup,
+                                  ``hresetn`` into RO_WRITE +9.9 ps hold
+                                  at fast
+Rows per 1,000 cycles, latency    1000, 8 cycles
+Rebuild, first beat to first row  80 cycles (limit 96)
+Power, typical, workload          221.6 mW, 26.02 mW a partition, SRAMs at
+                                  1.6 mW each (estimate, SRAM views)
+Static drop                       0.593% partition, 1.716% top at the
+                                  assumed bumps (limits 1% and 2%)
+SLVT share                        12.0% partition, 7.0% top (limit 32%)
+Cells as placed                   149,283: 16,599 a partition, 16,491 at
+                                  the top, with 64 SRAMs
+Spares                            168 a partition (1.01%), 310 at the top
+                                  (1.88%); 19 used by revision 2
+Revision: cells added, removed,   0, 0, 0, 0; 35 nets rerouted (at most
+moved, resized                    35, the new base's own prediction)
+Tile LEF                          the base's, byte for byte, and the
+                                  release tile's pins (tile-lef-check)
+================================  ==========================================
+
+4. Closed and open
+==================
+
+Closed: the low-power partition and the revision's tile signed off with
+``--release`` ({{RELEASE_VERDICTS}}), and the low-power tile
+(``lgt_tile_1g6_lp``) signed off, each on the locked limits with the
+power goal (runs lp-04 and lp-05); the own checks of the base and of the
+revision with their fault runs ({{OWN_CHECKS}}); the power breakdown of
+both levels and the through-slot figure, each with a fault run; the
+``hclk`` spare flops' arrival inside the range of the other ``hclk``
+registers; the hand-off set with its read-back; release 1.1 rebuilt and
+signed off again. ``signoff/pending`` is empty.
+
+Open, each with its cause in the README and the run records:
+
+* The flow gate of the partition fails: the flow's own timer reads the
+  through sums 6.2 ps short at its finish, where sign-off reads
+  +16.1 ps, because it derates the port budgets' reference register's
+  whole clock path without common-path credit, and the low-power tree is
+  about 50 ps longer (run lp-02). Flat timing of both levels passes.
+* Not every DRC window is drawn: {{DRC_COUNTS}}, none with a judged
+  marker. Both windows that the revision's rerouted nets cross were
+  drawn.
+* ``hresetn`` into the RO_WRITE flop keeps +9.9 ps of hold at the fast
+  corner in flat timing, under the flow's 10-ps margin (run lp-05).
+* The revision's router kept the clock root's double spacing at all but
+  three places beside the held wires (its warning DRT-9933); sign-off's
+  rules pass there.
+* Levers 4 to 6 of the Tile Specification, section 15.3, are not taken:
+  SRAM pin activity (at most 0.2 mW a partition, an RTL change that
+  release 1.1 shares), clock gates at the top (about 0.3 mW, an RTL
+  patch of the top) and the gate of ``act_q`` and ``bld_q`` (up to
+  0.38 mW a partition, 3 mW a tile, which the locked gate checker
+  refuses).
+* Glitch power is not in sign-off's figure, and the SRAMs' power is the
+  assumed 1.6 mW an instance.
+* Those of release 1.3 that still apply: the flow's extraction differs
+  from sign-off's (clock leaf nets about 17% more capacitance, run
+  lp-02), and sign-off's structure check refuses a spare allowance that
+  matches nothing. Those of release 1.1 stand: the clock-gate case of
+  the open timer in shift, mutant T107 caught only on the RTL, the drop
+  judged at an assumed bump plan, SRAM views that are abstract, and
+  markers of the rules that stock blocks also break.
+
+5. Hand-off set
+===============
+
+``make GRADE=1g6_lp handoff`` builds the set of release 1.4 in
+``build/grade-1g6_lp/handoff``, in the form of the Integration Notes,
+section 2: the low-power partition and the revision's tile. ``make
+GRADE=1g6_lp handoff-check`` read it back within 2 ps of sign-off in
+both modes with every register clocked ({{HANDOFF}}). The checksums of
+the release run's set are listed below.
+
+{{CHECKSUMS}}
