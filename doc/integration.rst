@@ -33,6 +33,12 @@ cells and wires alone (section 12). Its hand-off set holds the base's
 partition and the revision's tile. The tile's LEF, outline and pins are
 those of releases 1.0 to 1.2.
 
+Release 1.4 is that base laid out again for power (Tile Specification,
+section 15), with revision 2 made again on it, and supersedes release
+1.3. The partition's port buffers are LVT BUFx4f (Bus Plan, section 6),
+and the tile's LEF, outline and pins are those of release 1.3. Its set
+holds the low-power partition and the revision's tile.
+
 The function, ports and registers are given in the Interface
 Specification. This document gives what the chip needs to place, route,
 time, power and test the tile. Each figure names the run or the build
@@ -47,7 +53,8 @@ holds where a figure copied here differs from it.
 the set to ``build/handoff``, one folder a level and the documents beside
 them. ``make grade-handoff`` writes the set of the 1.6 GHz grade (Tile
 Specification, section 13) to ``build/grade-1g6/handoff`` in the same
-form. The grade's tile has the outline and every pin of the release 1.1
+form, and ``make GRADE=1g6_lp handoff`` that of release 1.4 to
+``build/grade-1g6_lp/handoff``. The grade's tile has the outline and every pin of the release 1.1
 tile, each on the same layer and in the same place, so the chip floorplan
 takes either set. It writes the constraints of section 4 from the final layout and
 collects the figures of the sign-off reports of both levels into
@@ -293,18 +300,21 @@ inside the die edges and so is not part of the pins (Tile Specification,
 section 13.6). Its figures are given below (run grade-04).
 
 ==========================  =====  ============  ============  ==========
-Item                        Limit  1.5 GHz       1.6 GHz       Run
-==========================  =====  ============  ============  ==========
-Tile power (mW)             -      220.7         235.6         grade-04
-Tile current (mA)           -      315           337           grade-04
-One partition (mW)          -      26.1          27.9          grade-04
-Partition drop, worst rail  1%     0.94%         0.614% (1)    base-03
-Tile drop, worst rail       2%     1.91%         1.839%        grade-04
-==========================  =====  ============  ============  ==========
+Item                        Limit  1.5 GHz       1.6 GHz       Release 1.4 (2)
+==========================  =====  ============  ============  ===============
+Tile power (mW)             -      220.7         235.6         221.6
+Tile current (mA)           -      315           337           317
+One partition (mW)          -      26.1          27.9          26.02
+Partition drop, worst rail  1%     0.94%         0.614% (1)    0.593%
+Tile drop, worst rail       2%     1.91%         1.839%        1.716%
+==========================  =====  ============  ============  ===============
 
 The drops of the two levels add to at most 2.45% in the grade, against
 the 3% of a rail. (1) The base of release 1.3, whose partition adds M5
-stripes over its logic band; release 1.2 read 0.994%.
+stripes over its logic band; release 1.2 read 0.994%. The 1.5 and
+1.6 GHz columns come from run grade-04 and the partition drop of the
+1.6 GHz base from run base-03. (2) The low-power base, run lp-04, with
+the power limits of 26.26 mW a partition and 221.7 mW a tile.
 
 6. Resets
 =========

@@ -54,26 +54,20 @@ value and no logic is added to reach a size (Tile Specification, section
 
 The state of release 1.4 is listed first.
 
-* Sign-off of `lgt_part_1g6_lp`, `lgt_tile_1g6_lp` and
-  `lgt_tile_1g6_lp-metal`: SIGNOFF PASS of all three with `--record` (28, 29 and 31 checks, runs lp-04 and lp-05), and {{RELEASE_VERDICTS}}.
-* Own checks of the base and the revision, with their fault runs:
-  {{OWN_CHECKS}}.
-* `signoff/pending`: empty.
-* Open in release 1.4: {{OPEN_1_4}}.
-* The base tile's DRC windows: {{DRC_TILE}} (release 1.3 left 64 of 682
-  undrawn, none of the others with a judged marker).
-* Hold of `hresetn` into the RO_WRITE flop against the flow's 10-ps
-  margin: +9.9 ps at the fast corner (run lp-05), still under the margin; sign-off passes (+9.4 ps at the fast corner in release 1.3).
-* Release 1.3's layout notes, whether they still apply: the revision's router kept the clock root's double spacing at all but three places beside held wires (DRT-9933), where sign-off's rules pass; the scan hops and the spare flops' hold from sizing follow release 1.3's flow and were not measured again
-  (the revision's router kept the clock root's double spacing at all but
-  one place, each scan chain kept one hop of up to 83 um, and the spare
-  flops were held from sizing only once the clock tree was built).
-* The flow's extraction gives the clock's leaf nets more capacitance than
-  sign-off's (16.6% on the 1.6 GHz base, run base-02). The difference is
-  stated, not removed.
-* Sign-off's structure check raises nothing on the spares and refuses an
-  allowance that matches nothing, so the configurations list no spare
-  allowance.
+* `lgt_part_1g6_lp`, `lgt_tile_1g6_lp` and `lgt_tile_1g6_lp-metal`:
+  SIGNOFF PASS with `--record` (28, 29 and 31 checks, runs lp-04 and
+  lp-05); {{RELEASE_VERDICTS}}. `signoff/pending` is empty.
+* Own checks with their fault runs: {{OWN_CHECKS}}.
+* Open: the partition's flow gate fails, since the flow's own timer
+  reads the through sums 6.2 ps short where sign-off reads +16.1 ps
+  (run lp-02); {{DRC_COUNTS}} DRC windows drawn, none with a judged
+  marker; `hresetn` into the RO_WRITE flop keeps +9.9 ps of hold, under
+  the flow's 10-ps margin (run lp-05); the gate of `act_q` and `bld_q`
+  (up to 3 mW a tile), SRAM pin activity and top clock gates are not
+  taken (Tile Specification, section 15.6).
+* From release 1.3: the flow's extraction gives clock leaf nets about
+  17% more capacitance than sign-off's, and the configurations list no
+  spare allowance, since sign-off refuses one that matches nothing.
 
 Release 1.1 is closed: SIGNOFF PASS with `--release` of `lgt_part` and
 `lgt_tile-saturated`, the own checks with their fault runs, and the
