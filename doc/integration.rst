@@ -299,7 +299,7 @@ The 1.6 GHz grade draws more current and keeps the power pins of release
 inside the die edges and so is not part of the pins (Tile Specification,
 section 13.6). Its figures are given below (run grade-04).
 
-==========================  =====  ============  ============  ==========
+==========================  =====  ============  ============  ===============
 Item                        Limit  1.5 GHz       1.6 GHz       Release 1.4 (2)
 ==========================  =====  ============  ============  ===============
 Tile power (mW)             -      220.7         235.6         221.6
