@@ -569,8 +569,8 @@ spares-metal``, run metal-01). Every partition set is free, and so is every
 =============  ===============================  ======  =========================
 Sets           Place (um, from the origin)      Clock   Free after revision 2
 =============  ===============================  ======  =========================
-spare_p00-p07  each partition, x 16.5 and 50.5,  clk     all 8 sets, each instance
-               y 12, 40, 57 and 85
+spare_p00-p07  each partition, x 16.5 and       clk     all 8 sets, each instance
+               50.5, y 12, 40, 57 and 85
 spare_t00-t11  top slab, x 292.2, 308.6 and     clk     all 12 sets
                325.0, y 10, 34, 58 and 82
 spare_t12      top, (315.0, 96.5)               hclk    see run metal-01
