@@ -140,8 +140,10 @@ Open, each with its cause in the README and the run records:
   +16.1 ps, because it derates the port budgets' reference register's
   whole clock path without common-path credit, and the low-power tree is
   about 50 ps longer (run lp-02). Flat timing of both levels passes.
-* Not every DRC window is drawn: {{DRC_COUNTS}}, none with a judged
-  marker. Both windows that the revision's rerouted nets cross were
+* Not every DRC window is drawn: the partition's whole run and eight
+  seeds of its deck drew 61 of its 70 windows, and the tile's sign-off
+  run 137 of its 682 (release 1.3 drew 618 in 18 runs), none with a
+  judged marker. Both windows that the revision's rerouted nets cross were
   drawn.
 * ``hresetn`` into the RO_WRITE flop keeps +9.9 ps of hold at the fast
   corner in flat timing, under the flow's 10-ps margin (run lp-05).

@@ -90,5 +90,12 @@ kept as it is and listed open.
 Not run
 =======
 
-The top's DRC was drawn by the sign-off run alone, 137 of its 682
-windows. The partition's windows are counted in the release note.
+Not every DRC window was drawn. The partition's whole run and eight
+seeds of the deck (``make drc-seeds-part-1g6_lp``, seeds 1 to 4 and 6
+to 9, seed 5 cut short) drew 61 of its 70 windows, and the tile's draws
+over the instances add none of the other nine (``make
+drc-part-in-tile-1g6_lp``). The tile was drawn by its sign-off run
+alone, 137 of its 682 windows. No drawn window holds a judged marker.
+The lower-left corners of the partition's undrawn windows are (0, 0),
+(0, 77.8), (29.2, 9.7), (29.2, 19.4), (29.2, 68.0), (29.2, 77.8),
+(29.2, 87.5), (58.3, 0) and (58.3, 87.5) um.

@@ -60,8 +60,9 @@ The state of release 1.4 is listed first.
 * Own checks with their fault runs: {{OWN_CHECKS}}.
 * Open: the partition's flow gate fails, since the flow's own timer
   reads the through sums 6.2 ps short where sign-off reads +16.1 ps
-  (run lp-02); {{DRC_COUNTS}} DRC windows drawn, none with a judged
-  marker; `hresetn` into the RO_WRITE flop keeps +9.9 ps of hold, under
+  (run lp-02); not every DRC window drawn (61 of the
+  partition's 70 in 9 runs, 137 of the tile's 682 in its sign-off run),
+  none with a judged marker; `hresetn` into the RO_WRITE flop keeps +9.9 ps of hold, under
   the flow's 10-ps margin (run lp-05); the gate of `act_q` and `bld_q`
   (up to 3 mW a tile), SRAM pin activity and top clock gates are not
   taken (Tile Specification, section 15.6).
@@ -101,7 +102,7 @@ The main commands are listed below.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls. Model and bench runs, the sign-off command's RTL, coverage and mutant checks, the layouts of both releases to GDS, and the own checks with their fault runs. Its aim is 30 minutes, and release 1.4's commit passed in {{CI_MINUTES}} minutes. |
+| `make ci` | The test command that `.ci/run` calls. Model and bench runs, the sign-off command's RTL, coverage and mutant checks, the layouts of both releases to GDS, and the own checks with their fault runs. Its aim is 30 minutes; a clean clone of 39b6cb4 passed its 52 steps with an empty HOME in 42.4 minutes, beside the release run. |
 | `make signoff` | From a clean build, releases 1.4 and 1.1 side by side: every level to GDS, the sign-off runs, both hand-off sets with their read-back, and the own checks with their fault runs. |
 | `make GRADE=1g6_lp part-finish part-abstract tile-finish metal` | Release 1.4's partition, base tile and metal revision. |
 | `make GRADE=1g6_lp handoff handoff-check` | Release 1.4's hand-off set and its read-back against sign-off. |
