@@ -14,7 +14,7 @@ low-power base (``1g6_lp``), with metal revision 2 (ERROR.RO_WRITE) made
 again on it. It keeps the function, period, budgets, outline, pins,
 drop shares and spare sets of release 1.3, and cuts the power beyond the
 assumed SRAM figure by more than 10% at each level (Tile Specification,
-section 15). Its figures come from the release run of commit {{COMMIT}}
+section 15). Its figures come from the release run of commit 39b6cb4
 (run release-1.4): a clean clone with an empty build folder, ``make
 signoff`` and the sign-off command with ``--release`` on
 ``lgt_part_1g6_lp`` and ``lgt_tile_1g6_lp-metal``, each with its own
@@ -23,7 +23,7 @@ output folder.
 Release 1.4 supersedes release 1.3 in ``make signoff`` and CI. Release
 1.3 rebuilds from its own commit (``git checkout b958794`` in a clean
 clone, then ``make signoff-1g6``). Release 1.1 stays as it is, and the
-same ``make signoff`` rebuilt its layouts byte for byte ({{REL11}}).
+same ``make signoff`` rebuilt its layouts byte for byte (partition GDS ``1a138bae``, tile GDS ``ff8502b3``, ECO tile GDS ``32b2121b``).
 
 2. Power
 ========
@@ -124,10 +124,10 @@ Tile LEF                          the base's, byte for byte, and the
 ==================
 
 Closed: the low-power partition and the revision's tile signed off with
-``--release`` ({{RELEASE_VERDICTS}}), and the low-power tile
+``--release`` (SIGNOFF PASS with ``--release`` of ``lgt_part_1g6_lp`` (28 checks) and ``lgt_tile_1g6_lp-metal`` (31), mutants 96.7% and 85.0% at the release bars, run release-1.4), and the low-power tile
 (``lgt_tile_1g6_lp``) signed off, each on the locked limits with the
 power goal (runs lp-04 and lp-05); the own checks of the base and of the
-revision with their fault runs ({{OWN_CHECKS}}); the power breakdown of
+revision with their fault runs (all passed but the partition's flow gate, listed below; in the release run the other checks of the base ran once that gate had stopped the target); the power breakdown of
 both levels and the through-slot figure, each with a fault run; the
 ``hclk`` spare flops' arrival inside the range of the other ``hclk``
 registers; the hand-off set with its read-back; release 1.1 rebuilt and
@@ -173,7 +173,45 @@ Open, each with its cause in the README and the run records:
 ``build/grade-1g6_lp/handoff``, in the form of the Integration Notes,
 section 2: the low-power partition and the revision's tile. ``make
 GRADE=1g6_lp handoff-check`` read it back within 2 ps of sign-off in
-both modes with every register clocked ({{HANDOFF}}). The checksums of
-the release run's set are listed below.
+both modes with every register clocked (48 slacks, run release-1.4).
+The parasitics are the sign-off command's extraction, whose header holds
+the date of the run, so their checksums differ from run to run. The
+checksums of the release run's set are listed below.
 
-{{CHECKSUMS}}
+===================================  ==================
+File                                 SHA-256 (first 16)
+===================================  ==================
+FIGURES.txt                          4dfc52ba6c27c64d
+doc/budgets.rst                      2a695af3a3dc47c1
+doc/bus_plan.rst                     0181b665fd64e84a
+doc/integration.rst                  555ac6522bc2f933
+doc/pin_table.rst                    05da0a810ee51562
+lgt_part/lgt_part.def                99eeec4bb21ef7ed
+lgt_part/lgt_part.gds                16bc12255ce7a14e
+lgt_part/lgt_part.lef                48b7d11d679e28fd
+lgt_part/lgt_part.spef               b07fe9d9797353ae
+lgt_part/lgt_part.v                  3b66ac006bac2377
+lgt_part/lgt_part_fast.lib           f41d2c0c6abe33e8
+lgt_part/lgt_part_func_fast.sdc      caebf97827c91383
+lgt_part/lgt_part_func_slow.sdc      33bc4b3fe0509ecb
+lgt_part/lgt_part_func_typical.sdc   731acacb66bf68c1
+lgt_part/lgt_part_shift_fast.sdc     fe5fc65b521d0531
+lgt_part/lgt_part_shift_slow.sdc     6a9618c543d0c621
+lgt_part/lgt_part_shift_typical.sdc  cf88a10fa4239c26
+lgt_part/lgt_part_slow.lib           6e7e796c0fd3536a
+lgt_part/lgt_part_typical.lib        1940ede6dc3b4ecc
+lgt_tile/lgt_tile.def                ffbc09fe6459a49b
+lgt_tile/lgt_tile.gds                f0b1a69b5079580d
+lgt_tile/lgt_tile.lef                badae56c73f9778b
+lgt_tile/lgt_tile.spef               202c01ee965d227c
+lgt_tile/lgt_tile.v                  8f877dd84a0da6fa
+lgt_tile/lgt_tile_fast.lib           e717bdf7820403b8
+lgt_tile/lgt_tile_func_fast.sdc      35ae6556817caef7
+lgt_tile/lgt_tile_func_slow.sdc      dcc0821b0d2d35d3
+lgt_tile/lgt_tile_func_typical.sdc   a2a6edbd4dae542d
+lgt_tile/lgt_tile_shift_fast.sdc     36d9a5083c1d0f54
+lgt_tile/lgt_tile_shift_slow.sdc     515d72aa4c39282c
+lgt_tile/lgt_tile_shift_typical.sdc  5ff7fa1dce4fbc8e
+lgt_tile/lgt_tile_slow.lib           db373a6b5a102ac0
+lgt_tile/lgt_tile_typical.lib        cc3cb6bda3fcf0d8
+===================================  ==================

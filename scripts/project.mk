@@ -308,19 +308,17 @@ own-checks: bench-tables xcheck gates-part gates-tile check-floorplan-part check
 
 # From a clean checkout: every level to GDS, then the command and the
 # project's own checks. Failures are listed and the run goes on.
-# The two grades run side by side, each a chain of steps. The checks that
-# compare the grade's tile with the release's come last in the 1.5 GHz
-# chain, which builds the release tile. The 1.6 GHz chain is the base of
-# release 1.3 and its metal revision, whose two top sign-offs run side by
-# side once the partition has passed.
+# Releases 1.1 and 1.4 run side by side, each a chain of steps. The 1.4
+# chain is the low-power base and its metal revision, whose two top
+# sign-offs run side by side once the partition has passed, and it
+# compares its tile with the release tile, which the 1.1 chain builds.
 signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-1g5 signoff-1g6_lp
 
 signoff-1g5:
 	bash scripts/ci_steps.sh part-finish part-abstract tile-finish tile-abstract eco-tile \
 	  signoff-part signoff-tile signoff-eco handoff handoff-check handoff-check-fault \
-	  own-checks eco-own-checks eco-own-checks-fault \
-	  tile-lef-check-1g6 tile-lef-check-1g6-fault tile-pin-places-check
+	  own-checks eco-own-checks eco-own-checks-fault tile-pin-places-check
 
 signoff-1g6:
 	bash scripts/ci_steps.sh grade-views grade-eco-sources grade-metal-sources grade-part-finish grade-part-abstract \
@@ -355,12 +353,13 @@ own-checks-1g6-fault:
 	$(GRADE_MAKE) xcheck-fault gates-fault check-floorplan-part-fault check-floorplan-tile-fault \
 	  scan-shift-part-fault scan-shift-tile-fault equiv-fault flat-timing-fault spares-fault
 
+# -k, so that a failing check leaves the others to run
 own-checks-1g6_lp:
-	$(LP_MAKE) xcheck gates-part gates-tile check-floorplan-part check-floorplan-tile \
+	$(LP_MAKE) -k xcheck gates-part gates-tile check-floorplan-part check-floorplan-tile \
 	  scan-shift-part scan-shift-tile equiv-part equiv-tile flat-timing spares
 
 own-checks-1g6_lp-fault:
-	$(LP_MAKE) xcheck-fault gates-fault check-floorplan-part-fault check-floorplan-tile-fault \
+	$(LP_MAKE) -k xcheck-fault gates-fault check-floorplan-part-fault check-floorplan-tile-fault \
 	  scan-shift-part-fault scan-shift-tile-fault equiv-fault flat-timing-fault spares-fault
 
 # ----------------------------------------------------------------------

@@ -56,8 +56,8 @@ The state of release 1.4 is listed first.
 
 * `lgt_part_1g6_lp`, `lgt_tile_1g6_lp` and `lgt_tile_1g6_lp-metal`:
   SIGNOFF PASS with `--record` (28, 29 and 31 checks, runs lp-04 and
-  lp-05); {{RELEASE_VERDICTS}}. `signoff/pending` is empty.
-* Own checks with their fault runs: {{OWN_CHECKS}}.
+  lp-05); SIGNOFF PASS with `--release` of `lgt_part_1g6_lp` and `lgt_tile_1g6_lp-metal` in a clean clone (run release-1.4). `signoff/pending` is empty.
+* Own checks with their fault runs: all pass (flat timing, scan shift, floorplan and bus plan, reset simulation, equivalence, spares, breakdown) but the partition's flow gate.
 * Open: the partition's flow gate fails, since the flow's own timer
   reads the through sums 6.2 ps short where sign-off reads +16.1 ps
   (run lp-02); not every DRC window drawn (61 of the
