@@ -25,7 +25,9 @@ same time: 52 steps passed in 42.4 minutes, over CI's aim of 30
 minutes, on a machine that the release run loaded to about 19 jobs on
 its 15 cores.
 
-The steps and their results are listed below.
+``make signoff`` ended after 154 minutes with 40 of its 41 steps passed
+(17 of 17 in the release 1.1 chain, 23 of 24 in the release 1.4
+chain). The steps and their results are listed below.
 
 ======================  =======  ========================================
 Step                    Time     Result
@@ -38,7 +40,7 @@ lp-tile-finish          174 s    PASS
 lp-metal                132 s    PASS, LEF identical to the base's
 signoff-part            1386 s   SIGNOFF PASS, 28 checks
 signoff-tile            3124 s   SIGNOFF PASS, 29 checks
-signoff-eco             {{ECO_T}}  {{ECO_R}}
+signoff-eco             3541 s   SIGNOFF PASS, 30 checks
 signoff-part-1g6_lp     1411 s   SIGNOFF PASS, 28 checks
 signoff-tile-1g6_lp     3452 s   SIGNOFF PASS, 29 and 31 checks
 and -metal-1g6_lp
@@ -60,7 +62,12 @@ release, lgt_part_1g6   1458 s   SIGNOFF PASS, 28 checks
 _lp
 release,                2696 s   SIGNOFF PASS, 31 checks
 lgt_tile_1g6_lp-metal
-{{REL11_STEPS}}
+handoff, handoff-check  272 s    PASS, 48 slacks within 2 ps; the fault
+and fault                        run failed as it must
+own-checks, eco-own-    212 s    PASS, each fault run failed as it must
+checks and fault
+tile-lef-check-1g6 and  302 s    PASS; built release 1.3's tile, a step
+fault, pin list check            dropped from the chain after this run
 ======================  =======  ========================================
 
 In the release 1.4 chain one step failed. ``own-checks-1g6_lp`` stopped
