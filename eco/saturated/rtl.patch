@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# rtl.patch    ERROR.SATURATED in the tile's RTL
+# rtl.patch    ERROR.SATURATED in the tile's RTL, and error flags kept over a core reset
 # ----------------------------------------------------------------------
 
 --- a/rtl/lgt_reduce.sv
@@ -83,7 +83,7 @@
        CHUNKS:  read_word      = chunks;
 --- a/rtl/lgt_snapshot_cdc.sv
 +++ b/rtl/lgt_snapshot_cdc.sv
-@@ -15,6 +15,7 @@
+@@ -15,13 +15,14 @@
    input  logic [31:0] chunks,
    input  logic [31:0] illegal,
    input  logic        illegal_event,
@@ -91,15 +91,15 @@
  
    // fabric side
    input  logic        hclk,
-@@ -22,6 +23,7 @@
-   input  logic        core_reset_fabric,
+   input  logic        hresetn,
+-  input  logic        core_reset_fabric,
    output logic        done,
    output logic        illegal_seen,
 +  output logic        saturated_seen,
    output logic [31:0] rows_snapshot,
    output logic [31:0] sets_snapshot,
    output logic [31:0] chunks_snapshot,
-@@ -39,6 +41,8 @@
+@@ -39,6 +40,8 @@
    logic                 illegal_pending_q;
    logic [HELD_BITS-1:0] held_q;
    logic                 held_illegal_q;
@@ -108,14 +108,47 @@
    logic                 request_q;
    logic [HELD_BITS-1:0] snapshot_q;
  
-@@ -76,6 +80,18 @@
+@@ -52,12 +55,14 @@
+     .q   (request_core)
+   );
+ 
+-  // The acknowledge follows the request. A reset of either domain drops
+-  // it, so that the fabric side never waits on a half-done handshake.
++  // The acknowledge follows the request. A fabric reset drops it, so that
++  // the fabric side never waits on a half-done handshake. A core reset
++  // holds it, so that a round that the reset meets is finished after it
++  // and the capture it carries is copied, never loaded again.
+   always_ff @(posedge clk) begin
+-    if (core_reset | fabric_reset_core) begin
++    if (fabric_reset_core) begin
+       acknowledge_q <= 1'b0;
+-    end else begin
++    end else if (!core_reset) begin
+       acknowledge_q <= request_core;
+     end
+   end
+@@ -65,9 +70,11 @@
+   assign capture = request_core & !acknowledge_q & !core_reset & !fabric_reset_core;
+ 
+   // An illegal code counted on the capturing edge waits for the next
+-  // snapshot, as its count does.
++  // snapshot, as its count does. A core reset alone keeps a noted flag
++  // for the first capture after it. The flags are cleared only while the
++  // core sees both resets, as at power-up.
+   always_ff @(posedge clk) begin
+-    if (core_reset) begin
++    if (core_reset & fabric_reset_core) begin
+       illegal_pending_q <= 1'b0;
+     end else if (capture) begin
+       illegal_pending_q <= illegal_event;
+@@ -76,6 +83,18 @@
      end
    end
  
 +  // A saturated row written on the capturing edge waits for the next
 +  // snapshot in the same way.
 +  always_ff @(posedge clk) begin
-+    if (core_reset) begin
++    if (core_reset & fabric_reset_core) begin
 +      saturated_pending_q <= 1'b0;
 +    end else if (capture) begin
 +      saturated_pending_q <= saturated_event;
@@ -127,7 +160,7 @@
    lgt_clock_gate u_held_gate (
      .clk       (clk),
      .enable    (capture),
-@@ -90,6 +106,10 @@
+@@ -90,6 +109,10 @@
      held_illegal_q <= illegal_pending_q;
    end
  
@@ -138,7 +171,19 @@
    // ----------------------------------------------------------------------
    // Fabric side
    // ----------------------------------------------------------------------
-@@ -121,6 +141,7 @@
+@@ -101,9 +124,9 @@
+   );
+ 
+   // The request rises while the acknowledge is low and falls once it is
+-  // seen, so the handshake runs without a break.
++  // seen, so the handshake runs without a break, a core reset included.
+   always_ff @(posedge hclk) begin
+-    if (!hresetn | core_reset_fabric) begin
++    if (!hresetn) begin
+       request_q <= 1'b0;
+     end else begin
+       request_q <= !acknowledge_fabric;
+@@ -121,6 +144,7 @@
    end
  
    assign illegal_seen     = held_illegal_q;
@@ -192,21 +237,21 @@
  
    lgt_snapshot_cdc u_snapshot (
      .clk               (clk),
-@@ -406,11 +411,13 @@
+@@ -406,11 +411,12 @@
      .chunks            (chunks),
      .illegal           (illegal),
      .illegal_event     (illegal_event),
 +    .saturated_event   (saturated_event),
      .hclk              (hclk),
      .hresetn           (hresetn),
-     .core_reset_fabric (core_reset_fabric),
+-    .core_reset_fabric (core_reset_fabric),
      .done              (snapshot_done),
      .illegal_seen      (snapshot_illegal),
 +    .saturated_seen    (snapshot_saturated),
      .rows_snapshot     (rows_snapshot),
      .sets_snapshot     (sets_snapshot),
      .chunks_snapshot   (chunks_snapshot),
-@@ -418,27 +425,28 @@
+@@ -418,27 +424,28 @@
    );
  
    lgt_regfile u_regfile (

@@ -109,8 +109,10 @@ if {$grade_base eq "1g6"} {
   }
 }
 
-# Drop estimate at the typical corner. Each memory draws the 1.5 mW that
-# the specification adds to it, with its view's leakage and pin power.
+# Drop estimate at the typical corner. Each memory draws 1.7 mW with its
+# view's leakage and pin power: above the 1.5 mW that the specification
+# takes at 1.5 GHz and the 1.6 mW at 1.6 GHz, so that the one setting
+# errs high for every grade.
 set power_corner  typical
 set power_sram_mw 1.7
 
