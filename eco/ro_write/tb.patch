@@ -26,7 +26,7 @@
    // A snapshot is at most 40 hclk cycles old.
    localparam int SNAPSHOT_WAIT = 60;
  
-@@ -527,6 +530,12 @@
+@@ -534,6 +537,12 @@
    // AHB monitor
    // --------------------------------------------------------------------
  
@@ -39,7 +39,7 @@
    // 0 no data phase, 1 OKAY due, 2 first ERROR cycle due, 3 second ERROR cycle due
    int ahb_phase = 0;
    bit ahb_undefined = 1'b0;
-@@ -562,7 +571,7 @@
+@@ -569,7 +578,7 @@
          phase = 3;
        else if (hready === 1'b1) begin
          if (hsel === 1'b1 && htrans[1] === 1'b1)
@@ -48,7 +48,7 @@
          else
            phase = 0;
        end
-@@ -570,6 +579,54 @@
+@@ -577,6 +586,54 @@
      ahb_phase <= phase;
    end
  
@@ -103,7 +103,7 @@
    // --------------------------------------------------------------------
    // AHB master
    // --------------------------------------------------------------------
-@@ -641,6 +698,16 @@
+@@ -648,6 +705,16 @@
        fail($sformatf("AHB %s of unmapped %h: OKAY response", write ? "write" : "read", address));
    endtask
  
@@ -120,7 +120,7 @@
    // Write CTRL, read it back and read STATUS in consecutive cycles. Called
    // at the falling edge at which hresetn rose, so that the write is in the
    // first cycle after the reset.
-@@ -1238,12 +1305,13 @@
+@@ -1245,12 +1312,13 @@
      ahb_expect(CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after FFFFFFFF");
      ahb_write(CTRL, 32'h0);
      ahb_expect(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after 0");
@@ -140,7 +140,7 @@
      ahb_write(ERROR, 32'hFFFF_FFFF);
      ahb_expect(STATUS,  32'hFFFF_FFFF, 32'h0000_000C, "STATUS after a write");
      ahb_expect(ROWS,    32'hFFFF_FFFF, 32'h0, "ROWS after a write");
-@@ -1262,6 +1330,7 @@
+@@ -1269,6 +1337,7 @@
      ahb_expect_error(1'b0, 12'hFFC);
      ahb_expect_error(1'b1, 12'hFFF);
      ahb_expect(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after unmapped writes");
@@ -148,7 +148,7 @@
  
      // Sizes and byte offsets
      ahb_write(12'h001, 32'h0000_0001, 3'b000);
-@@ -1799,11 +1868,12 @@
+@@ -1893,11 +1962,12 @@
      error_write(32'h1, SATURATED_BIT, "ERROR after writing 1");
      error_write(32'hFFFF_FFFD, SATURATED_BIT, "ERROR after writing FFFFFFFD");
      ahb_write(CTRL, 32'h3);
@@ -164,7 +164,7 @@
      wait_hclk(SNAPSHOT_WAIT);
      ahb_expect(ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR a while after the clear");
  
-@@ -1957,6 +2027,552 @@
+@@ -2212,6 +2282,552 @@
    endtask
  
    // --------------------------------------------------------------------
@@ -717,10 +717,10 @@
    // Run control
    // --------------------------------------------------------------------
  
-@@ -2054,6 +2670,7 @@
-       "scan_enable":  test_scan_enable();
+@@ -2310,6 +2926,7 @@
        "rows_carry":   test_rows_carry();
        "saturated":    test_saturated();
+       "core_reset_reports": test_core_reset_reports();
 +      "ro_write":     test_ro_write();
        default:        fail($sformatf("no test %s", test));
      endcase

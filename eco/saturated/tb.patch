@@ -51,18 +51,21 @@
      build_tables();
 --- a/tb/lgt_tile_tb.sv
 +++ b/tb/lgt_tile_tb.sv
-@@ -364,6 +364,10 @@
+@@ -364,6 +364,13 @@
    int unsigned last_beat_edge = 0;
    int unsigned rows_in_set = 0;
  
-+  // Saturated rows by the model, and the edge that accepted the latest
++  // Saturated rows by the model, rows with illegal codes, and the edges
++  // that accepted the latest of each
 +  int unsigned saturated_accepted = 0;
 +  realtime     saturated_accept_time = 0;
++  int unsigned illegal_accepted = 0;
++  realtime     illegal_accept_time = 0;
 +
    // Rebuild times of the chunks whose weight source stayed valid from
    // beat 0 to the first row of the set
    int unsigned wc_idle_edge = 0;
-@@ -479,6 +483,10 @@
+@@ -479,6 +486,14 @@
        rows_in_set <= wc_last ? 0 : rows_in_set + 1;
        rows_count <= rows_count + 1;
        illegal_count_total <= illegal_count_total + illegal_count(wc_data);
@@ -70,10 +73,14 @@
 +        saturated_accepted <= saturated_accepted + 1;
 +        saturated_accept_time <= $realtime;
 +      end
++      if (!undefined_state && illegal_count(wc_data) != 0) begin
++        illegal_accepted <= illegal_accepted + 1;
++        illegal_accept_time <= $realtime;
++      end
        if (wc_last)
          sets_count <= sets_count + 1;
  
-@@ -897,6 +905,9 @@
+@@ -897,6 +912,9 @@
      schedule_add("illegal", 0, 3);
      schedule_add("base", 0, 1);
      schedule_add("illegal", 1, 1);
@@ -83,7 +90,7 @@
      start_run();
      enable_tile();
      ahb_expect(ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after reset");
-@@ -1474,6 +1485,478 @@
+@@ -1474,6 +1492,726 @@
    endtask
  
    // --------------------------------------------------------------------
@@ -313,48 +320,135 @@
 +    return int'(snapshot_round * hclk_period / clk_period) + 1;
 +  endfunction
 +
-+  // A core reset one to a round of clk cycles after the queue write of a
-+  // single saturated row. A flag that the core noted but had not yet
-+  // captured is lost, and a capture made before the reset is reported
-+  // before rst_n rises, so ERROR must not change after the reset ends.
-+  // The weight source waits at row 0 after the restart.
-+  task automatic reset_after_saturated_row(input int step, input int row, input int delay, inout int lost);
++  // ERROR read in every cycle until SNAPSHOT_WAIT cycles after rst_n next
++  // rises, when it must read expected. Bits of expected may be set, each
++  // after its event since events_from, and none is cleared. report is the
++  // hclk edge after the rise at which ERROR took the value expected, 0 if
++  // it did so before the rise and -1 if never.
++  task automatic error_over_core_reset(input logic [31:0] expected, input realtime events_from, input string what,
++                                       output int report, output logic [31:0] at_fall);
 +    logic [31:0] data;
-+    logic [31:0] first;
-+    int unsigned accepted_before;
++    logic [31:0] previous;
++    logic [31:0] raised;
++    realtime set_edge;
++    bit broken;
++    int low;
++    int high;
 +    int waited;
 +
-+    accepted_before = saturated_accepted;
-+    set_holds(step + 1, step, row + 1);
++    report = -1;
++    at_fall = 'x;
++    broken = 1'b0;
++    low = 0;
++    high = 0;
 +    waited = 0;
-+    while (saturated_accepted == accepted_before && waited < 2000) begin
-+      @(posedge clk);
-+      waited++;
-+    end
-+    if (saturated_accepted == accepted_before)
-+      fail($sformatf("reset after a saturated row: row %0d not accepted", row));
-+    wait_clk(QUEUE_WRITE_EDGES - 1 + delay);
-+    core_reset_assert(0.5);
-+    set_holds(step + 1, step, 0);
-+    core_reset_release();
-+
 +    ahb_step(1'b1, 1'b0, ERROR, '0, data);
-+    ahb_step(1'b1, 1'b0, ERROR, '0, first);
-+    for (int i = 0; i < SNAPSHOT_WAIT; i++) begin
++    ahb_step(1'b1, 1'b0, ERROR, '0, previous);
++    while (high <= SNAPSHOT_WAIT && !broken) begin
 +      ahb_step(1'b1, 1'b0, ERROR, '0, data);
-+      if (data !== first) begin
-+        fail($sformatf("reset %0d clk cycles after a saturated row: ERROR reads %h after the reset, then %h",
-+                       delay + 1, first, data));
++      if (rst_n === 1'b0) begin
++        if (low == 0)
++          at_fall = data;
++        low++;
++      end
++      else if (low > 0)
++        high++;
++      else if (++waited == 8000) begin
++        fail($sformatf("%s: rst_n did not fall", what));
 +        break;
 +      end
++
++      // The data shows ERROR as the edge before left it.
++      set_edge = $realtime - hclk_period;
++      raised = data & ~previous;
++      if ($isunknown(data) || (data & ~expected) !== '0 || (previous & ~data) !== '0) begin
++        fail($sformatf("%s: ERROR reads %h after %h, rst_n %b, expected bits of %h set and none cleared",
++                       what, data, previous, rst_n, expected));
++        broken = 1'b1;
++      end
++      else if (raised[0] && (illegal_accepted == 0 || illegal_accept_time < events_from || set_edge < illegal_accept_time)) begin
++        fail($sformatf("%s: ILLEGAL_CODE set with no illegal code accepted before", what));
++        broken = 1'b1;
++      end
++      else if (raised[1] && (saturated_accepted == 0 || saturated_accept_time < events_from ||
++                             set_edge < saturated_accept_time + QUEUE_WRITE_EDGES * clk_period)) begin
++        fail($sformatf("%s: SATURATED set with no saturated row written before", what));
++        broken = 1'b1;
++      end
++      if (report < 0 && data === expected)
++        report = high > 1 ? high - 1 : 0;
++      previous = data;
 +    end
 +    ahb_step(1'b0, 1'b0, ERROR, '0, data);
-+    if (first === 32'h0)
-+      lost++;
-+    else if (first === SATURATED_BIT)
-+      error_write(SATURATED_BIT, 32'h0, "ERROR after the clear of a reported row");
-+    else
-+      fail($sformatf("reset after a saturated row: ERROR reads %h", first));
++    if (!broken && previous !== expected)
++      fail($sformatf("%s: ERROR reads %h %0d hclk cycles after rst_n rose, expected %h", what, previous, high - 1, expected));
++  endtask
++
++  // Reports of a series of core resets
++  typedef struct {
++    int count;
++    int low;
++    int high;
++    int after_rise;
++    int missed;
++    int unread [2];
++    string list;
++  } report_stats_t;
++
++  function automatic void report_clear(ref report_stats_t stats);
++    stats = '{count: 0, low: -1, high: -1, after_rise: 0, missed: 0, unread: '{0, 0}, list: ""};
++  endfunction
++
++  function automatic void report_add(ref report_stats_t stats, input int report, input logic [31:0] at_fall,
++                                     input logic [31:0] expected);
++    stats.count++;
++    stats.list = {stats.list, $sformatf(" %0d", report)};
++    if (report < 0 || report > SNAPSHOT_WAIT)
++      stats.missed++;
++    if (report > 0)
++      stats.after_rise++;
++    if (report >= 0 && (stats.low < 0 || report < stats.low))
++      stats.low = report;
++    if (report > stats.high)
++      stats.high = report;
++    for (int b = 0; b < 2; b++)
++      if (expected[b] && at_fall[b] !== 1'b1)
++        stats.unread[b]++;
++  endfunction
++
++  // A core reset one to a round of clk cycles after the queue write of a
++  // single saturated row. The flag is never lost. SATURATED may be read
++  // before rst_n falls, or later, within SNAPSHOT_WAIT cycles of its rise.
++  // The weight source waits at row 0 after the restart.
++  task automatic reset_after_saturated_row(input int step, input int row, input int delay, ref report_stats_t stats);
++    int unsigned accepted_before;
++    realtime events_from;
++    logic [31:0] at_fall;
++    int report;
++    int waited;
++
++    events_from = $realtime;
++    accepted_before = saturated_accepted;
++    set_holds(step + 1, step, row + 1);
++    fork
++      error_over_core_reset(SATURATED_BIT, events_from,
++                            $sformatf("reset %0d clk cycles after a saturated row", delay + 1), report, at_fall);
++      begin
++        waited = 0;
++        while (saturated_accepted == accepted_before && waited < 2000) begin
++          @(posedge clk);
++          waited++;
++        end
++        if (saturated_accepted == accepted_before)
++          fail($sformatf("reset after a saturated row: row %0d not accepted", row));
++        wait_clk(QUEUE_WRITE_EDGES - 1 + delay);
++        core_reset_assert(0.5);
++        set_holds(step + 1, step, 0);
++        core_reset_release();
++      end
++    join
++    report_add(stats, report, at_fall, SATURATED_BIT);
++    error_write(SATURATED_BIT, 32'h0, "ERROR after the clear of a reported row");
 +  endtask
 +
 +  task automatic test_saturated();
@@ -367,7 +461,7 @@
 +    int attempts;
 +    int hits;
 +    bit hit;
-+    int lost;
++    report_stats_t stats;
 +    string offsets;
 +
 +    schedule_add("saturate", 0, 2);
@@ -469,10 +563,13 @@
 +
 +    // A core reset from one to about a round of clk cycles after the
 +    // queue write of a single saturated row
-+    lost = 0;
++    report_clear(stats);
 +    for (int delay = 0; delay < snapshot_round_clk() + 2; delay++)
-+      reset_after_saturated_row(FLOOD, delay == 0 ? SINGLE_ROWS + CLEAN_ROWS : 0, delay, lost);
-+    note($sformatf("core reset after a saturated row: flag lost in %0d of %0d resets", lost, snapshot_round_clk() + 2));
++      reset_after_saturated_row(FLOOD, delay == 0 ? SINGLE_ROWS + CLEAN_ROWS : 0, delay, stats);
++    note($sformatf("core reset after a saturated row: SATURATED read by hclk cycle %0d to %0d after rst_n rose (0 before the rise) in %0d resets, unread at the fall of rst_n in %0d, read after the rise in %0d",
++                   stats.low, stats.high, stats.count, stats.unread[1], stats.after_rise));
++    if (stats.unread[1] == 0)
++      fail("no core reset met a saturated row not yet reported");
 +
 +    // Saturated rows in every cycle, so that every snapshot sets the bit.
 +    // The round is measured on ROWS, and clearing writes are then placed
@@ -556,17 +653,176 @@
 +    wait_until_steps(schedule_length, 12000, "saturated");
 +    check_counters("saturated");
 +    ahb_expect(ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR at the end");
++
++    // The sign-off takes twelve runs at most, so this run carries the
++    // sweeps of core_reset_reports as well.
++    core_reset_sweeps();
++  endtask
++
++  // --------------------------------------------------------------------
++  // Error flags over a core reset
++  // --------------------------------------------------------------------
++
++  localparam int REPORT_RESETS = 48;
++
++  // Chunk with every activation of token 2 at -128 and the others random,
++  // and a set of two rows, placed after the loaded cases. Every code of
++  // row 0 is 68 (index 40, negative), so token 2 sums to +32,768 and is
++  // sent as +32,767. Row 1 is legal but for code 5, which is 7F (index 63).
++  function automatic int add_report_set();
++    logic [383:0] beat;
++    logic [447:0] codes;
++    logic [6:0] code;
++    int set;
++    int row;
++
++    set = loaded_sets;
++    row = loaded_rows;
++    if (set >= MAX_SETS || row + 2 > MAX_ROWS) begin
++      fail("no room for the set of the core reset run");
++      return 0;
++    end
++
++    for (int b = 0; b < BEATS; b++) begin
++      for (int t = 0; t < TOKENS; t++)
++        for (int e = 0; e < 8; e++)
++          beat[64 * t + 8 * e +: 8] = (t == 2) ? 8'h80 : 8'(next_random(sequence_random));
++      act_mem[set * BEATS + b] = beat;
++    end
++
++    for (int g = 0; g < GROUPS; g++)
++      codes[7 * g +: 7] = 7'h68;
++    wc_mem[row] = {4'b0000, codes};
++    for (int g = 0; g < GROUPS; g++) begin
++      code = 7'(next_random(sequence_random) % ENTRIES);
++      code[6] = next_random(sequence_random) % 2;
++      codes[7 * g +: 7] = (g == 5) ? 7'h7F : code;
++    end
++    wc_mem[row + 1] = {4'b0001, codes};
++
++    set_first_row[set] = row;
++    set_rows[set] = 2;
++    loaded_sets++;
++    loaded_rows += 2;
++    build_tables();
++    ps_mem[row] = {4'b0000, row_sums(set, wc_mem[row][447:0])};
++    ps_mem[row + 1] = {4'b0001, row_sums(set, wc_mem[row + 1][447:0])};
++
++    if (!row_saturated(set, wc_mem[row][447:0]) || ps_mem[row][47:32] !== 16'h7FFF)
++      fail($sformatf("core reset set: row 0 gives %h, token 2 not saturated", ps_mem[row][95:0]));
++    if (row_saturated(set, wc_mem[row + 1][447:0]) || illegal_count(wc_mem[row][447:0]) != 0 ||
++        illegal_count(wc_mem[row + 1][447:0]) != 1)
++      fail("core reset set: row 1 saturated, or illegal codes other than code 5 of row 1");
++    return set;
++  endfunction
++
++  // One step of the set above, whose ps_last is taken at edge T, and rst_n
++  // alone falling half a cycle after edge T + delay. The fabric reset
++  // restarts the snapshot handshake, so offset alone sets the place of T
++  // in the snapshot round.
++  task automatic report_over_core_reset(input int step, input int offset, input int delay, ref report_stats_t stats);
++    realtime events_from;
++    logic [31:0] at_fall;
++    string what;
++    int report;
++    int waited;
++
++    what = $sformatf("core reset %0d clk edges after ps_last, set released at offset %0d", delay, offset);
++    fabric_reset_pulse();
++    ahb_first_cycle(32'h1, {what, ", fabric reset before the set"});
++    error_write(32'h7, 32'h0, {what, ": ERROR after writing 7"});
++    events_from = $realtime;
++    wait_hclk(offset);
++    set_holds(step + 1, step + 1, 0);
++    fork
++      error_over_core_reset(32'h3, events_from, what, report, at_fall);
++      begin
++        waited = 0;
++        do begin
++          @(negedge clk);
++          waited++;
++        end while (!(sink_step == step && sink_row == step_rows(step) - 1 && ps_valid === 1'b1 &&
++                     ps_ready === 1'b1 && ps_last === 1'b1) && waited < 4000);
++        if (waited == 4000)
++          fail($sformatf("%s: ps_last not presented", what));
++        wait_clk(delay);
++        core_reset_pulse(0.5);
++        if (sink_step != step + 1)
++          fail($sformatf("%s: set %0d not received before the reset", what, step));
++      end
++    join
++    report_add(stats, report, at_fall, 32'h3);
++  endtask
++
++  function automatic string report_text(input report_stats_t stats);
++    return $sformatf("ERROR 3 by hclk cycle %0d to %0d after rst_n rose (0 before the rise) in %0d resets, ILLEGAL_CODE unread at the fall of rst_n in %0d, SATURATED in %0d, ERROR 3 after the rise in %0d",
++                     stats.low, stats.high, stats.count, stats.unread[0], stats.unread[1], stats.after_rise);
++  endfunction
++
++  // The sweeps run on steps added to the schedule, from an enabled tile
++  // that has taken every step before them.
++  task automatic core_reset_sweeps();
++    localparam int OFFSETS       = 8;
++    localparam int OFFSET_DELAYS = 13;
++    report_stats_t sweep;
++    report_stats_t shifted;
++    int set;
++    int step;
++
++    set = add_report_set();
++    step = schedule_length;
++    for (int i = 0; i < REPORT_RESETS + (OFFSETS - 1) * OFFSET_DELAYS; i++)
++      if (schedule_length < MAX_STEPS) begin
++        schedule[schedule_length] = set;
++        schedule_length++;
++      end
++    set_holds(step, step, 0);
++    run_schedule(1, 1, 1);
++
++    // Every delay to four rounds after ps_last
++    report_clear(sweep);
++    for (int delay = 0; delay < REPORT_RESETS; delay++)
++      report_over_core_reset(step++, 0, delay, sweep);
++    note($sformatf("ERROR 3 by hclk cycle after rst_n rose, by delay after ps_last:%s", sweep.list));
++    note($sformatf("core reset 0 to %0d clk edges after ps_last: %s", REPORT_RESETS - 1, report_text(sweep)));
++
++    // The set released one to seven hclk cycles later, which moves the
++    // events against the round, with the delays of about a round
++    report_clear(shifted);
++    for (int offset = 1; offset < OFFSETS; offset++)
++      for (int delay = 0; delay < OFFSET_DELAYS; delay++)
++        report_over_core_reset(step++, offset, delay, shifted);
++    note($sformatf("core reset 0 to %0d clk edges after ps_last, set released 1 to %0d hclk cycles later: %s",
++                   OFFSET_DELAYS - 1, OFFSETS - 1, report_text(shifted)));
++
++    if (sweep.missed + shifted.missed != 0)
++      fail($sformatf("%0d of %0d core resets left ERROR short of 3 for %0d hclk cycles after rst_n rose",
++                     sweep.missed + shifted.missed, sweep.count + shifted.count, SNAPSHOT_WAIT));
++    if (shifted.unread[0] == 0 || shifted.unread[1] == 0)
++      fail("no core reset met an illegal code or a saturated row not yet reported");
++
++    set_holds(-1, -1, 0);
++    wait_until_steps(schedule_length, 4000, "core reset sweeps");
++    error_write(32'h7, 32'h0, "ERROR after the core reset sweeps");
++  endtask
++
++  task automatic test_core_reset_reports();
++    start_run();
++    enable_tile();
++    ahb_expect(ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after reset");
++    core_reset_sweeps();
 +  endtask
 +
 +  // --------------------------------------------------------------------
    // Run control
    // --------------------------------------------------------------------
  
-@@ -1570,6 +2053,7 @@
+@@ -1570,6 +2308,8 @@
        "ahb":          test_ahb();
        "scan_enable":  test_scan_enable();
        "rows_carry":   test_rows_carry();
 +      "saturated":    test_saturated();
++      "core_reset_reports": test_core_reset_reports();
        default:        fail($sformatf("no test %s", test));
      endcase
      finish_run();
