@@ -4,11 +4,11 @@
 
 .PHONY: eco-own-checks eco-own-checks-fault handoff-sdc-eco flat-timing-eco flat-timing-eco-fault \
         scan-netlist-eco scan-shift-eco scan-shift-eco-fault check-floorplan-eco check-floorplan-eco-fault \
-        gates-eco xcheck-eco xcheck-eco-fault
+        gates-eco xcheck-eco xcheck-eco-fault bench-core-reset bench-core-reset-fault
 
 # The checks read the ECO's final files where they are and never start
-# one of its stages. Only xcheck-eco and its fault bring the patched
-# sources up to date.
+# one of its stages. Only the simulation runs and their faults bring the
+# patched sources up to date.
 ECO_FINISH = $(ECO_DIR)/finish
 ECO_CHECKS = $(ECO_DIR)/checks
 
@@ -146,4 +146,45 @@ xcheck-eco-fault: $(ECO_SRC)/applied
 	  then echo "$@: the testbench passed RTL without the ERROR.SATURATED reset"; exit 1; fi
 	@grep -m 3 'hrdata is' $(XCHECK_ECO_FAULT)/sim.log || { echo "$@: no unknown hrdata reported"; exit 1; }
 	@grep 'xcheck FAIL' $(XCHECK_ECO_FAULT)/sim.log
+	@echo "$@: the testbench failed as expected"
+
+# ----------------------------------------------------------------------
+# Error flags over a core reset
+# ----------------------------------------------------------------------
+
+# The bench's run core_reset_reports on the patched sources. ERROR must
+# read both flags of a set after every core reset alone that follows it.
+CORE_RESET_FILES = $(XCHECK_ECO_RTL) sim/fakeregfile_128x64.sv sim/asap7_cells.sv \
+                   $(ECO_SRC)/tb/lgt_tb_pkg.sv $(ECO_SRC)/tb/lgt_tile_tb.sv
+CORE_RESET_BENCH = $(ECO_CHECKS)/bench_core_reset
+CORE_RESET_FAULT = $(ECO_CHECKS)/bench_core_reset_fault
+
+# Run of the files listed in DIR/files.f: $(call core_reset_sim,DIR)
+core_reset_sim = $(SIM_RUN) -f $(1)/files.f --top lgt_tile_tb --seed 1 +test=core_reset_reports > $(1)/sim.log 2>&1
+
+bench-core-reset: $(ECO_SRC)/applied
+	@rm -rf $(CORE_RESET_BENCH)
+	@mkdir -p $(CORE_RESET_BENCH)
+	@printf '%s\n' $(CORE_RESET_FILES) > $(CORE_RESET_BENCH)/files.f
+	@$(call core_reset_sim,$(CORE_RESET_BENCH)); status=$$?; \
+	grep -e '^NOTE.*ps_last' -e '^ERROR' $(CORE_RESET_BENCH)/sim.log; \
+	if [ $$status -ne 0 ] || ! tail -1 $(CORE_RESET_BENCH)/sim.log | grep -qx 'BENCH PASS'; then \
+	  tail -3 $(CORE_RESET_BENCH)/sim.log; echo "$@: core_reset_reports failed"; exit 1; fi
+	@echo "$@: core_reset_reports passed"
+
+# A copy of the patched RTL clears the error flags on a core reset, drops
+# the snapshot acknowledge and resets the request with it, as before the
+# flags were kept, and the bench must fail.
+bench-core-reset-fault: $(ECO_SRC)/applied
+	@rm -rf $(CORE_RESET_FAULT)
+	@mkdir -p $(CORE_RESET_FAULT)
+	@cp -r $(ECO_SRC)/rtl $(CORE_RESET_FAULT)/
+	@patch -s -p1 -d $(CORE_RESET_FAULT) < tests/faults/core_reset_flags.patch
+	@printf '%s\n' $(patsubst $(ECO_SRC)/rtl/%,$(CORE_RESET_FAULT)/rtl/%,$(CORE_RESET_FILES)) \
+	  > $(CORE_RESET_FAULT)/files.f
+	@if $(call core_reset_sim,$(CORE_RESET_FAULT)) || ! grep -qx 'BENCH FAIL' $(CORE_RESET_FAULT)/sim.log; \
+	  then echo "$@: the testbench passed RTL whose core reset clears the error flags"; exit 1; fi
+	@grep -m 3 'after rst_n rose, expected' $(CORE_RESET_FAULT)/sim.log \
+	  || { echo "$@: no ERROR short of its flags reported"; exit 1; }
+	@grep 'core resets left ERROR short' $(CORE_RESET_FAULT)/sim.log
 	@echo "$@: the testbench failed as expected"
