@@ -5,6 +5,7 @@
 
 import argparse
 import gzip
+import hashlib
 import re
 import sys
 from collections import defaultdict
@@ -18,8 +19,13 @@ KIT_CELL   = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 # Liberty pin directions
 # ----------------------------------------------------------------------
 
+FUNCTIONS = {}
+MASK = (1 << 256) - 1
+
+
 def output_pins(lib_files):
-    """Output pin names of every cell in the Liberty files."""
+    """Output pin names of every cell in the Liberty files, and the
+    functions of the combinational outputs in FUNCTIONS."""
     outputs = {}
     for path in lib_files:
         opener = gzip.open if path.endswith(".gz") else open
@@ -38,6 +44,11 @@ def output_pins(lib_files):
                     continue
                 if cell and pin and re.match(r"\s*direction\s*:\s*\"?output", line):
                     outputs[cell].add(pin)
+                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if cell and pin and match:
+                    text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    text = re.sub(r"\b1\b", "MASK", text)
+                    FUNCTIONS[(cell, pin)] = compile(text, f"{cell}/{pin}", "eval")
     return outputs
 
 
@@ -87,7 +98,11 @@ class Design:
     def __init__(self, path, outputs):
         self.ports, self.instances = read_netlist(path)
         self.outputs = outputs
+        self.index()
+
+    def index(self):
         self.cached = {}
+        self.values = {}
         self.driver = {}
         self.loads = defaultdict(list)
         for name, direction in self.ports.items():
@@ -103,6 +118,11 @@ class Design:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
+
+    def rename(self, names):
+        """Gives instances the names that the frozen netlist uses."""
+        self.instances = {names.get(name, name): value for name, value in self.instances.items()}
+        self.index()
 
     def is_output(self, master, pin):
         if master in self.outputs:
@@ -154,6 +174,42 @@ class Design:
             else:
                 leaves.add(self.leaf(current))
         return cells, leaves
+
+    def signature(self, net):
+        """Values of a net for 256 patterns of its cone's leaves, each leaf
+        drawn from a hash of its name, so that both netlists see the same
+        patterns."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            source = self.driver.get(current)
+            if not (source and source[0] != "port" and self.combinational(source[0])):
+                leaf = self.leaf(current)
+                if leaf.startswith("const:"):
+                    self.values[current] = MASK if leaf.endswith("1") else 0
+                else:
+                    self.values[current] = int.from_bytes(hashlib.sha256(leaf.encode()).digest(), "big")
+                stack.pop()
+                continue
+            master, pins = self.instances[source[0]]
+            inputs = {p: n for p, n in pins.items() if not self.is_output(master, p)}
+            missing = [n for n in inputs.values() if n not in self.values]
+            if missing:
+                stack.extend(missing)
+                if len(stack) > 100000:
+                    sys.exit(f"eco_cones: a combinational loop through {current}")
+                continue
+            function = FUNCTIONS.get((master, source[1]))
+            if function is None:
+                sys.exit(f"eco_cones: no function of {master}/{source[1]}")
+            values = {p: self.values[n] for p, n in inputs.items()}
+            values["MASK"] = MASK
+            self.values[current] = eval(function, {}, values) & MASK
+            stack.pop()
+        return self.values[net]
 
     def leaves(self, net):
         """Leaves of a net's cone, kept for every net on the way."""
@@ -214,8 +270,26 @@ def main():
     new = Design(args.new, outputs)
     twins = dict(item.split("=") for item in args.scan_twin)
 
-    # An endpoint changes when it is new, or when the leaves of its cone
-    # differ from those of the frozen netlist.
+    # A register whose inferred type changes gets a new suffix after its
+    # name's '$'. It is the same register of the layout, so it takes its
+    # frozen name.
+    renamed = {}
+    new_only = set(new.instances) - set(old.instances)
+    for name in sorted(set(old.instances) - set(new.instances)):
+        master = old.instances[name][0]
+        if "$" not in name or not SEQUENTIAL.match(master):
+            continue
+        matches = [other for other in new_only
+                   if other.split("$")[0] == name.split("$")[0] and new.instances[other][0] == master]
+        if len(matches) == 1:
+            renamed[matches[0]] = name
+    if renamed:
+        new.rename(renamed)
+
+    # An endpoint changes when it is new, when the leaves of its cone
+    # differ from those of the frozen netlist, or when the same leaves give
+    # another function. Synthesis may rebuild an unchanged cone from other
+    # cells, so cones are compared by value and never by structure.
     old_endpoints = old.endpoints()
     changed = []
     for endpoint, net in sorted(new.endpoints().items()):
@@ -223,12 +297,16 @@ def main():
             changed.append((endpoint, net, *new.cone(net), "new"))
         elif new.leaves(net) != old.leaves(old_endpoints[endpoint]):
             changed.append((endpoint, net, *new.cone(net), "leaves differ"))
+        elif new.signature(net) != old.signature(old_endpoints[endpoint]):
+            changed.append((endpoint, net, *new.cone(net), "function differs"))
     removed = sorted(set(old_endpoints) - set(new.endpoints()))
     if removed:
         sys.exit(f"eco_cones: endpoints removed by the patch, not handled: {removed[:5]}")
 
     new_registers = sorted({endpoint.split("/")[0] for endpoint, *_ , why in changed
                             if why == "new" and "/" in endpoint})
+    rewired = [endpoint for endpoint, *_ , why in changed
+               if "/" in endpoint and endpoint.split("/")[0] not in new_registers]
     cells = set()
     for _, _, cone_cells, _, _ in changed:
         cells |= cone_cells
@@ -273,15 +351,20 @@ def main():
         for endpoint, net, _, _, why in changed:
             if "/" not in endpoint:
                 tcl.write(f"  {{{endpoint} {{{token(net)}}}}}\n")
-            elif endpoint.split("/")[0] not in new_registers:
-                sys.exit(f"eco_cones: the cone of an existing register changed ({endpoint}), not handled")
+        tcl.write("}\n\n")
+        tcl.write("set eco_inputs {\n")
+        for endpoint, net, _, _, why in changed:
+            if endpoint in rewired:
+                register, pin = endpoint.split("/")
+                tcl.write(f"  {{{{{register}}} {pin} {{{token(net)}}}}}\n")
         tcl.write("}\n")
 
-    # Cells of the frozen netlist that only the changed outputs read
+    # Cells of the frozen netlist that only the changed endpoints read
     old_only = set()
     for endpoint, _, _, _, why in changed:
-        if "/" in endpoint:
+        if why == "new":
             continue
+        sink_end = tuple(endpoint.split("/")) if "/" in endpoint else ("port", endpoint)
         old_cells = old.cone(old_endpoints[endpoint])[0]
         grown = True
         while grown:
@@ -289,7 +372,7 @@ def main():
             for name in old_cells - old_only:
                 master, pins = old.instances[name]
                 sinks = [sink for pin, net in pins.items() if old.is_output(master, pin) for sink in old.loads[net]]
-                if all(sink[0] in old_only or sink == ("port", endpoint) for sink in sinks):
+                if all(sink[0] in old_only or sink == sink_end for sink in sinks):
                     old_only.add(name)
                     grown = True
 
@@ -313,6 +396,9 @@ def main():
         for endpoint, net, cone_cells, leaves, why in changed:
             report.write(f"  {endpoint:50s} {why:14s} {len(cone_cells):5d} cells {len(leaves):4d} leaves\n")
         report.write(f"registers added   {len(new_registers)}\n")
+        report.write(f"registers rewired {len(rewired)}\n")
+        for new_name, name in sorted(renamed.items()):
+            report.write(f"  {name} keeps its place as {new_name}\n")
         report.write(f"cells added       {len(cells)}\n")
         report.write(f"port buffers      {ports_read} (ports that only the patch reads)\n")
         report.write(f"cells only read by changed outputs {len(old_only)}\n")

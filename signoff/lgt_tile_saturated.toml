@@ -14,15 +14,18 @@ design  = "designs/lgt_tile_saturated.json"
 
 # The ECO starts from the routed database of release 1.0 and keeps its
 # ports, pins, outline, the place of every cell and the clock tree. The
-# three new registers are the only new sinks of the tree, and the three
-# cells of the old read multiplexer of hrdata[1], which nothing reads
-# once the new cone drives that port's buffer, the only removed cells.
+# three new registers are the only new sinks of the tree. The removed
+# cells are the three of the old read multiplexer of hrdata[1], which
+# nothing reads once the new cone drives that port's buffer, and the five
+# of the old input cones of the snapshot's acknowledge, request and
+# illegal-code flag, whose registers keep their places and take new cones.
 [frozen]
 start  = "build/lgt_tile/route/lgt_tile.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regfile.saturated_q$_SDFFE_PP0P_", "u_snapshot.held_saturated_q$_DFF_P_",
-          "u_snapshot.saturated_pending_q$_DFFE_PP_", "_15097_", "_15098_", "_15099_"]
-reason = "ERROR.SATURATED: three new registers join the clock tree, and the three cells that drove hrdata[1] in release 1.0 are replaced by the new read cone"
+          "u_snapshot.saturated_pending_q$_DFFE_PP_", "_15097_", "_15098_", "_15099_",
+          "_20146_", "_20200_", "_20201_", "_20202_", "_20203_"]
+reason = "ERROR.SATURATED and the error flags kept over a core reset: three new registers join the clock tree, the three cells that drove hrdata[1] in release 1.0 are replaced by the new read cone, and five cells of the old input cones of three snapshot registers by their new cones"
 
 # Rebuild of a slot within 96 cycles of its first activation beat (Tile
 # Specification, section 5), measured by the back_to_back run
@@ -31,17 +34,17 @@ figure = "bench_rebuild_cycles"
 max    = 96
 
 # The ECO's own targets, from the cones of the synthesized patch
-# (build/eco/saturated/cones/cones.txt): 191 cells of the changed cones,
+# (build/eco/saturated/cones/cones.txt): 203 cells of the changed cones,
 # 3 registers and 1 buffer for hwdata[1], which release 1.0 left unread;
-# the 3 cells that only hrdata[1] read; no start cell moved or resized;
-# and at most 445 nets with new or lost pins.
+# the 8 cells that only the changed endpoints read; no start cell moved
+# or resized; and at most 479 nets with new or lost pins.
 [[goal]]
 figure = "cells_added"
-max    = 195
+max    = 207
 
 [[goal]]
 figure = "cells_removed"
-max    = 3
+max    = 8
 
 [[goal]]
 figure = "cells_moved"
@@ -53,7 +56,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 445
+max    = 479
 
 [files]
 synth = "build/eco/saturated/synth/lgt_tile.v"

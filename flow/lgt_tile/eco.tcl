@@ -170,6 +170,21 @@ foreach output $eco_outputs {
   puts "eco: $port_name now from [[$input getNet] getName]"
 }
 
+# A register whose input cone changed keeps its place and its clock, and
+# its data pin takes the new cone in the same way.
+foreach input $eco_inputs {
+  lassign $input register pin token
+  set inst [$block findInst $register]
+  if {$inst eq "NULL"} {
+    error "eco: the routed design has no $register"
+  }
+  set iterm [$inst findITerm $pin]
+  lappend orphans [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect [signal $token]
+  puts "eco: $register/$pin now from [[$iterm getNet] getName]"
+}
+
 # ----------------------------------------------------------------------
 # Logic left without loads
 # ----------------------------------------------------------------------
