@@ -12,9 +12,10 @@
 ECO_FINISH = $(ECO_DIR)/finish
 ECO_CHECKS = $(ECO_DIR)/checks
 
-eco-own-checks: flat-timing-eco scan-shift-eco check-floorplan-eco gates-eco xcheck-eco equiv-eco
+eco-own-checks: flat-timing-eco scan-shift-eco check-floorplan-eco gates-eco xcheck-eco equiv-eco bench-core-reset
 
-eco-own-checks-fault: flat-timing-eco-fault scan-shift-eco-fault check-floorplan-eco-fault xcheck-eco-fault
+eco-own-checks-fault: flat-timing-eco-fault scan-shift-eco-fault check-floorplan-eco-fault xcheck-eco-fault \
+                      bench-core-reset-fault
 
 # ----------------------------------------------------------------------
 # Hand-off constraints of the ECO top
