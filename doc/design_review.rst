@@ -178,12 +178,12 @@ the rules of ILLEGAL_CODE in each of them. The findings are listed below.
        next capture overwrote the held bit. The specification said that a
        capture already made is still reported.
      - moderate
-     - The reset rules now say that a flag noted or captured but not yet
-       copied when ``core_reset`` rises can be lost, and that a row written
-       more than 40 ``hclk`` cycles before ``rst_n`` falls has set its bit
-       (Interface Specification, section 8).
-     - saturated run, core reset in mid-snapshot, read of ERROR in the
-       first cycle after the reset
+     - From releases 1.5 and 1.1.1 a core reset holds the snapshot
+       handshake and keeps the core's flags, so a capture made before it is
+       copied and a flag noted before it is taken by the next capture
+       (Interface Specification, sections 7 and 8).
+     - core_reset_reports run, and the saturated run's core resets after
+       a saturated row, which now require the bit
    * - E3
      - ``hresetn`` alone, with a saturated row noted in the core but not
        captured: the bit was set after the reset ended, with no saturated

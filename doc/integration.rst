@@ -331,19 +331,21 @@ the Tile Specification, section 6.3).
 Reset          Held low for at least              Clears
 =============  =================================  ==============================
 ``rst_n``      16 ``clk`` and 8 ``hclk`` cycles   Core: slots, rows, queue,
-                                                  credits, core counters and
-                                                  error flags
+                                                  credits and core counters.
+                                                  The error flags are kept
 ``hresetn``    8 ``hclk`` and 16 ``clk`` cycles   Register file, so ENABLE falls
 =============  =================================  ==============================
 
 Both lengths of a reset apply at once, so both clocks must run while a
 reset is held, at any rate, shift included. The Interface Specification
-sets no order between the two resets. A power-up sequence that meets its
-rules is given below, with the port behaviour of the Interface
+sets no order between the two resets. The core's error flags are cleared
+only while both resets are held low together, so at power-up and after
+scan shift they must overlap for the lengths above. A power-up sequence
+that meets its rules is given below, with the port behaviour of the Interface
 Specification, section 8.
 
-#. Start ``clk`` and ``hclk`` and hold ``rst_n`` and ``hresetn`` low for
-   the lengths above. ``wc_ready``, ``act_ready`` and ``ps_valid`` are low
+#. Start ``clk`` and ``hclk`` and hold ``rst_n`` and ``hresetn`` low
+   together for the lengths above. ``wc_ready``, ``act_ready`` and ``ps_valid`` are low
    from the third ``clk`` edge. ``hreadyout`` and ``hresp`` are defined from
    the first ``hclk`` edge that samples ``hresetn`` low.
 #. Release ``hresetn`` with ``hclk``. A transfer whose address phase is at
@@ -356,7 +358,9 @@ Specification, section 8.
    ``wc_ready`` rises once chunk 0 is written (section 7).
 
 A core reset alone keeps the register file and its ENABLE, and the
-upstream streams must then restart as section 7 gives. A fabric reset
+upstream streams must then restart as section 7 gives. Errors of the rows
+delivered before it are still reported (Interface Specification,
+section 8). A fabric reset
 alone clears ENABLE, so the core stops accepting and drains, and the
 partial-sum stream continues.
 
@@ -466,8 +470,8 @@ enables of all 64 SRAMs are low, which the shift simulation checks at
 every edge. The shift simulation leaves every input other than the
 clocks, ``scan_en`` and ``scan_in`` unknown, the resets included, so
 shifting needs no reset. The tile's state after a shift is not defined,
-and both resets must be applied before functional use (Verification
-Report, section 7). ``scan_in`` and ``scan_out`` must be static outside
+and both resets must be applied together before functional use
+(Verification Report, section 7). ``scan_in`` and ``scan_out`` must be static outside
 shift.
 
 9. Estimates

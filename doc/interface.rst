@@ -188,9 +188,12 @@ Later rows wait behind rows that ``ps_ready`` holds back.
 The row valid bit is carried by a shift register from E0 to E6. E6 holds
 the west and east side sums, 2 x 6 x 16 bits, and the final add and the
 saturation lie in front of the queue write at E7. The queue is a head
-register and 15 stored rows. ``ps_data`` and ``ps_last`` come straight
-from registers, and ``ps_valid`` is a register gated by the core reset
-(section 4). ``ps_last`` resets to 0, and ``ps_data`` has no reset.
+register and 15 stored rows. While the queue holds rows, each transfer
+presents the next row in the following cycle. ``ps_data`` and ``ps_last``
+come straight from registers, and ``ps_valid`` is a register gated by the
+core reset (section 4). ``ps_last`` is 0 from the third ``clk`` edge after
+``rst_n`` falls until the first row after the reset is presented, and
+``ps_data`` has no reset.
 
 A row holds one of 16 credits from the edge that accepts it until the edge
 of its ``ps`` transfer. ``wc_ready`` is low while all 16 credits are held,
@@ -202,7 +205,9 @@ of at least 80 rows, the tile accepts one row every cycle.
 ----------
 
 ``CTRL.ENABLE`` is synchronized into ``clk`` by two flops. After the
-``hclk`` edge that clears it, ``wc_ready`` and ``act_ready`` fall, and the
+``hclk`` edge that sets it, the first transfer on either input stream can
+come at the fourth ``clk`` edge, or at the fifth when the synchronizer
+resolves late. After the ``hclk`` edge that clears it, ``wc_ready`` and ``act_ready`` fall, and the
 last transfer on either input stream can come at the third ``clk`` edge
 after that ``hclk`` edge, or at the fourth when the synchronizer resolves
 late. The synchronized copy of ``hresetn`` also drops the enable in the
@@ -210,7 +215,8 @@ core, with the same count from the fall of ``hresetn``, so the enable
 falls even if ``hclk`` stops. Rows already accepted drain and are
 returned as usual. A partly received chunk is kept and continues with its
 next beat once the enable is set again. ``STATUS.ENABLE_SEEN`` shows the
-enable as the core holds it.
+enable as the core holds it. ``hclk`` may stop only while ``hresetn`` is
+low.
 
 6. Register file
 ================
@@ -286,8 +292,9 @@ The fields are specified below.
 Field               Behaviour
 ==================  ==================================================================
 ENABLE              Allows both input streams. Reset value 0.
-ENABLE_SEEN         ENABLE as the core holds it, synchronized into ``hclk``. Reads
-                    0 while the core is in reset.
+ENABLE_SEEN         The core's enable register, which changes at the ``clk`` edge
+                    at which the ready registers follow ENABLE, synchronized into
+                    ``hclk``. Reads 0 while the core is in reset.
 CORE_RESET          1 while ``core_reset`` is asserted, synchronized into ``hclk``.
 IDLE                1 when no credit is held (no row in flight or queued) and no
                     slot is RECEIVING or WRITING, synchronized into ``hclk``.
@@ -351,25 +358,34 @@ through a two-flop synchronizer.
   No capture is made while either domain's reset is seen by the core. The
   acknowledge rises at the capturing edge.
 * Each flag is cleared in the core at every capture, so each illegal code
-  and each saturated row is reported by one snapshot, unless a core reset
-  comes first. An illegal code counted at the capturing edge goes to the
-  next snapshot, in the flag and in ILLEGAL. A saturated row written into
-  the queue at the capturing edge goes to the next snapshot too.
+  and each saturated row is reported by one snapshot. An illegal code
+  counted at the capturing edge goes to the next snapshot, in the flag and
+  in ILLEGAL. A saturated row written into the queue at the capturing edge
+  goes to the next snapshot too.
 * The fabric side copies the counters, sets ERROR.ILLEGAL_CODE when the
   illegal-code flag is set, sets ERROR.SATURATED when the saturation flag
   is set, and sets STATUS.SNAPSHOT_VALID, at the ``hclk`` edge at which its
   request and the synchronized acknowledge are both high. Its request
   falls at that edge.
-* A core reset clears the core side, and ``hresetn`` clears the fabric
-  side. Each side also drops its half of the handshake when it sees the
-  other domain's reset through its synchronizer.
+* A core reset alone clears the counters and holds the handshake. The
+  acknowledge keeps its level while the core sees the reset, and the
+  fabric half of the handshake does not see the core reset. A round that the reset
+  meets completes after it, so a capture made before the reset is copied.
+  The flags are kept, and the first capture after the reset takes those
+  noted before it.
+* ``hresetn`` clears the fabric side, and the core side drops its
+  acknowledge when it sees ``hresetn`` through its synchronizer. The
+  core's flags are cleared only while the core sees both resets at once,
+  as at power-up.
 
 While both domains run, a read of ROWS, SETS, CHUNKS or ILLEGAL returns a
 value that the core held at most 40 ``hclk`` cycles before the read's data
 phase. An illegal code sets ILLEGAL_CODE at most 40 ``hclk`` cycles after
 it was accepted, and a saturated row sets SATURATED at most 40 ``hclk``
-cycles after it was written into the queue. A read returns the complete old or the complete new
-value of one register. Reads of two registers can come from different
+cycles after it was written into the queue. A core reset can delay a
+report (section 8). The bounds of 40 ``hclk`` cycles hold at the rated
+clocks. At other rates they are 24 ``clk`` plus 24 ``hclk`` cycles. A
+read returns the complete old or the complete new value of one register. Reads of two registers can come from different
 snapshots, so software that compares counters must allow for one snapshot
 of difference.
 
@@ -378,14 +394,18 @@ of difference.
 
 Each reset is described below with its minimum length, which covers the
 clocks, pipelines and handshakes that it clears. Both lengths of a reset
-apply at once.
+apply at once. ``rst_n`` has no minimum high time between two core
+resets. The core's two error flags are cleared only while both resets
+are seen in the core at once, so at power-up, and after scan shift, both
+resets must be low together for at least 16 ``clk`` and 8 ``hclk``
+cycles.
 
 =============  ===========================  ==================================================
 Reset          Minimum length               Effect
 =============  ===========================  ==================================================
 ``rst_n``      16 ``clk`` and 8 ``hclk``    Both slots empty, rows in flight and queued rows
-               cycles                       discarded, credits free, core counters and both
-                                            core flags cleared.
+               cycles                       discarded, credits free, core counters cleared.
+                                            The core's error flags are kept.
                                             ``wc_ready``, ``act_ready`` and ``ps_valid`` low.
                                             The register file keeps its values and answers
                                             AHB transfers, and STATUS.CORE_RESET is 1.
@@ -421,11 +441,16 @@ The timing of each reset at the ports is as follows.
 * After ``hresetn`` the counter registers read zero until the first
   snapshot completes, and SNAPSHOT_VALID then reads 1. ERROR reads zero
   from the first ``hclk`` edge that samples ``hresetn`` low.
-* A core reset alone leaves ERROR as it is. A flag that the core has
-  noted, or captured but the fabric side has not yet copied, when
-  ``core_reset`` rises can be lost. A saturated row written, or an illegal
-  code accepted, more than 40 ``hclk`` cycles before ``rst_n`` falls has
-  already set its bit.
+* A core reset alone leaves ERROR as it is. Every illegal code accepted,
+  and every saturated row written into the queue, before ``core_reset``
+  rises sets its bit, whatever the phase of the reset against the
+  snapshot round. A report that the reset delays sets its bit at most 20
+  ``hclk`` cycles after ``rst_n`` rises at the rated clocks, or at most 12
+  ``clk`` plus 12 ``hclk`` cycles at other rates. Reporting is free for a
+  row written into the queue at the edge at which ``core_reset`` rises,
+  and for the illegal codes of rows accepted at the first two ``clk``
+  edges after ``rst_n`` falls. A row that the reset discards before E7 is
+  never noted, and no bit is set without an event.
 * ``hresetn`` alone does not clear the core's flags. A saturated row
   written, or an illegal code accepted, before or during ``hresetn`` that
   the core has not yet captured sets its bit within 40 ``hclk`` cycles
@@ -472,9 +497,9 @@ memory or handshake is given below, or the order is stated to be free.
        a later snapshot sets the bit again after the write. The clear
        removes only reports completed before its edge.
    * - Core reset against an illegal code not yet reported
-     - An illegal code accepted less than 40 ``hclk`` cycles before
-       ``rst_n`` falls can fail to set ILLEGAL_CODE, because the reset
-       clears the flag in the core. The ILLEGAL counter restarts from zero.
+     - The code sets ILLEGAL_CODE, at the latest with the first snapshot
+       after the reset (section 8). The ILLEGAL counter restarts from
+       zero.
    * - AHB write of 1 to SATURATED in the same cycle as a new saturation
        report
      - The report wins, and the bit is set after that edge. ILLEGAL_CODE
@@ -483,10 +508,15 @@ memory or handshake is given below, or the order is stated to be free.
      - A saturated row written into the queue before the clearing write
        but reported by a later snapshot sets the bit again after the write.
    * - Core reset against a saturated row not yet reported
-     - A saturated row written less than 40 ``hclk`` cycles before
-       ``rst_n`` falls can fail to set SATURATED, because the reset clears
-       the flag in the core. A row that the reset discards before E7 is
-       never noted.
+     - A row written into the queue before ``core_reset`` rises sets
+       SATURATED, at the latest with the first snapshot after the reset
+       (section 8). A row written at the edge at which ``core_reset`` rises
+       may or may not set it, and a row that the reset discards before E7
+       is never noted.
+   * - Core reset against a snapshot round
+     - The round completes after the reset. A capture made before the
+       reset is copied, and no capture is made while the core sees the
+       reset.
    * - Saturated sums in an empty pipeline slot
      - Never noted. The E6 registers keep the sums of the last row that
        passed, and only a queue write takes the saturation into the flag.

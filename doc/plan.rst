@@ -343,7 +343,7 @@ synchronously. Without them an assertion a fraction of a cycle before an
 edge could reach the queue's read pointer and its count on different edges
 and present an old row. ``rst_n`` reaches only the clear pins of the two
 synchronizer flops. The synchronizer resolves its release, so the path from
-the port carries a false path. The core logic takes ``core_reset`` as a
+the port is bounded by one period and has no hold check. The core logic takes ``core_reset`` as a
 synchronous reset, and datapath registers have no reset. The partitions
 receive ``core_reset`` as the reset bit of the build-control bus,
 registered at every hop.
@@ -361,7 +361,9 @@ fabric reset alone returns the registers to their reset values, so
 ``CTRL.ENABLE`` falls and the core drains, and the core counters keep
 counting. Each handshake between the domains is also cleared by the other
 domain's reset, synchronized, so that neither side can be left half way.
-The effect at the ports is specified in the Interface Specification,
+The snapshot handshake is the exception: a core reset holds it (section
+6.5), and the core's error flags are cleared only while the core sees
+both resets. The effect at the ports is specified in the Interface Specification,
 section 8.
 
 6.3 Minimum reset lengths
@@ -378,15 +380,14 @@ Step of a core reset (``rst_n``)               Edges needed
 Sequencer, queue, credits, top valid bits      1 clk
 Partition reset bit to position 3              5 clk
 Lanes and row-valid pipeline of position 3     1 clk
-Copy into ``hclk``, one edge of phase          3 hclk
-Fabric half of the snapshot handshake          1 hclk
+Copy into ``hclk`` for STATUS.CORE_RESET       3 hclk
 =============================================  ==============
 
 The sequencer and the partition reset run in parallel, so the longest
 chain in the core is 2 + 5 + 1 = 8 ``clk`` edges. The fabric side needs
-3 + 1 = 4 ``hclk`` edges after ``core_reset`` rises. ``rst_n`` must be low
-for at least 16 ``clk`` cycles and at least 8 ``hclk`` cycles, twice each
-need.
+3 ``hclk`` edges after ``core_reset`` rises. ``rst_n`` must be low for at
+least 16 ``clk`` cycles and at least 8 ``hclk`` cycles, at least twice
+each need.
 
 =============================================  ==============
 Step of a fabric reset (``hresetn``)           Edges needed
@@ -439,8 +440,19 @@ runs continuously. The core side captures the counters and the two error
 flags (illegal code and, from release 1.1, saturated row) into held
 registers when it sees the request and then raises the acknowledge. The fabric side copies them when it sees the
 acknowledge. The held registers have no reset and change only at a capture,
-so a copy that follows an acknowledge seen late, after a core reset, still
-reads one complete capture.
+so every copy reads one complete capture.
+
+A core reset holds the handshake. The acknowledge keeps its level while
+the core sees the reset, no capture is made, and the fabric's request
+ignores the core reset. A round that the reset meets therefore completes
+after it, and a capture is always copied before the next one is made.
+The two error flags are kept over a core reset alone and taken by the
+first capture after it. They are cleared only while the core sees both
+resets, as at power-up, so ``hresetn`` alone also keeps them. A report
+that a core reset delays comes at most 10 ``clk`` and 8 ``hclk`` edges
+after ``rst_n`` rises: ``core_reset`` falls at the fifth ``clk`` edge at
+the latest, the acknowledge at the sixth, and one round of 4 + 4 edges
+follows.
 
 Each of the four level changes of a round is seen by the other side after
 at most three edges and answered at the next, four edges in all. A round
@@ -817,9 +829,15 @@ Release 1.1 adds ERROR.SATURATED at the request of chip software, which
 could not tell a saturated partial sum from a true 32,767 (Interface
 Specification, section 6.2). The frozen RTL stays as it is. The change
 stands as patches in ``eco/saturated``, which make applies to a copy, and
-reaches the layout as an ECO on the routed top of release 1.0: 195 cells
-added and 3 removed in the centre slab, whose cells then take 2,437 um²
-(run eco-01).
+reaches the layout as an ECO on the routed top of release 1.0. The same
+patches keep the error flags over a core reset alone, since a core reset
+could lose the report of a row delivered just before it (the
+core_reset_reports run, Verification Report, section 8). Release 1.1.1
+carries both: its ECO adds 207 cells and removes 8 in the centre slab,
+whose cells then take 2,437 um² (run eco-02), and keeps the snapshot's
+acknowledge, request and illegal-code registers in place with new input
+cones. Every grade's top is synthesized from the patched RTL, so release
+1.5 lays the low-power top out again (run lp-06).
 
 The outline that the freeze fixes is derived from the measured areas at
 63% utilization, as section 7.1 gives. The figures below compare the
