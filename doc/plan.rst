@@ -796,7 +796,10 @@ Floorplan and scan targets             utilization, keep-outs, pin sides and
 Flow gates (``gates-part``,            unconstrained ends, unmatched
 ``gates-tile``)                        constraints, legal placement, macros,
                                        supplies, SLVT share of at most 32%,
-                                       routed nets, slack, router violations
+                                       routed nets, slack, router violations;
+                                       a miss passes only under a pending row
+                                       of its own grade, and no worse than
+                                       the figure that the row states
 =====================================  =========================================
 
 The clock-tree slew at every tree pin is not checked by a script of its

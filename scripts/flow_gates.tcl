@@ -5,12 +5,21 @@
 # Taken from the environment (set by make):
 #   FLOW_DIR  LEVEL_DIR  GATES_LEVEL  GATES_STAGE  GATES_ODB  GATES_OPEN
 #   GATES_SDC  GATES_CHECK_SDC  GATES_STAGES  GATES_PENDING  GATES_OUT
+# and LGT_GRADE where a speed grade is built
 
 set level        $::env(GATES_LEVEL)
 set stage        $::env(GATES_STAGE)
 set odb          $::env(GATES_ODB)
 set stage_report $::env(GATES_STAGES)
 set pending_file $::env(GATES_PENDING)
+
+# A grade's level goes by the name of its sign-off configuration
+# (lgt_part_1g6_lp), in the sign-off keys and in the gates' own keys, so
+# that no row of one grade covers another's gates.
+set level_name $level
+if {[info exists ::env(LGT_GRADE)] && $::env(LGT_GRADE) ne ""} {
+  set level_name ${level}_$::env(LGT_GRADE)
+}
 
 source $::env(FLOW_DIR)/$level/settings.tcl
 source $::env(FLOW_DIR)/common/open.tcl
@@ -304,7 +313,7 @@ if {[file exists $pending_file]} {
 }
 
 # Row of the pending list that covers an item, by sign-off key
-# (LEVEL:CHECK:ITEM, where a row without item covers every item) or by
+# (NAME:CHECK:ITEM, where a row without item covers every item) or by
 # the project's own key
 proc pending_row {item own} {
   foreach {key reason} $::pending {
@@ -315,13 +324,26 @@ proc pending_row {item own} {
   return {}
 }
 
-proc judge {gate failed text item own} {
+# A row holds its gate to the figure that its reason starts with, a
+# slack in ps or a count of violations. A reading worse than that figure
+# fails, and so does a row that starts with no such figure.
+proc judge {gate failed text item own value unit} {
   if {!$failed} {
     record pass $gate $text
-  } elseif {[llength [set row [pending_row $item $own]]] > 0} {
-    record pass $gate "$text, pending as [lindex $row 0]"
-  } else {
+    return
+  }
+  set row [pending_row $item $own]
+  if {[llength $row] == 0} {
     record fail $gate "$text, not pending ($item or $own)"
+    return
+  }
+  lassign $row key reason
+  if {![regexp [format {^([-+]?[0-9]+(?:\.[0-9]+)?) %s\M} $unit] $reason -> figure]} {
+    record fail $gate "$text, pending as $key without a figure in $unit"
+  } elseif {$unit eq "ps" ? $value < $figure : $value > $figure} {
+    record fail $gate "$text, worse than the $figure $unit pending as $key"
+  } else {
+    record pass $gate "$text, pending as $key at $figure $unit"
   }
 }
 
@@ -362,7 +384,7 @@ gate "setup slack" {
     error "unparsed setup_wns: $value"
   }
   judge "setup slack" [expr {$slack < 0}] "$slack ps at $corner" \
-    $level:slack:setup/func/$corner flow_setup_$level
+    $level_name:slack:setup/func/$corner flow_setup_$level_name $slack ps
 }
 
 gate "hold slack" {
@@ -376,7 +398,7 @@ gate "hold slack" {
       error "unparsed hold_wns_$corner: $value"
     }
     judge "hold slack $corner" [expr {$slack < 0}] "$slack ps" \
-      $level:slack:hold/func/$corner flow_hold_$level
+      $level_name:slack:hold/func/$corner flow_hold_$level_name $slack ps
   }
 }
 
@@ -387,7 +409,8 @@ gate "router drc" {
   } elseif {![string is digit -strict $value]} {
     error "unparsed router_drc: $value"
   } else {
-    judge "router drc" [expr {$value > 0}] "$value violations" $level:routing:rules flow_drc_$level
+    judge "router drc" [expr {$value > 0}] "$value violations" $level_name:routing:rules flow_drc_$level_name \
+      $value violations
   }
 }
 

@@ -53,8 +53,11 @@ gates-tile:
 # A copy of the partition's constraints names a port that does not exist,
 # the session's constraints lose the scan outputs' delays, the SLVT limit
 # drops to 5 %, and a copy of its stage report gives the latest stage
-# three router violations. Each gate must fail and name the fault.
+# three router violations and a setup slack of -20 ps. A pending list
+# beside them holds the setup slack to -10 ps and the violations to no
+# count. Each gate must fail and name the fault.
 GATES_FAULT_DIR = $(GATES_DIR)/fault
+GATES_FAULT_NAME = lgt_part$(if $(LGT_GRADE),_$(LGT_GRADE))
 
 gates-fault:
 	@test -n "$(call gates_stage,lgt_part)" || { echo "$@: no saved stage of lgt_part"; exit 1; }
@@ -62,7 +65,8 @@ gates-fault:
 	@python3 tests/faults/break_gates.py --sdc constraints/lgt_part.sdc \
 	  --stages $(BUILD)/lgt_part/reports/stages.txt --stage $(call gates_stage,lgt_part) \
 	  --out $(GATES_FAULT_DIR) --port no_such_port --violations 3 \
-	  --session-sdc $(BUILD)/lgt_part/synth/lgt_part.sdc --drop scan_out
+	  --session-sdc $(BUILD)/lgt_part/synth/lgt_part.sdc --drop scan_out \
+	  --slack -20 --name $(GATES_FAULT_NAME)
 	@if $(MAKE) --no-print-directory gates-part-run-fault GATES_SLVT_LIMIT=5 > $(GATES_FAULT_DIR)/run.txt 2>&1; \
 	  then cat $(GATES_FAULT_DIR)/run.txt; echo "$@: the gates passed a faulty input"; exit 1; fi
 	@cat $(GATES_FAULT_DIR)/run.txt
@@ -72,11 +76,14 @@ gates-fault:
 	  || { echo "$@: the unconstrained scan outputs were not reported"; exit 1; }
 	@grep -q "^FAIL  slvt share .*limit 5 %" $(GATES_FAULT_DIR)/run.txt \
 	  || { echo "$@: the SLVT share over 5 % was not reported"; exit 1; }
-	@grep -q "^FAIL  router drc .*3 violations" $(GATES_FAULT_DIR)/run.txt \
-	  || { echo "$@: the router violations were not reported"; exit 1; }
+	@grep -q "^FAIL  router drc .*3 violations, pending as flow_drc_$(GATES_FAULT_NAME) without a figure" $(GATES_FAULT_DIR)/run.txt \
+	  || { echo "$@: the router violations under a row without a count were not reported"; exit 1; }
+	@grep -q "^FAIL  setup slack .*-20.0 ps at .*worse than the -10.0 ps pending as flow_setup_$(GATES_FAULT_NAME)$$" $(GATES_FAULT_DIR)/run.txt \
+	  || { echo "$@: a setup slack worse than its pending row was not reported"; exit 1; }
 	@echo "$@: the gates failed as expected"
 
 .PHONY: gates-part-run-fault
+gates-part-run-fault: GATES_PENDING = $(GATES_FAULT_DIR)/pending
 gates-part-run-fault:
 	$(call gates_run,lgt_part,open_stage,$(GATES_FAULT_DIR)/part,$(GATES_FAULT_DIR)/session.sdc,\
 	  $(GATES_FAULT_DIR)/lgt_part.sdc,$(GATES_FAULT_DIR)/stages.txt)
