@@ -56,11 +56,14 @@ The state of release 1.4 is listed first.
 
 * `lgt_part_1g6_lp`, `lgt_tile_1g6_lp` and `lgt_tile_1g6_lp-metal`:
   SIGNOFF PASS with `--record` (28, 29 and 31 checks, runs lp-04 and
-  lp-05); SIGNOFF PASS with `--release` of `lgt_part_1g6_lp` and `lgt_tile_1g6_lp-metal` in a clean clone (run release-1.4). `signoff/pending` is empty.
+  lp-05); SIGNOFF PASS with `--release` of `lgt_part_1g6_lp` and `lgt_tile_1g6_lp-metal` in a clean clone (run release-1.4).
 * Own checks with their fault runs: all pass (flat timing, scan shift, floorplan and bus plan, reset simulation, equivalence, spares, breakdown) but the partition's flow gate.
-* Open: the partition's flow gate fails, since the flow's own timer
-  reads the through sums 6.2 ps short where sign-off reads +16.1 ps
-  (run lp-02); not every DRC window drawn (61 of the
+* Open: the partition's flow gate reads -6.2 ps at `psum_out[259]`, since
+  the flow's own timer gives the through sums no common-path credit on the
+  port budgets' reference clock path, where sign-off reads +16.1 ps
+  (run lp-02). `signoff/pending` lists it as `flow_setup_lgt_part_1g6_lp`,
+  and the gate fails if it reads worse than that figure. Also open: not
+  every DRC window drawn (61 of the
   partition's 70 in 9 runs, 137 of the tile's 682 in its sign-off run),
   none with a judged marker; `hresetn` into the RO_WRITE flop keeps +9.9 ps of hold, under
   the flow's 10-ps margin (run lp-05); the gate of `act_q` and `bld_q`
