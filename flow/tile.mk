@@ -305,7 +305,7 @@ define flat_timing_fault
 endef
 
 flat-timing-fault: $(TILE_DIR)/finish/$(TILE).odb handoff-sdc
-	$(call flat_timing_fault,flat-timing,FLAT_DIR,FLAT_SDC_DIR,$(FLAT_DIR),$(BUILD)/handoff-sdc,$(TILE_DIR)/flat)
+	$(call flat_timing_fault,flat-timing,FLAT_DIR,FLAT_SDC_DIR,$(FLAT_DIR),$(FLAT_SDC_DIR),$(TILE_DIR)/flat)
 
 tile-clean:
 	rm -rf $(TILE_DIR)

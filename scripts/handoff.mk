@@ -46,9 +46,18 @@ handoff_sdc      = $(if $(filter lgt_tile,$(1)),$(METAL_HANDOFF_SDC),$(HANDOFF_S
 # stood 2.5 ps off, over the read-back's tolerance. The base's own
 # constraints, and the flat timing that reads them, follow the base's
 # sign-off runs; the revision's follow its own (metal_checks.mk).
+#
+# CI runs no sign-off, so there HANDOFF_REFERENCE=flow measures the
+# references on the flow's own parasitics, into folders of their own that
+# only flat timing reads.
+ifeq ($(HANDOFF_REFERENCE),flow)
+HANDOFF_SDC  := $(BUILD)/handoff-sdc-flow
+FLAT_SDC_DIR := $(HANDOFF_SDC)
+else
 export REFERENCE_SPEF_lgt_part := $(dir $(SIGNOFF_REPORT_PART))parasitics/SS.spef
 export REFERENCE_SPEF_lgt_tile := build/signoff/lgt_tile_$(GRADE)/parasitics/SS.spef
 HANDOFF_REFERENCE_SPEFS := $(REFERENCE_SPEF_lgt_part) $(REFERENCE_SPEF_lgt_tile)
+endif
 endif
 
 # ----------------------------------------------------------------------

@@ -23,12 +23,18 @@ metal-own-checks-fault: flat-timing-metal-fault scan-shift-metal-fault check-flo
 # measured on the parasitics of its own sign-off run, as the grade's are.
 METAL_HANDOFF_SDC    = $(METAL_DIR)/handoff-sdc
 METAL_HANDOFF_TREE   = $(METAL_HANDOFF_SDC)/tree
-METAL_SIGNOFF_SPEF   = build/signoff/lgt_tile_$(GRADE)-metal/parasitics/SS.spef
+METAL_REFERENCE_SPEF = build/signoff/lgt_tile_$(GRADE)-metal/parasitics/SS.spef
+
+# On the flow's own parasitics in CI, as the base's (handoff.mk)
+ifeq ($(HANDOFF_REFERENCE),flow)
+METAL_HANDOFF_SDC    = $(METAL_DIR)/handoff-sdc-flow
+METAL_REFERENCE_SPEF = $(METAL_FINISH)/lgt_tile.spef
+endif
 
 # The revision's sign-off configuration of the grade
 METAL_CONFIG = signoff/lgt_tile_$(GRADE)_metal.toml
 METAL_DESIGN = designs/lgt_tile_$(GRADE)_metal.json
-METAL_HANDOFF_INPUTS = $(METAL_FINISH)/lgt_tile.v $(METAL_FINISH)/lgt_tile.spef $(METAL_SIGNOFF_SPEF) \
+METAL_HANDOFF_INPUTS = $(METAL_FINISH)/lgt_tile.v $(METAL_FINISH)/lgt_tile.spef $(METAL_REFERENCE_SPEF) \
                        constraints/lgt_tile.sdc constraints/lgt_tile_shift.sdc constraints/grades.sdc \
                        $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/lgt_part/abstract/lgt_part_$(corner).lib) \
                        scripts/handoff_sdc.tcl flow/common/kit.tcl
@@ -48,7 +54,7 @@ $(METAL_HANDOFF_SDC)/done: $(METAL_HANDOFF_SDC)/stamp
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  echo $$mode $$corner; done; done \
 	| xargs -P $(HANDOFF_JOBS) -L 1 sh -c 'LEVEL=lgt_tile MODE=$$0 CORNER=$$1 BUILD=$(METAL_HANDOFF_TREE) \
-	    REFERENCE_SPEF_lgt_tile=$(METAL_SIGNOFF_SPEF) \
+	    REFERENCE_SPEF_lgt_tile=$(METAL_REFERENCE_SPEF) \
 	    OUT_DIR=$(METAL_HANDOFF_SDC) $(TIMER) -no_init -exit scripts/handoff_sdc.tcl \
 	    > $(METAL_HANDOFF_SDC)/lgt_tile_$$0_$$1.log 2>&1 \
 	    || { tail -5 $(METAL_HANDOFF_SDC)/lgt_tile_$$0_$$1.log; exit 255; }' \

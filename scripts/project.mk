@@ -8,7 +8,7 @@
         signoff-front-eco signoff-front early-eco signoff-eco drc-windows-eco \
         signoff-front-part-1g6 signoff-front-tile-1g6 early-part-1g6 early-tile-1g6 \
         signoff-part-1g6 signoff-tile-1g6 tile-pin-places tile-pin-places-check tile-lef-check-1g6 \
-        tile-lef-check-1g6-fault ci-front-grade ci-grade-layout ci-grade-early \
+        tile-lef-check-1g6-fault ci-front-grade ci-grade-layout ci-grade-early ci-grade-flat ci-grade-flat-fault \
         own-checks-1g6 own-checks-1g6-fault signoff-1g5 signoff-1g6 signoff-tops-1g6 \
         signoff-1g6_lp signoff-tops-1g6_lp own-checks-1g6_lp own-checks-1g6_lp-fault \
         signoff-part-1g6_lp signoff-tile-1g6_lp tile-lef-check-1g6_lp tile-lef-check-1g6_lp-fault \
@@ -376,8 +376,12 @@ CI_STEPS := model-test eco-model-test cases-check bench-tables xcheck xcheck-fau
             flat-timing flat-timing-fault eco-tile early-eco eco-own-checks eco-own-checks-fault \
             handoff-views formal-p93 formal-p93-fault \
             ci-grade-early lp-equiv-part lp-equiv-tile tile-lef-check-1g6_lp tile-lef-check-1g6_lp-fault \
-            lp-check-floorplan-part lp-check-floorplan-part-fault \
+            lp-check-floorplan-part lp-check-floorplan-part-fault lp-check-floorplan-tile lp-check-floorplan-tile-fault \
+            lp-gates-part lp-gates-tile lp-gates-fault \
+            lp-scan-shift-part lp-scan-shift-part-fault lp-scan-shift-tile lp-scan-shift-tile-fault \
             tile-pin-places-check lp-bench-metal lp-metal-abstract lp-equiv-metal \
+            lp-check-floorplan-metal lp-check-floorplan-metal-fault lp-scan-shift-metal lp-scan-shift-metal-fault \
+            ci-grade-flat ci-grade-flat-fault \
             lp-spares lp-spares-fault lp-spares-metal
 
 # The front-end sign-off of the 1.5 GHz designs runs beside the low-power
@@ -391,6 +395,15 @@ ci-grade-layout:
 
 ci-grade-early:
 	$(MAKE) --no-print-directory -j 2 early-part-1g6_lp early-tile-1g6_lp
+
+# Flat timing of the low-power base and of its metal revision side by side.
+# CI runs no sign-off, so their port references are measured on the flow's
+# own parasitics (handoff.mk).
+ci-grade-flat:
+	$(LP_MAKE) HANDOFF_REFERENCE=flow -j 2 flat-timing flat-timing-metal
+
+ci-grade-flat-fault:
+	$(LP_MAKE) HANDOFF_REFERENCE=flow -j 2 flat-timing-fault flat-timing-metal-fault
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
