@@ -356,11 +356,12 @@ own-checks-1g6-fault:
 # -k, so that a failing check leaves the others to run
 own-checks-1g6_lp:
 	$(LP_MAKE) -k xcheck gates-part gates-tile check-floorplan-part check-floorplan-tile \
-	  scan-shift-part scan-shift-tile equiv-part equiv-tile flat-timing spares
+	  scan-shift-part scan-shift-tile equiv-part equiv-tile flat-timing spares bench-core-reset
 
 own-checks-1g6_lp-fault:
 	$(LP_MAKE) -k xcheck-fault gates-fault check-floorplan-part-fault check-floorplan-tile-fault \
-	  scan-shift-part-fault scan-shift-tile-fault equiv-fault flat-timing-fault spares-fault
+	  scan-shift-part-fault scan-shift-tile-fault equiv-fault flat-timing-fault spares-fault \
+	  bench-core-reset-fault
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -379,7 +380,8 @@ CI_STEPS := model-test eco-model-test cases-check bench-tables xcheck xcheck-fau
             lp-check-floorplan-part lp-check-floorplan-part-fault lp-check-floorplan-tile lp-check-floorplan-tile-fault \
             lp-gates-part lp-gates-tile lp-gates-fault \
             lp-scan-shift-part lp-scan-shift-part-fault lp-scan-shift-tile lp-scan-shift-tile-fault \
-            tile-pin-places-check lp-bench-metal lp-metal-abstract lp-equiv-metal \
+            tile-pin-places-check lp-bench-metal lp-bench-core-reset lp-bench-core-reset-fault \
+            lp-metal-abstract lp-equiv-metal \
             lp-check-floorplan-metal lp-check-floorplan-metal-fault lp-scan-shift-metal lp-scan-shift-metal-fault \
             ci-grade-flat ci-grade-flat-fault \
             lp-spares lp-spares-fault lp-spares-metal
