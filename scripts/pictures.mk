@@ -48,7 +48,7 @@ floorplan-pictures:
 # The routed tile of a grade's metal revision with the spare sets and the
 # spares that the revision used: make GRADE=1g6_lp release-picture
 RELEASE_OF_1g6    := 1.3
-RELEASE_OF_1g6_lp := 1.4
+RELEASE_OF_1g6_lp := 1.5
 RELEASE_NAME       = $(RELEASE_OF_$(GRADE))
 RELEASE_PICTURE    = $(FLOORPLAN_IMAGES)/release-$(RELEASE_NAME).png
 RELEASE_INPUTS     = $(METAL_DIR)/finish/$(TILE).def $(TILE_DIR)/finish/$(TILE).def \
