@@ -63,19 +63,19 @@ lgt_tile,wire_length_um,127298
 lgt_tile-saturated,bench_latency_cycles,8
 lgt_tile-saturated,bench_rebuild_cycles,80
 lgt_tile-saturated,bench_rows_per_kcycle,1000
-lgt_tile-saturated,cell_area_um2,2436.58
+lgt_tile-saturated,cell_area_um2,2437.11
 lgt_tile-saturated,core_area_um2,63160.1
 lgt_tile-saturated,die_area_um2,63493.4
 lgt_tile-saturated,excepted_endpoints,716
 lgt_tile-saturated,exceptions,18
-lgt_tile-saturated,hold_slack_ns,0.007723
+lgt_tile-saturated,hold_slack_ns,0.007618
 lgt_tile-saturated,max_delays_ns,6.6667
 lgt_tile-saturated,period_ns,0.6667
-lgt_tile-saturated,power_mw,220.872
-lgt_tile-saturated,setup_slack_ns,0.012464
-lgt_tile-saturated,synth_cells,8985
+lgt_tile-saturated,power_mw,220.873
+lgt_tile-saturated,setup_slack_ns,0.011957
+lgt_tile-saturated,synth_cells,8981
 lgt_tile-saturated,timed_endpoints,19894
-lgt_tile-saturated,wire_length_um,128303
+lgt_tile-saturated,wire_length_um,128459
 lgt_tile_1g6,bench_latency_cycles,8
 lgt_tile_1g6,bench_rebuild_cycles,80
 lgt_tile_1g6,bench_rows_per_kcycle,1000
@@ -111,32 +111,32 @@ lgt_tile_1g6-metal,wire_length_um,128845
 lgt_tile_1g6_lp,bench_latency_cycles,8
 lgt_tile_1g6_lp,bench_rebuild_cycles,80
 lgt_tile_1g6_lp,bench_rows_per_kcycle,1000
-lgt_tile_1g6_lp,cell_area_um2,2577.47
+lgt_tile_1g6_lp,cell_area_um2,2523.07
 lgt_tile_1g6_lp,core_area_um2,63160.1
 lgt_tile_1g6_lp,die_area_um2,63493.4
 lgt_tile_1g6_lp,excepted_endpoints,716
 lgt_tile_1g6_lp,exceptions,18
-lgt_tile_1g6_lp,hold_slack_ns,0.00965
+lgt_tile_1g6_lp,hold_slack_ns,0.008725
 lgt_tile_1g6_lp,max_delays_ns,6.625
 lgt_tile_1g6_lp,period_ns,0.625
-lgt_tile_1g6_lp,power_mw,221.595
-lgt_tile_1g6_lp,setup_slack_ns,0.020732
-lgt_tile_1g6_lp,synth_cells,9088
+lgt_tile_1g6_lp,power_mw,221.053
+lgt_tile_1g6_lp,setup_slack_ns,0.019849
+lgt_tile_1g6_lp,synth_cells,9085
 lgt_tile_1g6_lp,timed_endpoints,19950
-lgt_tile_1g6_lp,wire_length_um,131281
+lgt_tile_1g6_lp,wire_length_um,128858
 lgt_tile_1g6_lp-metal,bench_latency_cycles,8
 lgt_tile_1g6_lp-metal,bench_rebuild_cycles,80
 lgt_tile_1g6_lp-metal,bench_rows_per_kcycle,1000
-lgt_tile_1g6_lp-metal,cell_area_um2,2577.47
+lgt_tile_1g6_lp-metal,cell_area_um2,2523.07
 lgt_tile_1g6_lp-metal,core_area_um2,63160.1
 lgt_tile_1g6_lp-metal,die_area_um2,63493.4
 lgt_tile_1g6_lp-metal,excepted_endpoints,716
 lgt_tile_1g6_lp-metal,exceptions,18
-lgt_tile_1g6_lp-metal,hold_slack_ns,0.00943
+lgt_tile_1g6_lp-metal,hold_slack_ns,0.008725
 lgt_tile_1g6_lp-metal,max_delays_ns,6.625
 lgt_tile_1g6_lp-metal,period_ns,0.625
-lgt_tile_1g6_lp-metal,power_mw,221.595
-lgt_tile_1g6_lp-metal,setup_slack_ns,0.020399
-lgt_tile_1g6_lp-metal,synth_cells,9057
+lgt_tile_1g6_lp-metal,power_mw,221.053
+lgt_tile_1g6_lp-metal,setup_slack_ns,0.019849
+lgt_tile_1g6_lp-metal,synth_cells,9149
 lgt_tile_1g6_lp-metal,timed_endpoints,19952
-lgt_tile_1g6_lp-metal,wire_length_um,131412
+lgt_tile_1g6_lp-metal,wire_length_um,128984
