@@ -18,13 +18,16 @@ carries power on M7 to M9, so the chip routes no wire over it. The chip
 meets the tile at its M9 supply straps and at its signal pins on the
 north and south edges.
 
-Release 1.1 is the routed tile of release 1.0 with one functional change,
-made as an ECO: ERROR.SATURATED (ERROR bit 1, write 1 to clear) reports a
-row whose sums were saturated. The ECO added 195 cells and removed 3 in
-the top level, with every other cell in its place, and left the
-partitions, the pins and the outline as they were, so the tile's LEF is
-identical to release 1.0's and the chip's floorplan stands. Its timing
-views, netlist, parasitics and constraints are new.
+Release 1.1.1 is the routed tile of release 1.0 with two functional
+changes, made as one ECO. ERROR.SATURATED (ERROR bit 1, write 1 to clear)
+reports a row whose sums were saturated, and a core reset alone keeps
+the error reports of the rows delivered before it (Interface
+Specification, section 8). The ECO added 207 cells and removed 8 in the
+top level, with every other cell in its place, and left the partitions,
+the pins and the outline as they were, so the tile's LEF is identical to
+release 1.0's and the chip's floorplan stands. Its timing views,
+netlist, parasitics and constraints are new. It supersedes release 1.1,
+which lacked the second change.
 
 Release 1.3 is the 1.6 GHz grade laid out again as the tape-out base,
 with spare cells at both levels, and metal revision 2 of its tile: a
@@ -33,11 +36,13 @@ cells and wires alone (section 12). Its hand-off set holds the base's
 partition and the revision's tile. The tile's LEF, outline and pins are
 those of releases 1.0 to 1.2.
 
-Release 1.4 is that base laid out again for power (Tile Specification,
-section 15), with revision 2 made again on it, and supersedes release
-1.3. The partition's port buffers are LVT BUFx4f (Bus Plan, section 6),
-and the tile's LEF, outline and pins are those of release 1.3. Its set
-holds the low-power partition and the revision's tile.
+Release 1.5 is that base laid out again for power (Tile Specification,
+section 15), with the error reports kept over a core reset and revision
+2 made again on it. It supersedes releases 1.3 and 1.4. Its partition is
+release 1.4's, byte for byte, and its top was laid out again for the
+change. The partition's port buffers are LVT BUFx4f (Bus Plan, section
+6), and the tile's LEF, outline and pins are those of release 1.3. Its
+set holds the low-power partition and the revision's tile.
 
 The function, ports and registers are given in the Interface
 Specification. This document gives what the chip needs to place, route,
@@ -53,10 +58,10 @@ holds where a figure copied here differs from it.
 the set to ``build/handoff``, one folder a level and the documents beside
 them. ``make grade-handoff`` writes the set of the 1.6 GHz grade (Tile
 Specification, section 13) to ``build/grade-1g6/handoff`` in the same
-form, and ``make GRADE=1g6_lp handoff`` that of release 1.4 to
-``build/grade-1g6_lp/handoff``. The grade's tile has the outline and every pin of the release 1.1
-tile, each on the same layer and in the same place, so the chip floorplan
-takes either set. It writes the constraints of section 4 from the final layout and
+form, and ``make GRADE=1g6_lp handoff`` that of release 1.5 to
+``build/grade-1g6_lp/handoff``. The grade's tile has the outline and
+every pin of the release 1.1.1 tile, each on the same layer and in the
+same place, so the chip floorplan takes either set. It writes the constraints of section 4 from the final layout and
 collects the figures of the sign-off reports of both levels into
 FIGURES.txt. It stops when either sign-off report is missing. The chip
 needs only the tile's folder. The partition's folder is for flat timing
@@ -300,10 +305,10 @@ inside the die edges and so is not part of the pins (Tile Specification,
 section 13.6). Its figures are given below (run grade-04).
 
 ==========================  =====  ============  ============  ===============
-Item                        Limit  1.5 GHz       1.6 GHz       Release 1.4 (2)
+Item                        Limit  1.5 GHz       1.6 GHz       Release 1.5 (2)
 ==========================  =====  ============  ============  ===============
-Tile power (mW)             -      220.7         235.6         221.6
-Tile current (mA)           -      315           337           317
+Tile power (mW)             -      220.7         235.6         221.1
+Tile current (mA)           -      315           337           316
 One partition (mW)          -      26.1          27.9          26.02
 Partition drop, worst rail  1%     0.94%         0.614% (1)    0.593%
 Tile drop, worst rail       2%     1.91%         1.839%        1.716%
@@ -313,8 +318,9 @@ The drops of the two levels add to at most 2.45% in the grade, against
 the 3% of a rail. (1) The base of release 1.3, whose partition adds M5
 stripes over its logic band; release 1.2 read 0.994%. The 1.5 and
 1.6 GHz columns come from run grade-04 and the partition drop of the
-1.6 GHz base from run base-03. (2) The low-power base, run lp-04, with
-the power limits of 26.26 mW a partition and 221.7 mW a tile.
+1.6 GHz base from run base-03. (2) The low-power base, the partition of
+run lp-04 and the top of run lp-06, with the power limits of 26.26 mW a
+partition and 221.7 mW a tile.
 
 6. Resets
 =========
@@ -497,8 +503,8 @@ the hand-off set marks the first three as E1 to E3.
   timing views, not flat. Flat timing of both levels by the project's own
   script, with every register clocked in both modes, read setup +5.3 ps
   and hold +7.9 ps between registers in the functional mode, and hold
-  +7.9 ps in shift, on the tile of release 1.1 (``make flat-timing-eco``,
-  run eco-01).
+  +7.9 ps in shift, on the tile of release 1.1.1 (``make
+  flat-timing-eco``, run eco-02).
 
 10. Limits of these notes
 =========================
@@ -541,7 +547,8 @@ Offset  Name     Access  Reset       Contents
 ROWS to ILLEGAL and both ERROR bits reach the register file through the
 counter snapshot, so a read returns a value at most 40 ``hclk`` cycles
 old, and an illegal code or a saturated row sets its bit at most 40
-``hclk`` cycles after it. SATURATED is set by a row whose partial sum of
+``hclk`` cycles after it. A core reset can delay a report, never lose
+it, from releases 1.1.1 and 1.5 (Interface Specification, section 8). SATURATED is set by a row whose partial sum of
 some token was +32,768 and was sent as 32,767. In release 1.0, bit 1 of
 ERROR reads zero.
 

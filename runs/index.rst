@@ -51,6 +51,8 @@ lp-03        lgt_part    power       +16.1     0         +11.4     -         0  
 lp-04        both        sign-off    +20.7     0         +9.7      0         0    2,577       lp-04-signoff (7)
 lp-05        lgt_tile    sign-off    +20.4     0         +9.4      0         0    2,577       lp-05-ro-write (7)
 release-1.4  both        release     +20.4     0         +9.4      0         0    2,577       release-1.4 (7)
+eco-02       lgt_tile    ECO         +12.0     0         +7.6      0         0    2,437       eco-02-core-reset (4)
+lp-06        lgt_tile    sign-off    +19.8     0         +8.7      0         0    2,523       lp-06-core-reset (7)
 ===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 
 (1) Gcell edges over the capacity after the 25% layer adjustment, none over
@@ -75,8 +77,8 @@ the pad trim), those of base-02 the weight-code input's after the trim;
 sign-off figures of base-04 and release-1.3 are the tile's, the
 partition's (+16.9 ps, +10.2 ps, 2,621 um2) being in their records.
 
-(7) The low-power base of release 1.4 (Tile Specification, section 15),
+(7) The low-power base of releases 1.4 and 1.5 (Tile Specification, section 15),
 with the grade's limits and a power goal. Figures of lp-03 are those of
 its chosen run n, sign-off's power and slack checks alone; those of
-lp-04, lp-05 and release-1.4 the tiles', the partition's being in
+lp-04, lp-05, lp-06 and release-1.4 the tiles', the partition's being in
 lp-03's row.
