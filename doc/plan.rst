@@ -1221,8 +1221,11 @@ At 234.98 mW a tile (run base-04, typical corner, the locked workload),
 the chip's 64 tiles take about 15 W. Release 1.4 lays the 1.6 GHz base
 out again for power, as the low-power base ``1g6_lp``, with the
 function, period, budgets, outline, pins, drop shares and spare sets of
-release 1.3, and makes metal revision 2 again on it. The assumed SRAM
-power stays 1.6 mW an instance.
+release 1.3, and makes metal revision 2 again on it. Release 1.5 keeps
+that partition and lays the top out again for the error flags kept over
+a core reset (run lp-06): the tile then takes 221.053 mW, its own cells
+12.897 mW. The figures below are those of release 1.4 (runs lp-01 to
+lp-05). The assumed SRAM power stays 1.6 mW an instance.
 
 15.1 Target
 -----------

@@ -53,6 +53,7 @@ lp-05        lgt_tile    sign-off    +20.4     0         +9.4      0         0  
 release-1.4  both        release     +20.4     0         +9.4      0         0    2,577       release-1.4 (7)
 eco-02       lgt_tile    ECO         +12.0     0         +7.6      0         0    2,437       eco-02-core-reset (4)
 lp-06        lgt_tile    sign-off    +19.8     0         +8.7      0         0    2,523       lp-06-core-reset (7)
+release-1.5  both        release     +19.8     0         +8.7      0         0    2,523       release-1.5 (7)
 ===========  ==========  ==========  ========  ========  ========  ========  ===  ==========  =============================
 
 (1) Gcell edges over the capacity after the 25% layer adjustment, none over
