@@ -772,6 +772,10 @@ Check (target)                         Scope
 Table checker (``bench-tables``)       every SRAM entry against the model,
                                        SRAM port ordering
 Four-state simulation (``xcheck``)     no control output unknown after reset
+Core-reset sweeps                      ERROR reads 3 after each of 139 core
+(``bench-core-reset``)                 resets placed over a snapshot round
+                                       after a saturated row and an illegal
+                                       code, on the patched sources
 Scan shift (``scan-shift-part``,       a pattern through every chain of both
 ``scan-shift-tile``)                   levels, chain lengths, SRAM enables
                                        low throughout shift
