@@ -111,7 +111,9 @@ flow's timer derates the whole clock path of the port budgets'
 reference register, late at the launch and early at the capture, with
 no common-path credit. ``signoff/pending`` lists it under the gate's own
 key, ``flow_setup_lgt_part_1g6_lp``, with that figure, and the gate fails
-if it reads worse or if a row covers another grade.
+if it reads worse or if a row covers another grade. A clean clone of
+422deb2 passed ``make ci`` with an empty HOME, 69 steps in 40.2 minutes
+alone on the machine, over the aim of 30 minutes.
 
 Open, as in the README: that gate; DRC windows not all drawn; ``hresetn``
 into the RO_WRITE flop under the flow's 10-ps hold margin; the power

@@ -91,3 +91,10 @@ corner. In the revision, ``hresetn`` into the RO_WRITE flop
 (``spare_t13_flop_0/D``) keeps +9.0 ps of hold, under the flow's 10-ps
 margin. The spares take 1.01% of the partition's cells and 1.96% of the
 top's.
+
+Once the release run had ended, a clean clone of 422deb2 (the same
+design, flow and CI as 4923e1d, with the run records of lp-06 and eco-02
+added) ran ``.ci/run`` with an empty HOME, alone on the machine: 69
+steps passed in 40.2 minutes, over CI's aim of 30. The sign-off
+command's RTL, coverage and mutant checks beside the low-power layout
+took 12.5 minutes of it, and the flat timing of both releases 4.2.

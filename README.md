@@ -72,6 +72,7 @@ The state of release 1.5 is listed first.
   keeps +9.0 ps of hold, under the flow's 10-ps margin. The gate of `act_q` and
   `bld_q` (up to 3 mW a tile), SRAM pin activity and top clock gates are
   not taken (Tile Specification, section 15.6).
+* CI takes 40.2 minutes against its aim of 30 (run release-1.5).
 * From release 1.3: the flow's extraction gives clock leaf nets about
   17% more capacitance than sign-off's, and the configurations list no
   spare allowance, since sign-off refuses one that matches nothing.
@@ -109,7 +110,7 @@ The main commands are listed below.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls. For release 1.1.1: the model and bench runs, the sign-off command's RTL, coverage and mutant checks, both levels and the ECO tile to GDS, and the own checks with their fault runs. For release 1.5: the base and its metal revision to GDS, their early sign-off, equivalence, LEF pin and spare checks, the flow gates, floorplan and bus-plan checks, scan shift, the core-reset sweeps and flat timing (the last on the flow's own parasitics), each with its fault run. Its aim is 30 minutes. |
+| `make ci` | The test command that `.ci/run` calls. For release 1.1.1: the model and bench runs, the sign-off command's RTL, coverage and mutant checks, both levels and the ECO tile to GDS, and the own checks with their fault runs. For release 1.5: the base and its metal revision to GDS, their early sign-off, equivalence, LEF pin and spare checks, the flow gates, floorplan and bus-plan checks, scan shift, the core-reset sweeps and flat timing (the last on the flow's own parasitics), each with its fault run. Its aim is 30 minutes; a clean clone of 422deb2 passed its 69 steps with an empty HOME in 40.2 minutes, alone on the machine, 12.5 of them in the sign-off command's RTL, coverage and mutant checks beside the low-power layout. |
 | `make signoff` | From a clean build, releases 1.5 and 1.1.1 side by side: every level to GDS, the sign-off runs, both hand-off sets with their read-back, and the own checks with their fault runs. |
 | `make GRADE=1g6_lp part-finish part-abstract tile-finish metal` | Release 1.5's partition, base tile and metal revision. |
 | `make GRADE=1g6_lp handoff handoff-check` | Release 1.5's hand-off set and its read-back against sign-off. |
