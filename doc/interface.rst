@@ -447,9 +447,9 @@ The timing of each reset at the ports is as follows.
   snapshot round. A report that the reset delays sets its bit at most 20
   ``hclk`` cycles after ``rst_n`` rises at the rated clocks, or at most 12
   ``clk`` plus 12 ``hclk`` cycles at other rates. Reporting is free for a
-  row written into the queue at the edge at which ``core_reset`` rises,
-  and for the illegal codes of rows accepted at the first two ``clk``
-  edges after ``rst_n`` falls. A row that the reset discards before E7 is
+  row whose E7 is the edge at which ``core_reset`` rises or the edge
+  after it, and for the illegal codes of rows accepted at the first two
+  ``clk`` edges after ``rst_n`` falls. A row whose E7 would come later is
   never noted, and no bit is set without an event.
 * ``hresetn`` alone does not clear the core's flags. A saturated row
   written, or an illegal code accepted, before or during ``hresetn`` that
@@ -510,9 +510,9 @@ memory or handshake is given below, or the order is stated to be free.
    * - Core reset against a saturated row not yet reported
      - A row written into the queue before ``core_reset`` rises sets
        SATURATED, at the latest with the first snapshot after the reset
-       (section 8). A row written at the edge at which ``core_reset`` rises
-       may or may not set it, and a row that the reset discards before E7
-       is never noted.
+       (section 8). A row whose E7 is the edge at which ``core_reset``
+       rises or the next edge may or may not set it, and a row whose E7
+       would come later is never noted.
    * - Core reset against a snapshot round
      - The round completes after the reset. A capture made before the
        reset is copied, and no capture is made while the core sees the
